@@ -21,3 +21,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 50.0
 uncertainty_ns = [0.05, 0.26]
+
+# Outline fixed at RTL freeze from 52% utilization: 806.40 x 1,338.12 um
+[[goal]]
+figure = "die_area_um2"
+min = 1079040.0
+max = 1079080.0

@@ -77,3 +77,9 @@ max = 128.0
 [[goal]]
 figure = "bench_duplicates_per_frame"
 min = 56.0
+
+# Outline fixed at RTL freeze from 52% utilization: 3,357.12 x 1,678.56 um
+[[goal]]
+figure = "die_area_um2"
+min = 5635100.0
+max = 5635150.0
