@@ -4,6 +4,7 @@
     "rtl/common/pfb_pkg.sv",
     "rtl/common/pfb_clock_gate.sv",
     "rtl/common/pfb_crc16.sv",
+    "rtl/common/pfb_reset_retime.sv",
     "rtl/common/pfb_reset_sync.sv",
     "rtl/common/pfb_secded_dec.sv",
     "rtl/common/pfb_secded_enc.sv",

@@ -463,7 +463,7 @@ hold pipe 0 in the low half.
 Port                   Dir  Width  Function
 =====================  ===  =====  =============================================================
 ``clk``                in   1      Core clock
-``rst_n``              in   1      Core reset, synchronized by the top
+``rst_n``              in   1      Core reset, synchronized by the top, retimed at the pin
 ``scan_en``            in   1      Scan shift enable, also test enable of the clock gates
 ``scan_mode``          in   1      Scan test mode
 ``scan_in``            in   4      Scan chains, stitched in layout
@@ -503,25 +503,90 @@ The lane has 163 input and 168 output pins, 331 in all, on a 908 um edge.
 6.2 Timing at the lane ports
 ----------------------------
 
-Each lane input is registered once at the pin. A write presented at port cycle
-``t`` is in the delay line at or before edge ``t + W``, and the tap-k read of
-a slot presented at port cycle ``s`` happens at edge ``s + R + k``, with
-``W <= R``. The top issues a slot only when every sample it reads was
-presented at the ``wr_`` ports at least 2 cycles before ``slot_valid``.
+Each lane input, ``rst_n`` included, is registered once at the pin. Cycle
+``t`` below is the port cycle in which an input is presented, and offset
+``n`` is the ``n``-th rising edge after it, so offset 1 loads the lane's port
+registers and an output said to change at offset ``n`` is seen at the port in
+cycle ``t + n``. The constants are set in ``pfb_pkg``: ``W = R = B = 3``,
+``LANE_LATENCY = 15`` and ``LANE_ENERGY_LATENCY = 2``.
 
-The bank reads of a pipe happen at edges ``s + B + 2j``, ``j`` = 0 to 3, for a
-slot presented at port cycle ``s``, and a ``cw_`` write presented at port
-cycle ``t`` happens at edge ``t + B`` with the same ``B``. The top does not
-present ``cw_valid`` in a cycle ``s + 2j`` of a live slot of either pipe,
-which the scrub windows of section 4.6 ensure, and the lane asserts that a
-bank write and a read do not meet. A pipe gets a new slot every 8 cycles at
-most.
+A write presented in cycle ``t`` is stored at offset ``W``. The tap-``k`` read
+of a slot presented in cycle ``s`` happens at offset ``R + k`` (``k`` = 0 to
+7) and reads address ``((f - k) mod 8) * 64 + b``, where ``f`` is
+``slot_frame`` and ``b`` is ``slot_branch``. A read returns the word of the
+last write stored at an earlier edge. The top presents every sample that a
+slot reads at least 2 cycles before ``slot_valid``, and never writes an
+address at the edge at which it is read. A delay-line word is decoded as in
+section 3.2. A corrected word gives its corrected data, and an uncorrectable
+word gives its data bits as read.
 
-Results leave a fixed ``LANE_LATENCY`` cycles after ``slot_valid``, set in
-``pfb_pkg``, and the checksum follows one cycle later. The top pairs results
-by their tags and does not depend on the latency. Injection target 0 acts on
-the rounded result register before the CRC, and target 1 on ``res_data`` at
-the port (see Kendal-PFB interface, section 6.3).
+The bank reads of a pipe happen at offsets ``B + 2j``, ``j`` = 0 to 3, for a
+slot presented in cycle ``s``, and read row ``4b + j``. Tap ``2j`` uses bits
+15:0 of row ``j`` and tap ``2j + 1`` bits 31:16. A ``cw_`` write presented in
+cycle ``t`` is stored at offset ``B``. The top does not present ``cw_valid``
+in a cycle ``s + 2j`` of a live slot of either pipe, which the scrub windows of
+section 4.6 ensure, and the lane asserts that a bank write and a read do not
+meet. A pipe gets a new slot every 8 cycles at most, and while both pipes are
+busy their slots start an odd number of cycles apart, so that their bank
+reads and their results never fall in the same cycle.
+
+The result is the sum of the eight products of section 2.1, rounded and
+saturated. Every output of the lane is defined in each cycle as listed below.
+Outputs not listed as always defined hold an undefined value outside the
+cycles given.
+
+==========================  ==========================================================================
+Output                      Value
+==========================  ==========================================================================
+``res_valid[p]``            High at offset ``LANE_LATENCY`` of each slot of pipe ``p``, for one
+                            cycle, and low otherwise. Always defined.
+``res_data``, ``res_*``     In a cycle with ``res_valid[p]`` high, the pipe's result word and the
+                            slot's branch, frame and role. ``res_data`` carries a target 0 or 1
+                            injection (below).
+``chk_valid[p]``            ``res_valid[p]`` delayed by one cycle. Always defined.
+``chk_data``                In a cycle with ``chk_valid[p]`` high, bits ``16p + 15`` to ``16p``
+                            hold the CRC of the pipe's result word before a target 1 injection.
+``nrg_valid``               High at offset ``LANE_ENERGY_LATENCY`` of each ``nrg_take``. Always
+                            defined.
+``nrg_data``                With ``nrg_valid``, the sum modulo 2^36 of ``yI^2 + yQ^2`` over every
+                            primary result (role 0) of frame parity ``nrg_sel`` whose ``res_valid``
+                            was high after the previous take of that parity and no later than the
+                            cycle of this take. Bits 31:0 carry a target 2 injection.
+``ecc_corrected[0]``        High at offset ``R + k + 2`` of each tap-``k`` read, of either pipe,
+                            that found a single error. Always defined.
+``ecc_uncorrected[0]``      As ``ecc_corrected[0]``, for an uncorrectable word.
+``ecc_corrected[1]``        High at offset ``B + 2j + 2`` of each bank read that found a single
+                            error. Always defined.
+``ecc_uncorrected[1]``      As ``ecc_corrected[1]``, for an uncorrectable row.
+``inj_hit``                 High for one cycle for each injection that acted (below). Always
+                            defined.
+==========================  ==========================================================================
+
+An injection acts when ``inj_en`` is high and ``inj_mask`` is not zero. Its
+inputs are sampled in the cycle given below, relative to the slot's cycle
+``s`` or the take's cycle ``t``, and ``inj_hit`` rises at the offset given.
+
+======  ==========================  =========================  ==========================================
+Target  Acts on                     Inputs sampled in cycle    ``inj_hit`` at
+======  ==========================  =========================  ==========================================
+0       Rounded result of every     ``s + 12``                 Offset ``LANE_LATENCY - 1`` of the slot,
+        slot of branch                                         one cycle before ``res_valid``
+        ``inj_branch``, before the
+        checksum and the energy
+1       ``res_data`` of a primary   ``s + 13``                 Offset ``LANE_LATENCY``, with ``res_valid``
+        result of branch
+        ``inj_branch`` at the port
+2       ``nrg_data[31:0]`` of a     ``t``                      Offset ``LANE_ENERGY_LATENCY``, with
+        report                                                 ``nrg_valid``
+3       Nothing                     n/a                        Never
+======  ==========================  =========================  ==========================================
+
+While ``rst_n`` is low the lane's valid outputs, ``ecc_*`` and ``inj_hit`` are
+low. The top releases ``rst_n`` synchronously. Inputs presented in the first
+cycle with ``rst_n`` high are dropped, because the lane's own reset ends one
+edge later, and inputs from the second cycle on are taken. The top presents no
+write, slot, take or row in that first cycle. The top pairs results by their
+tags and does not depend on the latency.
 
 7 Clocks, resets and modes
 ==========================
@@ -546,7 +611,9 @@ minimum RC, and reported at the typical corner.
 ----------
 
 ``rst_n`` passes through a reset synchronizer on ``clk`` and resets all core
-logic and the four lanes. ``ring_rst_n`` passes through one on ``ring_clk``.
+logic and the four lanes. Each lane retimes the synchronized reset in one flop
+beside its pin, so the lanes leave reset one edge after the top's logic, and
+the top's reset net ends at four flops rather than at the lanes' reset trees. ``ring_rst_n`` passes through one on ``ring_clk``.
 Each asserts asynchronously and is released after two edges. The behaviour of
 each reset alone is given in Kendal-PFB interface, section 7.
 
@@ -663,7 +730,7 @@ Bus channel beside delay lines      118.99 um
 Channels between lanes              29.76 um
 Spine above the lanes               332.88 um (273.12 um needed)
 Keep-out, northeast corner          250 x 250 um
-Die area                            5,635,147 um2
+Die area                            5,635,127 um2
 ==================================  =================================
 
 The channel beside the delay lines carries 196 to 288 nets across each delay

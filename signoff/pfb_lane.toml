@@ -53,12 +53,3 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
-# The lane has no reset synchronizer or test multiplexer of its own: its reset
-# comes synchronized from the top, whose synchronizer obeys scan_mode, and its
-# clock gates open on scan_en. The port is kept so that every partition
-# carries the same test pins.
-[[allow]]
-what = "unread_input"
-names = ["scan_mode"]
-reason = "the lane's reset is synchronized, and bypassed in test mode, by the top; the lane reads no test mode of its own"

@@ -39,6 +39,16 @@ module pfb_lane (
   output logic        inj_hit
 );
 
+  // Reset, retimed beside the pin
+  logic lane_rst_n;
+
+  pfb_reset_retime u_reset (
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .scan_mode (scan_mode),
+    .rst_n_out (lane_rst_n)
+  );
+
   // Port registers
   logic            write_valid;
   logic [8:0]      write_address;
@@ -95,8 +105,8 @@ module pfb_lane (
   assign scan_out = '0;
 
   // Input port registers
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge lane_rst_n) begin
+    if (!lane_rst_n) begin
       write_valid <= 1'b0;
       start <= '0;
       take <= 1'b0;
@@ -143,7 +153,7 @@ module pfb_lane (
 
     pfb_slot_control u_slot (
       .clk           (clk),
-      .rst_n         (rst_n),
+      .rst_n         (lane_rst_n),
       .start         (start[pipe]),
       .start_branch  (start_branch[pipe]),
       .start_frame   (start_frame[pipe]),
@@ -163,7 +173,7 @@ module pfb_lane (
     pfb_delay_line u_line (
       .clk           (clk),
       .read_clk      (pipe_clk[pipe]),
-      .rst_n         (rst_n),
+      .rst_n         (lane_rst_n),
       .write         (write_valid),
       .write_address (write_address),
       .write_data    (write_data),
@@ -180,7 +190,7 @@ module pfb_lane (
     pfb_mac_pipe u_mac (
       .clk          (clk),
       .pipe_clk     (pipe_clk[pipe]),
-      .rst_n        (rst_n),
+      .rst_n        (lane_rst_n),
       .tap_valid    (tap_valid[pipe]),
       .tap          (tap[pipe]),
       .sample       (sample[pipe]),
@@ -219,7 +229,7 @@ module pfb_lane (
   // Coefficient bank, pipes on alternate cycles
   pfb_coef_bank u_bank (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (lane_rst_n),
     .read          (bank_read),
     .read_row      (bank_row),
     .write         (row_write),
@@ -241,7 +251,7 @@ module pfb_lane (
   pfb_checksum_energy u_check (
     .clk          (clk),
     .check_clk    (check_clk),
-    .rst_n        (rst_n),
+    .rst_n        (lane_rst_n),
     .result_valid (result_valid),
     .result       (result),
     .primary      (primary),
@@ -259,8 +269,8 @@ module pfb_lane (
   );
 
   // Output port registers
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge lane_rst_n) begin
+    if (!lane_rst_n) begin
       res_valid <= '0;
       ecc_corrected <= '0;
       ecc_uncorrected <= '0;
@@ -277,7 +287,7 @@ module pfb_lane (
 
   // Checksum follows its result by one cycle
   for (genvar pipe = 0; pipe < 2; pipe++) begin : g_check_order
-    checksum_after_result : assert property (@(posedge clk) disable iff (!rst_n) chk_valid[pipe] == $past(res_valid[pipe]));
+    checksum_after_result : assert property (@(posedge clk) disable iff (!lane_rst_n) chk_valid[pipe] == $past(res_valid[pipe]));
   end
 
 endmodule
