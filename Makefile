@@ -184,12 +184,17 @@ $(BUILD)/lane_place.png: $(BUILD)/picture.hash
 check-floorplan-lane: $(BUILD)/3_place.def
 	python3 scripts/check_floorplan.py --def $< --settings flow/lane/settings.tcl
 
-# The check must fail on a lane whose delay line is turned by 90 degrees, on a
-# DEF cut short and on one that is missing.
+# The check must fail on a lane whose delay line is turned by 90 degrees, on
+# one whose bank capture register for A_DOUT[10] lies 500 um from its pin, on
+# a DEF cut short and on one that is missing.
 test-check-floorplan: $(BUILD)/3_place.def
 	sed -E '0,/RM_IHPSG13_2P_512x32_c2_bm_bist \+ (FIXED|FIRM|PLACED) \( ([0-9]+) ([0-9]+) \) N/s//RM_IHPSG13_2P_512x32_c2_bm_bist + \1 ( \2 \3 ) E/' \
 	    $< > $(BUILD)/turned_macro.def
 	! python3 scripts/check_floorplan.py --def $(BUILD)/turned_macro.def --settings flow/lane/settings.tcl
+	sed -E 's/^( *- u_bank\.captured\\\[10\\\]\S* \S+ \+ PLACED \( )[0-9]+ [0-9]+/\1400000 700000/' $< > $(BUILD)/far_capture.def
+	! cmp -s $< $(BUILD)/far_capture.def
+	! python3 scripts/check_floorplan.py --def $(BUILD)/far_capture.def --settings flow/lane/settings.tcl > $(BUILD)/far_capture.log
+	grep 'FAIL  capture registers .* from u_bank.u_sram/A_DOUT\[10\]' $(BUILD)/far_capture.log
 	head -c 200000 $< > $(BUILD)/cut_short.def
 	! python3 scripts/check_floorplan.py --def $(BUILD)/cut_short.def --settings flow/lane/settings.tcl
 	rm -f $(BUILD)/missing.def

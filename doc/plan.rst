@@ -778,8 +778,14 @@ Coefficient bank             Orientation MX, pins up, at the south edge
 ===========================  ===============================================================
 
 Buses cross only the delay lines, which leave 118.99 um beside them at the
-frozen outline. The macro output registers are placed beside the macros' pins, and no
-macro is rotated by 90 degrees.
+frozen outline. No macro is rotated by 90 degrees.
+
+The read paths start at the SRAMs' clock-to-output, the slowest arc of the
+block, so each macro output register is fixed before placement in the second
+row outside the macro's halo, centred on its pin. The first row is left to the
+SRAM's input registers and their hold cells. The floorplan check holds every
+SRAM output pin to within 40 um of its register, pin centre to register
+centre along both axes, at both levels.
 
 8.6 Clock tree
 --------------

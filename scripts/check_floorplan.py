@@ -351,6 +351,89 @@ def check_port_registers(layout, settings, sizes, report):
                   + (f"; {len(far)} farther" if far else "") + (f"; none behind {' '.join(missing[:3])}" if missing else ""))
 
 
+# Output pins of an SRAM, as boxes about the macro's origin
+def read_output_pins(paths, masters):
+    pins = {}
+    for path in paths:
+        text = Path(path).read_text()
+        for name, body in re.findall(r"^MACRO\s+(\S+)(.*?)^END\s+\1", text, re.M | re.S):
+            if name not in masters:
+                continue
+            for pin, pin_body in re.findall(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1", body, re.M | re.S):
+                if not re.search(r"DIRECTION\s+OUTPUT", pin_body):
+                    continue
+                found = re.search(r"RECT\s+([\d.-]+)\s+([\d.-]+)\s+([\d.-]+)\s+([\d.-]+)", pin_body)
+                if found:
+                    pins[(name, pin)] = tuple(float(v) for v in found.groups())
+    return pins
+
+
+# A point of a macro's own frame where the macro is placed
+def placed_point(component, sizes, point):
+    master, _, x, y, orient = component
+    width, height = sizes[master]
+    px, py = point
+    local = {"N": (px, py), "FS": (px, height - py), "S": (width - px, height - py),
+             "FN": (width - px, py)}.get(orient)
+    if local is None:
+        raise Unreadable(f"{master} placed turned ({orient})")
+    return (x + local[0], y + local[1])
+
+
+# Each SRAM output pin that is read must reach its capture register, through
+# buffers and inverters only, within the distance that the settings allow.
+def check_capture_registers(layout, settings, sizes, pin_boxes, report):
+    components = layout["components"]
+    pin_net = {(i, p): net for net, connections in layout["nets"].items() for i, p in connections}
+    passing = {}
+    for name, component in components.items():
+        if re.match(r"sg13g2_(buf|dlygate)", component[0]):
+            passing[name] = ("A", "X")
+        elif re.match(r"sg13g2_inv_", component[0]):
+            passing[name] = ("A", "Y")
+
+    def registers_behind(net):
+        found, seen, queue = [], set(), [net]
+        while queue:
+            current = queue.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for instance, pin in layout["nets"].get(current, []):
+                master = components.get(instance, ("",))[0]
+                if re.match(r"sg13g2_s?dfr", master) and pin == "D":
+                    found.append(instance)
+                elif instance in passing and pin == passing[instance][0]:
+                    queue.append(pin_net.get((instance, passing[instance][1]), ""))
+        return found
+
+    limit = float(settings["capture_distance_max"])
+    distances, missing, read = [], [], 0
+    for macro, component in sorted(components.items()):
+        for (master, pin), box in pin_boxes.items():
+            if master != component[0] or (macro, pin) not in pin_net:
+                continue
+            if len(layout["nets"].get(pin_net[(macro, pin)], [])) < 2:
+                continue
+            read += 1
+            at = placed_point(component, sizes, ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2))
+            registers = registers_behind(pin_net[(macro, pin)])
+            if not registers:
+                missing.append(f"{macro}/{pin}")
+                continue
+            centre = lambda r: ((box_of(components[r], sizes)[0] + box_of(components[r], sizes)[2]) / 2,
+                                (box_of(components[r], sizes)[1] + box_of(components[r], sizes)[3]) / 2)
+            nearest = min(abs(centre(r)[0] - at[0]) + abs(centre(r)[1] - at[1]) for r in registers)
+            distances.append((nearest, f"{macro}/{pin}"))
+    far = sorted((d for d in distances if d[0] > limit), reverse=True)
+    worst = max(distances) if distances else (0.0, "none")
+    report.result("capture registers", read > 0 and not far and not missing,
+                  f"{len(distances)} SRAM outputs, farthest register {worst[0]:.1f} um from {worst[1]}, "
+                  f"at most {limit:.0f} um"
+                  + (f"; {len(far)} farther" if far else "") + (f"; none behind {' '.join(missing[:3])}" if missing else "")
+                  + ("; no SRAM output is read" if not read else ""))
+
+
 def check_layers(layout, settings, report):
     order = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
     top = settings["top_signal_layer"]
@@ -765,6 +848,9 @@ def check_top(arguments):
     if arguments.before_placement:
         print("SKIP  scan chains            not checked: the chains are not stitched yet")
     else:
+        check_capture_registers(layout, settings, sizes,
+                                read_output_pins(lefs[2:4], {settings["golden_store_master"], settings["reorder_master"]}),
+                                report)
         check_top_scan(layout, settings, lanes, report)
 
     print(f"{arguments.def_file}: {report.failures} failed, {report.misses} missed")
@@ -806,6 +892,8 @@ def check_lane(arguments):
         print("SKIP  scan chains            not checked: the chains are not stitched yet")
     else:
         check_port_registers(layout, settings, sizes, report)
+        check_capture_registers(layout, settings, sizes,
+                                read_output_pins(lefs[2:], {settings["delay_line_master"], settings["bank_master"]}), report)
         check_scan(layout, settings, report)
 
     print(f"{arguments.def_file}: {report.failures} failed")

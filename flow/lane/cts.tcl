@@ -10,6 +10,7 @@ source flow/common/scenes.tcl
 source flow/common/clock_trunk.tcl
 source flow/common/hold.tcl
 source flow/common/checks.tcl
+source flow/common/fences.tcl
 
 read_db $::env(BUILD)/3_place.odb
 set modes [list func $::env(SDC_FUNC) shift $::env(SDC_SHIFT)]
@@ -61,7 +62,9 @@ reread_mode_scenes $modes
 estimate_parasitics -placement
 report_scene_slacks 4_cts_tree $::env(BUILD)/slack.txt
 
+hold_fenced_registers 1
 repair_timing -setup -setup_margin $cts_setup_margin -skip_pin_swap
+hold_fenced_registers 0
 repair_timing -hold -hold_margin $cts_hold_margin -setup_margin $cts_setup_margin
 pad_hold_ends $cts_hold_margin $hold_pad_cell $hold_pad_reserve $hold_pad_rounds
 detailed_placement

@@ -6,12 +6,21 @@ source flow/lane/settings.tcl
 source flow/common/libraries.tcl
 source flow/common/scan.tcl
 source flow/common/checks.tcl
+source flow/common/capture.tcl
 
 read_db $::env(BUILD)/2_2_pdn.odb
 read_sdc $::env(SDC_FUNC)
 
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# -----------------------------------------------------------------------------
+# SRAM output registers
+# -----------------------------------------------------------------------------
+# The read paths start at the SRAMs' slow clock-to-output, so their capture
+# registers are fixed beside the pins before the rest is placed around them.
+
+set capture [place_capture_registers [list $delay_line_master $bank_master] $macro_halo]
 
 # -----------------------------------------------------------------------------
 # First placement
@@ -42,6 +51,7 @@ estimate_parasitics -placement
 repair_design
 global_connect
 
+release_capture_registers $capture
 detailed_placement
 check_placement -verbose
 

@@ -9,6 +9,7 @@ source flow/common/libraries.tcl
 source flow/common/scenes.tcl
 source flow/common/clock_trunk.tcl
 source flow/common/hold.tcl
+source flow/common/fences.tcl
 
 read_db $::env(BUILD)/4_cts.odb
 set modes [list func $::env(SDC_FUNC) shift $::env(SDC_SHIFT)]
@@ -35,8 +36,10 @@ report_scene_slacks 5_1_groute_first $::env(BUILD)/slack.txt
 # -----------------------------------------------------------------------------
 
 global_route -start_incremental
+hold_fenced_registers 1
 repair_design
 repair_timing -setup -setup_margin $groute_setup_margin -skip_pin_swap
+hold_fenced_registers 0
 repair_timing -hold -hold_margin $groute_hold_margin -setup_margin $groute_setup_margin
 pad_hold_ends $groute_hold_margin $hold_pad_cell $hold_pad_reserve $hold_pad_rounds
 detailed_placement

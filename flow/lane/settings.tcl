@@ -43,6 +43,9 @@ set pin_group_gap        4.80
 # Port registers lie this close to their pins
 set port_distance_max    50.0
 
+# SRAM output capture registers lie this close to their pins
+set capture_distance_max 40.0
+
 # -----------------------------------------------------------------------------
 # Power grid
 # -----------------------------------------------------------------------------

@@ -6,6 +6,7 @@ source flow/top/settings.tcl
 source flow/common/libraries.tcl
 source flow/common/scan.tcl
 source flow/common/checks.tcl
+source flow/common/capture.tcl
 
 read_lef $::env(LANE_LEF)
 if {[info exists ::env(LANE_LIB)] && [file exists $::env(LANE_LIB)]} {
@@ -16,6 +17,14 @@ read_sdc $::env(SDC_FUNC)
 
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# -----------------------------------------------------------------------------
+# SRAM output registers
+# -----------------------------------------------------------------------------
+# The read paths start at the SRAMs' slow clock-to-output, so their capture
+# registers are fixed beside the pins before the rest is placed around them.
+
+set capture [place_capture_registers [list $golden_store_master $reorder_master] $macro_halo]
 
 # -----------------------------------------------------------------------------
 # First placement
@@ -90,6 +99,7 @@ estimate_parasitics -placement
 repair_design
 global_connect
 
+release_capture_registers $capture
 detailed_placement
 check_placement -verbose
 

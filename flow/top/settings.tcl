@@ -33,6 +33,9 @@ set macro_halo             5.0
 set row_min_width          10.0
 set keepout_halo           5.0
 
+# SRAM output capture registers lie this close to their pins
+set capture_distance_max   40.0
+
 # -----------------------------------------------------------------------------
 # Pins
 # -----------------------------------------------------------------------------
