@@ -53,3 +53,26 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# Faults planted in a copy of the project, each caught by one of the
+# project's own checks
+[[fault]]
+name = "capture_register_far"
+build = "python3 tests/cases/faults/plant.py move-register build/pfb_lane/3_place.def 'u_bank.captured\\[10\\]' 400000 700000"
+command = "python3 scripts/check_floorplan.py --def build/pfb_lane/3_place.def --settings flow/lane/settings.tcl"
+says = "FAIL  capture registers"
+needs = ["build/pfb_lane/3_place.def"]
+
+[[fault]]
+name = "clock_trunk_narrow"
+build = "python3 tests/cases/faults/plant.py strip-trunk-rule build/pfb_lane/6_final.def"
+command = "python3 scripts/check_clock_trunk.py --tech-lef $FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef --cell-lef $FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef --port clk --factor 2 --def build/pfb_lane/6_final.def"
+says = "check_clock_trunk: FAIL"
+needs = ["build/pfb_lane/6_final.def"]
+
+[[fault]]
+name = "scan_input_tied"
+build = "python3 tests/cases/faults/plant.py tie-scan-input build/pfb_lane/pfb_lane.v"
+command = "make scan-shift-lane THREADS=4"
+says = "leads from"
+needs = ["build/pfb_lane/pfb_lane.v"]

@@ -186,3 +186,22 @@ reason = "scan flops are swapped in after the floorplan and stitched after the f
 # at a release; the extra rules ran on each lane's GDS with the lane's own run.
 [decks]
 extra_rules = false
+
+# Faults planted in a copy of the project, each caught by the bench or by one
+# of the project's own checks
+[[fault]]
+patch = "tests/cases/faults/alarm_three_cycles_late.patch"
+fails = "bench"
+
+[[fault]]
+name = "alarm_reset_lost"
+patch = "tests/cases/faults/alarm_reset_lost.patch"
+command = "make xcheck THREADS=4"
+says = "alarm_mismatch, alarm_energy, alarm_ecc, alarm_lane unknown"
+
+[[fault]]
+name = "capture_register_far"
+build = "python3 tests/cases/faults/plant.py move-register build/pfb_top/3_place.def 'u_reorder.captured\\[5\\]' 400000 700000"
+command = "python3 scripts/check_floorplan.py --level top --settings flow/top/settings.tcl --lane-lef build/pfb_lane/pfb_lane.lef --lane-def build/pfb_lane/6_final.def --lane-settings flow/lane/settings.tcl --def build/pfb_top/3_place.def"
+says = "FAIL  capture registers"
+needs = ["build/pfb_top/3_place.def", "build/pfb_lane/pfb_lane.lef", "build/pfb_lane/6_final.def"]

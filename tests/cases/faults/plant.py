@@ -1,0 +1,48 @@
+#!/usr/bin/env python3
+# -----------------------------------------------------------------------------
+# plant.py    Plants deliberate test bugs in built layout files
+# -----------------------------------------------------------------------------
+# deliberate test bug: each command damages one built file in place, so that
+# the project's own check of that file must fail. Sign-off's fault check runs
+# it in a copy of the project.
+
+import re
+import sys
+from pathlib import Path
+
+
+def move_register(path, register, x, y):
+    text = Path(path).read_text()
+    pattern = rf"^( *- {re.escape(register)}\S* \S+ \+ PLACED \( )-?\d+ -?\d+"
+    changed, count = re.subn(pattern, rf"\g<1>{x} {y}", text, count=1, flags=re.M)
+    return changed, count
+
+
+def strip_trunk_rule(path):
+    text = Path(path).read_text()
+    return re.subn(r" \+ NONDEFAULTRULE [A-Za-z_]+", "", text)
+
+
+def tie_scan_input(path):
+    text = Path(path).read_text()
+    return re.subn(r"\.SCD\([^)]*\)", ".SCD(1'b0)", text, count=1)
+
+
+def main():
+    command, path = sys.argv[1], sys.argv[2]
+    if command == "move-register":
+        changed, count = move_register(path, sys.argv[3], int(sys.argv[4]), int(sys.argv[5]))
+    elif command == "strip-trunk-rule":
+        changed, count = strip_trunk_rule(path)
+    elif command == "tie-scan-input":
+        changed, count = tie_scan_input(path)
+    else:
+        sys.exit(f"plant: unknown command {command}")
+    if count == 0:
+        sys.exit(f"plant: {command} found nothing to change in {path}")
+    Path(path).write_text(changed)
+    print(f"plant: {command} changed {count} places in {path}")
+
+
+if __name__ == "__main__":
+    main()
