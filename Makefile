@@ -372,6 +372,12 @@ $(TOP_BUILD)/top_place.png: $(TOP_BUILD)/picture.hash
 	    $(PICTURE) flow/common/picture.tcl 2>&1 | tee $(TOP_BUILD)/picture.log
 	test -s $@
 
+# The picture in the plan's floorplan section, of the routed lane, is made by
+# this rule.
+doc/pfb_lane_layout.png: $(LANE_BUILD)/6_final.def flow/common/picture.tcl
+	MACROS='$(MACROS)' DEF=$< IMAGE=$@ IMAGE_WIDTH=400 $(PICTURE) flow/common/picture.tcl 2>&1 | tee $(LANE_BUILD)/picture_final.log
+	test -s $@
+
 # The picture in the README, of the routed top, is made by this rule.
 doc/pfb_top_layout.png: $(TOP_BUILD)/6_final.def flow/common/picture.tcl
 	MACROS='$(TOP_MACROS)' BLOCK_LEFS=$(LANE_LEF) DEF=$< IMAGE=$@ \

@@ -777,6 +777,13 @@ Coefficient band             Bank decode and write path
 Coefficient bank             Orientation MX, pins up, at the south edge
 ===========================  ===============================================================
 
+The routed lane is shown below, north at the top, with the port registers
+under the north edge and the bus channel to the east of the delay lines.
+
+.. image:: pfb_lane_layout.png
+   :width: 300
+   :alt: Routed lane, delay line 0, MAC band, delay line 1, coefficient band and bank from north to south
+
 Buses cross only the delay lines, which leave 118.99 um beside them at the
 frozen outline. No macro is rotated by 90 degrees.
 

@@ -29,4 +29,8 @@ set hidden {}
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2} {
     lappend hidden -display_option [list Layers/$layer false]
 }
-save_image -width 1400 {*}$hidden $::env(IMAGE)
+set width 1400
+if {[info exists ::env(IMAGE_WIDTH)]} {
+    set width $::env(IMAGE_WIDTH)
+}
+save_image -width $width {*}$hidden $::env(IMAGE)
