@@ -531,11 +531,30 @@ def read_currents(path):
                                  row[3], float(row[4]), float(row[5]), float(row[6])))
                 except ValueError:
                     raise CheckError(f"{path}:{line}: not a number in {row}")
+        # A file cut inside its last number still parses, so a whole file
+        # must end with the solver's newline.
+        with open(path, "rb") as handle:
+            handle.seek(0, 2)
+            if handle.tell() > 0:
+                handle.seek(-1, 2)
+                if handle.read(1) != b"\n":
+                    raise CheckError(f"{path}:{len(rows) + 1}: no newline at the end, so its fields may be cut short")
     except OSError as error:
         raise CheckError(str(error))
     if not rows:
         raise CheckError(f"{path}: no segments")
     return rows
+
+
+# Segments of the net that the solver's log counts, where the run kept its log
+def solver_resistors(run, net):
+    path = Path(run) / "ir" / f"{net}.log"
+    if not path.is_file():
+        return None
+    match = re.search(r"^Number of resistors\s*:\s*(\d+)", path.read_text(), re.M)
+    if match is None:
+        raise CheckError(f"{path}: no count of resistors, so the solver's run is incomplete")
+    return int(match.group(1))
 
 
 def check_net(name, path, net, known_vias, pins, technology, args):
@@ -633,7 +652,12 @@ def main():
             if not path.is_file():
                 raise CheckError(f"no currents for {name}: {path} is missing")
             pins = pin_shapes(nets[name], components, masters)
-            items += check_net(name, path, nets[name], known_vias, pins, technology, args)
+            found = check_net(name, path, nets[name], known_vias, pins, technology, args)
+            resistors = solver_resistors(run, name)
+            if resistors is not None and len(found) != resistors:
+                raise CheckError(f"{path}: {len(found)} segments of the {resistors} resistors that the solver's log "
+                                 f"counts; the file is incomplete")
+            items += found
     except CheckError as error:
         print(f"em_check: {error}", file=sys.stderr)
         return 2

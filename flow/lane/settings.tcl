@@ -139,3 +139,7 @@ set droute_end_iter      64
 # Plain fill only: the kit's decap cells break rule M1.b.
 set filler_cells         {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set extraction_rules     IHP_rcx_patterns.rules
+
+# Capacitance of the extracted wires at the slow and fast corners, as sign-off
+# reads them
+set wire_capacitance_factors {slow 1.12 fast 0.88}

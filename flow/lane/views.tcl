@@ -9,6 +9,7 @@ set library_corners [list $corner]
 
 source flow/lane/settings.tcl
 source flow/common/libraries.tcl
+source flow/common/handoff.tcl
 
 read_db $::env(BUILD)/6_final.odb
 
@@ -18,10 +19,16 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_VIEWS)
 set_propagated_clock [all_clocks]
 
+# The corner's own SPEF where VIEWS_SPEF names one, else the nominal one
+set spef $::env(BUILD)/6_final.spef
+if {[info exists ::env(VIEWS_SPEF)]} {
+    set spef $::env(VIEWS_SPEF)
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
-read_spef $::env(BUILD)/6_final.spef
+read_spef $spef
 
 report_worst_slack -max
 report_worst_slack -min
 write_timing_model -library_name $::env(DESIGN)_$corner -cell_name $::env(DESIGN) \
-    $::env(BUILD)/$::env(DESIGN)_$corner.lib
+    $views_out/$::env(DESIGN)_$corner.lib
+mark_view $views_out/$::env(DESIGN)_$corner.lib

@@ -10,7 +10,7 @@ source flow/top/lane_views.tcl
 source flow/common/scenes.tcl
 source flow/common/checks.tcl
 
-read_db $::env(BUILD)/5_2_route.odb
+read_db $::env(BUILD)/5_3_eco.odb
 set modes [list func $::env(SDC_FUNC) shift $::env(SDC_SHIFT)]
 read_mode_scenes $modes
 reread_mode_scenes $modes

@@ -169,6 +169,17 @@ set antenna_ratio_margin   30
 set droute_end_iter        64
 
 # -----------------------------------------------------------------------------
+# Repair on the routed wires
+# -----------------------------------------------------------------------------
+
+# The routed top is timed on its own extraction at sign-off's corner factors,
+# so the margins only cover the difference between the two extractions.
+set eco_slew_margin        10
+set eco_cap_margin         10
+set eco_setup_margin       0.05
+set eco_hold_margin        0.05
+
+# -----------------------------------------------------------------------------
 # Finishing
 # -----------------------------------------------------------------------------
 

@@ -1,0 +1,17 @@
+# -----------------------------------------------------------------------------
+# extract.tcl    Parasitics of the routed top by corner
+# -----------------------------------------------------------------------------
+
+source flow/top/settings.tcl
+source flow/common/libraries.tcl
+source flow/common/handoff.tcl
+
+read_lef $::env(LANE_LEF)
+read_db $::env(BUILD)/6_final.odb
+
+# The lanes are blocks here, so the top's SPEF stops at their pins.
+source $::env(PLATFORM_DIR)/setRC.tcl
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/$extraction_rules
+write_spef $::env(SPEF_NOMINAL)
+
+write_corner_spefs $::env(SPEF_NOMINAL) $views_out/$::env(DESIGN) $wire_capacitance_factors
