@@ -72,7 +72,8 @@
       "+test=pause",
       "+test=backpressure +seed=3",
       "+test=ring",
-      "+test=rollover"
+      "+test=rollover",
+      "+test=scrub +seed=4"
     ]
   },
   "spec": "doc/plan.rst",

@@ -97,7 +97,9 @@ the enable. Every output frame ``f`` is sent as 64 words in branch order, word
 ``b`` holding ``{y_I(f, b), y_Q(f, b)}``, with ``fft_first`` high on word 0.
 A word is transferred in a cycle with ``fft_valid`` and ``fft_ready`` both
 high. ``fft_valid`` stays high and the word stays unchanged until it is
-transferred. Frames leave in input order.
+transferred. Frames leave in input order. While ``fft_valid`` is low,
+``fft_first`` and ``fft_data`` keep the last word transferred, and they are 0
+from a core reset until the first word is presented.
 
 The output reorder buffer holds four frames. A frame is given a buffer before
 its first result is written, and a buffer is freed when word 63 of its frame
@@ -165,6 +167,12 @@ forwards a request with a non-zero ``HOP`` with ``HOP`` decremented, and
 forwards every response unchanged. A forwarded byte leaves on ``ring_out``
 two ``ring_clk`` cycles after it arrived. The response to an own request
 leaves within 16 ``ring_clk`` cycles of the request's last byte.
+
+An own request reaches the core at the second ``ring_clk`` edge after the edge
+that samples its last byte. The core does the access at the third rising edge
+of ``clk`` after that, or at the fourth when the synchronizer resolves late. A
+read returns the register as it stands after that edge, and a write takes
+effect at the next edge.
 
 The ring master keeps at most one request outstanding on the whole ring. A
 byte that arrives while this block is sending a response is dropped.
@@ -248,6 +256,21 @@ hold until software rewrites the word.
 been reached. ``STATUS.SCRUB_DONE`` is set once a complete scrub pass has
 written every bank row of every lane since the last core reset.
 
+A scrub pass is counted when its last row has been issued to the lanes, and
+``SCRUB_COUNT`` and ``STATUS.SCRUB_DONE`` change at that ``clk`` edge. The
+edge follows from the scrub windows of Kendal-PFB plan, section 4.6, as listed
+below. The figures for a disabled filter hold while no ring access reaches the
+golden store.
+
+========  ======================================================================
+Filter    Pass counted at
+========  ======================================================================
+Disabled  The 521st rising ``clk`` edge after a core reset ends for the first
+          pass, and every 512 cycles after that
+Running   The end of the scrub window that writes the pass's last row, 12 cycles
+          after slot time 15 starts, so a pass takes 64 sequencer frames
+========  ======================================================================
+
 6.3 Error injection
 -------------------
 
@@ -300,7 +323,14 @@ access that is in progress when the core reset asserts completes with status
 completes with status 0.
 
 The first request or sample in the first cycle after a reset ends is taken
-normally.
+normally. A core reset leaves ``CTRL.ENABLE`` low, so samples stay dropped
+until software sets it.
+
+The ring controller sees the core reset through its own synchronizer on
+``ring_clk``. A register request whose last byte is sampled before ``rst_n``
+rises completes with status 1 and is not done. A request whose last byte is
+sampled at the first ``ring_clk`` edge after ``rst_n`` rises, or later, is
+taken normally, from the second edge on if the synchronizer resolves late.
 
 8 Concurrent requests
 =====================

@@ -944,6 +944,86 @@ def energy_windows(outputs, samples, lanes=LANES, group_delay=4, window=64,
 
 
 # =============================================================================
+# Scrub passes
+# =============================================================================
+
+BANK_ROWS = 256
+WINDOW_ROWS = 4
+ROW_CYCLES = 2
+IDLE_FIRST_ROW = 12
+IDLE_COUNT_LEAD = 1
+RING_REQUEST_EDGES = 2
+CORE_ACCESS_EDGES = 3
+
+
+def window_rows(run, lane):
+    """Port cycles of the scrub writes to `lane`, at j = 0, 2, 4 and 6 of each window."""
+    cycles = []
+    for (_, window_lane), window in sorted(scrub_windows(run).items()):
+        if window_lane == lane:
+            cycles += window[0::ROW_CYCLES]
+    return cycles
+
+
+def window_pass_ends(run, rows_done=0):
+    """Edges at which SCRUB_COUNT steps while the sequencer runs.
+
+    Every scrub window writes four rows to each lane, and a pass is counted at
+    the end of the window that writes its last row, where lane 3 takes the
+    window's fourth row (S15 + 12). `rows_done` rows of the pass in progress
+    were written before the first window.
+    """
+    last_lane = max(LANES)
+    ends = []
+    rows = rows_done
+    for slot in run.slots:
+        if slot.time != SCRUB_SLOT:
+            continue
+        rows += WINDOW_ROWS
+        if rows >= BANK_ROWS:
+            rows -= BANK_ROWS
+            ends.append(slot.start + 2 * last_lane + ROW_CYCLES * (WINDOW_ROWS - 1))
+    return ends
+
+
+def window_pass_frames():
+    """Sequencer frames a pass takes while the sequencer runs."""
+    return BANK_ROWS // WINDOW_ROWS
+
+
+def idle_pass_ends(passes, reset_end=0):
+    """Edges at which SCRUB_COUNT steps while the filter is disabled.
+
+    Row 0 reaches the lanes IDLE_FIRST_ROW cycles after the core reset ends,
+    a row follows every 2 cycles, and a pass is counted as its last row
+    leaves the spine, one cycle before it reaches the lanes.
+    """
+    last_row = IDLE_FIRST_ROW + ROW_CYCLES * (BANK_ROWS - 1)
+    pass_cycles = ROW_CYCLES * BANK_ROWS
+    return [reset_end + last_row - IDLE_COUNT_LEAD + pass_cycles * n for n in range(passes)]
+
+
+def scrub_count(edge, ends):
+    """SCRUB_COUNT as it stands after `edge`."""
+    return sum(end <= edge for end in ends) & 0xFFFF
+
+
+def access_edge(last_byte_ns, ring_period_ns, clk_first_ns, clk_period_ns):
+    """Index of the clk edge at which the core does a register access.
+
+    The request rises two ring_clk edges after the edge that samples its last
+    byte, and the access is done at the third clk edge after that. Clk edge k
+    lies at clk_first_ns + k * clk_period_ns, and no clk edge may coincide with
+    the request's edge.
+    """
+    request = last_byte_ns + RING_REQUEST_EDGES * ring_period_ns
+    position = (request - clk_first_ns) / clk_period_ns
+    if abs(position - round(position)) < 1e-6:
+        raise ValueError("request edge meets a clk edge")
+    return int(np.floor(position)) + CORE_ACCESS_EDGES
+
+
+# =============================================================================
 # Hex files
 # =============================================================================
 

@@ -642,3 +642,61 @@ def test_testbench_noise_case():
     assert len(windows) == 7
     for window in windows:
         assert window.vote is None and not window.alarm
+
+
+# =============================================================================
+# Scrub passes
+# =============================================================================
+
+def test_idle_passes_take_512_cycles():
+    ends = model.idle_pass_ends(3, reset_end=100)
+    assert ends == [621, 1133, 1645]
+    assert model.scrub_count(620, ends) == 0
+    assert model.scrub_count(621, ends) == 1
+    assert model.scrub_count(1644, ends) == 2
+    assert model.scrub_count(5000, ends) == 3
+
+
+def test_scrub_rows_follow_the_windows():
+    run = model.run_sequencer(model.full_rate_writes(model.BRANCHES * 12), 4)
+    starts = [slot.start for slot in run.slots if slot.time == model.SCRUB_SLOT]
+    for lane in model.LANES:
+        rows = model.window_rows(run, lane)
+        assert rows == [start + 2 * lane + j for start in starts for j in (0, 2, 4, 6)]
+
+
+def test_window_passes_take_64_frames():
+    frames = 140
+    run = model.run_sequencer(model.full_rate_writes(model.BRANCHES * (frames + 8)), frames)
+    starts = [slot.start for slot in run.slots if slot.time == model.SCRUB_SLOT]
+    ends = model.window_pass_ends(run)
+    assert model.window_pass_frames() == 64
+    assert len(ends) == 2
+    assert ends[0] == starts[63] + 12
+    assert np.all(np.diff(ends) == 64 * model.SLOT_TIMES * model.SLOT_CYCLES)
+
+
+def test_window_pass_ends_count_rows_already_written():
+    run = model.run_sequencer(model.full_rate_writes(model.BRANCHES * 20), 10)
+    starts = [slot.start for slot in run.slots if slot.time == model.SCRUB_SLOT]
+    assert model.window_pass_ends(run, rows_done=252) == [starts[0] + 12]
+    assert model.window_pass_ends(run, rows_done=250) == [starts[1] + 12]
+    assert model.window_pass_ends(run, rows_done=0) == []
+
+
+def test_window_pass_waits_with_the_sequencer():
+    rng = np.random.default_rng(7)
+    writes = model.gapped_writes(model.BRANCHES * 150, rng, gap_chance=0.05)
+    run = model.run_sequencer(writes, 140)
+    starts = [slot.start for slot in run.slots if slot.time == model.SCRUB_SLOT]
+    ends = model.window_pass_ends(run, rows_done=8)
+    assert ends == [starts[61] + 12, starts[125] + 12]
+    assert ends[1] - ends[0] > 64 * model.SLOT_TIMES * model.SLOT_CYCLES
+
+
+def test_access_edge():
+    # last byte at 1000 ns, request at 1100 ns, clk edges at 3 + 10 k ns
+    assert model.access_edge(1000.0, 50.0, 3.0, 10.0) == 109 + 3
+    assert model.access_edge(1000.0, 50.0, 0.5, 10.0) == 109 + 3
+    with pytest.raises(ValueError):
+        model.access_edge(1000.0, 50.0, 0.0, 10.0)

@@ -77,6 +77,15 @@ module pfb_tb;
   localparam int FORWARD_DELAY  = 2;
   localparam real DRIVE_SKEW    = 0.1;
 
+  // scrub pass edges and register access timing
+  localparam int SCRUB_FIRST_PASS  = 521;
+  localparam int SCRUB_IDLE_PASS   = 512;
+  localparam int SCRUB_WINDOW_PASS = 64;
+  localparam int REQUEST_EDGES     = 2;
+  localparam int ACCESS_EDGES      = 3;
+  localparam int WINDOW_READ_DELAY = 201;
+  localparam int ENABLE_DELAY      = 500;
+
   localparam int SOURCE_RANDOM = 0;
   localparam int SOURCE_NOISE  = 1;
 
@@ -152,6 +161,8 @@ module pfb_tb;
   bit          checks_armed;
   bit          ring_armed;
   longint      cycle;
+  real         cycle_time;
+  real         first_cycle_time;
   longint      ring_cycle;
   int          core_settle;
   int          ring_settle;
@@ -185,6 +196,8 @@ module pfb_tb;
   bit          extreme_inputs;
   bit          overrun_request;
   int          overrun_sent;
+  int          strobes_requested;
+  longint      frame_sample_cycle [0:255];
 
   // output checking
   int          ready_mode;
@@ -201,6 +214,9 @@ module pfb_tb;
   bit          previous_stalled;
   logic [31:0] previous_data;
   logic        previous_first;
+  logic [31:0] held_data;
+  logic        held_first;
+  longint      core_reset_end;
 
   // injected corruption that the checker accepts on one branch
   bit          corrupt_allowed;
@@ -261,6 +277,10 @@ module pfb_tb;
   function automatic void check(input bit condition, input string message);
     if (!condition)
       fail(message);
+  endfunction
+
+  function automatic string pick(input bit condition, input string chosen, input string other);
+    return condition ? chosen : other;
   endfunction
 
   // =========================================================================
@@ -398,7 +418,13 @@ module pfb_tb;
 
   always @(posedge clk) begin
     logic [23:0] value;
-    if (overrun_request && smp_valid) begin
+    if (strobes_requested > 0) begin
+      value = random_word() & 32'hFFFFFF;
+      smp_i <= value[23:12];
+      smp_q <= value[11:0];
+      smp_valid <= 1'b1;
+      strobes_requested--;
+    end else if (overrun_request && smp_valid) begin
       // second strobe in consecutive cycles, which the block must drop
       value = random_word() & 32'hFFFFFF;
       smp_i <= value[23:12];
@@ -413,6 +439,8 @@ module pfb_tb;
           sample_credit = 0;
         end else begin
           value = sample_value(epoch_samples);
+          if (epoch_samples % BRANCHES == 0 && epoch_samples / BRANCHES <= 255)
+            frame_sample_cycle[epoch_samples / BRANCHES] = cycle;
           stream_i[epoch_samples] = value[23:12];
           stream_q[epoch_samples] = value[11:0];
           epoch_samples++;
@@ -501,6 +529,9 @@ module pfb_tb;
   always @(posedge clk) begin
     logic [6:0] alarms;
     cycle++;
+    cycle_time = $realtime;
+    if (cycle == 1)
+      first_cycle_time = cycle_time;
     alarms = {alarm_lane, alarm_ecc, alarm_energy, alarm_mismatch};
 
     // The core stays in reset up to the second edge after rst_n rises.
@@ -509,8 +540,12 @@ module pfb_tb;
         fail("fft_valid not low while the core is in reset");
       if (alarms !== 7'd0)
         fail($sformatf("alarms %b while the core is in reset", alarms));
+      if (fft_first !== 1'b0 || fft_data !== 32'd0)
+        fail($sformatf("fft_first %b, fft_data %08h while the core is in reset", fft_first, fft_data));
       previous_stalled = 1'b0;
       word_index = 0;
+      held_first = 1'b0;
+      held_data = '0;
     end else if (checks_armed) begin
       if ($isunknown(fft_valid) || $isunknown(alarms))
         fail("unknown value on fft_valid or an alarm output");
@@ -518,6 +553,13 @@ module pfb_tb;
       // valid/ready handshake holds its word
       if (previous_stalled && (fft_valid !== 1'b1 || fft_data !== previous_data || fft_first !== previous_first))
         fail("fft_valid dropped or word changed before it was transferred");
+
+      // between words the link keeps the last word transferred
+      if (fft_valid === 1'b0 && (fft_first !== held_first || fft_data !== held_data))
+        fail($sformatf("fft_first %b, fft_data %08h with fft_valid low, last word transferred %b, %08h",
+                       fft_first, fft_data, held_first, held_data));
+      if (fft_valid === 1'b1 && !frame_pending())
+        fail("fft_valid high with no complete frame waiting");
 
       if (fft_valid === 1'b1 && fft_ready === 1'b1) begin
         if (fft_first === 1'b1)
@@ -543,6 +585,10 @@ module pfb_tb;
       previous_stalled = (fft_valid === 1'b1 && fft_ready !== 1'b1);
       previous_data = fft_data;
       previous_first = fft_first;
+      if (fft_valid === 1'b1 && fft_ready === 1'b1) begin
+        held_first = fft_first;
+        held_data = fft_data;
+      end
 
       // alarms hold until CLEAR_ALARMS
       for (int a = 0; a < 7; a++) begin
@@ -579,6 +625,10 @@ module pfb_tb;
 
   function automatic logic [6:0] alarm_ports();
     return {alarm_lane, alarm_ecc, alarm_energy, alarm_mismatch};
+  endfunction
+
+  function automatic bit frame_pending();
+    return epoch_open && (word_index != 0 || frames_received + frames_skipped < frames_due());
   endfunction
 
   // =========================================================================
@@ -733,10 +783,18 @@ module pfb_tb;
   logic [1:0]  access_status;
 
   // Both resets fall at time zero, so that the asynchronous resets act
-  // before the first clock edge whatever state the design starts in
+  // before the first clock edge whatever state the design starts in. Test
+  // mode is held through the first two clk edges, so that the reset reaches
+  // the lanes straight from the pin. A simulator leaves a flop whose
+  // asynchronous reset is low from the start, such as a lane's reset
+  // retiming flop behind the core reset synchronizer, at its random start
+  // value until its first clock edge.
   initial begin
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
+    scan_mode = 1'b1;
+    repeat (2) @(posedge clk);
+    scan_mode = 1'b0;
   end
 
   initial begin
@@ -1006,6 +1064,91 @@ module pfb_tb;
   task automatic wait_until(input real at);
     if (at > $realtime)
       #(at - $realtime);
+  endtask
+
+  // =========================================================================
+  // Timed register reads
+  // =========================================================================
+
+  // Mean clk period as simulated, which can differ from clk_period by the
+  // rounding of each half period to the time precision.
+  function automatic real measured_period();
+    if (cycle < 100)
+      return clk_period;
+    return (cycle_time - first_cycle_time) / real'(cycle - 1);
+  endfunction
+
+  // Latest clk edge at or before the time given, counted as cycle counts them.
+  function automatic longint edge_at(input real at);
+    return cycle + longint'($floor((at - cycle_time) / measured_period()));
+  endfunction
+
+  // A request edge within 0.2 ns of a clk edge leaves the synchronizer's
+  // order to the simulator, so no read is placed there.
+  function automatic bit edge_clear(input real at);
+    real position;
+    real period;
+    period = measured_period();
+    position = (at - cycle_time) / period;
+    position = (position - $floor(position)) * period;
+    return position > 0.2 && position < period - 0.2;
+  endfunction
+
+  // Request edge of a packet whose first byte goes out just after the
+  // ring_clk edge at ring_at. Its last byte is sampled `length` edges later
+  // and the request rises two edges after that.
+  function automatic real request_time(input real ring_at, input int length);
+    return ring_at + (length + REQUEST_EDGES) * RING_PERIOD_NS;
+  endfunction
+
+  function automatic real edge_time(input longint index);
+    return cycle_time + real'(index - cycle) * measured_period();
+  endfunction
+
+  // Sends a request with the first byte going out at once, just after a
+  // ring_clk edge, and returns the core edge of the access.
+  task automatic access_now(input bit write, input logic [7:0] address, input logic [31:0] value,
+                            input string what, output logic [31:0] data, output longint taken);
+    real at;
+    logic [1:0] status;
+    at = request_time($realtime - DRIVE_SKEW, write ? 6 : 2);
+    taken = edge_at(at) + ACCESS_EDGES;
+    fork
+      begin
+        wait_until(at + 0.05);
+        if (cycle + ACCESS_EDGES != taken)
+          fail($sformatf("%s: read predicted at edge %0d, request met edge %0d", what, taken, cycle + ACCESS_EDGES));
+      end
+    join_none
+    access(write, address, value, 1'b1, 1'b1, 32'd0, 32'd0, what, data, status);
+  endtask
+
+  // Reads a register at the core edge nearest to target: the first edge at
+  // or after it when late is set, else the last edge at or before it.
+  task automatic timed_read(input logic [7:0] address, input longint target, input bit late,
+                            input string what, output logic [31:0] data, output longint taken);
+    real ring_at;
+    longint now_edge;
+    longint next_edge;
+    bit placed;
+    placed = 1'b0;
+    taken = -1;
+    data = 'x;
+    while (!placed) begin
+      ring_edge();
+      ring_at = $realtime - DRIVE_SKEW;
+      now_edge = edge_at(request_time(ring_at, 2)) + ACCESS_EDGES;
+      next_edge = edge_at(request_time(ring_at + RING_PERIOD_NS, 2)) + ACCESS_EDGES;
+      if (!late && now_edge > target) begin
+        fail($sformatf("%s: read for edge %0d set up too late", what, target));
+        return;
+      end
+      // an early read whose best edge is unclear goes one ring cycle sooner
+      if (!late && !edge_clear(request_time(ring_at + RING_PERIOD_NS, 2)))
+        next_edge = edge_at(request_time(ring_at + 2 * RING_PERIOD_NS, 2)) + ACCESS_EDGES;
+      placed = edge_clear(request_time(ring_at, 2)) && (late ? now_edge >= target : next_edge > target);
+    end
+    access_now(1'b0, address, 32'd0, what, data, taken);
   endtask
 
   // =========================================================================
@@ -1646,6 +1789,71 @@ module pfb_tb;
     end
   endtask
 
+  // Core reset released around the last byte of a VOTE_LIMIT access. With
+  // first set, rst_n rises in the ring_clk cycle before the edge that samples
+  // the last byte, so the request is the first one after the reset and is
+  // done. Else rst_n rises in the cycle after that edge, and the request
+  // completes with status 1. Samples reach the pins in the last cycle of the
+  // reset and the first after it, where the disabled filter drops them.
+  task automatic core_reset_around_request(input bit write, input bit first);
+    logic [31:0] data;
+    logic [1:0]  status;
+    logic [31:0] value;
+    real ring_at;
+    real release_at;
+    int length;
+    string what;
+    length = write ? 6 : 2;
+    value = 32'd5 + write + 2 * first;
+    what = {pick(write, "VOTE_LIMIT write", "VOTE_LIMIT read"), " whose last byte came at the ",
+            pick(first, "first ring_clk edge after", "last ring_clk edge before"), " rst_n rose"};
+    reg_write(REG_VOTE_LIMIT, 32'd9);
+    ring_edge();
+    core_reset_now();
+    sample_credit = 0;
+    repeat (RESET_CYCLES + 2)
+      ring_edge();
+    ring_at = $realtime - DRIVE_SKEW;
+    release_at = off_edge(ring_at + (length - (first ? 1 : 0)) * RING_PERIOD_NS + RING_PERIOD_NS / 2.0);
+    fork
+      begin
+        wait_until(release_at);
+        rst_n = 1'b1;
+        strobes_requested = 2;
+      end
+    join_none
+    access(write, REG_VOTE_LIMIT, value, 1'b1, 1'b0, 32'd0, 32'd0, what, data, status);
+    check(status == (first ? 2'd0 : 2'd1), $sformatf("%s: status %0d", what, status));
+    if (!write)
+      check(data === (first ? 32'd4 : 32'd0), $sformatf("%s: data %08h", what, data));
+    reg_expect(REG_VOTE_LIMIT, 32'hFFFF_FFFF, (write && first) ? value : 32'd4, {what, ": VOTE_LIMIT"});
+    reg_expect(REG_STATUS, 32'd1 << STATUS_OVERRUN, 32'd0, {what, ": STATUS.OVERRUN after samples at the reset's end"});
+  endtask
+
+  // A read packet one byte longer than a read, whose first byte arrives in
+  // the last cycle of a ring reset. That byte is dropped and the rest is a
+  // read of CTRL, where a block that took it would read ID.
+  task automatic ring_reset_last_cycle(input logic [31:0] control);
+    logic [31:0] data;
+    logic [1:0]  status;
+    int seen;
+    bit arrived;
+    reset_aligned(1'b0, 1'b1);
+    seen = response_count;
+    response_expected = 1'b1;
+    packet_bytes[0] = 8'h00;
+    packet_bytes[1] = 8'h00;
+    packet_bytes[2] = REG_CTRL;
+    ring_edge();
+    ring_send(3, 1'b1);
+    ring_await(seen, RESPONSE_LIMIT + 12, arrived);
+    response_expected = 1'b0;
+    take_response(1'b0, REG_CTRL, arrived, data, status);
+    check(status == 2'd0 && data === control,
+          $sformatf("read whose header came in the last cycle of a ring reset: status %0d, CTRL %08h", status, data));
+    wait_ring_cycles(4);
+  endtask
+
   task automatic run_resets();
     logic [31:0] data;
     logic [1:0]  status;
@@ -1673,6 +1881,7 @@ module pfb_tb;
     ring_reset_drops(8'h00, "GOLD_DATA read");
     ring_reset_drops(8'h01, "request for the next block");
     ring_reset_drops(8'hC0, "response");
+    ring_reset_last_cycle(CTRL_RUN);
 
     phase("core reset alone in mid-traffic at a random phase");
     wait_cycles(random_below(128));
@@ -1690,6 +1899,16 @@ module pfb_tb;
     check_reset_values("after a core reset in traffic");
     stop_samples();
     check_traffic_after_reset("traffic after a core reset");
+
+    phase("core reset in traffic, ending around the last byte of a request");
+    for (int write = 0; write < 2; write++) begin
+      for (int first = 0; first < 2; first++) begin
+        start_traffic();
+        wait_started(1, 14, "traffic before a core reset around a request");
+        core_reset_around_request(write, first);
+      end
+    end
+    check_traffic_after_reset("traffic after the core resets around requests");
 
     phase("both resets together at the minimum length, and overlapping");
     start_traffic();
@@ -1747,6 +1966,188 @@ module pfb_tb;
     check_reset_values("after the core reset sweep");
     wait_scrub_passes();
     check_traffic_after_reset("traffic after the core reset sweep");
+  endtask
+
+  // =========================================================================
+  // Run: scrub
+  // =========================================================================
+
+  function automatic int idle_passes_by(input longint taken);
+    if (taken < core_reset_end + SCRUB_FIRST_PASS)
+      return 0;
+    return int'((taken - core_reset_end - SCRUB_FIRST_PASS) / SCRUB_IDLE_PASS) + 1;
+  endfunction
+
+  // Asserts the core reset and releases it so that it ends `lead` edges
+  // before the core edge of a request of `length` bytes whose first byte
+  // goes out just after the ring_clk edge at send_at.
+  task automatic core_reset_before(input int lead, input int length, output real send_at);
+    longint reset_end;
+    ring_edge();
+    core_reset_now();
+    repeat (RESET_CYCLES + 2)
+      ring_edge();
+    send_at = $realtime - DRIVE_SKEW + $ceil((lead + 8) * measured_period() / RING_PERIOD_NS) * RING_PERIOD_NS;
+    while (!edge_clear(request_time(send_at, length)))
+      send_at += RING_PERIOD_NS;
+    reset_end = edge_at(request_time(send_at, length)) + ACCESS_EDGES - lead;
+    wait_until(off_edge(edge_time(reset_end - RESET_SYNC) + measured_period() / 4.0));
+    rst_n = 1'b1;
+    core_reset_end = cycle + RESET_SYNC;
+    check(core_reset_end == reset_end, $sformatf("rst_n released for edge %0d, the reset ends at %0d",
+                                                 reset_end, core_reset_end));
+  endtask
+
+  // Four reads of STATUS or SCRUB_COUNT after a core reset, each beside the
+  // end of an idle pass. The ring_clk edge of the read of pass exact_pass is
+  // chosen first and rst_n released so that the read lands on the edge just
+  // before that pass end, or with exact_late on the pass end itself. The
+  // other reads fall within six edges of their pass ends on alternate sides.
+  task automatic idle_passes(input int exact_pass, input bit exact_late, inout int early_seen, inout int late_seen);
+    logic [31:0] data;
+    logic [31:0] expected;
+    real read_at;
+    longint pass_end;
+    longint taken;
+    int passes;
+    bit late;
+    bit status_read;
+    string what;
+
+    core_reset_before(SCRUB_FIRST_PASS + SCRUB_IDLE_PASS * (exact_pass - 1) - (exact_late ? 0 : 1), 2, read_at);
+
+    for (int pass = 1; pass <= 4; pass++) begin
+      pass_end = core_reset_end + SCRUB_FIRST_PASS + longint'(SCRUB_IDLE_PASS) * (pass - 1);
+      late = (pass == exact_pass) ? exact_late : (pass + exact_pass + exact_late) % 2 == 1;
+      status_read = pass == 1;
+      what = {pick(status_read, "STATUS", "SCRUB_COUNT"), pick(late, " read after", " read before"),
+              $sformatf(" the end of idle pass %0d", pass)};
+      if (pass == exact_pass) begin
+        while ($realtime - DRIVE_SKEW < read_at - 1.0)
+          ring_edge();
+        access_now(1'b0, status_read ? REG_STATUS : REG_SCRUB_COUNT, 32'd0, what, data, taken);
+        check(taken == pass_end - (late ? 0 : 1), $sformatf("%s: read at edge %0d of %0d", what, taken - pass_end, pass_end));
+      end else begin
+        timed_read(status_read ? REG_STATUS : REG_SCRUB_COUNT, late ? pass_end : pass_end - 1, late, what, data, taken);
+        if (taken < 0)
+          continue;
+      end
+
+      passes = idle_passes_by(taken);
+      if (status_read)
+        expected = (passes > 0) ? 32'd1 << STATUS_SCRUB_DONE : 32'd0;
+      else
+        expected = passes;
+      check(data === expected, $sformatf("%s, %0d edges from it: %08h, expected %08h",
+                                         what, taken - pass_end, data, expected));
+      if (taken - pass_end >= -6 && taken < pass_end)
+        early_seen++;
+      if (taken >= pass_end && taken - pass_end < 6)
+        late_seen++;
+    end
+  endtask
+
+  // The enable is written at a chosen edge late in the first idle pass after
+  // a core reset, so that idle scrubbing leaves a few rows of that pass to
+  // the scrub windows. Shifts of 2 cycles move the count of rows left by one,
+  // and four shifts give the pass's last row each place in its window. The
+  // pass must stay open until the sequencer runs and be counted within the
+  // first windows.
+  task automatic window_pass_alignment(input int shift);
+    logic [31:0] data;
+    real write_at;
+    longint taken;
+    string what;
+    what = $sformatf("enable %0d edges after a core reset", ENABLE_DELAY + 2 * shift + 1);
+    stop_samples();
+    core_reset_before(ENABLE_DELAY + 2 * shift, 6, write_at);
+    while ($realtime - DRIVE_SKEW < write_at - 1.0)
+      ring_edge();
+    access_now(1'b1, REG_CTRL, CTRL_RUN, what, data, taken);
+    filter_enabled = 1'b1;
+    begin_epoch();
+    sample_credit = BRANCHES * (FIRST_FRAME + 8);
+    while (epoch_samples <= BRANCHES * FIRST_FRAME)
+      @(posedge clk);
+    timed_read(REG_SCRUB_COUNT, frame_sample_cycle[FIRST_FRAME] + 16, 1'b1,
+               {what, ": SCRUB_COUNT before the first window"}, data, taken);
+    check(data === 32'd0, $sformatf("%s: SCRUB_COUNT %0d before the first scrub window", what, data));
+    while (epoch_samples <= BRANCHES * (FIRST_FRAME + 5))
+      @(posedge clk);
+    timed_read(REG_SCRUB_COUNT, frame_sample_cycle[FIRST_FRAME + 5] + WINDOW_READ_DELAY, 1'b1,
+               {what, ": SCRUB_COUNT after six windows"}, data, taken);
+    check(data === 32'd1, $sformatf("%s: SCRUB_COUNT %0d after six scrub windows", what, data));
+    stop_samples();
+    drain(what);
+  endtask
+
+  // SCRUB_COUNT once between each pair of scrub windows. A read goes
+  // WINDOW_READ_DELAY cycles after branch 0 of its frame was sent, which is
+  // about 64 cycles after that frame's window ends and 64 before the next
+  // ends, so the small pipeline delays on the way never move a pass over a
+  // read.
+  task automatic window_passes();
+    logic [31:0] count [0:255];
+    longint taken;
+    int first;
+    int last;
+    int steps;
+    int previous_step;
+    configure();
+    enable_filter(CTRL_RUN);
+    first = FIRST_FRAME + 1;
+    last = first + 2 * SCRUB_WINDOW_PASS + 2;
+    sample_credit = BRANCHES * (last + 2);
+    steps = 0;
+    previous_step = -1;
+    for (int frame = first; frame <= last; frame++) begin
+      while (epoch_samples <= BRANCHES * frame)
+        @(posedge clk);
+      timed_read(REG_SCRUB_COUNT, frame_sample_cycle[frame] + WINDOW_READ_DELAY, 1'b1,
+                 $sformatf("SCRUB_COUNT after the window of frame %0d", frame), count[frame], taken);
+      if (frame == first)
+        continue;
+      if (count[frame] != count[frame - 1]) begin
+        check(((count[frame] - count[frame - 1]) & 32'hFFFF) == 1,
+              $sformatf("SCRUB_COUNT went from %0d to %0d in the window of frame %0d",
+                        count[frame - 1], count[frame], frame));
+        if (previous_step >= 0)
+          check(frame - previous_step == SCRUB_WINDOW_PASS,
+                $sformatf("scrub passes ended in the windows of frames %0d and %0d, expected %0d apart",
+                          previous_step, frame, SCRUB_WINDOW_PASS));
+        note($sformatf("scrub pass counted in the window of frame %0d", frame));
+        previous_step = frame;
+        steps++;
+      end
+    end
+    check(steps >= 2, $sformatf("%0d scrub passes counted over %0d windows", steps, last - first));
+    stop_samples();
+    drain("scrub passes in operation");
+  endtask
+
+  task automatic run_scrub();
+    int early_seen;
+    int late_seen;
+    early_seen = 0;
+    late_seen = 0;
+
+    phase("idle scrub passes after core resets, read on both sides of each pass end");
+    idle_passes(1, 1'b0, early_seen, late_seen);
+    idle_passes(1, 1'b1, early_seen, late_seen);
+    idle_passes(3, 1'b0, early_seen, late_seen);
+    idle_passes(3, 1'b1, early_seen, late_seen);
+    note($sformatf("%0d reads up to 6 edges before a pass end, %0d up to 6 after", early_seen, late_seen));
+    check(early_seen >= 4 && late_seen >= 4, "reads did not come within 6 edges of the pass ends");
+
+    phase("idle rows before the enable swept over one scrub window");
+    sample_source = SOURCE_RANDOM;
+    gap_percent = 0;
+    ready_mode = READY_ON;
+    for (int shift = 0; shift < 4; shift++)
+      window_pass_alignment(shift);
+
+    phase("scrub passes in operation, one read between each pair of windows");
+    window_passes();
   endtask
 
   // =========================================================================
@@ -2402,6 +2803,12 @@ module pfb_tb;
     extreme_inputs = 1'b0;
     overrun_request = 1'b0;
     overrun_sent = 0;
+    strobes_requested = 0;
+    cycle_time = 0.0;
+    first_cycle_time = 0.0;
+    core_reset_end = 0;
+    held_data = '0;
+    held_first = 1'b0;
     ready_mode = READY_OFF;
     ready_percent = 100;
     next_frame = FIRST_FRAME;
@@ -2494,7 +2901,7 @@ module pfb_tb;
     start_up();
 
     case (test_name)
-      "workload", "resets", "mismatch", "vote", "energy", "pause", "backpressure", "ring", "rollover":
+      "workload", "resets", "mismatch", "vote", "energy", "pause", "backpressure", "ring", "rollover", "scrub":
         run_started = 1'b1;
       default: begin
         fail($sformatf("no test named %s", test_name));
@@ -2583,6 +2990,14 @@ module pfb_tb;
     wait (run_started);
     if (test_name == "rollover") begin
       run_rollover();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "scrub") begin
+      run_scrub();
       run_finished = 1'b1;
     end
   end
