@@ -533,9 +533,10 @@ MODELS      := $(CELL_MODELS) $(SRAM_MODELS)
 .PHONY: scan-shift scan-shift-lane test-scan-shift xcheck test-xcheck
 
 # The top's placed netlist is written afresh on every call, in a fraction of
-# a second. A routed top netlist takes its place once the flow writes one.
+# a second. The routed top netlist of the hand-off views takes its place once
+# make views has written it.
 SCAN_LANE_NETLIST ?= $(LANE_BUILD)/pfb_lane.v
-SCAN_TOP_NETLIST  ?= $(or $(wildcard $(TOP_BUILD)/6_final.v),$(SCAN_OUT)/pfb_top_placed.v)
+SCAN_TOP_NETLIST  ?= $(or $(wildcard build/views/pfb_top/pfb_top.v),$(SCAN_OUT)/pfb_top_placed.v)
 SCAN_BENCH        := tests/scan/scan_shift_tb.sv
 TRACE_LANE         = python3 tests/scan/trace_chains.py --top pfb_lane --chains 4
 TRACE_TOP          = python3 tests/scan/trace_chains.py --top pfb_top --chains 20 \
