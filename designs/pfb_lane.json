@@ -30,38 +30,26 @@
     "sync": false
   },
   "bench": {
-    "top": "pfb_tb",
+    "top": "pfb_lane_tb",
     "files": [
-      "rtl/top/pfb_branch_map.sv",
-      "rtl/top/pfb_check_compare.sv",
-      "rtl/top/pfb_energy_check.sv",
-      "rtl/top/pfb_golden_store.sv",
-      "rtl/top/pfb_register_file.sv",
-      "rtl/top/pfb_reorder_buffer.sv",
-      "rtl/top/pfb_ring_crossing.sv",
-      "rtl/top/pfb_ring_ctrl.sv",
-      "rtl/top/pfb_sample_fanout.sv",
-      "rtl/top/pfb_scrubber.sv",
-      "rtl/top/pfb_top.sv",
-      "tests/pfb_tb.sv"
+      "tests/lane_tb.sv"
     ],
     "inc": [],
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
-    "instance": "dut.u_lane0",
+    "seconds": 1,
     "plusargs": [
       "+test=workload",
-      "+test=resets +seed=1",
-      "+test=resets +seed=2",
-      "+test=mismatch",
-      "+test=vote",
+      "+test=slots",
+      "+test=ecc_line",
+      "+test=ecc_bank",
       "+test=energy",
-      "+test=pause",
-      "+test=backpressure +seed=3",
-      "+test=ring",
-      "+test=rollover"
+      "+test=inject",
+      "+test=resets_61",
+      "+test=resets_62",
+      "+test=random_71",
+      "+test=random_72"
     ]
   },
   "spec": "doc/plan.rst",

@@ -47,12 +47,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first placement"
 
-# The top's memories, which the lane's bench simulates around it
-[[macro]]
-name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 # Faults planted in a copy of the project, each caught by one of the
 # project's own checks
