@@ -70,3 +70,13 @@ build = "python3 tests/cases/faults/plant.py tie-scan-input build/pfb_lane/pfb_l
 command = "make scan-shift-lane THREADS=4"
 says = "leads from"
 needs = ["build/pfb_lane/pfb_lane.v"]
+
+# The committed abstract and timing views equal the ones that make views
+# builds from the final database
+[[rebuilt]]
+committed = "views/pfb_lane/pfb_lane.lef"
+built = "build/views/pfb_lane/pfb_lane.lef"
+
+[[rebuilt]]
+committed = "views/pfb_lane/pfb_lane_*.lib"
+built = "build/views/pfb_lane/pfb_lane_*.lib"

@@ -205,3 +205,13 @@ build = "python3 tests/cases/faults/plant.py move-register build/pfb_top/3_place
 command = "python3 scripts/check_floorplan.py --level top --settings flow/top/settings.tcl --lane-lef build/pfb_lane/pfb_lane.lef --lane-def build/pfb_lane/6_final.def --lane-settings flow/lane/settings.tcl --def build/pfb_top/3_place.def"
 says = "FAIL  capture registers"
 needs = ["build/pfb_top/3_place.def", "build/pfb_lane/pfb_lane.lef", "build/pfb_lane/6_final.def"]
+
+# The committed abstract and timing views equal the ones that make views
+# builds from the final database
+[[rebuilt]]
+committed = "views/pfb_top/pfb_top.lef"
+built = "build/views/pfb_top/pfb_top.lef"
+
+[[rebuilt]]
+committed = "views/pfb_top/pfb_top_*.lib"
+built = "build/views/pfb_top/pfb_top_*.lib"
