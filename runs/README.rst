@@ -26,4 +26,24 @@ Run  Level           Commit    Stage reached       Slack   TNS    Hold    Overfl
 6    lane            881dd9d   sign-off, OPEN      +0.270  0      +0.050  0         0    806.40 x 1338.12     run06_lane_signoff.rst
 7    top             7b30c10   GDS, sign-off       +0.466  0      +0.146  0         0    3357.12 x 1678.56    run07_top_route.rst
 8    top             a1e5da8   sign-off, OPEN      +0.003  0      +0.118  0         0    3357.12 x 1678.56    run08_top_signoff.rst
+9    lane            c8368d9   GDS, sign-off       +0.871  0      +0.043  0         0    unchanged            run09_reset_capture.rst
+                               timing
+9    top             c8368d9   GDS, sign-off       +0.762  0      +0.138  0         0    unchanged            run09_reset_capture.rst
+                               timing
+10   top             c8368d9   sign-off, stopped   +0.762  0      +0.138  0         0    unchanged            run10_top_gatesim.rst
+11   lane, top       af3e16c   GDS, sign-off       -0.034  -0.03  +0.109  0         0    unchanged            run11_top_eco.rst
+                               timing
+12   top             af3e16c   GDS, sign-off       +0.033  0      +0.120  0         0    unchanged            run11_top_eco.rst
+                               timing
+13   top             af3e16c   GDS with repair,    +0.177  0      +0.109  0         0    unchanged            run11_top_eco.rst
+                               sign-off timing
+14   lane            0c85d49   sign-off, PASS      +0.871  0      +0.043  0         0    806.40 x 1338.12     run14_signoff.rst
+15   top             b7d8fdd   sign-off, OPEN      +0.177  0      +0.109  0         0    3357.12 x 1678.56    run14_signoff.rst
 ===  ==============  ========  ==================  ======  =====  ======  ========  ===  ===================  =====================
+
+Runs 11 and 12 were made from the working tree between commits c8368d9 and
+af3e16c: run 11 with the lane's views by corner, which landed in af3e16c,
+and run 12 with larger repair margins at global route, which were taken
+back. From run 9 on the sign-off command gives the slack, and the global
+router leaves no edge short of tracks, although 1,351 tracks in the lane and
+8,181 in the top exceed the capacity that the layer adjustments leave.

@@ -1,36 +1,32 @@
 name,figure,value
-pfb_lane,bench_cycles,64306
-pfb_lane,bench_duplicates_per_frame,56
-pfb_lane,bench_frame_cycles,128
-pfb_lane,bench_workload_end_ns,541609
-pfb_lane,bench_workload_start_ns,510442
-pfb_lane,cell_area_um2,184508
+pfb_lane,bench_cycles,3379
+pfb_lane,cell_area_um2,178620
 pfb_lane,core_area_um2,967017
 pfb_lane,die_area_um2,1.07906e+06
 pfb_lane,excepted_endpoints,0
 pfb_lane,exceptions,4
-pfb_lane,hold_slack_ns,0.049684
+pfb_lane,hold_slack_ns,0.043231
 pfb_lane,period_ns,8.695
-pfb_lane,power_mw,7.01867
-pfb_lane,setup_slack_ns,0.269997
-pfb_lane,synth_cells,8131
-pfb_lane,timed_endpoints,5788
-pfb_lane,wire_length_um,844565
+pfb_lane,power_mw,16.2057
+pfb_lane,setup_slack_ns,0.871128
+pfb_lane,synth_cells,8187
+pfb_lane,timed_endpoints,5792
+pfb_lane,wire_length_um,854908
 pfb_top,bench_cycles,64306
 pfb_top,bench_duplicates_per_frame,56
 pfb_top,bench_frame_cycles,128
 pfb_top,bench_workload_end_ns,541609
 pfb_top,bench_workload_start_ns,510442
-pfb_top,cell_area_um2,493248
+pfb_top,cell_area_um2,495839
 pfb_top,core_area_um2,5.63432e+06
 pfb_top,die_area_um2,5.63513e+06
 pfb_top,excepted_endpoints,5270
 pfb_top,exceptions,20
-pfb_top,hold_slack_ns,0.118423
+pfb_top,hold_slack_ns,0.108731
 pfb_top,max_delays_ns,83.695
 pfb_top,period_ns,8.695
-pfb_top,power_mw,63.3619
-pfb_top,setup_slack_ns,0.003467
-pfb_top,synth_cells,17575
+pfb_top,power_mw,99.5093
+pfb_top,setup_slack_ns,0.176585
+pfb_top,synth_cells,18096
 pfb_top,timed_endpoints,25406
-pfb_top,wire_length_um,2.54934e+06
+pfb_top,wire_length_um,2.55573e+06
