@@ -566,8 +566,8 @@ scan-shift: $(filter $(SCAN_OUT)/%,$(SCAN_TOP_NETLIST))
 	grep -q '^scan shift: all 20 chains passed' $(SCAN_OUT)/top.log
 
 # Both the trace and the simulation must fail on a top netlist with one scan
-# flop's scan input tied low, and on one whose last buffer of chain 19 is an
-# inverter. The simulation keeps the lengths of the intact netlist.
+# flop's scan input tied low, and on one whose buffer driving scan_out[19] is
+# an inverter. The simulation keeps the lengths of the intact netlist.
 SCAN_TIED     := $(SCAN_OUT)/tied_scan_input
 SCAN_INVERTED := $(SCAN_OUT)/inverted_output
 
@@ -582,7 +582,8 @@ test-scan-shift: $(filter $(SCAN_OUT)/%,$(SCAN_TOP_NETLIST))
 	! $(call scan_top,$(SCAN_TIED).v) > $(SCAN_TIED).log 2>&1
 	grep -m 3 'scan shift: chain .* does not reproduce' $(SCAN_TIED).log
 
-	sed '/ scan_out_buffer_19 (/{s/sg13g2_buf_[0-9]*/sg13g2_inv_1/;n;s/\.X(/.Y(/}' $(SCAN_TOP_NETLIST) > $(SCAN_INVERTED).v
+	sed -E '$$!N;s/sg13g2_buf_[0-9]+ ([^ ]+) \(\.A\(([^)]*)\),\n( *)\.X\(scan_out\[19\]\)\);/sg13g2_inv_1 \1 (.A(\2),\n\3.Y(scan_out[19]));/;P;D' \
+	    $(SCAN_TOP_NETLIST) > $(SCAN_INVERTED).v
 	! cmp -s $(SCAN_TOP_NETLIST) $(SCAN_INVERTED).v
 	! $(TRACE_TOP) --out $(SCAN_INVERTED).txt $(SCAN_INVERTED).v $(SCAN_LANE_NETLIST) > $(SCAN_INVERTED).trace.log 2>&1
 	grep 'trace_chains: chain 19 is inverted' $(SCAN_INVERTED).trace.log
