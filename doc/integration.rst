@@ -1,0 +1,370 @@
+.. ---------------------------------------------------------------------------
+.. integration.rst    Integration notes for the chip integrator
+.. ---------------------------------------------------------------------------
+
+============================
+Kendal-PFB integration notes
+============================
+
+Kendal-PFB is the redundant polyphase channelizer front end of a payload
+processor, built in IHP SG13G2 for a core clock of 115 MHz. The block
+``pfb_top`` takes complex 12-bit samples from the decimator, filters them on
+four identical lanes and sends the branch outputs to the FFT block. It is
+delivered as a hard block that holds four placed copies of the hardened lane
+``pfb_lane`` and two SRAM macros in its spine. Each figure below names the run
+or report it comes from. Runs 14 and 15 are the whole sign-off runs of the lane
+and the top. They judged the layouts built in run 11 (lane) and run 13 (top,
+with a repair stage on the routed wires). The lane is signed off with 31
+checks passed. The top passes 31 checks and stays open on its mutant score
+alone (section 10).
+
+1 Outline and keep-out
+======================
+
+The block is a rectangle with its origin at the south-west corner. The four
+lanes are placed in a row along the south edge in orientation N, with their
+pins facing north, and the spine above them holds the top-level logic and its
+SRAMs. The regions are listed below (run 15).
+
+==============================  =======================  =====================
+Region                          Lower-left corner (um)   Size (um)
+==============================  =======================  =====================
+Die                             0, 0                     3,357.12 x 1,678.56
+``u_lane0``                     21.12, 7.56              806.40 x 1,338.12
+``u_lane1``                     857.28, 7.56             806.40 x 1,338.12
+``u_lane2``                     1,693.44, 7.56           806.40 x 1,338.12
+``u_lane3``                     2,529.60, 7.56           806.40 x 1,338.12
+Channel, lanes 0 and 1          827.52, 7.56             29.76 x 1,338.12
+Channel, lanes 1 and 2          1,663.68, 7.56           29.76 x 1,338.12
+Channel, lanes 2 and 3          2,499.84, 7.56           29.76 x 1,338.12
+Spine                           0, 1,345.68              3,357.12 x 332.88
+Keep-out                        3,107.12, 1,428.56       250 x 250
+==============================  =======================  =====================
+
+The keep-out at the north-east corner is left for the payload's process and
+temperature monitor. The floorplan check found no cell, wire, pin or supply
+strap of the block inside it on the routed layout (run 15).
+
+Signals are routed on Metal1 to Metal5, and the supply grid has straps on
+every layer from Metal1 to TopMetal2, so the block uses all seven metal layers
+of the kit. Nothing may be routed over the block outside the keep-out. The
+chip reaches the block only at its signal pins and its twelve supply taps.
+
+2 Pins
+======
+
+There are 131 signal pins. Each is a 0.20 x 0.72 um rectangle on the die edge,
+with its long side normal to the edge. The north and south edges use Metal2
+and Metal4, the east and west edges Metal3 and Metal5, and two pins on
+different layers may share a position. The groups are listed below with the
+span of their pin centres along the edge (run 15).
+
+=========================================  =====  ==============  ==========================  ====
+Ports                                      Edge   Layers          Span along the edge (um)    Pins
+=========================================  =====  ==============  ==========================  ====
+``smp_valid``, ``smp_i``, ``smp_q``        West   Metal3, Metal5  y 1,430.52 to 1,504.44      25
+``fft_valid``, ``fft_first``,              East   Metal3, Metal5  y 1,377.60 to 1,423.80      35
+``fft_data``, ``fft_ready``
+``clk``, ``rst_n``                         North  Metal4          x 1,673.76 to 1,678.56      2
+``alarm_*``                                South  Metal2, Metal4  x 1,668.48 to 1,671.36      7
+``ring_*``                                 South  Metal2, Metal4  x 1,671.36 to 1,680.96      20
+``scan_en``, ``scan_mode``                 South  Metal2, Metal4  x 1,680.96 to 1,681.92      2
+``scan_in``, ``scan_out`` bits 7 to 0      South  Metal2, Metal4  x 832.32 to 852.48          16
+``scan_in``, ``scan_out`` bits 19 to 16    South  Metal2, Metal4  x 1,685.76 to 1,688.64      8
+``scan_in``, ``scan_out`` bits 15 to 8     South  Metal2, Metal4  x 2,504.64 to 2,524.80      16
+=========================================  =====  ==============  ==========================  ====
+
+The ``fft_*`` pins lie in the band between the east lane and the keep-out, and
+the south pins in the three channels between lanes. ``clk`` is at the centre
+of the north edge. Bus bits are not in order along an edge, so each pin's
+position must be taken from the LEF.
+
+3 Power taps
+============
+
+VDD and VSS each enter at six TopMetal2 taps, three on the south edge and
+three on the north edge west of the keep-out. Each tap is a 40 x 20 um pin,
+its long side along the edge, on a TopMetal2 edge bar 20 um wide that runs
+from the west edge of the die. The VDD bar lies outside the VSS bar on the
+south edge and inside it on the north edge, 5 um apart. The taps are listed
+below with their centres and their currents at the workload, from the tap
+report of ``make power-reports`` (run 15).
+
+===  ===  =====  ========  ========  ============
+Tap  Net  Edge   x (um)    y (um)    Current (mA)
+===  ===  =====  ========  ========  ============
+1    VDD  South  559.68    10.00     15.8
+2    VDD  South  1,678.56  10.00     14.1
+3    VDD  South  2,797.44  10.00     15.9
+4    VDD  North  516.96    1,643.32  14.5
+5    VDD  North  1,550.88  1,643.32  10.6
+6    VDD  North  2,585.28  1,643.32  12.0
+7    VSS  South  559.68    35.00     15.8
+8    VSS  South  1,678.56  35.00     15.4
+9    VSS  South  2,797.44  35.00     15.7
+10   VSS  North  516.96    1,668.32  13.7
+11   VSS  North  1,550.88  1,668.32  10.6
+12   VSS  North  2,585.28  1,668.32  11.7
+===  ===  =====  ========  ========  ============
+
+The currents are estimates. The report comes from the power and IR checks
+of run 15, at the typical corner (1.2 V, 25 C) with the activity of the top's
+workload, which draws 99.51 mW. Each lane is counted at 16.21 mW, the power of
+the lane's own workload (run 14), which replays the traffic of lane 0 at the
+peak of the top's workload. Averaged over the top's whole workload, most of
+which is register set-up, a lane drew 7.02 mW (run 6). Sign-off fed each rail
+at its taps as ideal supplies, so the drop of the chip's grid up to the taps
+adds to the drop inside the block. That static drop over both levels, at 1.25
+times the reports' power, is 0.67% for VDD and 0.60% for VSS against the
+specification's 2% (runs 14 and 15). The most loaded supply wire at that
+current is a Metal1 rail beside the keep-out at (3161.34, 1413.72) um, which
+carries 0.48 of its allowance (run 15).
+
+4 Clocks
+========
+
+The two clocks are listed below. ``ring_clk`` is asynchronous to ``clk``, and
+all paths between them are synchronized inside the block. The uncertainty is
+260 ps for setup and 50 ps for hold in both modes.
+
+============  ===========================  ===============
+Clock         Functional mode              Shift mode
+============  ===========================  ===============
+``clk``       8.695 ns (115 MHz)           50 ns (20 MHz)
+``ring_clk``  50 ns (20 MHz)               50 ns (20 MHz)
+============  ===========================  ===============
+
+The port budgets of section 6 count from a reference register whose clock
+arrives at the mean arrival of the top-level registers on that clock, not from
+the clock pin. The chip's registers that face the block's ports must be
+clocked against that mean arrival. The arrival and its spread over the top's
+4,583 ``clk`` and 187 ``ring_clk`` registers are given below (run 15). The
+lanes' registers are not counted.
+
+===========================================  =======  ========  =======
+Figure (ns)                                  Slow     Typical   Fast
+===========================================  =======  ========  =======
+``clk``, mean arrival after the pin          2.507    1.606     1.090
+``clk``, spread of arrival                   0.208    0.124     0.080
+``ring_clk``, mean arrival after the pin     1.384    0.873     0.582
+``ring_clk``, spread of arrival              0.050    0.038     0.030
+===========================================  =======  ========  =======
+
+The worst slew at a register's clock pin is 68.6 ps at the typical corner
+(run 15). The Liberty models carry the clock tree path of each clock pin.
+
+``clk`` enters at the centre of the north edge, where the root buffer is
+placed. A balanced trunk of 10 nets runs from there along the spine to the
+clock pin of each lane. It is routed at 0.40 um, twice the minimum width of
+Metal2 to Metal5, with twice the minimum spacing. Only 34.3 um of it, all pin
+access, is at the default width (clock trunk check, run 15). The lanes carry
+the same rule through their upper tree levels (Kendal-PFB plan, section 8.6).
+
+5 Resets
+========
+
+Both resets are active low and are listed below. Each asserts asynchronously
+and is released through a two-stage synchronizer on its clock, so a reset ends
+at the second rising edge of that clock after the pin rises.
+
+==============  ============  ==============================  ==========================
+Reset           Clock         Minimum low time                Resets
+==============  ============  ==============================  ==========================
+``rst_n``       ``clk``       4 ``ring_clk`` cycles (200 ns)  Core logic and the lanes
+``ring_rst_n``  ``ring_clk``  4 ``ring_clk`` cycles (200 ns)  Register ring controller
+==============  ============  ==============================  ==========================
+
+The two resets may be asserted in any order and may overlap. A core reset
+drops samples, holds ``fft_valid`` and the alarms low, returns the registers
+and the lane map to their reset values, and answers register requests with
+status 1. The coefficient banks and the golden store keep their contents. A
+ring reset holds ``ring_out_valid`` low and drops ring input. The full
+behaviour is given in Kendal-PFB interface, section 7, and the derivation of
+the minimum length in Kendal-PFB plan, section 7.2.
+
+Each lane retimes the synchronized core reset in one flop beside its pin, so
+the lanes leave reset one ``clk`` edge after the top's logic. The top presents
+nothing to the lanes in that cycle. The ring controller sees the core reset
+through a second synchronizer on ``ring_clk``.
+
+From each reset pin only the path to its synchronizer is timed. It is bounded
+to one period of its clock in place of a recovery check, and removal is not
+timed. The slack of these bounds at the slow corner is +5.308 ns for ``rst_n``
+and +47.072 ns for ``ring_rst_n`` (run 15). In test mode (``scan_mode`` high)
+both resets bypass their synchronizers and reach the registers directly. The
+tester must then move them only while the clocks are stopped, and the shift
+constraints bound them to 25 ns.
+
+6 Port budgets
+==============
+
+The block was signed off with the specification's port budgets, listed below.
+Each is the maximum input or output delay from the reference of section 4, the
+minimum delay is 0 ns at all ports, and the slack is that of the worst path
+through each group (run 15).
+
+=================================  ============  ======  =======  ==========  ==========
+Ports                              Clock         Dir     Budget   Setup,      Hold,
+                                                         (ns)     slow (ns)   fast (ns)
+=================================  ============  ======  =======  ==========  ==========
+``smp_*``                          ``clk``       In      3.5      +3.516      +0.206
+``fft_ready``                      ``clk``       In      4.35     +1.008      +0.193
+``fft_valid``, ``fft_first``,      ``clk``       Out     4.35     +2.821      +0.214
+``fft_data``
+``alarm_*``                        ``clk``       Out     4.8      +1.442      +0.339
+``ring_in_*``                      ``ring_clk``  In      22.5     +24.899     +0.109
+``ring_out_*``                     ``ring_clk``  Out     22.5     +23.635     +0.737
+``scan_in``, functional mode       both          In      2.0      +2.106      +0.134
+``scan_out``, functional mode      both          Out     2.0      +1.957      +0.402
+``scan_in``, shift mode            both          In      20.0     +25.411     +0.134
+``scan_out``, shift mode           both          Out     20.0     +25.262     +0.402
+=================================  ============  ======  =======  ==========  ==========
+
+The inputs are driven by an ``sg13g2_buf_4``, and all ports carry a 15 fF
+load, in both modes. The scan ports of chains 0 to 18 are timed on ``clk`` and
+those of chain 19 on ``ring_clk``. The functional ports keep their budgets in
+shift mode. ``scan_en`` and ``scan_mode`` are constants in each mode's
+constraints (low in the functional mode, high in shift), so no path from them
+is timed, and the chip must hold each steady while the block is clocked.
+``fft_ready`` leaves the least setup margin of all ports.
+
+7 Scan
+======
+
+The block is full scan with muxed scan flops, stitched into 20 chains in
+layout. ``scan_mode`` high puts the block in test mode, in which the reset
+synchronizers are bypassed and the clock gates are held open, and ``scan_en``
+high selects shift. Shift runs at 20 MHz on both clocks and is timed by the
+shift-mode constraints. Capture in test mode (``scan_mode`` high, ``scan_en``
+low) is timed by neither mode's constraints. No chain crosses a clock domain
+or ends on the first stage of a synchronizer. The chains are listed below with
+their lengths from the floorplan check (run 15).
+
+=========  ============  ======================================  ===============
+Chains     Clock         Flops                                   Pins, channel
+=========  ============  ======================================  ===============
+0 to 3     ``clk``       ``u_lane0``, 306 each                   Lanes 0 and 1
+4 to 7     ``clk``       ``u_lane1``, 306 each                   Lanes 0 and 1
+8 to 11    ``clk``       ``u_lane2``, 306 each                   Lanes 2 and 3
+12 to 15   ``clk``       ``u_lane3``, 306 each                   Lanes 2 and 3
+16 to 18   ``clk``       Top's core logic, 1,528, 1,528, 1,527   Lanes 1 and 2
+19         ``ring_clk``  Ring domain, 187                        Lanes 1 and 2
+=========  ============  ======================================  ===============
+
+Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. The RTL ties the scan
+outputs to 0, so only the layout netlists hold the chains. The shift test of
+``make signoff`` passes through all 20 chains of the routed top netlist of the
+views, with the lanes' routed netlists in place (layouts of runs 11 and 13).
+
+8 Alarms
+========
+
+The alarm outputs are driven by registers on ``clk``. They are sticky and are
+cleared together by ``COMMAND.CLEAR_ALARMS`` over the register ring. They are
+low while the core is in reset, and the checks that set them are off until
+output frame 7 after the filter is enabled and while ``CTRL.CHECK_EN`` is low.
+The outputs are listed below.
+
+==================  ================================================  ==================
+Output              Set when                                          Latency
+==================  ================================================  ==================
+``alarm_mismatch``  Two checksums of one branch differ, or a          4 ``clk`` cycles
+                    received primary differs from its lane's
+                    checksum
+``alarm_energy``    The energy check finds every mapped lane out of   Not specified
+                    tolerance in one window
+``alarm_ecc``       An uncorrectable delay-line, bank or              Not specified
+                    golden-store word is read
+``alarm_lane[L]``   Lane L is voted failed, or is forced out while    Not specified
+                    another lane is out of the map
+==================  ================================================  ==================
+
+The latency of ``alarm_mismatch`` counts from the later of the two differing
+checksums leaving its lane, and the lane map is frozen at the same edge. The
+specification allows 6 cycles. The design registers the path at four edges
+(Kendal-PFB plan, section 5.2). Two assertions in the top check that the
+mismatch flag follows the checksum by 3 cycles and that the alarm and the
+freeze follow the flag by one, and every testbench run of run 15 passed with
+them (15 of 15 at RTL, 22 of 22 at gate level). The testbench's latency
+printout counts from the corrupted word at the ``fft_data`` port, which leaves
+long after the alarm rises, so it does not measure the specified latency.
+
+9 Views
+=======
+
+``make views`` writes the views of both levels from the routed databases into
+``build/views``, one folder a level, and ``make views-commit`` copies the LEF
+and Liberty files under ``views/``. The views described here were written from
+the layouts of runs 11 (lane) and 13 (top). They are listed below, with
+``LEVEL`` standing for ``pfb_top`` or ``pfb_lane``.
+
+===========  ============================  ====================  ============================================
+View         Files                         Corners, modes        Left out
+===========  ============================  ====================  ============================================
+GDS          ``LEVEL.gds``                                       Metal fill, which no flow step inserts. The
+                                                                 top's holds the lanes' GDS and the kit's
+                                                                 cells and SRAMs.
+Abstract     ``LEVEL.lef``                                       All layers in use are blocked over the whole
+                                                                 outline apart from the pins. The top's
+                                                                 leaves its keep-out free on every layer.
+Liberty      ``LEVEL_slow.lib``,           Slow (1.08 V, 125 C)  Shift mode, the port driving cell, power,
+             ``LEVEL_fast.lib``            and fast (1.32 V,     and path exceptions with ``-through`` or
+                                           -40 C), functional    ``-to``. ``scan_en`` and ``scan_mode`` have
+                                                                 no arcs.
+Netlist      ``LEVEL.v``, ``LEVEL.pg.v``                         Filler cells. Only ``LEVEL.pg.v`` has the
+                                                                 supply pins.
+Parasitics   ``LEVEL_slow.spef``,          Slow, fast            The top's stops at the lanes' pins.
+             ``LEVEL_fast.spef``
+Constraints  ``LEVEL.func.sdc``,           Functional, shift     Nothing
+             ``LEVEL.shift.sdc``
+===========  ============================  ====================  ============================================
+
+Each Liberty model is written in a separate session with one corner loaded,
+from the functional constraints without the port driving cell, which the model
+would otherwise count into each arc. The model leaves out the path exceptions
+named above, so it may be tighter than sign-off. The top's model times each
+lane by the lane's model of the same corner. The SRAMs are timed by the kit's
+Liberty, whose fast corner is 1.32 V at -55 C. Each corner's SPEF is one
+nominal extraction with all capacitances scaled by 1.12 (slow) or 0.88 (fast),
+as sign-off reads it, and with the resistance unscaled. No view is written at
+the typical corner. The figures of this document at the typical corner are
+estimates, and the SRAMs' power in the tap currents comes from the kit's
+typical Liberty.
+
+10 Open items
+=============
+
+The items below are open at hand-off.
+
+- The top's testbench catches 25 of 30 mutants against a bar of 26, and 18 of
+  20 in control logic (run 15). This is the only miss of the top's sign-off.
+  No port of the top reaches the five survivors. They are the first stage of
+  the commit reset, a delay-line read tracker and the energy check's
+  ``frame_first`` left without reset (each is loaded or set before use),
+  lane 0's reset retiming flop left without reset (the lane drains in 18
+  cycles while the top stays in reset for 25 or more), and a lane's check
+  clock gate forced open, which changes the lane's check outputs only outside
+  their valid cycles. The lane's testbench catches 28 of 30 (run 14).
+- The top's DRC runs the kit's main rules, as a release run does over 10,000
+  cells. The extra rules ran on the lane only.
+- The grid leaves no rows in the channels between lanes, so the 69 south ports
+  reach the spine unbuffered, and their buffers sit at the top of each
+  channel.
+- The top's synchronized core reset reaches the spine's registers through a
+  serial string of repair buffers. Its worst recovery slack at the slow
+  corner is +2.095 ns (run 15).
+- The VSS taps on the south edge and the VDD taps on the north edge lie behind
+  the other rail's bar on TopMetal2, which is the kit's top metal. The chip
+  can reach them only along their bars from the west edge of the die.
+- No constraints time capture in test mode (``scan_mode`` high, ``scan_en``
+  low).
+
+Six items that were open after run 10 are closed on the layouts of runs 11
+and 13. Gate-level simulation passes 22 of 22 (run 15). Its failures came from
+the simulator, which kept each lane's reset retiming flop at its random start
+value until the first clock edge, and the testbench now holds ``scan_mode``
+high through the first two ``clk`` edges of the power-on reset. DRC runs to
+the end and LVS passes 12 of 12 at the top, whose ``levels`` check passes now
+that the lane's whole run passes (runs 14 and 15). The top's abstract leaves
+the keep-out free, and the shift test passes through all 20 chains of the
+routed top netlist (section 7).
