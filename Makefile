@@ -754,13 +754,15 @@ test-power-checks:
 # -----------------------------------------------------------------------------
 # Sign-off
 # -----------------------------------------------------------------------------
-# Both levels from the RTL to GDS, the sign-off command on each, and the
-# project's own checks. Every step runs even when an earlier one fails, and
-# the target fails at the end if any did; the failures are the next work.
+# Both levels from the RTL to GDS and their hand-off views, the sign-off
+# command on each, the project's own checks and the power reports. Every step
+# runs even when an earlier one fails, and the target fails at the end if any
+# did; the failures are the next work.
 
 SIGNOFF_STEPS := signoff-build signoff-run-lane signoff-run-top check-floorplan-lane \
                  check-floorplan-top check-clock-trunk-lane check-clock-trunk-top scan-shift-lane \
-                 scan-shift xcheck em-lane em-top ir-total flat-timing
+                 scan-shift xcheck em-lane em-top ir-total flat-timing power-reports \
+                 check-antenna-lane check-antenna-top
 
 .PHONY: signoff $(SIGNOFF_STEPS)
 
@@ -774,16 +776,80 @@ signoff:
 	echo "make signoff: every step passed"
 
 # The top's make run starts once the lane's views exist, since the top reads
-# them when its rules are made.
+# them when its rules are made. The hand-off views follow, since sign-off
+# proves the committed ones equal to them.
 signoff-build:
 	$(MAKE) --no-print-directory gds-lane views-lane
 	$(MAKE) --no-print-directory gds-top
+	$(MAKE) --no-print-directory views
 
 signoff-run-lane:
 	$(SIGNOFF) run signoff/pfb_lane.toml -j $(THREADS)
 
 signoff-run-top:
 	$(SIGNOFF) run signoff/pfb_top.toml -j $(THREADS)
+
+# -----------------------------------------------------------------------------
+# Antenna check
+# -----------------------------------------------------------------------------
+# The router and sign-off judge a net that crosses a lane's edge only by the
+# lane's abstract, and the kit's deck takes any diffusion on a net for its
+# diode, even one that joins on a higher metal. A strict copy of the kit's
+# deck, built at run time, judges every net by the limit without a diode up
+# to the layer at which a diode joins it. Any ratio over the limit fails. The
+# top takes about 20 minutes.
+
+ANTENNA_OUT     := $(OWN_OUT)/antenna
+ANTENNA_TEST    := build/antenna_test/test
+ANTENNA_THREADS ?= 4
+CHECK_ANTENNA    = python3 scripts/check_antenna.py --threads $(ANTENNA_THREADS)
+
+.PHONY: check-antenna-top check-antenna-lane test-check-antenna
+
+check-antenna-top:
+	@mkdir -p $(ANTENNA_OUT)
+	$(CHECK_ANTENNA) --gds $(TOP_BUILD)/6_final.gds --top $(TOP_DESIGN) --out $(ANTENNA_OUT)/$(TOP_DESIGN) \
+	    2>&1 | tee $(ANTENNA_OUT)/$(TOP_DESIGN).log
+
+check-antenna-lane:
+	@mkdir -p $(ANTENNA_OUT)
+	$(CHECK_ANTENNA) --gds $(LANE_GDS) --top $(DESIGN) --out $(ANTENNA_OUT)/$(DESIGN) \
+	    2>&1 | tee $(ANTENNA_OUT)/$(DESIGN).log
+
+# The generated case holds a gate with no diode, which the kit's deck finds
+# too, and one whose diode joins on Metal3, which only the strict copy finds.
+# The check must also fail on a missing GDS, a top cell that the GDS lacks,
+# a time-out, a report cut short and one with no categories.
+ANTENNA_CASE := $(ANTENNA_TEST)/antenna_case
+CASE_CHECK    = $(CHECK_ANTENNA) --top antenna_case
+
+test-check-antenna:
+	rm -rf $(ANTENNA_TEST)
+	mkdir -p $(ANTENNA_TEST)
+	$(KLAYOUT_PYTHON) tests/cases/make_antenna_case.py --out $(ANTENNA_CASE).gds
+
+	! $(CASE_CHECK) --gds $(ANTENNA_CASE).gds --out $(ANTENNA_TEST)/strict > $(ANTENNA_TEST)/strict.log 2>&1
+	grep -E '^Ant\.b_Metal2 +200 +2 +313\.8 +\(20\.00, 10\.25\)' $(ANTENNA_TEST)/strict.log
+	grep 'check_antenna: FAIL, 2 gate shapes over the limit (12 items in 6 categories)' $(ANTENNA_TEST)/strict.log
+	! $(CASE_CHECK) --kit-deck --gds $(ANTENNA_CASE).gds --out $(ANTENNA_TEST)/kit > $(ANTENNA_TEST)/kit.log 2>&1
+	grep -E '^Ant\.b_Metal2 +200 +1 +312\.0 +\(0\.00, 10\.25\)' $(ANTENNA_TEST)/kit.log
+	grep 'check_antenna: FAIL, 1 gate shape over the limit (6 items in 6 categories)' $(ANTENNA_TEST)/kit.log
+
+	! $(CASE_CHECK) --gds $(ANTENNA_TEST)/missing.gds --out $(ANTENNA_TEST)/missing 2>&1 | tee $(ANTENNA_TEST)/missing.log
+	grep 'check_antenna: FAIL, GDS .*/missing.gds is missing' $(ANTENNA_TEST)/missing.log
+	! $(CHECK_ANTENNA) --top no_such_cell --gds $(ANTENNA_CASE).gds --out $(ANTENNA_TEST)/no_cell \
+	    2>&1 | tee $(ANTENNA_TEST)/no_cell.log
+	grep -E 'check_antenna: FAIL, (KLayout|report)' $(ANTENNA_TEST)/no_cell.log
+	! $(CASE_CHECK) --timeout 1 --gds $(ANTENNA_CASE).gds --out $(ANTENNA_TEST)/timeout 2>&1 | tee $(ANTENNA_TEST)/timeout.log
+	grep 'check_antenna: FAIL, KLayout did not finish within 1 s' $(ANTENNA_TEST)/timeout.log
+
+	head -c 3000 $(ANTENNA_TEST)/strict/antenna_case.lyrdb > $(ANTENNA_TEST)/cut_short.lyrdb
+	! $(CASE_CHECK) --from-report $(ANTENNA_TEST)/cut_short.lyrdb 2>&1 | tee $(ANTENNA_TEST)/cut_short.log
+	grep 'check_antenna: FAIL, report .* is no XML' $(ANTENNA_TEST)/cut_short.log
+	printf '%s\n' '<?xml version="1.0" encoding="utf-8"?>' '<report-database>' ' <top-cell>antenna_case</top-cell>' \
+	    ' <categories>' ' </categories>' ' <items>' ' </items>' '</report-database>' > $(ANTENNA_TEST)/no_categories.lyrdb
+	! $(CASE_CHECK) --from-report $(ANTENNA_TEST)/no_categories.lyrdb 2>&1 | tee $(ANTENNA_TEST)/no_categories.log
+	grep 'check_antenna: FAIL, report .* holds no categories' $(ANTENNA_TEST)/no_categories.log
 
 # -----------------------------------------------------------------------------
 # Hand-off views and power reports
