@@ -55,6 +55,7 @@ DRC, router violations             0, 0                 0, 0
 Flat timing, setup / hold          +0.871 / +0.043 ns   +0.177 / +0.040 ns
 EM, worst item at 1.25 x           0.404 (Metal1)       0.482 (Metal1)
 IR over both levels at 1.25 x      n/a                  0.67% VDD, 0.60% VSS
+Antenna ratio, strict deck         198.5 (limit 200)    198.6 (limit 200)
 =================================  ===================  ===================
 
 The lane's power comes from its own workload run, which replays lane 0's
