@@ -39,6 +39,8 @@ Run  Level           Commit    Stage reached       Slack   TNS    Hold    Overfl
                                sign-off timing
 14   lane            0c85d49   sign-off, PASS      +0.871  0      +0.043  0         0    806.40 x 1338.12     run14_signoff.rst
 15   top             b7d8fdd   sign-off, OPEN      +0.177  0      +0.109  0         0    3357.12 x 1678.56    run14_signoff.rst
+16   lane, top       1ef117a   own checks and      n/a     n/a    n/a     n/a       n/a  unchanged            run16_own_checks.rst
+                               their faults
 ===  ==============  ========  ==================  ======  =====  ======  ========  ===  ===================  =====================
 
 Runs 11 and 12 were made from the working tree between commits c8368d9 and
