@@ -41,6 +41,7 @@ Run  Level           Commit    Stage reached       Slack   TNS    Hold    Overfl
 15   top             b7d8fdd   sign-off, OPEN      +0.177  0      +0.109  0         0    3357.12 x 1678.56    run14_signoff.rst
 16   lane, top       1ef117a   own checks and      n/a     n/a    n/a     n/a       n/a  unchanged            run16_own_checks.rst
                                their faults
+17   lane, top       1ef117a   power reports       n/a     n/a    n/a     n/a       n/a  unchanged            run17_power_reports.rst
 ===  ==============  ========  ==================  ======  =====  ======  ========  ===  ===================  =====================
 
 Runs 11 and 12 were made from the working tree between commits c8368d9 and
