@@ -313,7 +313,8 @@ While the core is in reset, samples are dropped, ``fft_valid`` and every alarm
 are low, and register requests complete with status 1. The lane map returns
 to four lanes, every register returns to its reset value, and the coefficient
 banks and golden store keep their contents. The golden store is never written
-by a reset.
+by a reset. An idle scrub pass writes each bank row to all lanes at once, so a
+core reset that cuts the pass leaves a row written in every lane or in none.
 
 While the ring is in reset, ``ring_out_valid`` is low and ring input is
 dropped. A register access that is in progress when the ring reset asserts

@@ -2125,9 +2125,74 @@ module pfb_tb;
     drain("scrub passes in operation");
   endtask
 
+  // An idle pass writes each row to all lanes at once, so a core reset that
+  // cuts the write of a row leaves it in every lane or in none. Row 192 holds
+  // taps 0 and 1 of branch 48, which lane 0 reads for its primary in every
+  // frame and lane 1 for the duplicate in the first frame. A single flipped
+  // bit on lane 0 and two on lane 1 then show in ECC_COUNT as a corrected and
+  // an uncorrectable count, both or neither.
+  task automatic idle_row_cut(input int offset, inout int kept, inout int rewritten);
+    localparam int ROW = 192;
+    logic [31:0] data;
+    longint row_edge;
+    longint cut_edge;
+    string what;
+    what = $sformatf("core reset %0d edges after row %0d of an idle pass", offset, ROW);
+
+    // Faults after one pass wrote the row
+    ring_edge();
+    core_reset_now();
+    repeat (RESET_CYCLES)
+      ring_edge();
+    wait_until(off_edge($realtime + 0.5));
+    rst_n = 1'b1;
+    core_reset_end = cycle + RESET_SYNC;
+    row_edge = core_reset_end + SCRUB_FIRST_PASS - 2 * (255 - ROW);
+    cut_edge = row_edge + SCRUB_IDLE_PASS + offset;
+    while (cycle < row_edge - 120)
+      @(posedge clk);
+    reg_write(REG_ROW_MASK_LO, 32'h0000_0020);
+    while (cycle < row_edge + 4)
+      @(posedge clk);
+    reg_write(REG_ROW_CTRL, {16'd0, 8'(ROW), 5'd0, 2'd0, 1'b1});
+    reg_write(REG_ROW_MASK_LO, 32'h0000_0003);
+    for (int poll = 0; poll < poll_count; poll++) begin
+      reg_read(REG_ROW_CTRL, data);
+      if (data[0] === 1'b0)
+        break;
+    end
+    check(data[0] === 1'b0, {what, ": ROW_CTRL.GO never cleared"});
+    reg_write(REG_ROW_CTRL, {16'd0, 8'(ROW), 5'd0, 2'd1, 1'b1});
+    check(cycle + 16 < cut_edge, $sformatf("%s: row faults placed at edge %0d, too close to the cut at %0d",
+                                           what, cycle, cut_edge));
+
+    // Cut the next pass, then let both lanes read the row
+    while (cycle < cut_edge)
+      @(posedge clk);
+    wait_until(off_edge($realtime + clk_period / 2.0));
+    core_reset_now();
+    #(RESET_CYCLES * RING_PERIOD_NS);
+    rst_n = 1'b1;
+    wait_cycles(RESET_SYNC);
+    enable_filter(CTRL_RUN);
+    sample_credit = STREAM_SIZE - 64;
+    wait_started(3, 14, what);
+    reg_read(REG_ECC_COUNT, data);
+    check((data[15:0] != 0) == (data[31:16] != 0),
+          $sformatf("%s: ECC_COUNT %08h, the row was rewritten in one of lanes 0 and 1 only", what, data));
+    if (data[31:16] != 0)
+      kept++;
+    else
+      rewritten++;
+    stop_samples();
+    drain(what);
+  endtask
+
   task automatic run_scrub();
     int early_seen;
     int late_seen;
+    int kept;
+    int rewritten;
     early_seen = 0;
     late_seen = 0;
 
@@ -2148,6 +2213,22 @@ module pfb_tb;
 
     phase("scrub passes in operation, one read between each pair of windows");
     window_passes();
+
+    phase("core reset swept over a row write of an idle pass");
+    kept = 0;
+    rewritten = 0;
+    alarm_allowed[ALARM_ECC] = 1'b1;
+    alarm_allowed[ALARM_MISMATCH] = 1'b1;
+    alarm_allowed[ALARM_LANE + 1] = 1'b1;
+    for (int offset = 0; offset < 12; offset++)
+      idle_row_cut(offset, kept, rewritten);
+    note($sformatf("row kept its faults after %0d cuts, rewritten after %0d", kept, rewritten));
+    check(kept > 0 && rewritten > 0, "the core resets did not straddle the row write");
+    reset_aligned(1'b1, 1'b0);
+    alarm_allowed = '0;
+    alarm_seen = '0;
+    alarm_reported = '0;
+    wait_scrub_passes();
   endtask
 
   // =========================================================================
