@@ -14,9 +14,9 @@ delivered as a hard block that holds four placed copies of the hardened lane
 ``pfb_lane`` and two SRAM macros in its spine. Each figure below names the run
 or report it comes from. Runs 14 and 15 are the whole sign-off runs of the lane
 and the top. They judged the layouts built in run 11 (lane) and run 13 (top,
-with a repair stage on the routed wires). The lane is signed off with 31
-checks passed. The top passes 31 checks and stays open on its mutant score
-alone (section 10).
+with a repair stage on the routed wires). Run 18 rebuilt both levels from a
+clean checkout and judged them again with the same figures: both levels are
+signed off, the lane with 32 checks passed and the top with 33.
 
 1 Outline and keep-out
 ======================
@@ -336,15 +336,9 @@ typical Liberty.
 
 The items below are open at hand-off.
 
-- The top's testbench catches 25 of 30 mutants against a bar of 26, and 18 of
-  20 in control logic (run 15). This is the only miss of the top's sign-off.
-  No port of the top reaches the five survivors. They are the first stage of
-  the commit reset, a delay-line read tracker and the energy check's
-  ``frame_first`` left without reset (each is loaded or set before use),
-  lane 0's reset retiming flop left without reset (the lane drains in 18
-  cycles while the top stays in reset for 25 or more), and a lane's check
-  clock gate forced open, which changes the lane's check outputs only outside
-  their valid cycles. The lane's testbench catches 28 of 30 (run 14).
+- Four of the top's 30 drawn mutants survive (26 caught, the bar) and 2 of
+  the lane's (28 caught). None changes an output of its level under inputs
+  that the specification allows (run 18).
 - The top's DRC runs the kit's main rules, as a release run does over 10,000
   cells. The extra rules ran on the lane only.
 - The grid leaves no rows in the channels between lanes, so the 69 south ports

@@ -42,6 +42,10 @@ Run  Level           Commit    Stage reached       Slack   TNS    Hold    Overfl
 16   lane, top       1ef117a   own checks and      n/a     n/a    n/a     n/a       n/a  unchanged            run16_own_checks.rst
                                their faults
 17   lane, top       1ef117a   power reports       n/a     n/a    n/a     n/a       n/a  unchanged            run17_power_reports.rst
+18   lane, top       4cf5945   clean make          +0.871  0      +0.043  0         0    unchanged            run18_clean_signoff.rst
+                               signoff, PASS       +0.177         +0.109
+19   lane, top       4cf5945   release, PASS       +0.871  0      +0.043  0         0    unchanged            run19_release.rst
+                                                   +0.177         +0.109
 ===  ==============  ========  ==================  ======  =====  ======  ========  ===  ===================  =====================
 
 Runs 11 and 12 were made from the working tree between commits c8368d9 and
