@@ -10,7 +10,8 @@ The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. They worked concrete cases through it and reported
 the faults that they could show, each with its failing case (rows DR-1 to
 DR-9). A second set of cases came later, from a review of the revised plan
-(rows SR-1 to SR-6). Each case held for the plan as it then stood, and the plan
+(rows SR-1 to SR-6), and a third from a review of the reset retiming in the
+lanes and the placement of the SRAM capture registers (rows RR-1 to RR-6). Each case held for the plan as it then stood, and the plan
 was fixed. Sections refer to Kendal-PFB plan unless another document is named,
 and the runs named are those of the testbench and of the flow. The cases are
 listed below.
@@ -106,4 +107,37 @@ listed below.
 |        | on it.                                       |          | and GOLD_ERROR until it is rewritten         |                                |
 |        |                                              |          | (section 4.6). GOLD_FLIP plants errors from  |                                |
 |        |                                              |          | the ring (Kendal-PFB interface, 6.2).        |                                |
++--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| RR-1   | Read as one row of registers, the bank's 64  | medium   | The placement takes the next row out where a | Floorplan check: 32.6 um in    |
+|        | outputs at 11.24 um and the golden store's   |          | place is taken, so the registers of adjacent | the lane, 25.3 um in the top   |
+|        | at the same pitch cannot each sit within 40  |          | pins stack in two rows. The plan states it   | (run 18); test-check-floorplan |
+|        | um of their pins with 16.80 um scan flops:   |          | (section 8.5).                               | fails on a register 860 um     |
+|        | the outer bank registers would lie 86 um or  |          |                                              | away                           |
+|        | more away.                                   |          |                                              |                                |
++--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| RR-2   | The core reset asserts asynchronously and    | medium   | Not fixed in the design. The interface       | scrub run (without delays: all |
+|        | reaches the four lanes at different times. A |          | states it, and the next pass rewrites the    | lanes or none); no simulation  |
+|        | reset that falls near the write edge of an   |          | row before STATUS.SCRUB_DONE is set, which   | with delays was run            |
+|        | idle scrub row can leave the row written in  |          | software waits for before it enables the     |                                |
+|        | some lanes only.                             |          | filter (interface, sections 6.2 and 7).      |                                |
++--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| RR-3   | Software could set CTRL.ENABLE about 70      | medium   | The interface requires STATUS.SCRUB_DONE and | The bench's start-up waits for |
+|        | cycles after the last GOLD_DATA write,       |          | two SCRUB_COUNT steps since the last         | STATUS.SCRUB_DONE after its    |
+|        | before the banks held the new words, and the |          | GOLD_DATA write before ENABLE (section 6.2). | load and reset; no run enables |
+|        | lanes' duplicates would disagree from frame  |          |                                              | early on purpose               |
+|        | 7.                                           |          |                                              |                                |
++--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| RR-4   | The plan held every lane port within 50 um   | low      | rst_n is named as the exception and its path | Lane recovery slack +2.8 ns at |
+|        | of a register on both sides, but rst_n runs  |          | is timed within the same half-period budget  | rst_n (run 18), flat timing    |
+|        | from one synchronizer to all four lanes.     |          | (section 9.2).                               | (run 18)                       |
++--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| RR-5   | "Each lane input is registered once at the   | low      | The exceptions are listed (section 6.2).     | scan shift through all 20      |
+|        | pin" also covered clk and the scan inputs,   |          |                                              | chains (run 18)                |
+|        | and a registered scan_mode would break the   |          |                                              |                                |
+|        | chains.                                      |          |                                              |                                |
++--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| RR-6   | Leaving scan mode with rst_n high leaves the | low      | The interface requires a core reset of the   | None run: the four-state check |
+|        | reset synchronizers and the lanes' retiming  |          | minimum length after scan_mode falls         | starts from reset              |
+|        | flops in shifted states, so a lane can leave |          | (section 2).                                 |                                |
+|        | reset before or after the top.               |          |                                              |                                |
 +--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+

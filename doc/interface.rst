@@ -54,7 +54,10 @@ Port                          Dir    Clock       Function
 
 All ``clk`` ports are sampled and driven by registers on the rising edge of
 ``clk``. Ring ports are sampled and driven on the rising edge of ``ring_clk``.
-``scan_mode`` must be low in functional operation.
+``scan_mode`` must be low in functional operation, and a core reset of at
+least the minimum length of section 7 must follow its fall, since scan leaves
+the reset synchronizers and the lanes' reset retiming flops in shifted
+states.
 
 3 Sample input
 ==============
@@ -256,6 +259,12 @@ hold until software rewrites the word.
 been reached. ``STATUS.SCRUB_DONE`` is set once a complete scrub pass has
 written every bank row of every lane since the last core reset.
 
+Software sets ``CTRL.ENABLE`` only once ``STATUS.SCRUB_DONE`` is set, and,
+where ``GOLD_DATA`` was written since the last core reset, once
+``SCRUB_COUNT`` has advanced twice since that write. The banks hold unknown
+rows after power-up until a pass has written them, and a golden word reaches
+the banks in the pass that follows its write, or in the next.
+
 A scrub pass is counted when its last row has been issued to the lanes, and
 ``SCRUB_COUNT`` and ``STATUS.SCRUB_DONE`` change at that ``clk`` edge. The
 edge follows from the scrub windows of Kendal-PFB plan, section 4.6, as listed
@@ -313,8 +322,12 @@ While the core is in reset, samples are dropped, ``fft_valid`` and every alarm
 are low, and register requests complete with status 1. The lane map returns
 to four lanes, every register returns to its reset value, and the coefficient
 banks and golden store keep their contents. The golden store is never written
-by a reset. An idle scrub pass writes each bank row to all lanes at once, so a
-core reset that cuts the pass leaves a row written in every lane or in none.
+by a reset. An idle scrub pass writes each bank row to all lanes at once, so
+in the RTL and at the gate level without delays a core reset that cuts the
+pass leaves a row written in every lane or in none. In silicon the reset
+reaches the four lanes at different times, and a reset that falls within
+about a nanosecond of the row's write edge can leave it written in some
+lanes only. The next pass rewrites it before ``STATUS.SCRUB_DONE`` is set.
 
 While the ring is in reset, ``ring_out_valid`` is low and ring input is
 dropped. A register access that is in progress when the ring reset asserts

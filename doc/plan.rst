@@ -503,7 +503,9 @@ The lane has 163 input and 168 output pins, 331 in all, on a 908 um edge.
 6.2 Timing at the lane ports
 ----------------------------
 
-Each lane input, ``rst_n`` included, is registered once at the pin. Cycle
+Each lane input is registered once at the pin, apart from ``clk``,
+``scan_en``, ``scan_mode`` and ``scan_in``. ``rst_n`` is retimed by one flop
+at the pin. Cycle
 ``t`` below is the port cycle in which an input is presented, and offset
 ``n`` is the ``n``-th rising edge after it, so offset 1 loads the lane's port
 registers and an output said to change at offset ``n`` is seen at the port in
@@ -789,10 +791,14 @@ frozen outline. No macro is rotated by 90 degrees.
 
 The read paths start at the SRAMs' clock-to-output, the slowest arc of the
 block, so each macro output register is fixed before placement in the second
-row outside the macro's halo, centred on its pin. The first row is left to the
-SRAM's input registers and their hold cells. The floorplan check holds every
-SRAM output pin to within 40 um of its register, pin centre to register
-centre along both axes, at both levels.
+row outside the macro's halo, centred on its pin, or in the next row out
+where that place is taken. A scan flop is 16.80 um wide and the bank's and
+golden store's output pins lie 11.24 um apart, so their registers take two
+rows. The SRAM's input registers and their hold cells are placed nearest the
+pins, in the first row and beyond it. The floorplan check holds every SRAM
+output pin to within 40 um of its register, pin centre to register centre
+along both axes, at both levels (32.6 um in the lane and 25.3 um in the top,
+run 18).
 
 8.6 Clock tree
 --------------
@@ -856,8 +862,11 @@ Ports                                         Direction  Budget    Left inside
 9.2 Lane ports
 --------------
 
-Each lane port is registered within 50 um of its pin on both sides of the
-boundary. The lane constraints split the period into two halves, with lane
+Each lane port but ``rst_n`` is registered within 50 um of its pin on both
+sides of the boundary. ``rst_n`` runs from the top's one reset synchronizer
+to all four lanes, up to about 1.6 mm, and its path to each lane's retiming
+flop is timed like any other within the same half-period budget (2.8 ns of
+recovery slack inside the lane at the slow corner, run 18). The lane constraints split the period into two halves, with lane
 inputs arriving 4.35 ns after the mean clock and lane outputs leaving 4.35 ns
 before it. A boundary path is one clock-to-output delay and less than 100 um
 of wire, which leaves wide margin in both halves. Flat timing across the
