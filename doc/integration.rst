@@ -339,8 +339,6 @@ The items below are open at hand-off.
 - Four of the top's 30 drawn mutants survive (26 caught, the bar) and 2 of
   the lane's (28 caught). None changes an output of its level under inputs
   that the specification allows (run 18).
-- The top's DRC runs the kit's main rules, as a release run does over 10,000
-  cells. The extra rules ran on the lane only.
 - The grid leaves no rows in the channels between lanes, so the 69 south ports
   reach the spine unbuffered, and their buffers sit at the top of each
   channel.

@@ -46,6 +46,7 @@ Run  Level           Commit    Stage reached       Slack   TNS    Hold    Overfl
                                signoff, PASS       +0.177         +0.109
 19   lane, top       4cf5945   release, PASS       +0.871  0      +0.043  0         0    unchanged            run19_release.rst
                                                    +0.177         +0.109
+20   top             cb92a98   DRC, extra rules    n/a     n/a    n/a     n/a       0    unchanged            run19_release.rst
 ===  ==============  ========  ==================  ======  =====  ======  ========  ===  ===================  =====================
 
 Runs 11 and 12 were made from the working tree between commits c8368d9 and

@@ -32,8 +32,8 @@ Excerpt of the release printout:
 
 Both release runs left out the kit's extra DRC rules, as the command does
 for a release of over 10,000 placed cells (the lane places 11,346 with its
-fill and taps). The lane's whole runs 14 and 18 ran them and passed. The
-top's extra rules have not been run on any top layout.
+fill and taps). The lane's whole runs 14 and 18 ran them and passed, and
+run 20 ran them on the top.
 
 The project's own checks passed on the same layouts in run 18: scan shift
 through all 4 and 20 chains, the four-state reset check, floorplan and
@@ -41,3 +41,14 @@ capture registers, clock trunk at both levels, EM (0.404 and 0.482 of the
 allowance), IR over both levels (0.67% VDD, 0.60% VSS at 1.25 times the
 power), flat timing (+0.177 ns setup, +0.040 ns hold) and antennas (198.5
 and 198.6 against 200). Later commits change only documents and run records.
+
+Run 20 ran the kit's extra DRC rules on the top's GDS of the same layout,
+from a copy of the top's configuration, outside the repository, that differs
+only in ``[decks] extra_rules = true`` (``--only drc``). They passed in
+33 minutes, with the lanes judged as black boxes, each of which passed the
+extra rules in its own run:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1987 s
+         note: black boxes, not checked inside: pfb_lane (passed in build/signoff/pfb_lane/report.json)
