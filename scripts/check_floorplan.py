@@ -91,6 +91,7 @@ def read_def(path):
         if not name:
             continue
         use = re.search(r"\+\s+USE\s+(\w+)", entry)
+        net = re.search(r"\+\s+NET\s+(\S+)", entry)
         direction = re.search(r"\+\s+DIRECTION\s+(\w+)", entry)
         layers = re.findall(r"\+\s+LAYER\s+(\S+)", entry)
         place = re.search(r"\+\s+(?:PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
@@ -102,6 +103,7 @@ def read_def(path):
             shapes.append((layer, (box[0] + int(x) / scale, box[1] + int(y) / scale,
                                    box[2] + int(x) / scale, box[3] + int(y) / scale)))
         layout["pins"][name.group(1)] = {
+            "net": net.group(1) if net else name.group(1),
             "use": use.group(1) if use else "SIGNAL",
             "direction": direction.group(1) if direction else "INPUT",
             "layers": layers,
@@ -121,6 +123,14 @@ def read_def(path):
     if not layout["components"] or not layout["pins"]:
         raise Unreadable(f"{path} has no components or no pins")
     layout["wiring"] = {"special": section(text, "SPECIALNETS"), "signal": section(text, "NETS")}
+
+    layout["via_layers"] = {}
+    for entry in section(text, "VIAS").split(";"):
+        name = re.search(r"-\s+(\S+)", entry)
+        if name:
+            layers = re.search(r"\+\s+LAYERS\s+(\S+)\s+(\S+)\s+(\S+)", entry)
+            shapes = re.findall(r"\+\s+(?:RECT|POLYGON)\s+(\S+)", entry)
+            layout["via_layers"][name.group(1)] = set(layers.groups() if layers else shapes)
     return layout
 
 
@@ -139,8 +149,9 @@ def turned_box(box, orient):
 
 # Wire segments and vias of a NETS or SPECIALNETS section as (layer, box).
 # Special wires end flush with their points; signal wires run half a width
-# past them, here taken as the least width of 0.2 um.
-def wire_shapes(text, scale, special):
+# past them, here taken as the least width of 0.2 um. A via is a point on its
+# segment's layer, and is also listed by name in vias when that is given.
+def wire_shapes(text, scale, special, vias=None):
     shapes = []
     point = r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)"
     for entry in text.split(";"):
@@ -167,6 +178,8 @@ def wire_shapes(text, scale, special):
                 via = (found.group(3) or "").strip()
                 if via and via not in ("RECT", "MASK", "SHAPE", "TAPER", "STYLE", "VIRTUAL"):
                     shapes.append((layer, (x, y, x, y)))
+                    if vias is not None:
+                        vias.append((via, x, y))
     return shapes
 
 
@@ -547,6 +560,8 @@ def check_scan(layout, settings, report):
 # -----------------------------------------------------------------------------
 
 LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
+TAP_LAYER = "TopMetal2"
+TAP_TOLERANCE = 0.005
 FLIPPED = {"N": {}, "FN": {"west": "east", "east": "west"}, "FS": {"south": "north", "north": "south"},
            "S": {"south": "north", "north": "south", "west": "east", "east": "west"}}
 
@@ -755,6 +770,87 @@ def check_top_layers(layout, settings, report):
                   f"straps on {' '.join(strap_layers)}")
 
 
+# TopMetal2 wires, vias and pins of every net, as (net, box, unresolved via)
+def top_metal_shapes(layout):
+    shapes = []
+    for entry in layout["wiring"]["special"].split(";"):
+        name = re.search(r"-\s+(\S+)", entry)
+        if not name:
+            continue
+        vias = []
+        for layer, box in wire_shapes(entry, layout["scale"], True, vias):
+            if layer == TAP_LAYER and (box[0] < box[2] or box[1] < box[3]):
+                shapes.append((name.group(1), box, None))
+        for via, x, y in vias:
+            layers = layout["via_layers"].get(via)
+            if not layers or TAP_LAYER in layers:
+                shapes.append((name.group(1), (x, y, x, y), None if layers else via))
+    shapes += [(p["net"], box, None) for p in layout["pins"].values() for layer, box in p["shapes"]
+               if layer == TAP_LAYER]
+    return shapes
+
+
+# TopMetal2 is the kit's top metal, so a tap with another net's TopMetal2
+# between it and the die edge can be reached only along its own bar.
+def check_supply_taps(layout, outline, wanted, report):
+    die, zone = layout["die"], outline["keepout"]
+    supplies = {n: p for n, p in layout["pins"].items() if p["use"] in ("POWER", "GROUND")}
+    nets = sorted({p["net"] for p in supplies.values()})
+    shapes = top_metal_shapes(layout)
+
+    taps, faults = [], []
+    for name, pin in supplies.items():
+        if not pin["shapes"]:
+            faults.append(f"{name} has no port shapes")
+        for layer, box in pin["shapes"]:
+            gaps = {"south": box[1] - die[1], "north": die[3] - box[3]}
+            edge = min(gaps, key=gaps.get)
+            taps.append((edge != "south", pin["net"], box[0], edge, gaps[edge], layer, box))
+    taps.sort()
+
+    counts = {(net, edge): 0 for net in nets for edge in ("south", "north")}
+    for _, net, _, edge, gap, layer, box in taps:
+        counts[(net, edge)] += 1
+        x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+        print(f"tap   {net:<6} {edge:<6} ({x:8.2f}, {y:8.2f})  {box[2] - box[0]:6.2f} x {box[3] - box[1]:6.2f} um  "
+              f"{layer}")
+        where = f"{net} tap at ({x:.2f}, {y:.2f})"
+        if layer != TAP_LAYER:
+            faults.append(f"{where} is on {layer}")
+
+        # Strip from the tap's near side to its edge
+        if edge == "south":
+            strip = (box[0], die[1], box[2], box[1])
+        else:
+            strip = (box[0], box[3], box[2], die[3])
+        near = [s for s in shapes if s[0] != net
+                and (overlap(s[1], box) or gap > TAP_TOLERANCE and overlap(s[1], strip))]
+        between = sorted({s[0] for s in near if not s[2] and overlap(s[1], strip)})
+        on_tap = sorted({s[0] for s in near if not s[2] and overlap(s[1], box)})
+        unknown = sorted({f"{s[2]} of {s[0]}" for s in near if s[2]})
+        if gap > TAP_TOLERANCE:
+            faults.append(f"{where} is {gap:.2f} um from the {edge} edge"
+                          + (f" behind {' and '.join(between)}" if between else ""))
+        if on_tap:
+            faults.append(f"{where} overlaps {' and '.join(on_tap)} on {TAP_LAYER}")
+        if unknown:
+            faults.append(f"{where} has vias of unknown layers on its way out ({', '.join(unknown)})")
+
+        if overlap(box, zone):
+            faults.append(f"{where} overlaps the keep-out")
+        elif edge == "north" and box[2] > zone[0] + TAP_TOLERANCE:
+            faults.append(f"{where} reaches x {box[2]:.2f}, east of the keep-out at {zone[0]:.2f}")
+
+    faults += [f"{net} has {count} {edge} taps, {wanted} wanted" for (net, edge), count in counts.items()
+               if count != wanted]
+    if not supplies:
+        faults.append("no supply pins")
+    tally = ", ".join(f"{net} {counts[(net, 'south')]} south {counts[(net, 'north')]} north" for net in nets)
+    report.result("supply taps", not faults,
+                  f"{len(taps)} taps on {TAP_LAYER}: {tally}, each at the die edge with no other net between"
+                  if not faults else "; ".join(faults[:4]) + (f"; {len(faults) - 4} more" if len(faults) > 4 else ""))
+
+
 # The clock port behind a flop's clock pin, through buffers and clock gates
 def clock_port(trace, flop):
     net, seen = trace.pin_net.get((flop, "CLK")), set()
@@ -845,6 +941,8 @@ def check_top(arguments):
     check_keepout(layout, settings, sizes, classes, outline, report)
     check_top_pins(layout, settings, outline, report)
     check_top_layers(layout, settings, report)
+    if arguments.supply_taps is not None:
+        check_supply_taps(layout, outline, arguments.supply_taps, report)
     if arguments.before_placement:
         print("SKIP  scan chains            not checked: the chains are not stitched yet")
     else:
@@ -921,7 +1019,16 @@ def main():
     parser.add_argument("--at-freeze", action="store_true", help="a utilization miss ends with exit status 3")
     parser.add_argument("--before-placement", action="store_true",
                         help="a DEF of the floorplan, whose cells are neither placed nor stitched")
+    parser.add_argument("--supply-taps", type=int, metavar="N",
+                        help="top only: each supply net has exactly N TopMetal2 taps at the south die edge and N "
+                             "at the north, no other net's TopMetal2 between a tap and its edge, and the north "
+                             "taps west of the keep-out")
     arguments = parser.parse_args()
+    if arguments.supply_taps is not None:
+        if arguments.level != "top":
+            parser.error("--supply-taps needs --level top")
+        if arguments.supply_taps < 1:
+            parser.error("--supply-taps needs at least one tap per edge")
     if arguments.level == "top":
         if not (arguments.lane_lef and arguments.lane_def and arguments.lane_settings):
             parser.error("--level top needs --lane-lef, --lane-def and --lane-settings")
