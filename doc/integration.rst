@@ -82,43 +82,52 @@ position must be taken from the LEF.
 3 Power taps
 ============
 
-VDD and VSS each enter at six TopMetal2 taps, three on the south edge and
-three on the north edge west of the keep-out. Each tap is a 40 x 20 um pin,
-its long side along the edge, on a TopMetal2 edge bar 20 um wide that runs
-from the west edge of the die. The VDD bar lies outside the VSS bar on the
-south edge and inside it on the north edge, 5 um apart. The taps are listed
-below with their centres and their currents at the workload, from the tap
-report of ``make power-reports`` (run 15).
+VDD and VSS each enter at six taps on TopMetal2, three on the south edge and
+three on the north edge west of the keep-out, and every tap reaches the die
+edge with no shape of the other rail between. The views of release 1.1 (the
+top after its supply tap ECO, section 9) hold these taps, and are the ones to
+integrate. Two TopMetal2 edge bars, 20 um wide and 5 um apart, run along each
+edge from the west edge of the die, VDD outside on the south edge and VSS
+outside on the north edge. The outer rail's taps are 40 um pins on its bar.
+Each tap of the inner rail is a 20 um finger from its bar to the edge,
+through a cut in the outer bar. The taps are listed below with their
+centres, sizes and currents at the workload, from the tap report of
+``make power-reports-eco`` (run 21).
 
-===  ===  =====  ========  ========  ============
-Tap  Net  Edge   x (um)    y (um)    Current (mA)
-===  ===  =====  ========  ========  ============
-1    VDD  South  559.68    10.00     15.8
-2    VDD  South  1,678.56  10.00     14.1
-3    VDD  South  2,797.44  10.00     15.9
-4    VDD  North  516.96    1,643.32  14.5
-5    VDD  North  1,550.88  1,643.32  10.6
-6    VDD  North  2,585.28  1,643.32  12.0
-7    VSS  South  559.68    35.00     15.8
-8    VSS  South  1,678.56  35.00     15.4
-9    VSS  South  2,797.44  35.00     15.7
-10   VSS  North  516.96    1,668.32  13.7
-11   VSS  North  1,550.88  1,668.32  10.6
-12   VSS  North  2,585.28  1,668.32  11.7
-===  ===  =====  ========  ========  ============
+===  ===  =====  ========  ========  ===========  ============
+Tap  Net  Edge   x (um)    y (um)    Size (um)    Current (mA)
+===  ===  =====  ========  ========  ===========  ============
+1    VDD  South  529.68    10.00     40 x 20      13.7
+2    VDD  South  1,648.56  10.00     40 x 20      13.1
+3    VDD  South  2,767.44  10.00     40 x 20      17.6
+4    VDD  North  555.96    1,655.94  20 x 45.24   15.3
+5    VDD  North  1,601.88  1,655.94  20 x 45.24   11.1
+6    VDD  North  2,646.28  1,655.94  20 x 45.24   12.2
+7    VSS  South  592.68    22.50     20 x 45      16.3
+8    VSS  South  1,708.56  22.50     20 x 45      14.8
+9    VSS  South  2,849.44  22.50     20 x 45      15.6
+10   VSS  North  486.96    1,668.44  40 x 20.24   12.6
+11   VSS  North  1,520.88  1,668.44  40 x 20.24   10.9
+12   VSS  North  2,555.28  1,668.44  40 x 20.24   12.7
+===  ===  =====  ========  ========  ===========  ============
 
 The currents are estimates. The report comes from the power and IR checks
-of run 15, at the typical corner (1.2 V, 25 C) with the activity of the top's
+of run 21, at the typical corner (1.2 V, 25 C) with the activity of the top's
 workload, which draws 99.51 mW. Each lane is counted at 16.21 mW, the power of
 the lane's own workload (run 14), which replays the traffic of lane 0 at the
 peak of the top's workload. Averaged over the top's whole workload, most of
 which is register set-up, a lane drew 7.02 mW (run 6). Sign-off fed each rail
 at its taps as ideal supplies, so the drop of the chip's grid up to the taps
 adds to the drop inside the block. That static drop over both levels, at 1.25
-times the reports' power, is 0.67% for VDD and 0.60% for VSS against the
-specification's 2% (runs 14 and 15). The most loaded supply wire at that
-current is a Metal1 rail beside the keep-out at (3161.34, 1413.72) um, which
-carries 0.48 of its allowance (run 15).
+times the reports' power, is 0.79% for VDD and 0.62% for VSS against the
+specification's 2% (runs 14 and 21). The most loaded supply wire at that
+current is a Metal1 rail beside the keep-out at (3310.14, 1357.02) um, which
+carries 0.56 of its allowance, and the most loaded tap 0.14 of its allowance
+(run 21).
+
+Release 1.0's taps had the same sites, each rail's three taps on an edge at
+one x, with the inner rail's taps on its bar behind the outer bar. Its views
+are kept in ``views/pfb_top/`` and are not fit for integration.
 
 4 Clocks
 ========
@@ -298,6 +307,14 @@ and Liberty files under ``views/``. The views described here were written from
 the layouts of runs 11 (lane) and 13 (top). They are listed below, with
 ``LEVEL`` standing for ``pfb_top`` or ``pfb_lane``.
 
+The top of release 1.1, after its supply tap ECO, has views of the same names
+in ``build/views/pfb_top_eco``, and its LEF is committed as
+``views/pfb_top_eco/pfb_top.lef``. Its netlists equal release 1.0's, which the
+sign-off command's frozen check proves, and its Liberty views equal the
+committed ``views/pfb_top/pfb_top_*.lib`` within the command's tolerance
+(run 21). The changed supply shapes shift a few coupling capacitances of its
+SPEF in the sixth digit.
+
 ===========  ============================  ====================  ============================================
 View         Files                         Corners, modes        Left out
 ===========  ============================  ====================  ============================================
@@ -345,11 +362,13 @@ The items below are open at hand-off.
 - The top's synchronized core reset reaches the spine's registers through a
   serial string of repair buffers. Its worst recovery slack at the slow
   corner is +2.095 ns (run 15).
-- The VSS taps on the south edge and the VDD taps on the north edge lie behind
-  the other rail's bar on TopMetal2, which is the kit's top metal. The chip
-  can reach them only along their bars from the west edge of the die.
 - No constraints time capture in test mode (``scan_mode`` high, ``scan_en``
   low).
+
+The south VSS and north VDD taps of release 1.0, which lay behind the other
+rail's bar, reach the die edge in release 1.1 (section 3). Its sign-off run
+passed with the kit's extra DRC rules on the whole top (run 21). The density
+rules were not run, since no flow step inserts metal fill.
 
 Six items that were open after run 10 are closed on the layouts of runs 11
 and 13. Gate-level simulation passes 22 of 22 (run 15). Its failures came from

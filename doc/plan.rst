@@ -820,7 +820,8 @@ TopMetal1 straps in the spine, the channels and the margins, and edge bars
 that join the taps. VDD and VSS each enter at six TopMetal2 taps, three on the
 north edge west of the keep-out and three on the south edge, and the grid is
 fed at those taps in sign-off. Signals use Metal1 to Metal5 at both levels,
-and nothing is placed or routed in the keep-out.
+and nothing is placed or routed in the keep-out. Every tap reaches the die
+edge (section 8.9).
 
 8.8 IR drop and EM
 ------------------
@@ -836,6 +837,60 @@ current that sign-off reports. Via1 to Via4 (0.4 mA a cut) and the Metal1
 rails (1 mA/um) bind first. The hot spot is expected at the east end of the
 spine and the north end of the east lane, which the keep-out feeds through
 fewer straps.
+
+8.9 Supply taps
+---------------
+
+TopMetal2 is the kit's top metal and nothing is routed over the block, so
+every tap must reach the die edge with no shape of the other rail between.
+The two edge bars of each edge lie side by side, 20 um wide and 5 um apart,
+VDD outside on the south edge and VSS outside on the north edge. Release 1.0
+put the inner rail's taps on the inner bar, where the chip could reach them
+only along the bar from the west edge. Release 1.1 changes TopMetal2 and the
+supply pins alone, as a metal-only ECO on release 1.0's routed top.
+
+The six tap sites stay where release 1.0 had them, in the middle of each
+third of the south edge and of the north edge west of the keep-out. They
+share the load of the lanes below and the spine above: in run 17 the south
+taps carried 17% to 19% of their rail each and the north taps 13% to 18%. At
+each site the outer rail keeps a 40 x 20 um pin on its own bar, 30 um west
+of the site. The inner rail gets a finger of TopMetal2 from its bar to the
+edge, 30 um or more east of the site, through a cut in the outer bar that
+leaves 5 um on either side (TopMetal2 spacing for wide shapes). Each finger
+is placed at the first point, in steps of 1 um, where the cut clears every
+TopVia2 of the outer bar, so the ECO leaves every via and every layer below
+TopMetal2 as released. The outer north bar stops 0.24 um short of the die
+edge, at the core's edge, and each of its pins gets a patch up to the edge.
+
+A tap's width follows from 1.25 times its current against 50% of the
+technology LEF's DC limit for TopMetal2 (16 mA/um), which is 8 mA/um. The
+most loaded tap of run 17 carried 15.9 mA, 19.9 mA at 1.25 times, which needs
+2.5 um. The fingers are 20 um wide, the width of the bars that they join,
+and the bar pins 40 um along the edge. The most loaded tap after the ECO
+carries 17.6 mA (run 21), so its finger or pin is used to 0.14 of that
+allowance. The taps are listed below, with their centres and sizes from the
+ECO stage.
+
+===  ====  =====  ========  ========  ===========  ============
+Tap  Net   Edge   x (um)    y (um)    Size (um)    Shape
+===  ====  =====  ========  ========  ===========  ============
+1    VDD   South  529.68    10.00     40 x 20      Pin on bar
+2    VDD   South  1,648.56  10.00     40 x 20      Pin on bar
+3    VDD   South  2,767.44  10.00     40 x 20      Pin on bar
+4    VDD   North  555.96    1,655.94  20 x 45.24   Finger
+5    VDD   North  1,601.88  1,655.94  20 x 45.24   Finger
+6    VDD   North  2,646.28  1,655.94  20 x 45.24   Finger
+7    VSS   South  592.68    22.50     20 x 45      Finger
+8    VSS   South  1,708.56  22.50     20 x 45      Finger
+9    VSS   South  2,849.44  22.50     20 x 45      Finger
+10   VSS   North  486.96    1,668.44  40 x 20.24   Pin on bar
+11   VSS   North  1,520.88  1,668.44  40 x 20.24   Pin on bar
+12   VSS   North  2,555.28  1,668.44  40 x 20.24   Pin on bar
+===  ====  =====  ========  ========  ===========  ============
+
+The cuts split each outer bar into four pieces, each joined to the grid by
+the TopVia2 arrays to the TopMetal1 straps below it. The keep-out is left
+free, since the easternmost north tap ends more than 440 um west of it.
 
 9 Budgets
 =========
