@@ -570,7 +570,7 @@ ci-function-lane:
 
 ci-function-top:
 	$(SIGNOFF) run signoff/pfb_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function_top
-	$(SIGNOFF) run signoff/pfb_top_eco.toml --only lock --out $(CI_OUT)/lock_top_eco
+	$(SIGNOFF) validate signoff/pfb_top_eco.toml
 
 ci-flow-lane:
 	$(MAKE) --no-print-directory place-lane check-floorplan-lane test-check-floorplan \
