@@ -48,7 +48,7 @@ Run  Level           Commit    Stage reached       Slack   TNS    Hold    Overfl
                                                    +0.177         +0.109
 20   top             cb92a98   DRC, extra rules    n/a     n/a    n/a     n/a       0    unchanged            run19_release.rst
 21   top, ECO        a80da06   sign-off, PASS      +0.177  0      +0.109  0         0    unchanged            run21_supply_tap_eco.rst
-22   top, ECO        a80da06   release             +0.177  0      +0.109  0         0    unchanged            run21_supply_tap_eco.rst
+22   top, ECO        a80da06   release, PASS       +0.177  0      +0.109  0         0    unchanged            run21_supply_tap_eco.rst
 ===  ==============  ========  ==================  ======  =====  ======  ========  ===  ===================  =====================
 
 Runs 11 and 12 were made from the working tree between commits c8368d9 and

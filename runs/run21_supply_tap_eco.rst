@@ -100,6 +100,12 @@ rerouted nets are VDD and VSS. The command compares the layers that
    PASS  faults       1 of 1 items passed
          taps_behind_bar: the command exited with 1 and printed 'FAIL  supply taps'
 
+Run 22, ``signoff run signoff/pfb_top_eco.toml --release`` on the same
+build, ended ``SIGNOFF PASS pfb_top_eco: 34 passed`` with nothing open, the
+record check passing 20 of 20 figures against run 21. Its DRC ran the main
+rules only (856 s), with the note that the kit's extra rules were not run
+on a release of over 10,000 cells.
+
 Timing, power and the bench are those of release 1.0: setup +0.177 ns, hold
 +0.109 ns, 99.51 mW. The ECO's Liberty differs from the committed one in the
 sixth digit of a few index values, within the command's tolerance, because
