@@ -16,7 +16,10 @@ or report it comes from. Runs 14 and 15 are the whole sign-off runs of the lane
 and the top. They judged the layouts built in run 11 (lane) and run 13 (top,
 with a repair stage on the routed wires). Run 18 rebuilt both levels from a
 clean checkout and judged them again with the same figures: both levels are
-signed off, the lane with 32 checks passed and the top with 33.
+signed off, the lane with 32 checks passed and the top with 33. Release 1.1
+changes only the top's TopMetal2 supply shapes (section 3). Run 23 rebuilt the
+lane, release 1.0's top and release 1.1's top from a clean checkout, and each
+ended SIGNOFF PASS with the figures of runs 18 and 21.
 
 1 Outline and keep-out
 ======================
