@@ -601,7 +601,7 @@ SRAM_MODELS := $(foreach macro,$(MACROS) $(TOP_MACROS),$(PDK_REF)/sg13g2_sram/ve
                $(PDK_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 MODELS      := $(CELL_MODELS) $(SRAM_MODELS)
 
-.PHONY: scan-shift scan-shift-lane scan-shift-eco test-scan-shift xcheck test-xcheck
+.PHONY: scan-shift scan-shift-lane scan-shift-eco test-scan-shift scan-exit test-scan-exit scan-exit-core-only xcheck test-xcheck
 
 # The top's placed netlist is written afresh on every call, in a fraction of
 # a second. The routed top netlist of the hand-off views takes its place once
@@ -664,6 +664,42 @@ test-scan-shift: $(filter $(SCAN_OUT)/%,$(SCAN_TOP_NETLIST))
 	grep 'trace_chains: chain 19 is inverted' $(SCAN_INVERTED).trace.log
 	! $(call scan_top,$(SCAN_INVERTED).v) > $(SCAN_INVERTED).log 2>&1
 	grep 'scan shift: chain 19 is inverted' $(SCAN_INVERTED).log
+
+# After random data is shifted into every scan flop, scan mode is left and a
+# core reset and a ring reset of the minimum length are applied. The top must
+# then behave as a copy of itself that saw only a normal reset, with the same
+# inputs. Each seed shifts other data, and every seed runs even when an earlier
+# one fails. Without the exit reset the outputs must differ.
+SCAN_EXIT_OUT   := $(OWN_OUT)/scan_exit
+SCAN_EXIT_BENCH := tests/scan/scan_exit_tb.sv
+SCAN_EXIT_SEEDS ?= $(shell seq 1 16)
+scan_exit        = $(call simulate_gates,scan_exit_tb,FUNCTIONAL,$(MODELS) $(SCAN_LANE_NETLIST) \
+                   $(SCAN_TOP_NETLIST) rtl/common/pfb_pkg.sv $(SCAN_EXIT_BENCH))
+
+# seeds, plusargs, log prefix
+define scan_exit_seeds
+	@mkdir -p $(SCAN_EXIT_OUT)
+	rm -f $(SCAN_EXIT_OUT)/$(2)_*.log
+	for seed in $(1); do \
+	    $(scan_exit) +seed=$$seed $(3) > $(SCAN_EXIT_OUT)/$(2)_$$seed.log 2>&1 || true; \
+	    grep 'scan exit: ' $(SCAN_EXIT_OUT)/$(2)_$$seed.log || true; \
+	done
+	! grep -L '^scan exit: outputs equal to a normal reset over' $(SCAN_EXIT_OUT)/$(2)_*.log | grep .
+endef
+
+scan-exit: $(filter $(SCAN_OUT)/%,$(SCAN_TOP_NETLIST))
+	$(call scan_exit_seeds,$(SCAN_EXIT_SEEDS),seed,)
+
+test-scan-exit: $(filter $(SCAN_OUT)/%,$(SCAN_TOP_NETLIST))
+	@mkdir -p $(SCAN_EXIT_OUT)
+	! $(scan_exit) +seed=1 +skip_exit_reset > $(SCAN_EXIT_OUT)/skip_exit_reset.log 2>&1
+	grep -m 3 'scan exit: .* differs first at' $(SCAN_EXIT_OUT)/skip_exit_reset.log
+
+# With the core reset alone, as the interface once allowed, the ring
+# controller keeps its shifted state. This run fails on some seeds and is
+# kept as a listed miss, outside make signoff.
+scan-exit-core-only: $(filter $(SCAN_OUT)/%,$(SCAN_TOP_NETLIST))
+	$(call scan_exit_seeds,$(SCAN_EXIT_SEEDS),core_only,+core_reset_only)
 
 # Every output that the reset defines must be known from the start of reset
 # to the end of the run, and the data whenever its valid is high.
@@ -837,7 +873,7 @@ test-power-checks:
 
 SIGNOFF_STEPS := signoff-build signoff-run-lane signoff-run-top check-floorplan-lane \
                  check-floorplan-top check-clock-trunk-lane check-clock-trunk-top scan-shift-lane \
-                 scan-shift xcheck em-lane em-top ir-total flat-timing power-reports \
+                 scan-shift scan-exit xcheck em-lane em-top ir-total flat-timing power-reports \
                  check-antenna-lane check-antenna-top signoff-run-top-eco check-floorplan-top-eco \
                  scan-shift-eco power-reports-eco check-antenna-top-eco
 
