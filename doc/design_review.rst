@@ -136,8 +136,9 @@ listed below.
 |        | and a registered scan_mode would break the   |          |                                              |                                |
 |        | chains.                                      |          |                                              |                                |
 +--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
-| RR-6   | Leaving scan mode with rst_n high leaves the | low      | The interface requires a core reset of the   | None run: the four-state check |
-|        | reset synchronizers and the lanes' retiming  |          | minimum length after scan_mode falls         | starts from reset              |
-|        | flops in shifted states, so a lane can leave |          | (section 2).                                 |                                |
-|        | reset before or after the top.               |          |                                              |                                |
+| RR-6   | Leaving scan mode with rst_n high leaves the | low      | The interface requires a core reset and a    | make scan-exit: 16 of 16 seeds |
+|        | reset synchronizers and the lanes' retiming  |          | ring reset of the minimum length after       | equal a normal reset (run 24). |
+|        | flops in shifted states, so a lane can leave |          | scan_mode falls (section 2). The core reset  | With the core reset alone,     |
+|        | reset before or after the top.               |          | alone, as first specified, leaves the ring   | seeds 3 and 5 fail (make       |
+|        |                                              |          | controller shifted.                          | scan-exit-core-only)           |
 +--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+

@@ -268,6 +268,16 @@ outputs to 0, so only the layout netlists hold the chains. The shift test of
 ``make signoff`` passes through all 20 chains of the routed top netlist of the
 views, with the lanes' routed netlists in place (layouts of runs 11 and 13).
 
+After scan, the test program must assert both ``rst_n`` and ``ring_rst_n``
+for at least 200 ns once ``scan_mode`` has fallen, and then load the golden
+store and wait for ``STATUS.SCRUB_DONE`` as at power-on (Kendal-PFB
+interface, sections 2 and 6.2). ``make scan-exit`` shifts random data into
+every chain of the routed netlists, applies that sequence, and compares
+every output with a copy of the top that saw only a normal reset. All 16
+seeds matched (run 24). With the core reset alone, 2 of the 16 seeds left
+the ring controller in its shifted state, which sent a response that was
+never requested or held the register ring busy.
+
 8 Alarms
 ========
 
@@ -367,6 +377,8 @@ The items below are open at hand-off.
   corner is +2.095 ns (run 15).
 - No constraints time capture in test mode (``scan_mode`` high, ``scan_en``
   low).
+- The core reset alone does not clear the ring controller after scan (run
+  24), so the ring reset must follow scan as well (section 7).
 
 The south VSS and north VDD taps of release 1.0, which lay behind the other
 rail's bar, reach the die edge in release 1.1 (section 3). Its sign-off run

@@ -54,10 +54,15 @@ Port                          Dir    Clock       Function
 
 All ``clk`` ports are sampled and driven by registers on the rising edge of
 ``clk``. Ring ports are sampled and driven on the rising edge of ``ring_clk``.
-``scan_mode`` must be low in functional operation, and a core reset of at
-least the minimum length of section 7 must follow its fall, since scan leaves
-the reset synchronizers and the lanes' reset retiming flops in shifted
-states.
+``scan_mode`` must be low in functional operation. After it falls, both
+resets (``rst_n`` and ``ring_rst_n``) must be asserted for at least the
+minimum length of section 7, because scan leaves the reset synchronizers,
+the lanes' reset retiming flops and the ring controller in shifted states.
+The core reset alone does not clear the ring controller, which can then send
+a response that was never requested, or serve a request that was never sent
+and hold the ring busy until a ring reset. Shifting can also write every
+SRAM, so the golden store must be loaded again and the start-up of section
+6.2 followed before ``CTRL.ENABLE`` is set.
 
 3 Sample input
 ==============
