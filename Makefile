@@ -601,7 +601,8 @@ SRAM_MODELS := $(foreach macro,$(MACROS) $(TOP_MACROS),$(PDK_REF)/sg13g2_sram/ve
                $(PDK_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 MODELS      := $(CELL_MODELS) $(SRAM_MODELS)
 
-.PHONY: scan-shift scan-shift-lane scan-shift-eco test-scan-shift scan-exit test-scan-exit scan-exit-core-only xcheck test-xcheck
+.PHONY: scan-shift scan-shift-lane scan-shift-eco test-scan-shift scan-exit test-scan-exit scan-exit-core-only \
+        reset-skew test-reset-skew xcheck test-xcheck
 
 # The top's placed netlist is written afresh on every call, in a fraction of
 # a second. The routed top netlist of the hand-off views takes its place once
@@ -700,6 +701,26 @@ test-scan-exit: $(filter $(SCAN_OUT)/%,$(SCAN_TOP_NETLIST))
 # kept as a listed miss, outside make signoff.
 scan-exit-core-only: $(filter $(SCAN_OUT)/%,$(SCAN_TOP_NETLIST))
 	$(call scan_exit_seeds,$(SCAN_EXIT_SEEDS),core_only,+core_reset_only)
+
+# The core reset reaches lanes 0 and 1 just before the bank write edge of a
+# changed scrub row and lanes 2 and 3 just after it, so the row is left split.
+# After the start-up of the interface the banks must agree and the top must
+# match a copy without skew. Enabling the filter at once must fail.
+RESET_SKEW_OUT   := $(OWN_OUT)/reset_skew
+RESET_SKEW_BENCH := tests/scan/reset_skew_tb.sv
+reset_skew        = $(call simulate_gates,reset_skew_tb,FUNCTIONAL,$(MODELS) $(SCAN_LANE_NETLIST) \
+                    $(SCAN_TOP_NETLIST) rtl/common/pfb_pkg.sv $(RESET_SKEW_BENCH))
+
+reset-skew: $(filter $(SCAN_OUT)/%,$(SCAN_TOP_NETLIST))
+	@mkdir -p $(RESET_SKEW_OUT)
+	$(reset_skew) 2>&1 | tee $(RESET_SKEW_OUT)/reset_skew.log
+	grep -q '^reset skew: row split over lanes .*, rewritten before SCRUB_DONE, outputs equal over' \
+	    $(RESET_SKEW_OUT)/reset_skew.log
+
+test-reset-skew: $(filter $(SCAN_OUT)/%,$(SCAN_TOP_NETLIST))
+	@mkdir -p $(RESET_SKEW_OUT)
+	! $(reset_skew) +enable_early > $(RESET_SKEW_OUT)/enable_early.log 2>&1
+	grep -m 3 'reset skew: .* differs first at' $(RESET_SKEW_OUT)/enable_early.log
 
 # Every output that the reset defines must be known from the start of reset
 # to the end of the run, and the data whenever its valid is high.
@@ -872,10 +893,11 @@ test-power-checks:
 # did; the failures are the next work.
 
 SIGNOFF_STEPS := signoff-build signoff-run-lane signoff-run-top check-floorplan-lane \
-                 check-floorplan-top check-clock-trunk-lane check-clock-trunk-top scan-shift-lane \
-                 scan-shift scan-exit xcheck em-lane em-top ir-total flat-timing power-reports \
-                 check-antenna-lane check-antenna-top signoff-run-top-eco check-floorplan-top-eco \
-                 scan-shift-eco power-reports-eco check-antenna-top-eco
+                 check-floorplan-top check-clock-trunk-lane check-clock-trunk-top \
+                 scan-shift-lane scan-shift scan-exit reset-skew xcheck em-lane em-top \
+                 ir-total flat-timing power-reports check-antenna-lane check-antenna-top \
+                 signoff-run-top-eco check-floorplan-top-eco scan-shift-eco \
+                 power-reports-eco check-antenna-top-eco
 
 .PHONY: signoff $(SIGNOFF_STEPS)
 
