@@ -116,10 +116,12 @@ listed below.
 |        | more away.                                   |          |                                              |                                |
 +--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
 | RR-2   | The core reset asserts asynchronously and    | medium   | Not fixed in the design. The interface       | scrub run (without delays: all |
-|        | reaches the four lanes at different times. A |          | states it, and the next pass rewrites the    | lanes or none); no simulation  |
-|        | reset that falls near the write edge of an   |          | row before STATUS.SCRUB_DONE is set, which   | with delays was run            |
-|        | idle scrub row can leave the row written in  |          | software waits for before it enables the     |                                |
-|        | some lanes only.                             |          | filter (interface, sections 6.2 and 7).      |                                |
+|        | reaches the four lanes at different times. A |          | states it, and the next pass rewrites the    | lanes or none); make           |
+|        | reset that falls near the write edge of an   |          | row before STATUS.SCRUB_DONE is set, which   | reset-skew on the routed       |
+|        | idle scrub row can leave the row written in  |          | software waits for before it enables the     | netlists, with the reset       |
+|        | some lanes only.                             |          | filter (interface, sections 6.2 and 7).      | delayed 0.2 to 1.0 ns a lane:  |
+|        |                                              |          |                                              | row split 2 and 2, rewritten   |
+|        |                                              |          |                                              | before SCRUB_DONE (run 25)     |
 +--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
 | RR-3   | Software could set CTRL.ENABLE about 70      | medium   | The interface requires STATUS.SCRUB_DONE and | The bench's start-up waits for |
 |        | cycles after the last GOLD_DATA write,       |          | two SCRUB_COUNT steps since the last         | STATUS.SCRUB_DONE after its    |

@@ -52,6 +52,7 @@ Run  Level           Commit    Stage reached       Slack   TNS    Hold    Overfl
 23   lane, top,      19be278   clean make          +0.871  0      +0.043  0         0    unchanged            run23_clean_signoff_eco.rst
      top ECO                   signoff, PASS       +0.177         +0.109
 24   top             cfa6976   scan exit test      n/a     n/a    n/a     n/a       n/a  unchanged            run24_scan_exit.rst
+25   top             e7e38fc   reset skew test     n/a     n/a    n/a     n/a       n/a  unchanged            run25_reset_skew.rst
 ===  ==============  ========  ==================  ======  =====  ======  ========  ===  ===================  =====================
 
 Runs 11 and 12 were made from the working tree between commits c8368d9 and
