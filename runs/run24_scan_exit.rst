@@ -68,6 +68,9 @@ resets after ``scan_mode`` falls, and a reload of the golden store, and
 sequence stays as ``make scan-exit-core-only``, which fails, and the README
 lists it.
 
+``make scan-exit`` also passed 16 of 16 seeds in run 23's clean checkout,
+on the netlists rebuilt there, at commit c63a279.
+
 Not checked
 ===========
 

@@ -51,6 +51,9 @@ The bench also fails when the skew misses the case: with every delay at
 0.2 ns or every delay at 0.8 ns it reports that row 200 was left old or
 new in every lane (seen on copies of the bench outside the repository).
 
+``make reset-skew`` gave the same lines in run 23's clean checkout, on the
+netlists rebuilt there, at commit c63a279.
+
 Not checked
 ===========
 
