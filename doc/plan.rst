@@ -944,3 +944,117 @@ Figure                     Goal          Source
 
 The cell limits of 28,000 for the lane and 30,000 for the top's own logic are
 the ceilings of section 2.4.
+
+10 Power
+========
+
+10.1 Workload and target
+------------------------
+
+Power is the sign-off command's figure at the typical corner, with the
+activity of the testbench's sustained full-scale noise run on the routed
+netlist, averaged over the whole run. At the top this run lasts 64,306
+cycles. About 89% of it is configuration over the register ring, with the
+filter idle, and the filter runs from ``CTRL.ENABLE`` to the end. A lane's
+figure comes from its own testbench, which replays lane 0's traffic of that
+run, and the top counts each lane at its lane's figure. Release 1.1 draws
+16.21 mW a lane and 99.51 mW for the top with its four lanes. The
+project's target is 84.5 mW for the top with its lanes, 15% below release
+1.1, at the same function, clock, outline and targets.
+
+10.2 Breakdown of release 1.1
+-----------------------------
+
+The groups below are the sign-off command's figures (run 19 for the lane,
+run 21 for the top). The top's internal, switching and leakage figures
+cover its own cells, and its macro figure holds the four lanes and its two
+SRAMs.
+
+============  ========  ========  =========  =======  =====  ==========  =============  =====
+Level         Total     Internal  Switching  Leakage  Clock  Sequential  Combinational  Macro
+============  ========  ========  =========  =======  =====  ==========  =============  =====
+Lane          16.21     12.99     3.21       0.003    2.07   5.11        2.51           6.51
+Top           99.51     28.13     6.55       0.006    8.28   22.19       0.88           68.16
+============  ========  ========  =========  =======  =====  ==========  =============  =====
+
+The units below come from the power check's table of instances, split by
+``scripts/power_breakdown.py``. Registers, clock gates and SRAMs carry their
+unit in their names. Logic cells are given to the units whose registers and
+macros they feed, and the clock tree and the repair buffers are listed by
+themselves. Figures are in mW.
+
+=============================================  ======  =========  =====  =====
+Lane unit                                      Total   Registers  Logic  SRAM
+=============================================  ======  =========  =====  =====
+Coefficient bank, decoder and write path       3.027   0.714      0.056  2.257
+Delay line, pipe 1                             2.726   0.575      0.026  2.125
+Delay line, pipe 0                             2.719   0.568      0.026  2.125
+MAC pipe 1                                     1.351   0.713      0.638
+MAC pipe 0                                     1.318   0.714      0.604
+Slot control, pipes 0 and 1                    0.493   0.467      0.025
+Pipe enables and their gates                   0.220   0.216      0.004
+Checksum and energy, with its gate             0.441   0.277      0.163
+Port registers                                 0.873   0.859      0.014
+Reset retiming flop                            0.005   0.005
+Clock tree (buffers)                           2.064
+Repair buffers                                 0.955
+=============================================  ======  =========  =====  =====
+
+=============================================  ======  =========  =====  =====
+Top unit                                       Total   Registers  Logic  SRAM
+=============================================  ======  =========  =====  =====
+Four lanes at 16.21 mW each                    64.823
+Energy check                                   4.883   4.861      0.022
+Golden store                                   3.967   0.639      0.019  3.309
+Scrubber, with its gate                        3.500   3.343      0.157
+Sample fanout and input energy                 3.266   3.235      0.030
+Checksum pairing and comparison                3.193   3.157      0.036
+Register file, with its gate                   2.190   2.188      0.002
+Sequencer, map and voter                       1.982   1.977      0.005
+Reorder buffer                                 1.895   1.865      0.005  0.024
+Ring crossing                                  0.841   0.811      0.029
+Ring controller                                0.173   0.100      0.073
+Reset synchronizers                            0.028   0.026      0.002
+Clock tree (buffers)                           8.169
+Spine repeaters and repair buffers             0.601
+=============================================  ======  =========  =====  =====
+
+Nearly all register power is the clock pin of a flop that is clocked in
+every cycle. An idle sg13g2_sdfrbpq_1 draws about 4.6 uW at 115 MHz, and the
+top's 4,770 flops change value in less than 2% of the cycles of the run.
+Only the scrubber and part of the register file are gated, and the
+scrubber's gate was open in every cycle. The golden store was read in 89%
+of the cycles. The lane's SRAM accesses are set by the function: every
+sample is written into all eight delay lines, each tap reads a line and each
+pair of taps a bank row, and the lane's MAC pipes are already gated.
+
+10.3 Measures
+-------------
+
+The saving expected of each measure is derived from the breakdown, and the
+work follows its order. A gated flop is taken to save 95% of its power in
+the cycles when its gate is closed, and a gate costs about one idle flop.
+
+===  ===============================================  =========================================  ========
+No.  Measure                                          Derivation                                 Expected
+===  ===============================================  =========================================  ========
+P1   Gate the spine units that move only while the    15.11 mW of registers (energy check,       12.8 mW
+     filter runs (energy check, sample fanout,        fanout, checksum pairing, sequencer and
+     checksum pairing, sequencer and map, reorder     map, reorder buffer) x 0.89 idle x 0.95
+     buffer), group by group, on their load enables
+P2   Clock tree below the new gates                   8.17 mW x 0.8 of the sinks behind gates    3.5 mW
+                                                      x 0.89 idle x 0.6 below the gates
+P3   Gate the register file and the ring crossing's   3.00 mW x 0.9                              2.7 mW
+     core side on their writes
+P4   Golden store read only when a bank row needs     3.31 mW of reads, depending on the scrub   0 to 3 mW
+     the word                                         rate while the filter is idle
+P5   Gate the scrubber's groups on their own loads    3.34 mW, about a third idle                1.0 mW
+P6   Gate the lane's port registers on their valids   0.86 mW a lane x 0.6 idle x 4 lanes        2.0 mW
+P7   Sample bus to the lanes, repair sizes            Bus held between samples already; 0.60     < 0.5 mW
+                                                      mW of repeaters
+===  ===============================================  =========================================  ========
+
+P1 to P3 alone give about 19 mW against the 15.0 mW needed, so the first
+attempt changes the top only and leaves the lane as released. P4 to P6 are
+held for a second attempt. The SRAM accesses of the lane and its MAC pipes
+leave no saving at the same function.

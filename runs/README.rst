@@ -53,6 +53,7 @@ Run  Level           Commit    Stage reached       Slack   TNS    Hold    Overfl
      top ECO                   signoff, PASS       +0.177         +0.109
 24   top             cfa6976   scan exit test      n/a     n/a    n/a     n/a       n/a  unchanged            run24_scan_exit.rst
 25   top             e7e38fc   reset skew test     n/a     n/a    n/a     n/a       n/a  unchanged            run25_reset_skew.rst
+26   lane, top       (record)  power breakdown     n/a     n/a    n/a     n/a       n/a  unchanged            run26_power_breakdown.rst
 ===  ==============  ========  ==================  ======  =====  ======  ========  ===  ===================  =====================
 
 Runs 11 and 12 were made from the working tree between commits c8368d9 and
