@@ -5,6 +5,7 @@
 module pfb_branch_map (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic [7:0]  group_count,
   input  logic        run_start,
   input  logic        run_abort,
@@ -161,6 +162,21 @@ module pfb_branch_map (
   logic       unfreeze;
   logic       clean_reached;
   logic [3:0] force_alarm;
+  logic       map_moves;
+
+  // Gated clocks. A gate of a group with reset also opens in reset, so the
+  // group is reset even where rst_n never shows a falling edge.
+  logic       sequencer_enable;
+  logic       sequencer_clk;
+  logic       spine_enable;
+  logic       abort_enable;
+  logic       abort_clk;
+  logic       ecc_enable;
+  logic       ecc_clk;
+  logic       voter_enable;
+  logic       voter_clk;
+  logic       freeze_enable;
+  logic       freeze_clk;
 
   // Rotation values
   assign p_value = (p_index == 4'd0) ? 4'd0 : p_index + 4'd1;
@@ -238,7 +254,7 @@ module pfb_branch_map (
   // Every mismatch freezes the map in the cycle its alarm rises
   assign freeze = mismatch & checks_on;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge freeze_clk or negedge rst_n) begin
     if (!rst_n) begin
       previous_p_index <= '0;
       previous_rotation <= '0;
@@ -278,8 +294,18 @@ module pfb_branch_map (
   assign start_slot = active & !restart_pending & !run_start & slot_end & available;
   assign update_map = (start_slot & boundary) | !active;
 
+  // Sequencer clock runs in a slot, while a start is due and until the idle count settles
+  assign sequencer_enable = in_slot | start_slot | restart_pending | run_start | !idle_count[3] | !rst_n;
+
+  pfb_clock_gate u_sequencer_gate (
+    .clk         (clk),
+    .enable      (sequencer_enable),
+    .test_enable (test_enable),
+    .gated_clk   (sequencer_clk)
+  );
+
   // Slot timing
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sequencer_clk or negedge rst_n) begin
     if (!rst_n) begin
       active <= 1'b0;
       restart_pending <= 1'b0;
@@ -492,8 +518,15 @@ module pfb_branch_map (
 
   assign slot_work = in_slot & (kind != KIND_NONE);
 
+  // Spine registers clock in a slot and for four cycles after it, until the last
+  // valid of lane 3 has left its port register
+  assign spine_enable = in_slot | (idle_count[3:2] == 2'd0) | !rst_n;
+
   // Lane ports, one spine stage for lanes 1 and 2 and two for lanes 0 and 3
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    logic        centre_enable;
+    logic        centre_clk;
+    logic        spine_clk;
     logic [1:0]  centre_valid;
     logic [11:0] centre_branch;
     logic [5:0]  centre_frame;
@@ -503,7 +536,23 @@ module pfb_branch_map (
     logic [5:0]  port_frame;
     logic [3:0]  port_role;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    assign centre_enable = in_slot & (phase == LOAD_PHASE[lane]);
+
+    pfb_clock_gate u_centre_gate (
+      .clk         (clk),
+      .enable      (centre_enable),
+      .test_enable (test_enable),
+      .gated_clk   (centre_clk)
+    );
+
+    pfb_clock_gate u_spine_gate (
+      .clk         (clk),
+      .enable      (spine_enable),
+      .test_enable (test_enable),
+      .gated_clk   (spine_clk)
+    );
+
+    always_ff @(posedge spine_clk or negedge rst_n) begin
       if (!rst_n) begin
         centre_valid <= '0;
       end else begin
@@ -512,12 +561,10 @@ module pfb_branch_map (
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (in_slot & (phase == LOAD_PHASE[lane])) begin
-        centre_branch <= {descriptor_branch[lane][1], descriptor_branch[lane][0]};
-        centre_frame <= {frame_tag, frame_tag};
-        centre_role <= {descriptor_role[lane][1], descriptor_role[lane][0]};
-      end
+    always_ff @(posedge centre_clk) begin
+      centre_branch <= {descriptor_branch[lane][1], descriptor_branch[lane][0]};
+      centre_frame <= {frame_tag, frame_tag};
+      centre_role <= {descriptor_role[lane][1], descriptor_role[lane][0]};
     end
 
     if ((lane == 0) || (lane == 3)) begin : g_far
@@ -526,7 +573,7 @@ module pfb_branch_map (
       logic [5:0]  middle_frame;
       logic [3:0]  middle_role;
 
-      always_ff @(posedge clk or negedge rst_n) begin
+      always_ff @(posedge spine_clk or negedge rst_n) begin
         if (!rst_n) begin
           middle_valid <= '0;
           port_valid <= '0;
@@ -536,7 +583,7 @@ module pfb_branch_map (
         end
       end
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge spine_clk) begin
         middle_branch <= centre_branch;
         middle_frame <= centre_frame;
         middle_role <= centre_role;
@@ -545,7 +592,7 @@ module pfb_branch_map (
         port_role <= middle_role;
       end
     end else begin : g_near
-      always_ff @(posedge clk or negedge rst_n) begin
+      always_ff @(posedge spine_clk or negedge rst_n) begin
         if (!rst_n) begin
           port_valid <= '0;
         end else begin
@@ -553,7 +600,7 @@ module pfb_branch_map (
         end
       end
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge spine_clk) begin
         port_branch <= centre_branch;
         port_frame <= centre_frame;
         port_role <= centre_role;
@@ -566,33 +613,55 @@ module pfb_branch_map (
     assign slot_role[4*lane+:4] = port_role;
   end
 
-  // Frame events, energy takes and the scrub window. An abort waits a cycle
-  // more than a reservation, so it always follows the start of its own frame.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Frame events, energy takes and the scrub window
+  always_ff @(posedge sequencer_clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_start <= 1'b0;
+      energy_take <= 1'b0;
+      scrub_window <= 1'b0;
+    end else begin
+      frame_start <= in_slot & (phase == 3'd0) & frame_first_slot;
+      energy_take <= in_slot & (phase == 3'd0) & ((slot == 4'd8) | ((slot == 4'd0) & first_frame));
+      scrub_window <= in_slot & (slot == 4'd14) & (phase == 3'd5);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       start_frame <= '0;
+      take_parity <= 1'b0;
+      take_discard <= 1'b0;
+      bank_free <= 1'b0;
+    end else begin
+      start_frame <= frame_tag;
+      take_parity <= (slot == 4'd8) ? !frame_number[0] : 1'b1;
+      take_discard <= first_frame;
+      bank_free <= disabled_count[3] & !in_slot & idle_count[3];
+    end
+  end
+
+  // An abort waits a cycle more than a reservation, so it always follows the
+  // start of its own frame. Its tags are read only with frame_abort.
+  assign abort_enable = run_abort | abort_delay | frame_abort | !rst_n;
+
+  pfb_clock_gate u_abort_gate (
+    .clk         (clk),
+    .enable      (abort_enable),
+    .test_enable (test_enable),
+    .gated_clk   (abort_clk)
+  );
+
+  always_ff @(posedge abort_clk or negedge rst_n) begin
+    if (!rst_n) begin
       abort_delay <= 1'b0;
       abort_delay_tag <= '0;
       frame_abort <= 1'b0;
       abort_tag <= '0;
-      energy_take <= 1'b0;
-      take_parity <= 1'b0;
-      take_discard <= 1'b0;
-      scrub_window <= 1'b0;
-      bank_free <= 1'b0;
     end else begin
-      frame_start <= in_slot & (phase == 3'd0) & frame_first_slot;
-      start_frame <= frame_tag;
       abort_delay <= run_abort;
       abort_delay_tag <= abort_frame;
       frame_abort <= abort_delay;
       abort_tag <= abort_delay_tag;
-      energy_take <= in_slot & (phase == 3'd0) & ((slot == 4'd8) | ((slot == 4'd0) & first_frame));
-      take_parity <= (slot == 4'd8) ? !frame_number[0] : 1'b1;
-      take_discard <= first_frame;
-      scrub_window <= in_slot & (slot == 4'd14) & (phase == 3'd5);
-      bank_free <= disabled_count[3] & !in_slot & idle_count[3];
     end
   end
 
@@ -608,7 +677,20 @@ module pfb_branch_map (
   end
 
   // Lane error reports, spine register above each lane then the centre
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign ecc_enable = (lane_ecc_uncorrected != 8'd0) | (lane_ecc_corrected != 8'd0)
+                    | (lane_ecc_spine != '0) | (lane_ecc_corrected_spine != '0)
+                    | (ecc_uncorrected_centre != '0) | (ecc_corrected_centre != '0)
+                    | (ecc_corrected_events != 4'd0) | (ecc_uncorrected_events != 4'd0)
+                    | !rst_n;
+
+  pfb_clock_gate u_ecc_gate (
+    .clk         (clk),
+    .enable      (ecc_enable),
+    .test_enable (test_enable),
+    .gated_clk   (ecc_clk)
+  );
+
+  always_ff @(posedge ecc_clk or negedge rst_n) begin
     if (!rst_n) begin
       lane_ecc_spine <= '0;
       lane_ecc_corrected_spine <= '0;
@@ -644,7 +726,24 @@ module pfb_branch_map (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Voter clock runs on a count event, a pending restore or penalty, an alarm to
+  // raise or clear, and a map update that moves the map
+  assign map_moves = (next_out_valid != out_valid) | (next_out_lane != out_lane);
+
+  assign voter_enable = (lost_vote != 4'd0) | (energy_vote != 4'd0) | (ecc_uncorrected_centre != '0) | clear_counts
+                      | (command_restore != 4'd0) | (restore_pending != 4'd0) | (penalized != 4'd0)
+                      | (newly_failed != 4'd0) | (lane_alarm != 4'd0) | (checks_on & (force_alarm != 4'd0))
+                      | map_change | (update_map & map_moves)
+                      | !rst_n;
+
+  pfb_clock_gate u_voter_gate (
+    .clk         (clk),
+    .enable      (voter_enable),
+    .test_enable (test_enable),
+    .gated_clk   (voter_clk)
+  );
+
+  always_ff @(posedge voter_clk or negedge rst_n) begin
     if (!rst_n) begin
       faults <= '0;
       failed <= '0;
@@ -676,7 +775,7 @@ module pfb_branch_map (
   end
 
   // Lane map, changed only where a sequencer frame begins
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge voter_clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
       out_lane <= '0;
@@ -695,7 +794,7 @@ module pfb_branch_map (
     assign force_alarm[lane] = update_map & lane_force[lane] & !(next_out_valid & (next_out_lane == 2'(lane)));
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge voter_clk or negedge rst_n) begin
     if (!rst_n) begin
       lane_alarm <= '0;
     end else begin
@@ -708,7 +807,17 @@ module pfb_branch_map (
   assign clean_reached = (clean_frames == 8'd0) | (!mismatch_seen & clean_count_hit);
   assign unfreeze = command_unfreeze | (update_map & map_changed) | (start_slot & boundary & frozen & clean_reached);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The freeze clock runs in the cycle of the mismatch, so the map freezes with the alarm
+  assign freeze_enable = freeze | unfreeze | (start_slot & boundary) | vote_clean | (clean_count != 8'd0) | !rst_n;
+
+  pfb_clock_gate u_freeze_gate (
+    .clk         (clk),
+    .enable      (freeze_enable),
+    .test_enable (test_enable),
+    .gated_clk   (freeze_clk)
+  );
+
+  always_ff @(posedge freeze_clk or negedge rst_n) begin
     if (!rst_n) begin
       frozen <= 1'b0;
       clean_count <= '0;

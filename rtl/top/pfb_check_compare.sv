@@ -5,6 +5,7 @@
 module pfb_check_compare (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_enable,
   input  logic [7:0]   res_valid,
   input  logic [255:0] res_data,
   input  logic [47:0]  res_branch,
@@ -101,6 +102,18 @@ module pfb_check_compare (
   logic [3:0]    ballot_lost;
   logic [3:0]    recompute_lane;
 
+  // Gated clocks. A gate of a group with reset also opens in reset, so the
+  // group is reset even where rst_n never shows a falling edge.
+  logic          centre_enable;
+  logic          centre_clk;
+  logic          tag_clk;
+  logic          recent_enable;
+  logic          recent_clk;
+  logic          flag_enable;
+  logic          flag_clk;
+  logic          ballot_enable;
+  logic          ballot_clk;
+
   // Spine capture
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -114,20 +127,49 @@ module pfb_check_compare (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < 4; lane++) begin
-      logic upper_res;
-      logic upper_chk;
-      upper_res = res_valid[2*lane+1];
-      upper_chk = chk_valid[2*lane+1];
-      spine_res_pipe[lane] <= upper_res;
-      spine_res_data[lane] <= upper_res ? res_data[64*lane+32+:32] : res_data[64*lane+:32];
-      spine_res_branch[lane] <= upper_res ? res_branch[12*lane+6+:6] : res_branch[12*lane+:6];
-      spine_res_role[lane] <= upper_res ? res_role[4*lane+2+:2] : res_role[4*lane+:2];
-      spine_res_frame[lane] <= upper_res ? res_frame[6*lane+3+:3] : res_frame[6*lane+:3];
-      spine_chk_pipe[lane] <= upper_chk;
-      spine_chk_data[lane] <= upper_chk ? chk_data[32*lane+16+:16] : chk_data[32*lane+:16];
+  // Spine data is held between results, because it is read only under its valid
+  for (genvar lane = 0; lane < 4; lane++) begin : g_spine
+    logic        spine_enable;
+    logic        spine_clk;
+    logic        upper_res;
+    logic        upper_chk;
+    logic        lane_res_pipe;
+    logic [31:0] lane_res_data;
+    logic [5:0]  lane_res_branch;
+    logic [1:0]  lane_res_role;
+    logic [2:0]  lane_res_frame;
+    logic        lane_chk_pipe;
+    logic [15:0] lane_chk_data;
+
+    assign spine_enable = (res_valid[2*lane+:2] != 2'd0) | (chk_valid[2*lane+:2] != 2'd0);
+
+    pfb_clock_gate u_spine_gate (
+      .clk         (clk),
+      .enable      (spine_enable),
+      .test_enable (test_enable),
+      .gated_clk   (spine_clk)
+    );
+
+    assign upper_res = res_valid[2*lane+1];
+    assign upper_chk = chk_valid[2*lane+1];
+
+    always_ff @(posedge spine_clk) begin
+      lane_res_pipe <= upper_res;
+      lane_res_data <= upper_res ? res_data[64*lane+32+:32] : res_data[64*lane+:32];
+      lane_res_branch <= upper_res ? res_branch[12*lane+6+:6] : res_branch[12*lane+:6];
+      lane_res_role <= upper_res ? res_role[4*lane+2+:2] : res_role[4*lane+:2];
+      lane_res_frame <= upper_res ? res_frame[6*lane+3+:3] : res_frame[6*lane+:3];
+      lane_chk_pipe <= upper_chk;
+      lane_chk_data <= upper_chk ? chk_data[32*lane+16+:16] : chk_data[32*lane+:16];
     end
+
+    assign spine_res_pipe[lane] = lane_res_pipe;
+    assign spine_res_data[lane] = lane_res_data;
+    assign spine_res_branch[lane] = lane_res_branch;
+    assign spine_res_role[lane] = lane_res_role;
+    assign spine_res_frame[lane] = lane_res_frame;
+    assign spine_chk_pipe[lane] = lane_chk_pipe;
+    assign spine_chk_data[lane] = lane_chk_data;
   end
 
   // At most one pipe of the eight reports in a cycle, so the lanes merge by OR
@@ -168,7 +210,16 @@ module pfb_check_compare (
     end
   end
 
-  always_ff @(posedge clk) begin
+  assign centre_enable = merged_res_valid | merged_chk_valid;
+
+  pfb_clock_gate u_centre_gate (
+    .clk         (clk),
+    .enable      (centre_enable),
+    .test_enable (test_enable),
+    .gated_clk   (centre_clk)
+  );
+
+  always_ff @(posedge centre_clk) begin
     centre_res_id <= merged_res_id;
     centre_res_data <= merged_res_data;
     centre_res_branch <= merged_res_branch;
@@ -192,7 +243,14 @@ module pfb_check_compare (
     end
   end
 
-  always_ff @(posedge clk) begin
+  pfb_clock_gate u_tag_gate (
+    .clk         (clk),
+    .enable      (centre_res_valid),
+    .test_enable (test_enable),
+    .gated_clk   (tag_clk)
+  );
+
+  always_ff @(posedge tag_clk) begin
     tag_id <= centre_res_id;
     tag_branch <= centre_res_branch;
     tag_role <= centre_res_role;
@@ -209,7 +267,7 @@ module pfb_check_compare (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge tag_clk) begin
     primary_branch <= centre_res_branch;
     primary_frame <= centre_res_frame;
     primary_data <= centre_res_data;
@@ -233,7 +291,19 @@ module pfb_check_compare (
   assign pair_differs = partner_found & (partner_checksum != centre_chk_data);
   assign recompute_differs = centre_chk_valid & (tag_role == 2'd0) & (tag_crc != centre_chk_data);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign recent_enable = centre_chk_valid
+                       | recent[0].valid | recent[1].valid | recent[2].valid | recent[3].valid
+                       | recent[4].valid | recent[5].valid | recent[6].valid
+                       | !rst_n;
+
+  pfb_clock_gate u_recent_gate (
+    .clk         (clk),
+    .enable      (recent_enable),
+    .test_enable (test_enable),
+    .gated_clk   (recent_clk)
+  );
+
+  always_ff @(posedge recent_clk or negedge rst_n) begin
     if (!rst_n) begin
       recent <= '0;
     end else begin
@@ -247,7 +317,20 @@ module pfb_check_compare (
     recompute_lane[centre_chk_id[2:1]] = recompute_differs;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Flags and votes clock while a checksum or a full ballot is in, and once more to
+  // clear. The mismatch tags are then held between checksums and read only with mismatch.
+  assign flag_enable = centre_chk_valid | ballot_full
+                     | mismatch | dup_compared | (lost_vote != 4'd0) | vote_clean
+                     | !rst_n;
+
+  pfb_clock_gate u_flag_gate (
+    .clk         (clk),
+    .enable      (flag_enable),
+    .test_enable (test_enable),
+    .gated_clk   (flag_clk)
+  );
+
+  always_ff @(posedge flag_clk or negedge rst_n) begin
     if (!rst_n) begin
       mismatch <= 1'b0;
       mismatch_source <= '0;
@@ -267,8 +350,18 @@ module pfb_check_compare (
     end
   end
 
-  // Ballots of the arbitrated branch, one per role
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Ballots of the arbitrated branch, one per role. Every ballot is written with
+  // its valid bit set, so a ballot without it is already clear.
+  assign ballot_enable = arbitration_valid | ballot[0].valid | ballot[1].valid | ballot[2].valid | !rst_n;
+
+  pfb_clock_gate u_ballot_gate (
+    .clk         (clk),
+    .enable      (ballot_enable),
+    .test_enable (test_enable),
+    .gated_clk   (ballot_clk)
+  );
+
+  always_ff @(posedge ballot_clk or negedge rst_n) begin
     if (!rst_n) begin
       ballot <= '0;
     end else if (!arbitration_valid | ballot_full) begin
@@ -300,7 +393,7 @@ module pfb_check_compare (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge flag_clk or negedge rst_n) begin
     if (!rst_n) begin
       lost_vote <= '0;
       vote_clean <= 1'b0;

@@ -5,6 +5,7 @@
 module pfb_energy_check (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_enable,
   input  logic         energy_valid,
   input  logic [5:0]   energy_branch,
   input  logic [23:0]  energy_value,
@@ -105,6 +106,18 @@ module pfb_energy_check (
   logic [3:0]       final_out;
   logic             judge_done;
 
+  // Gated clocks. A gate of a group with reset also opens in reset, so the
+  // group is reset even where rst_n never shows a falling edge.
+  logic             input_enable;
+  logic             input_clk;
+  logic             snapshot_clk;
+  logic             take_enable;
+  logic             take_clk;
+  logic             output_enable;
+  logic             output_clk;
+  logic             judge_enable;
+  logic             judge_clk;
+
   // Lane of a sample's primary
   assign three_lane = lane_out != 4'd0;
   assign out_index = {lane_out[3] | lane_out[2], lane_out[3] | lane_out[1]};
@@ -121,27 +134,58 @@ module pfb_energy_check (
   assign input_close = frame_end & input_started & (input_window_count == window_last);
   assign input_total = input_sum[sample_lane] + {12'd0, energy_value};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Input sum of each lane, clocked when it adds a sample or clears
+  for (genvar lane = 0; lane < 4; lane++) begin : g_input
+    logic        input_sum_enable;
+    logic        input_sum_clk;
+    logic [35:0] lane_sum;
+
+    assign input_sum_enable = run_start | input_close | (energy_valid & input_started & (sample_lane == 2'(lane))) | !rst_n;
+
+    pfb_clock_gate u_input_sum_gate (
+      .clk         (clk),
+      .enable      (input_sum_enable),
+      .test_enable (test_enable),
+      .gated_clk   (input_sum_clk)
+    );
+
+    always_ff @(posedge input_sum_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        lane_sum <= '0;
+      end else if (run_start | input_close) begin
+        lane_sum <= '0;
+      end else begin
+        lane_sum <= input_total;
+      end
+    end
+
+    assign input_sum[lane] = lane_sum;
+  end
+
+  // Input window counts and the snapshot flags, clocked at a frame end or an event
+  assign input_enable = frame_end | run_start | map_change | judge_done | !rst_n;
+
+  pfb_clock_gate u_input_gate (
+    .clk         (clk),
+    .enable      (input_enable),
+    .test_enable (test_enable),
+    .gated_clk   (input_clk)
+  );
+
+  always_ff @(posedge input_clk or negedge rst_n) begin
     if (!rst_n) begin
-      input_sum <= '0;
       input_frame <= '0;
       input_started <= 1'b0;
       input_window_count <= '0;
       input_taint <= 1'b0;
       input_window <= '0;
     end else if (run_start) begin
-      input_sum <= '0;
       input_frame <= '0;
       input_started <= group_delay == 3'd7;
       input_window_count <= '0;
       input_taint <= 1'b0;
       input_window <= '0;
     end else begin
-      if (input_close) begin
-        input_sum <= '0;
-      end else if (energy_valid & input_started) begin
-        input_sum[sample_lane] <= input_total;
-      end
       if (frame_end & (input_frame != 3'd7)) begin
         input_frame <= input_frame + 3'd1;
         if (input_frame + 3'd1 >= 3'd7 - group_delay) begin
@@ -163,16 +207,21 @@ module pfb_energy_check (
   end
 
   // The closing sample is still on its way into the sum, so it joins the snapshot
-  always_ff @(posedge clk) begin
-    if (input_close) begin
-      for (int lane = 0; lane < 4; lane++) begin
-        snapshot[input_window[0]][lane] <= (2'(lane) == sample_lane) ? input_total : input_sum[lane];
-      end
+  pfb_clock_gate u_snapshot_gate (
+    .clk         (clk),
+    .enable      (input_close),
+    .test_enable (test_enable),
+    .gated_clk   (snapshot_clk)
+  );
+
+  always_ff @(posedge snapshot_clk) begin
+    for (int lane = 0; lane < 4; lane++) begin
+      snapshot[input_window[0]][lane] <= (2'(lane) == sample_lane) ? input_total : input_sum[lane];
     end
   end
 
   // A window that closes two windows after one not yet judged takes its place
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge input_clk or negedge rst_n) begin
     if (!rst_n) begin
       snapshot_valid <= '0;
       snapshot_taint <= '0;
@@ -198,7 +247,16 @@ module pfb_energy_check (
   end
 
   // Staggered takes, so the lanes report on different cycles
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign take_enable = energy_take | (take_shift != 13'd0) | lane_take_far[3] | lane_take_far[0] | (nrg_take != 4'd0) | !rst_n;
+
+  pfb_clock_gate u_take_gate (
+    .clk         (clk),
+    .enable      (take_enable),
+    .test_enable (test_enable),
+    .gated_clk   (take_clk)
+  );
+
+  always_ff @(posedge take_clk or negedge rst_n) begin
     if (!rst_n) begin
       take_shift <= '0;
       take_select <= 1'b0;
@@ -215,7 +273,7 @@ module pfb_energy_check (
   assign lane_take = {take_shift[12], take_shift[8], take_shift[4], take_shift[0]};
 
   // Lanes 0 and 3 take one more spine stage than lanes 1 and 2
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge take_clk or negedge rst_n) begin
     if (!rst_n) begin
       lane_take_far <= '0;
       lane_parity_far <= '0;
@@ -238,10 +296,23 @@ module pfb_energy_check (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < 4; lane++) begin
-      spine_data[lane] <= nrg_data[36*lane+:36];
+  // Report data is held between reports, because it is read only under spine_valid
+  for (genvar lane = 0; lane < 4; lane++) begin : g_spine
+    logic        spine_clk;
+    logic [35:0] spine_report;
+
+    pfb_clock_gate u_spine_gate (
+      .clk         (clk),
+      .enable      (nrg_valid[lane]),
+      .test_enable (test_enable),
+      .gated_clk   (spine_clk)
+    );
+
+    always_ff @(posedge spine_clk) begin
+      spine_report <= nrg_data[36*lane+:36];
     end
+
+    assign spine_data[lane] = spine_report;
   end
 
   always_comb begin
@@ -261,10 +332,44 @@ module pfb_energy_check (
   assign sum_read = output_sum[sum_lane];
   assign output_total = (frame_first ? 43'd0 : sum_read) + {7'd0, report_data};
 
+  // Output sum of each lane, clocked by its own report
+  for (genvar lane = 0; lane < 4; lane++) begin : g_output
+    logic        output_sum_enable;
+    logic        output_sum_clk;
+    logic [42:0] lane_sum;
+
+    assign output_sum_enable = (report_valid & (report_lane == 2'(lane)) & !run_start) | !rst_n;
+
+    pfb_clock_gate u_output_sum_gate (
+      .clk         (clk),
+      .enable      (output_sum_enable),
+      .test_enable (test_enable),
+      .gated_clk   (output_sum_clk)
+    );
+
+    always_ff @(posedge output_sum_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        lane_sum <= '0;
+      end else begin
+        lane_sum <= output_total;
+      end
+    end
+
+    assign output_sum[lane] = lane_sum;
+  end
+
   // Output windows from output frame 7
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign output_enable = run_start | energy_take | report_last | map_change | !rst_n;
+
+  pfb_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (output_enable),
+    .test_enable (test_enable),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk or negedge rst_n) begin
     if (!rst_n) begin
-      output_sum <= '0;
       output_window_count <= '0;
       output_window <= '0;
       output_taint <= 1'b0;
@@ -279,9 +384,6 @@ module pfb_energy_check (
         frame_first <= output_window_count == 7'd0;
         frame_last <= output_window_count == window_last;
         output_window_count <= (output_window_count == window_last) ? 7'd0 : output_window_count + 7'd1;
-      end
-      if (report_valid) begin
-        output_sum[report_lane] <= output_total;
       end
       if (report_last) begin
         output_window <= output_window + 2'd1;
@@ -306,11 +408,29 @@ module pfb_energy_check (
   assign judge_over = {2'b00, judge_magnitude, 6'd0} > limit_next;
   assign judged_lanes = ~lane_out;
 
+  // Slot of the window a judgement starts on
   always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      judge_slot <= 1'b0;
+    end else if (judge_state == JUDGE_IDLE) begin
+      judge_slot <= output_window[0];
+    end
+  end
+
+  // Judge and verdict clock, from the last report of a window until the verdict clears
+  assign judge_enable = (judge_state != JUDGE_IDLE) | report_last | judge_done | energy_alarm | (energy_vote != 4'd0) | !rst_n;
+
+  pfb_clock_gate u_judge_gate (
+    .clk         (clk),
+    .enable      (judge_enable),
+    .test_enable (test_enable),
+    .gated_clk   (judge_clk)
+  );
+
+  always_ff @(posedge judge_clk or negedge rst_n) begin
     if (!rst_n) begin
       judge_state <= JUDGE_IDLE;
       judge_lane <= '0;
-      judge_slot <= 1'b0;
       judge_step_count <= '0;
       product_high <= '0;
       product_low <= '0;
@@ -323,7 +443,6 @@ module pfb_energy_check (
       case (judge_state)
         JUDGE_IDLE: begin
           judge_lane <= '0;
-          judge_slot <= output_window[0];
           if (report_last & snapshot_valid[output_window[0]] & !snapshot_taint[output_window[0]] & !output_taint
               & (snapshot_window[output_window[0]] == output_window)) begin
             judge_state <= JUDGE_GAIN_LOAD;
@@ -366,7 +485,7 @@ module pfb_energy_check (
   // Verdict
   assign final_out = judge_out & judged_lanes;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge judge_clk or negedge rst_n) begin
     if (!rst_n) begin
       energy_vote <= '0;
       energy_alarm <= 1'b0;

@@ -5,6 +5,7 @@
 module pfb_golden_store (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        ring_request,
   input  logic        ring_write,
   input  logic [8:0]  ring_address,
@@ -31,6 +32,14 @@ module pfb_golden_store (
   logic        access_write;
   logic [8:0]  access_address;
   logic [21:0] access_code;
+
+  // Group clocks
+  logic        pipeline_clk;
+  logic        pipeline_enable;
+  logic        write_data_clk;
+  logic        write_data_enable;
+  logic        read_data_clk;
+  logic        read_data_enable;
 
   // Macro inputs, registered without reset
   logic        memory_enable;
@@ -66,11 +75,45 @@ module pfb_golden_store (
   assign access_address = select_ring ? ring_address : scrub_address;
   assign access_code = select_ring ? ring_code ^ ring_flip : scrub_code;
 
+  // Access pipeline runs from an access until its last stage is empty
+  assign pipeline_enable = access | (stage_valid != 3'd0) | !rst_n;
+  assign write_data_enable = access & access_write;
+  assign read_data_enable = (stage_valid[2] & stage_ring[2] & stage_read[2]) | !rst_n;
+
+  pfb_clock_gate u_pipeline_gate (
+    .clk         (clk),
+    .enable      (pipeline_enable),
+    .test_enable (test_enable),
+    .gated_clk   (pipeline_clk)
+  );
+
+  pfb_clock_gate u_write_data_gate (
+    .clk         (clk),
+    .enable      (write_data_enable),
+    .test_enable (test_enable),
+    .gated_clk   (write_data_clk)
+  );
+
+  pfb_clock_gate u_read_data_gate (
+    .clk         (clk),
+    .enable      (read_data_enable),
+    .test_enable (test_enable),
+    .gated_clk   (read_data_clk)
+  );
+
+  // Enables stay on the free clock so they fall at the first edge after reset
   always_ff @(posedge clk) begin
     memory_enable <= access;
     write_enable <= access & access_write;
     read_enable <= access & !access_write;
+  end
+
+  // Address and data stay still while idle
+  always_ff @(posedge pipeline_clk) begin
     address_held <= access_address;
+  end
+
+  always_ff @(posedge write_data_clk) begin
     data_held <= access_code;
   end
 
@@ -95,11 +138,11 @@ module pfb_golden_store (
   );
 
   // Output capture beside the macro
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipeline_clk) begin
     captured <= read_word[21:0];
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pipeline_clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_valid <= '0;
       stage_ring <= '0;
@@ -134,14 +177,18 @@ module pfb_golden_store (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ring_done <= 1'b0;
-      ring_read_data <= '0;
       ring_write_seen <= 1'b0;
     end else begin
       ring_done <= stage_valid[2] & stage_ring[2];
-      if (stage_valid[2] & stage_ring[2] & stage_read[2]) begin
-        ring_read_data <= decoded;
-      end
       ring_write_seen <= ring_request & ring_write;
+    end
+  end
+
+  always_ff @(posedge read_data_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ring_read_data <= '0;
+    end else begin
+      ring_read_data <= decoded;
     end
   end
 

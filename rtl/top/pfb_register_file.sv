@@ -109,6 +109,20 @@ module pfb_register_file (
   logic clock_enable;
   logic listed;
 
+  // Gated clocks of the hardware-updated registers
+  logic access_load;
+  logic injection_load;
+  logic event_load;
+  logic duplicate_load;
+  logic frame_load;
+  logic scrub_load;
+  logic access_clk;
+  logic injection_clk;
+  logic event_clk;
+  logic duplicate_clk;
+  logic frame_clk;
+  logic scrub_clk;
+
   // Software-only settings, on the gated clock
   logic        scrub_en_bit;
   logic        check_en_bit;
@@ -237,8 +251,19 @@ module pfb_register_file (
     end
   end
 
+  // Access clock, for commands, golden store access and completion
+  assign access_load = access_valid | access_done | gold_done | gold_uncorrectable
+                     | hit_centre | go_done | !rst_n;
+
+  pfb_clock_gate u_access_gate (
+    .clk         (clk),
+    .enable      (access_load),
+    .test_enable (test_enable),
+    .gated_clk   (access_clk)
+  );
+
   // Self-changing bits and commands
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge access_clk or negedge rst_n) begin
     if (!rst_n) begin
       enable_bit <= 1'b0;
       inject_enable <= 1'b0;
@@ -288,7 +313,18 @@ module pfb_register_file (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The copies load one edge after a write to their settings, while
+  // access_done is high
+  assign injection_load = access_done | !rst_n;
+
+  pfb_clock_gate u_injection_gate (
+    .clk         (clk),
+    .enable      (injection_load),
+    .test_enable (test_enable),
+    .gated_clk   (injection_clk)
+  );
+
+  always_ff @(posedge injection_clk) begin
     inj_branch <= {4{inject_branch}};
     inj_target <= {4{inject_target}};
     inj_mask <= {4{inject_mask}};
@@ -299,6 +335,14 @@ module pfb_register_file (
     if (!rst_n) begin
       gold_request <= 1'b0;
       gold_write <= 1'b0;
+    end else begin
+      gold_request <= access_valid & (access_address == ADDRESS_GOLD_DATA);
+      gold_write <= access_write;
+    end
+  end
+
+  always_ff @(posedge access_clk or negedge rst_n) begin
+    if (!rst_n) begin
       gold_pending <= 1'b0;
       gold_pending_write <= 1'b0;
       gold_pointer <= '0;
@@ -306,8 +350,6 @@ module pfb_register_file (
       gold_error_held <= '0;
       gold_flip <= '0;
     end else begin
-      gold_request <= access_valid & (access_address == ADDRESS_GOLD_DATA);
-      gold_write <= access_write;
       if (access_valid & (access_address == ADDRESS_GOLD_DATA)) begin
         gold_pending <= 1'b1;
         gold_pending_write <= access_write;
@@ -336,7 +378,9 @@ module pfb_register_file (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // access_data changes as access_valid rises and the pointer one edge
+  // before access_done, so both copies load on the access clock
+  always_ff @(posedge access_clk) begin
     gold_address <= gold_pointer;
     gold_data <= access_data[15:0];
   end
@@ -350,18 +394,27 @@ module pfb_register_file (
   assign corrected_sum = {1'b0, corrected_base} + {13'd0, ecc_corrected_events} + {16'd0, gold_corrected};
   assign uncorrectable_sum = {1'b0, uncorrectable_base} + {13'd0, ecc_uncorrected_events} + {16'd0, gold_uncorrectable};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Event counters and sticky bits
+  assign event_load = clear_counts | pair_mismatch | recompute_mismatch
+                    | (ecc_corrected_events != 4'd0) | (ecc_uncorrected_events != 4'd0)
+                    | gold_corrected | gold_uncorrectable | frame_dropped | overrun
+                    | energy_judged | !rst_n;
+
+  pfb_clock_gate u_event_gate (
+    .clk         (clk),
+    .enable      (event_load),
+    .test_enable (test_enable),
+    .gated_clk   (event_clk)
+  );
+
+  always_ff @(posedge event_clk or negedge rst_n) begin
     if (!rst_n) begin
-      scrub_done <= 1'b0;
       dropped <= 1'b0;
       overrun_seen <= 1'b0;
       mismatches <= '0;
-      dup_count <= '0;
-      frame_count <= '0;
       drop_count <= '0;
       corrected_count <= '0;
       uncorrectable_count <= '0;
-      scrub_count <= '0;
       energy_lanes <= '0;
       energy_seen <= 1'b0;
     end else begin
@@ -387,17 +440,63 @@ module pfb_register_file (
         overrun_seen <= 1'b0;
       end
 
-      if (scrub_pass & scrub_pass_clean) begin
-        scrub_done <= 1'b1;
-      end
-
-      dup_count <= dup_count + {31'd0, dup_compared};
-      frame_count <= frame_count + {31'd0, frame_sent};
-      scrub_count <= scrub_count + {15'd0, scrub_pass};
-
       if (energy_judged) begin
         energy_seen <= 1'b1;
         energy_lanes <= energy_out;
+      end
+    end
+  end
+
+  // Counts on their own count enables
+  assign duplicate_load = dup_compared | !rst_n;
+  assign frame_load = frame_sent | !rst_n;
+  assign scrub_load = scrub_pass | !rst_n;
+
+  pfb_clock_gate u_duplicate_gate (
+    .clk         (clk),
+    .enable      (duplicate_load),
+    .test_enable (test_enable),
+    .gated_clk   (duplicate_clk)
+  );
+
+  pfb_clock_gate u_frame_gate (
+    .clk         (clk),
+    .enable      (frame_load),
+    .test_enable (test_enable),
+    .gated_clk   (frame_clk)
+  );
+
+  pfb_clock_gate u_scrub_gate (
+    .clk         (clk),
+    .enable      (scrub_load),
+    .test_enable (test_enable),
+    .gated_clk   (scrub_clk)
+  );
+
+  always_ff @(posedge duplicate_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dup_count <= '0;
+    end else begin
+      dup_count <= dup_count + 32'd1;
+    end
+  end
+
+  always_ff @(posedge frame_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_count <= '0;
+    end else begin
+      frame_count <= frame_count + 32'd1;
+    end
+  end
+
+  always_ff @(posedge scrub_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scrub_done <= 1'b0;
+      scrub_count <= '0;
+    end else begin
+      scrub_count <= scrub_count + 16'd1;
+      if (scrub_pass_clean) begin
+        scrub_done <= 1'b1;
       end
     end
   end
@@ -459,7 +558,7 @@ module pfb_register_file (
   assign write_commit = (write_strobe & listed & (access_address != ADDRESS_GOLD_DATA)) | (gold_request & gold_write);
 
   // Completion after one cycle, or when the golden store answers
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge access_clk or negedge rst_n) begin
     if (!rst_n) begin
       access_done <= 1'b0;
       access_status <= '0;

@@ -5,6 +5,7 @@
 module pfb_reorder_buffer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        result_valid,
   input  logic [5:0]  result_branch,
   input  logic [2:0]  result_frame,
@@ -81,6 +82,16 @@ module pfb_reorder_buffer (
   logic        port_last;
   logic        port_take;
 
+  // Gated clocks and their load conditions
+  logic        input_load;
+  logic        buffer_load;
+  logic        read_load;
+  logic        output_load;
+  logic        input_clk;
+  logic        buffer_clk;
+  logic        read_clk;
+  logic        output_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       input_valid <= 1'b0;
@@ -93,7 +104,17 @@ module pfb_reorder_buffer (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Input words on their strobes
+  assign input_load = result_valid | frame_start | frame_abort | !rst_n;
+
+  pfb_clock_gate u_input_gate (
+    .clk         (clk),
+    .enable      (input_load),
+    .test_enable (test_enable),
+    .gated_clk   (input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
     input_branch <= result_branch;
     input_frame <= result_frame;
     input_data <= result_data;
@@ -116,8 +137,20 @@ module pfb_reorder_buffer (
 
   assign newest = allocate - 2'd1;
 
+  // Buffer states and their status pulses
+  assign buffer_load = input_valid | input_start | input_abort
+                     | (fft_valid & port_last) | frame_sent | frame_dropped
+                     | !rst_n;
+
+  pfb_clock_gate u_buffer_gate (
+    .clk         (clk),
+    .enable      (buffer_load),
+    .test_enable (test_enable),
+    .gated_clk   (buffer_clk)
+  );
+
   // Reservation before the first result, release after word 63 has left
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge buffer_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= {4{BUFFER_FREE}};
       tag <= '0;
@@ -232,12 +265,22 @@ module pfb_reorder_buffer (
     .B_BIST_BM   (32'd0)
   );
 
+  // Read stages, while reading and until the last read has left the macro
+  assign read_load = reading | (read_stage != 3'd0) | !rst_n;
+
+  pfb_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_load),
+    .test_enable (test_enable),
+    .gated_clk   (read_clk)
+  );
+
   // Output capture beside the macro
-  always_ff @(posedge clk) begin
+  always_ff @(posedge read_clk) begin
     captured <= read_word;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_stage <= '0;
       first_stage <= '0;
@@ -256,7 +299,17 @@ module pfb_reorder_buffer (
   assign port_take = fft_valid & fft_ready;
   assign queue_pop = (queue_count != 3'd0) & (!fft_valid | fft_ready);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Queue and FFT link
+  assign output_load = read_stage[2] | (queue_count != 3'd0) | fft_valid | !rst_n;
+
+  pfb_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (output_load),
+    .test_enable (test_enable),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk or negedge rst_n) begin
     if (!rst_n) begin
       queue <= '0;
       queue_head <= '0;
@@ -273,7 +326,7 @@ module pfb_reorder_buffer (
   end
 
   // FFT link registers
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge output_clk or negedge rst_n) begin
     if (!rst_n) begin
       fft_valid <= 1'b0;
       fft_first <= 1'b0;

@@ -7,6 +7,7 @@ module pfb_ring_crossing (
   input  logic        ring_rst_n,
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        commit_rst_n,
   input  logic        ring_request,
   input  logic        ring_request_write,
@@ -44,6 +45,12 @@ module pfb_ring_crossing (
   logic [31:0] data_held;
   logic        commit_toggle;
 
+  // Gated clocks and their load conditions
+  logic        request_load;
+  logic        response_load;
+  logic        request_clk;
+  logic        response_clk;
+
   pfb_sync #(
     .WIDTH (1)
   ) u_request_sync (
@@ -68,8 +75,6 @@ module pfb_ring_crossing (
       state <= CORE_IDLE;
       acknowledge <= 1'b0;
       access_valid <= 1'b0;
-      status_held <= '0;
-      data_held <= '0;
     end else begin
       access_valid <= 1'b0;
       case (state)
@@ -81,8 +86,6 @@ module pfb_ring_crossing (
         end
         CORE_BUSY: begin
           if (access_done) begin
-            status_held <= access_status;
-            data_held <= access_read_data;
             state <= CORE_SETTLE;
           end
         end
@@ -101,11 +104,40 @@ module pfb_ring_crossing (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if ((state == CORE_IDLE) & request_sync) begin
-      access_write <= payload_sync[40];
-      access_address <= payload_sync[39:32];
-      access_data <= payload_sync[31:0];
+  // Request words load once an access. The gate leaves reset out, because
+  // these registers have no reset and never load in it.
+  assign request_load = (state == CORE_IDLE) & request_sync;
+
+  pfb_clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (request_load),
+    .test_enable (test_enable),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    access_write <= payload_sync[40];
+    access_address <= payload_sync[39:32];
+    access_data <= payload_sync[31:0];
+  end
+
+  // Response words
+  assign response_load = ((state == CORE_BUSY) & access_done) | !rst_n;
+
+  pfb_clock_gate u_response_gate (
+    .clk         (clk),
+    .enable      (response_load),
+    .test_enable (test_enable),
+    .gated_clk   (response_clk)
+  );
+
+  always_ff @(posedge response_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      status_held <= '0;
+      data_held <= '0;
+    end else begin
+      status_held <= access_status;
+      data_held <= access_read_data;
     end
   end
 

@@ -5,6 +5,7 @@
 module pfb_sample_fanout (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_enable,
   input  logic         smp_valid,
   input  logic [11:0]  smp_i,
   input  logic [11:0]  smp_q,
@@ -92,6 +93,24 @@ module pfb_sample_fanout (
   logic [5:0]  energy_middle_branch;
   logic [23:0] energy_middle_value;
 
+  // Gated clocks and their load conditions
+  logic        sample_load;
+  logic        status_load;
+  logic        stage0_load;
+  logic        stage1_load;
+  logic        stage2_load;
+  logic        write_load;
+  logic        energy_load;
+  logic        report_load;
+  logic        sample_clk;
+  logic        status_clk;
+  logic        stage0_clk;
+  logic        stage1_clk;
+  logic        stage2_clk;
+  logic        write_clk;
+  logic        energy_clk;
+  logic        report_clk;
+
   // Pin registers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -103,7 +122,18 @@ module pfb_sample_fanout (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Every gate also runs in reset, so that registers without a reset still
+  // take their reset-time values
+  assign sample_load = smp_valid | !rst_n;
+
+  pfb_clock_gate u_sample_gate (
+    .clk         (clk),
+    .enable      (sample_load),
+    .test_enable (test_enable),
+    .gated_clk   (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk) begin
     sample_i <= smp_i;
     sample_q <= smp_q;
   end
@@ -127,7 +157,22 @@ module pfb_sample_fanout (
   assign accept = sample_valid & !sample_valid_previous & enable_local;
   assign position_base = rising ? 10'd0 : position;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Position and counts move around a sample, an enable edge or an abort,
+  // and their middle and output copies one and two edges later
+  assign status_load = accept | rising | falling
+                     | stage0_valid | start_local | abort_local
+                     | stage1_valid | start_middle | abort_middle
+                     | stage2_valid | run_start | run_abort
+                     | !rst_n;
+
+  pfb_clock_gate u_status_gate (
+    .clk         (clk),
+    .enable      (status_load),
+    .test_enable (test_enable),
+    .gated_clk   (status_clk)
+  );
+
+  always_ff @(posedge status_clk or negedge rst_n) begin
     if (!rst_n) begin
       position <= '0;
     end else if (accept) begin
@@ -154,7 +199,42 @@ module pfb_sample_fanout (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Address and data words hold between samples, as the lanes read them
+  // only with wr_valid
+  assign stage0_load = accept | !rst_n;
+  assign stage1_load = stage0_valid | !rst_n;
+  assign stage2_load = stage1_valid | lane0_delay1_valid | !rst_n;
+  assign write_load = stage2_valid | lane1_delay_valid | lane0_delay2_valid | !rst_n;
+
+  pfb_clock_gate u_stage0_gate (
+    .clk         (clk),
+    .enable      (stage0_load),
+    .test_enable (test_enable),
+    .gated_clk   (stage0_clk)
+  );
+
+  pfb_clock_gate u_stage1_gate (
+    .clk         (clk),
+    .enable      (stage1_load),
+    .test_enable (test_enable),
+    .gated_clk   (stage1_clk)
+  );
+
+  pfb_clock_gate u_stage2_gate (
+    .clk         (clk),
+    .enable      (stage2_load),
+    .test_enable (test_enable),
+    .gated_clk   (stage2_clk)
+  );
+
+  pfb_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_load),
+    .test_enable (test_enable),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge stage0_clk) begin
     stage0_address <= {position_base[8:6], position_base[5:0]};
     stage0_data <= code;
   end
@@ -178,30 +258,37 @@ module pfb_sample_fanout (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage1_clk) begin
     stage1_address <= stage0_address;
     stage1_data <= stage0_data;
+    lane0_delay1_address <= stage0_address;
+    lane0_delay1_data <= stage0_data;
+  end
+
+  always_ff @(posedge stage2_clk) begin
     stage2_address <= stage1_address;
     stage2_data <= stage1_data;
     lane1_delay_address <= stage1_address;
     lane1_delay_data <= stage1_data;
-    lane0_delay1_address <= stage0_address;
-    lane0_delay1_data <= stage0_data;
     lane0_delay2_address <= lane0_delay1_address;
     lane0_delay2_data <= lane0_delay1_data;
+  end
+
+  always_ff @(posedge write_clk) begin
     wr_addr <= {stage2_address, stage2_address, lane1_delay_address, lane0_delay2_address};
     wr_data <= {stage2_data, stage2_data, lane1_delay_data, lane0_delay2_data};
   end
 
   // Group count and run events. A partial frame at disable is rolled back,
   // so the sequencer never starts it.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge status_clk or negedge rst_n) begin
     if (!rst_n) begin
       count_local <= '0;
-      start_local <= 1'b0;
-      abort_local <= 1'b0;
       abort_frame_local <= '0;
-      overrun_local <= 1'b0;
+      count_middle <= '0;
+      abort_frame_middle <= '0;
+      group_count <= '0;
+      abort_frame <= '0;
     end else begin
       if (falling & (position[5:0] != 6'd0)) begin
         count_local <= {position[9:6], 4'd0};
@@ -210,48 +297,39 @@ module pfb_sample_fanout (
       end else begin
         count_local <= position_base[9:2];
       end
-      start_local <= rising;
-      abort_local <= falling & (position[5:0] != 6'd0);
       abort_frame_local <= position[8:6];
-      overrun_local <= sample_valid & sample_valid_previous & enable_local;
+      count_middle <= count_local;
+      abort_frame_middle <= abort_frame_local;
+      group_count <= count_middle;
+      abort_frame <= abort_frame_middle;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      count_middle <= '0;
+      start_local <= 1'b0;
+      abort_local <= 1'b0;
+      overrun_local <= 1'b0;
       start_middle <= 1'b0;
       abort_middle <= 1'b0;
-      abort_frame_middle <= '0;
       overrun_middle <= 1'b0;
-      group_count <= '0;
       run_start <= 1'b0;
       run_abort <= 1'b0;
-      abort_frame <= '0;
       overrun <= 1'b0;
     end else begin
-      count_middle <= count_local;
+      start_local <= rising;
+      abort_local <= falling & (position[5:0] != 6'd0);
+      overrun_local <= sample_valid & sample_valid_previous & enable_local;
       start_middle <= start_local;
       abort_middle <= abort_local;
-      abort_frame_middle <= abort_frame_local;
       overrun_middle <= overrun_local;
-      group_count <= count_middle;
       run_start <= start_middle;
       run_abort <= abort_middle;
-      abort_frame <= abort_frame_middle;
       overrun <= overrun_middle;
     end
   end
 
   // Sample energy, one squarer for I then Q, then the sum
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      hold_i <= sample_i;
-      hold_q <= sample_q;
-      hold_branch <= position_base[5:0];
-    end
-  end
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       square_i_phase <= 1'b0;
@@ -266,11 +344,29 @@ module pfb_sample_fanout (
     end
   end
 
+  // Squarer input changes only at a sample and at the phase steps
+  assign energy_load = accept | square_i_phase | square_q_phase | sum_phase | !rst_n;
+
+  pfb_clock_gate u_energy_gate (
+    .clk         (clk),
+    .enable      (energy_load),
+    .test_enable (test_enable),
+    .gated_clk   (energy_clk)
+  );
+
+  always_ff @(posedge energy_clk) begin
+    if (accept) begin
+      hold_i <= sample_i;
+      hold_q <= sample_q;
+      hold_branch <= position_base[5:0];
+    end
+  end
+
   assign square_input = square_q_phase ? hold_q : hold_i;
   assign magnitude = square_input[11] ? 12'd0 - square_input : square_input;
   assign square = 23'(magnitude * magnitude);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge energy_clk) begin
     square_held <= square;
     if (square_q_phase) begin
       square_i <= square_held;
@@ -291,7 +387,17 @@ module pfb_sample_fanout (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Report copies follow the branch and the sum one and two edges later
+  assign report_load = sum_phase | energy_local_valid | energy_middle_valid | !rst_n;
+
+  pfb_clock_gate u_report_gate (
+    .clk         (clk),
+    .enable      (report_load),
+    .test_enable (test_enable),
+    .gated_clk   (report_clk)
+  );
+
+  always_ff @(posedge report_clk) begin
     energy_middle_branch <= energy_local_branch;
     energy_middle_value <= energy_local_value;
     energy_branch <= energy_middle_branch;

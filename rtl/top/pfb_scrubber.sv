@@ -55,6 +55,24 @@ module pfb_scrubber (
   logic busy;
   logic clock_enable;
 
+  // Group clocks
+  logic [3:0] entry_clk;
+  logic [3:0] entry_enable;
+  logic       hold_clk;
+  logic       hold_enable;
+  logic       error_clk;
+  logic       error_enable;
+  logic       window_clk;
+  logic       window_enable;
+  logic       source_clk;
+  logic       source_enable;
+  logic       west_clk;
+  logic       west_enable;
+  logic       east_clk;
+  logic       east_enable;
+  logic [3:0] lane_clk;
+  logic [3:0] lane_enable;
+
   // Fetch
   fetch_state_t fetch_state;
   logic [7:0]   fetch_row;
@@ -78,6 +96,7 @@ module pfb_scrubber (
   logic         hold_bad;
   logic [2:0]   suppress;
   logic         push;
+  logic [1:0]   push_slot;
   entry_t       push_entry;
 
   // Row buffer
@@ -87,6 +106,7 @@ module pfb_scrubber (
   logic [3:0]   fix_pending;
   logic [3:0]   ready;
   logic [2:0]   ready_run;
+  logic         fix_clear;
   logic         write_back;
   logic [1:0]   write_back_index;
   logic         write_back_odd;
@@ -204,12 +224,20 @@ module pfb_scrubber (
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (scrub_response & !scrub_response_address[0]) begin
-      hold_low <= response_data;
-      hold_fix <= response_corrected & (suppress == 3'd0) & !ring_write_seen;
-      hold_bad <= response_uncorrectable;
-    end
+  // Even word of a row
+  assign hold_enable = scrub_response & !scrub_response_address[0];
+
+  pfb_clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (hold_enable),
+    .test_enable (test_enable),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold_low <= response_data;
+    hold_fix <= response_corrected & (suppress == 3'd0) & !ring_write_seen;
+    hold_bad <= response_uncorrectable;
   end
 
   assign push = scrub_response & scrub_response_address[0];
@@ -228,13 +256,26 @@ module pfb_scrubber (
     if (!rst_n) begin
       gold_corrected <= 1'b0;
       gold_uncorrectable <= 1'b0;
-      gold_error_address <= '0;
     end else begin
       gold_corrected <= scrub_response & response_corrected;
       gold_uncorrectable <= scrub_response & response_uncorrectable;
-      if (scrub_response & response_uncorrectable) begin
-        gold_error_address <= scrub_response_address;
-      end
+    end
+  end
+
+  assign error_enable = (scrub_response & response_uncorrectable) | !rst_n;
+
+  pfb_clock_gate u_error_gate (
+    .clk         (clk),
+    .enable      (error_enable),
+    .test_enable (test_enable),
+    .gated_clk   (error_clk)
+  );
+
+  always_ff @(posedge error_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gold_error_address <= '0;
+    end else begin
+      gold_error_address <= scrub_response_address;
     end
   end
 
@@ -324,29 +365,52 @@ module pfb_scrubber (
   end
 
   // Row buffer
+  assign push_slot = head + count[1:0];
+  assign fix_clear = (write_back & scrub_grant) | ring_write_seen;
+
+  // A ring write clears the fix flags only while the unit clock runs
+  for (genvar slot = 0; slot < 4; slot++) begin : g_slot
+    entry_t stored;
+
+    assign entry_enable[slot] = !rst_n | (clock_enable & ((push & (push_slot == 2'(slot))) | fix_clear));
+
+    pfb_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (entry_enable[slot]),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk[slot])
+    );
+
+    always_ff @(posedge entry_clk[slot] or negedge rst_n) begin
+      if (!rst_n) begin
+        stored <= '0;
+      end else begin
+        if (push & (push_slot == 2'(slot))) begin
+          stored <= push_entry;
+        end
+        if (write_back & scrub_grant & (write_back_index == 2'(slot))) begin
+          if (write_back_odd) begin
+            stored.fix_odd <= 1'b0;
+          end else begin
+            stored.fix_even <= 1'b0;
+          end
+        end
+        if (ring_write_seen) begin
+          stored.fix_even <= 1'b0;
+          stored.fix_odd <= 1'b0;
+        end
+      end
+    end
+
+    assign entry[slot] = stored;
+  end
+
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      entry <= '0;
       head <= '0;
       count <= '0;
       rows_in_flight <= '0;
     end else begin
-      if (push) begin
-        entry[head+count[1:0]] <= push_entry;
-      end
-      if (write_back & scrub_grant) begin
-        if (write_back_odd) begin
-          entry[write_back_index].fix_odd <= 1'b0;
-        end else begin
-          entry[write_back_index].fix_even <= 1'b0;
-        end
-      end
-      if (ring_write_seen) begin
-        for (int index = 0; index < 4; index++) begin
-          entry[index].fix_even <= 1'b0;
-          entry[index].fix_odd <= 1'b0;
-        end
-      end
       head <= head + pop_count[1:0];
       count <= count + {2'd0, push} - pop_count;
       rows_in_flight <= rows_in_flight + {2'd0, begin_row} - {2'd0, push};
@@ -358,21 +422,34 @@ module pfb_scrubber (
     if (!rst_n) begin
       fast_phase <= 1'b0;
       window_seen <= 1'b0;
-      window_active <= 1'b0;
-      window_count <= '0;
-      window_rows <= '0;
     end else begin
       fast_phase <= !fast_phase;
       window_seen <= scrub_window;
-      if (window_seen & !window_active) begin
-        window_active <= 1'b1;
-        window_count <= 4'd1;
-        window_rows <= ready_run;
-      end else if (window_active) begin
-        window_count <= window_count + 4'd1;
-        if (window_count == 4'd14) begin
-          window_active <= 1'b0;
-        end
+    end
+  end
+
+  assign window_enable = !rst_n | (clock_enable & (window_seen | window_active));
+
+  pfb_clock_gate u_window_gate (
+    .clk         (clk),
+    .enable      (window_enable),
+    .test_enable (test_enable),
+    .gated_clk   (window_clk)
+  );
+
+  always_ff @(posedge window_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_active <= 1'b0;
+      window_count <= '0;
+      window_rows <= '0;
+    end else if (!window_active) begin
+      window_active <= 1'b1;
+      window_count <= 4'd1;
+      window_rows <= ready_run;
+    end else begin
+      window_count <= window_count + 4'd1;
+      if (window_count == 4'd14) begin
+        window_active <= 1'b0;
       end
     end
   end
@@ -411,15 +488,67 @@ module pfb_scrubber (
     end
   end
 
-  always_ff @(posedge gated_clk) begin
+  // Row data moves only with a row for some lane, and holds between rows
+  assign source_enable = fast_issue | window_load;
+  assign west_enable = source_valid[1:0] != 2'd0;
+  assign east_enable = source_valid[3:2] != 2'd0;
+  assign lane_enable = {east_valid, west_valid};
+
+  pfb_clock_gate u_source_gate (
+    .clk         (clk),
+    .enable      (source_enable),
+    .test_enable (test_enable),
+    .gated_clk   (source_clk)
+  );
+
+  always_ff @(posedge source_clk) begin
     source_row <= bus_entry.row;
     source_code <= bus_code ^ (bus_entry.go ? go_mask : 39'd0);
+  end
+
+  pfb_clock_gate u_west_gate (
+    .clk         (clk),
+    .enable      (west_enable),
+    .test_enable (test_enable),
+    .gated_clk   (west_clk)
+  );
+
+  always_ff @(posedge west_clk) begin
     west_row <= source_row;
     west_code <= source_code;
+  end
+
+  pfb_clock_gate u_east_gate (
+    .clk         (clk),
+    .enable      (east_enable),
+    .test_enable (test_enable),
+    .gated_clk   (east_clk)
+  );
+
+  always_ff @(posedge east_clk) begin
     east_row <= source_row;
     east_code <= source_code;
-    cw_addr <= {east_row, east_row, west_row, west_row};
-    cw_data <= {east_code, east_code, west_code, west_code};
+  end
+
+  // Lane port registers
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    logic [7:0]  lane_row;
+    logic [38:0] lane_code;
+
+    pfb_clock_gate u_lane_gate (
+      .clk         (clk),
+      .enable      (lane_enable[lane]),
+      .test_enable (test_enable),
+      .gated_clk   (lane_clk[lane])
+    );
+
+    always_ff @(posedge lane_clk[lane]) begin
+      lane_row <= (lane < 2) ? west_row : east_row;
+      lane_code <= (lane < 2) ? west_code : east_code;
+    end
+
+    assign cw_addr[8*lane +: 8] = lane_row;
+    assign cw_data[39*lane +: 39] = lane_code;
   end
 
   assign busy = (fetch_state != FETCH_IDLE) | (rows_in_flight != 3'd0) | (count != 3'd0) | window_active

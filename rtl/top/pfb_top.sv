@@ -368,6 +368,7 @@ module pfb_top (
   pfb_sample_fanout u_fanout (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .test_enable   (scan_en),
     .smp_valid     (smp_valid),
     .smp_i         (smp_i),
     .smp_q         (smp_q),
@@ -388,6 +389,7 @@ module pfb_top (
   pfb_branch_map u_map (
     .clk                    (clk),
     .rst_n                  (core_rst_n),
+    .test_enable            (scan_en),
     .group_count            (group_count),
     .run_start              (run_start),
     .run_abort              (run_abort),
@@ -438,6 +440,7 @@ module pfb_top (
   pfb_check_compare u_check (
     .clk                (clk),
     .rst_n              (core_rst_n),
+    .test_enable        (scan_en),
     .res_valid          (res_valid),
     .res_data           (res_data),
     .res_branch         (res_branch),
@@ -466,6 +469,7 @@ module pfb_top (
   pfb_energy_check u_energy (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .test_enable   (scan_en),
     .energy_valid  (energy_valid),
     .energy_branch (energy_branch),
     .energy_value  (energy_value),
@@ -526,6 +530,7 @@ module pfb_top (
   pfb_golden_store u_golden (
     .clk                    (clk),
     .rst_n                  (core_rst_n),
+    .test_enable            (scan_en),
     .ring_request           (gold_request),
     .ring_write             (gold_write),
     .ring_address           (gold_address),
@@ -549,6 +554,7 @@ module pfb_top (
   pfb_reorder_buffer u_reorder (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .test_enable   (scan_en),
     .result_valid  (primary_valid),
     .result_branch (primary_branch),
     .result_frame  (primary_frame),
@@ -589,6 +595,7 @@ module pfb_top (
     .ring_rst_n           (ring_domain_rst_n),
     .clk                  (clk),
     .rst_n                (core_rst_n),
+    .test_enable          (scan_en),
     .commit_rst_n         (commit_rst_n),
     .ring_request         (ring_request),
     .ring_request_write   (ring_request_write),
