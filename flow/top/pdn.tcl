@@ -141,28 +141,110 @@ pdngen
 # -----------------------------------------------------------------------------
 # Taps
 # -----------------------------------------------------------------------------
-# Three taps a net on each edge bar: in the middle of each third of the north
-# bar west of the keep-out, and of each third of the south bar. Each tap is a
-# pin on its own bar, and the list is written for sign-off's power sources.
+# Three tap sites a rail on each edge: in the middle of each third of the
+# south edge and of the north edge west of the keep-out. At each site the rail
+# whose bar lies on the edge gets a pin on that bar west of the site, and the
+# other rail a finger east of it, run through a cut in the outer bar to the
+# edge. The list of taps is written for sign-off's power sources.
 
-proc bar_centre {net y_low} {
-    set best ""
+set top_metal [[ord::get_db_tech] findLayer TopMetal2]
+set bar_pitch [expr {$bar_width + $bar_spacing}]
+
+proc dbu {microns} {
+    expr {round($microns * $::um)}
+}
+
+proc tap_sites {span} {
+    lmap third {0 1 2} { expr {round($span * (2 * $third + 1) / 6.0 / 0.48) * 0.48} }
+}
+
+proc bar_boxes {net y_low} {
+    set boxes {}
     foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
         foreach box [$swire getWires] {
-            if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal2"} {
-                continue
-            }
-            set y [microns [$box yMin]]
-            if {abs($y - $y_low) < 0.01} {
-                return [expr {($y + [microns [$box yMax]]) / 2}]
+            if {![$box isVia] && [$box getTechLayer] eq $::top_metal && [$box yMin] == [dbu $y_low]} {
+                lappend boxes $box
             }
         }
     }
-    error "pdn: no TopMetal2 bar of $net at y = $y_low"
+    if {![llength $boxes]} {
+        error "pdn: no TopMetal2 bar of $net at y = $y_low"
+    }
+    return $boxes
 }
 
-set taps {}
-foreach net {VDD VSS} order {0 1} {
+proc top_vias_in {net x_low x_high y_low y_high} {
+    set vias {}
+    foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia]} {
+                continue
+            }
+            set via [$box getBlockVia]
+            if {$via eq "NULL"} {
+                set via [$box getTechVia]
+            }
+            if {[$via getTopLayer] ne $::top_metal} {
+                continue
+            }
+            if {[$box xMax] > [dbu $x_low] && [$box xMin] < [dbu $x_high]
+                && [$box yMax] > [dbu $y_low] && [$box yMin] < [dbu $y_high]} {
+                lappend vias $box
+            }
+        }
+    }
+    return $vias
+}
+
+# A finger goes at the first place east of its site, in steps of 1 um, where
+# the cut clears every TopVia2 of the outer bar, so that no via loses its top
+# metal.
+proc finger_place {net y_low x half_gap} {
+    for {set step 0} {$step <= 200} {incr step} {
+        set place [expr {$x + $step}]
+        if {![llength [top_vias_in $net [expr {$place - $half_gap}] [expr {$place + $half_gap}] \
+                           $y_low [expr {$y_low + $::bar_width}]]]} {
+            return $place
+        }
+    }
+    error "pdn: no place for a finger through the $net bar within 200 um east of $x"
+}
+
+proc cut_bar {net y_low x_low x_high} {
+    set cut 0
+    foreach box [bar_boxes $net $y_low] {
+        if {[$box xMax] <= [dbu $x_low] || [$box xMin] >= [dbu $x_high]} {
+            continue
+        }
+        set swire [$box getSWire]
+        set y1 [$box yMin]
+        set y2 [$box yMax]
+        set x1 [$box xMin]
+        set x2 [$box xMax]
+        odb::dbSBox_destroy $box
+        if {$x1 < [dbu $x_low]} {
+            odb::dbSBox_create $swire $::top_metal $x1 $y1 [dbu $x_low] $y2 STRIPE
+        }
+        if {$x2 > [dbu $x_high]} {
+            odb::dbSBox_create $swire $::top_metal [dbu $x_high] $y1 $x2 $y2 STRIPE
+        }
+        incr cut
+    }
+    if {$cut != 1} {
+        error "pdn: $cut bar pieces of $net at y = $y_low span $x_low to $x_high"
+    }
+}
+
+# Each pin is recorded with its edge, centre and size.
+proc add_pin {net edge x1 y1 x2 y2} {
+    set pin [odb::dbBPin_create [[ord::get_db_block] findBTerm $net]]
+    odb::dbBox_create $pin $::top_metal [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]
+    $pin setPlacementStatus FIRM
+    lappend ::taps [list $net $edge [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}] \
+                        [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
+}
+
+foreach net {VDD VSS} {
     set terminal [$block findBTerm $net]
     if {$terminal eq "NULL"} {
         set terminal [odb::dbBTerm_create [$block findNet $net] $net]
@@ -173,36 +255,61 @@ foreach net {VDD VSS} order {0 1} {
     $terminal setSigType [expr {$net eq "VDD" ? "POWER" : "GROUND"}]
     $terminal setIoType INOUT
     $terminal setSpecial
+}
 
-    set bars_y [list \
-        [bar_centre $net [expr {$south_bar + $order * ($bar_width + $bar_spacing)}]] \
-        [bar_centre $net [expr {$north_bar + $order * ($bar_width + $bar_spacing)}]]]
-    foreach y $bars_y span [list $width [expr {$keepout_x - $keepout_halo}]] {
-        for {set third 0} {$third < 3} {incr third} {
-            set x   [expr {round($span * (2 * $third + 1) / 6.0 / 0.48) * 0.48}]
-            set pin [odb::dbBPin_create $terminal]
-            odb::dbBox_create $pin [[ord::get_db_tech] findLayer TopMetal2] \
-                [expr {round(($x - $tap_length / 2) * $um)}] [expr {round(($y - $bar_width / 2) * $um)}] \
-                [expr {round(($x + $tap_length / 2) * $um)}] [expr {round(($y + $bar_width / 2) * $um)}]
-            $pin setPlacementStatus FIRM
-            lappend taps [list $net TopMetal2 $x $y]
+# Edge, rail on the edge, rail behind it, y of the outer and inner bars
+set edges [list \
+    south VDD VSS $south_bar [expr {$south_bar + $bar_pitch}] \
+    north VSS VDD [expr {$north_bar + $bar_pitch}] $north_bar]
+
+# The outer north bar ends at the core's edge, 0.24 um short of the die edge,
+# so each pin there gets a TopMetal2 patch up to the edge.
+set taps {}
+foreach {edge outer inner outer_y inner_y} $edges {
+    set span   [expr {$edge eq "south" ? $width : $keepout_x - $keepout_halo}]
+    set edge_y [expr {$edge eq "south" ? 0.0 : $height}]
+    set outer_low  [expr {min($edge_y, $outer_y)}]
+    set outer_high [expr {max($edge_y, $outer_y + $bar_width)}]
+    dict set source_y $edge [expr {$outer_y + $bar_width / 2}]
+    foreach site [tap_sites $span] {
+        set x  [expr {$site - $finger_offset}]
+        set x1 [expr {$x - $tap_length / 2}]
+        set x2 [expr {$x + $tap_length / 2}]
+        if {$outer_high > $outer_y + $bar_width} {
+            set swire [lindex [[$block findNet $outer] getSWires] 0]
+            odb::dbSBox_create $swire $top_metal [dbu $x1] [dbu [expr {$outer_y + $bar_width}]] \
+                [dbu $x2] [dbu $outer_high] STRIPE
         }
+        add_pin $outer $edge $x1 $outer_low $x2 $outer_high
+
+        set half [expr {$finger_width / 2}]
+        set x    [finger_place $outer $outer_y [expr {$site + $finger_offset}] [expr {$half + $finger_spacing}]]
+        cut_bar $outer $outer_y [expr {$x - $half - $finger_spacing}] [expr {$x + $half + $finger_spacing}]
+        set y_low  [expr {min($edge_y, $inner_y)}]
+        set y_high [expr {max($edge_y, $inner_y + $bar_width)}]
+        set swire  [lindex [[$block findNet $inner] getSWires] 0]
+        odb::dbSBox_create $swire $top_metal [dbu [expr {$x - $half}]] [dbu $y_low] \
+            [dbu [expr {$x + $half}]] [dbu $y_high] STRIPE
+        add_pin $inner $edge [expr {$x - $half}] $y_low [expr {$x + $half}] $y_high
+        puts [format "pdn: %s bar of %s cut at %.2f um for a %s finger" $edge $outer $x $inner]
     }
 }
 
+# A source sits on each tap where the outer bar's centre line crosses it, so
+# that fingers and bar pins are fed at the same distance from the edge.
 set sources [open $::env(BUILD)/power_sources.toml w]
 puts $sources "\[power\]"
 foreach net {VDD VSS} {
     set points [lmap tap $taps {
-        lassign $tap name layer x y
+        lassign $tap name edge x
         if {$name ne $net} continue
-        format {["%s", %.2f, %.2f]} $layer $x $y
+        format {["TopMetal2", %.2f, %.2f]} $x [dict get $source_y $edge]
     }]
     puts $sources "sources.$net = \[[join $points {, }]\]"
 }
 close $sources
-foreach tap $taps {
-    puts [format "pdn: tap %-3s %s (%.2f, %.2f)" {*}$tap]
+foreach tap [lsort -index 2 -real $taps] {
+    puts [format "pdn: tap %-3s %-5s (%.2f, %.2f) %.2f x %.2f um TopMetal2" {*}$tap]
 }
 
 # -----------------------------------------------------------------------------

@@ -76,6 +76,12 @@ set bar_width              20.0
 set bar_spacing            5.0
 set tap_length             40.0
 
+# Outer rail's pin this far west of each tap site, inner rail's finger at
+# least as far east, with TopMetal2's wide-shape spacing either side of it
+set finger_width           20.0
+set finger_offset          30.0
+set finger_spacing         5.0
+
 # Metal5 over the spine SRAMs, across their Metal4 supply pins
 set sram_strap_width       2.0
 set sram_strap_pitch       15.12
@@ -105,6 +111,12 @@ set scan_buffer            sg13g2_buf_2
 set place_density          0.60
 set place_seed             1
 set setup_slack_min        -0.43
+
+# Core reset tree: at most the kit's fanout limit of loads a buffer, and the
+# first cell whose load bound (pF) a buffer's net keeps within, the last above
+set reset_fanout           8
+set reset_buffer_cells     {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set reset_buffer_loads     {0.06 0.20}
 
 # -----------------------------------------------------------------------------
 # Wire estimates
