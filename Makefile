@@ -426,7 +426,7 @@ CHECK_TOP = python3 scripts/check_floorplan.py --level top --settings flow/top/s
             --lane-lef $(LANE_LEF) --lane-def $(LANE_DEF) --lane-settings flow/lane/settings.tcl
 
 check-floorplan-top: $(TOP_BUILD)/3_place.def
-	$(CHECK_TOP) --def $<
+	$(CHECK_TOP) --supply-taps 3 --def $<
 
 # The check must fail on a cell moved into the keep-out, on a DEF cut short
 # and on one that is missing.
@@ -467,74 +467,40 @@ clean-top:
 	rm -rf $(TOP_BUILD)
 
 # -----------------------------------------------------------------------------
-# Supply tap ECO of the top
+# Supply taps of the top
 # -----------------------------------------------------------------------------
-# Release 1.1 is release 1.0's routed top with every supply tap brought to
-# the die edge. The stage changes TopMetal2 and the supply pins alone, and
-# starts from the database that the frozen RTL and scripts rebuild.
 
-ECO_BUILD ?= build/pfb_top_eco
-ECO_ENV    = $(TOP_ENV) BUILD=$(ECO_BUILD) RELEASE_BUILD=$(TOP_BUILD)
-
-.PHONY: eco-top gds-top-eco check-eco-sources check-floorplan-top-eco test-check-taps signoff-run-top-eco
-
-eco-top:     $(ECO_BUILD)/6_final.odb
-gds-top-eco: $(ECO_BUILD)/6_final.gds
-
-# Name, prerequisites, files hashed alone, command
-define eco_stage_hash
-$(ECO_BUILD)/$(1).hash: $(2) FORCE
-	@mkdir -p $(ECO_BUILD)
-	@{ sha256sum $(2) $(3); echo '$(4)'; } > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
-endef
-
-$(eval $(call eco_stage_hash,taps,$(TOP_BUILD)/6_final.odb flow/top/eco_taps.tcl $(TOP_FLOW),$(LANE_LEF),$(TOP_KEY)))
-$(eval $(call eco_stage_hash,gds,$(ECO_BUILD)/6_final.def flow/common/merge_gds.py $(TOP_LAYOUT_LEFS) $(TOP_CELL_GDS),$(LANE_GDS),$(KLAYOUT_PYTHON)))
-
-$(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/taps.hash
-	$(ECO_ENV) $(LAYOUT) flow/top/eco_taps.tcl 2>&1 | tee $(ECO_BUILD)/6_final.log
-	! grep -E $(LOG_FAULTS) $(ECO_BUILD)/6_final.log
-
-$(ECO_BUILD)/6_final.def $(ECO_BUILD)/power_sources.toml: $(ECO_BUILD)/6_final.odb ;
-
-$(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/gds.hash
-	$(KLAYOUT_PYTHON) flow/common/merge_gds.py --def $(ECO_BUILD)/6_final.def --top $(TOP_DESIGN) \
-	    --lef $(abspath $(TOP_LAYOUT_LEFS)) --gds $(TOP_CELL_GDS) $(abspath $(LANE_GDS)) \
-	    --map $(PLATFORM_DIR)/sg13g2.map --out $@ 2>&1 | tee $(ECO_BUILD)/6_final_gds.log
+.PHONY: check-top-sources test-check-taps
 
 # The sources that sign-off's configuration names must be the ones that the
-# stage wrote.
-check-eco-sources: $(ECO_BUILD)/power_sources.toml
+# grid script wrote.
+check-top-sources: $(TOP_BUILD)/2_2_pdn.odb
 	python3 -c 'import sys, tomllib; \
 	    built, named = (tomllib.load(open(f, "rb"))["power"]["sources"] for f in sys.argv[1:]); \
-	    sys.exit(0 if built == named else "signoff/pfb_top_eco.toml does not name the sources of $<")' \
-	    $< signoff/pfb_top_eco.toml
+	    sys.exit(0 if built == named else "signoff/pfb_top.toml does not name the sources of $(TOP_BUILD)/power_sources.toml")' \
+	    $(TOP_BUILD)/power_sources.toml signoff/pfb_top.toml
 
 # Each supply tap must reach its edge on TopMetal2 with no shape of the other
 # rail between, three a rail on each edge and the north ones west of the
-# keep-out. Release 1.0's top fails the rule.
-check-floorplan-top-eco: $(ECO_BUILD)/6_final.def
-	$(CHECK_TOP) --supply-taps 3 --def $<
+# keep-out. The rule must fail on a copy of the top whose first south VSS tap
+# is moved back behind the VDD bar, and must exit with code 2 on a DEF cut
+# short and on one that is missing.
+TAPS_TEST := $(TOP_BUILD)/taps_test
 
-# The tap rule must fail on release 1.0's top, whose south VSS taps lie behind
-# the VDD bar, and must exit with code 2 on a DEF cut short and on one that is
-# missing.
-test-check-taps: $(TOP_BUILD)/6_final.def
-	@mkdir -p $(TOP_BUILD)/taps_test
-	status=0; $(CHECK_TOP) --supply-taps 3 --def $< > $(TOP_BUILD)/taps_test/release.log || status=$$?; \
-	    cat $(TOP_BUILD)/taps_test/release.log; test $$status -eq 1
-	grep '^FAIL  supply taps' $(TOP_BUILD)/taps_test/release.log \
+test-check-taps: $(TOP_BUILD)/3_place.def
+	@mkdir -p $(TAPS_TEST)
+	cp $< $(TAPS_TEST)/behind_bar.def
+	python3 tests/cases/faults/plant.py tap-behind-bar $(TAPS_TEST)/behind_bar.def
+	status=0; $(CHECK_TOP) --supply-taps 3 --def $(TAPS_TEST)/behind_bar.def > $(TAPS_TEST)/behind_bar.log || status=$$?; \
+	    cat $(TAPS_TEST)/behind_bar.log; test $$status -eq 1
+	grep '^FAIL  supply taps' $(TAPS_TEST)/behind_bar.log \
 	    | grep -F 'VSS tap at (559.68, 35.00) is 25.00 um from the south edge behind VDD'
-	head -c $$(( $$(stat -L -c %s $<) / 2 )) $< > $(TOP_BUILD)/taps_test/cut_short.def
-	status=0; $(CHECK_TOP) --supply-taps 3 --def $(TOP_BUILD)/taps_test/cut_short.def || status=$$?; \
+	head -c $$(( $$(stat -L -c %s $<) / 2 )) $< > $(TAPS_TEST)/cut_short.def
+	status=0; $(CHECK_TOP) --supply-taps 3 --def $(TAPS_TEST)/cut_short.def || status=$$?; \
 	    test $$status -eq 2
-	rm -f $(TOP_BUILD)/taps_test/missing.def
-	status=0; $(CHECK_TOP) --supply-taps 3 --def $(TOP_BUILD)/taps_test/missing.def || status=$$?; \
+	rm -f $(TAPS_TEST)/missing.def
+	status=0; $(CHECK_TOP) --supply-taps 3 --def $(TAPS_TEST)/missing.def || status=$$?; \
 	    test $$status -eq 2
-
-signoff-run-top-eco: check-eco-sources
-	$(SIGNOFF) run signoff/pfb_top_eco.toml -j $(THREADS)
 
 # -----------------------------------------------------------------------------
 # Continuous integration
@@ -570,7 +536,6 @@ ci-function-lane:
 
 ci-function-top:
 	$(SIGNOFF) run signoff/pfb_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function_top
-	$(SIGNOFF) validate signoff/pfb_top_eco.toml
 
 ci-flow-lane:
 	$(MAKE) --no-print-directory place-lane check-floorplan-lane test-check-floorplan \
@@ -601,7 +566,7 @@ SRAM_MODELS := $(foreach macro,$(MACROS) $(TOP_MACROS),$(PDK_REF)/sg13g2_sram/ve
                $(PDK_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 MODELS      := $(CELL_MODELS) $(SRAM_MODELS)
 
-.PHONY: scan-shift scan-shift-lane scan-shift-eco test-scan-shift scan-exit test-scan-exit scan-exit-core-only \
+.PHONY: scan-shift scan-shift-lane test-scan-shift scan-exit test-scan-exit scan-exit-core-only \
         reset-skew test-reset-skew xcheck test-xcheck
 
 # The top's placed netlist is written afresh on every call, in a fraction of
@@ -636,10 +601,6 @@ scan-shift: $(filter $(SCAN_OUT)/%,$(SCAN_TOP_NETLIST))
 	$(TRACE_TOP) --out $(SCAN_OUT)/top_lengths.txt $(SCAN_TOP_NETLIST) $(SCAN_LANE_NETLIST)
 	$(call scan_top,$(SCAN_TOP_NETLIST)) 2>&1 | tee $(SCAN_OUT)/top.log
 	grep -q '^scan shift: all 20 chains passed' $(SCAN_OUT)/top.log
-
-# The top after the supply tap ECO, from the netlist of its own views
-scan-shift-eco:
-	$(MAKE) --no-print-directory scan-shift SCAN_TOP_NETLIST=$(VIEWS_OUT)/pfb_top_eco/pfb_top.v SCAN_OUT=$(OWN_OUT)/scan_eco
 
 # Both the trace and the simulation must fail on a top netlist with one scan
 # flop's scan input tied low, and on one whose buffer driving scan_out[19] is
@@ -888,16 +849,14 @@ test-power-checks:
 # -----------------------------------------------------------------------------
 # Both levels from the RTL to GDS and their hand-off views, the sign-off
 # command on each, the project's own checks and the power reports, first of
-# release 1.0 and then of the top after its supply tap ECO. Every step
+# both levels. Every step
 # runs even when an earlier one fails, and the target fails at the end if any
 # did; the failures are the next work.
 
 SIGNOFF_STEPS := signoff-build signoff-run-lane signoff-run-top check-floorplan-lane \
                  check-floorplan-top check-clock-trunk-lane check-clock-trunk-top \
                  scan-shift-lane scan-shift scan-exit reset-skew xcheck em-lane em-top \
-                 ir-total flat-timing power-reports check-antenna-lane check-antenna-top \
-                 signoff-run-top-eco check-floorplan-top-eco scan-shift-eco \
-                 power-reports-eco check-antenna-top-eco
+                 ir-total flat-timing power-reports check-antenna-lane check-antenna-top
 
 .PHONY: signoff $(SIGNOFF_STEPS)
 
@@ -916,13 +875,12 @@ signoff:
 signoff-build:
 	$(MAKE) --no-print-directory gds-lane views-lane
 	$(MAKE) --no-print-directory gds-top
-	$(MAKE) --no-print-directory gds-top-eco
 	$(MAKE) --no-print-directory views
 
 signoff-run-lane:
 	$(SIGNOFF) run signoff/pfb_lane.toml -j $(THREADS)
 
-signoff-run-top:
+signoff-run-top: check-top-sources
 	$(SIGNOFF) run signoff/pfb_top.toml -j $(THREADS)
 
 # -----------------------------------------------------------------------------
@@ -940,17 +898,12 @@ ANTENNA_TEST    := build/antenna_test/test
 ANTENNA_THREADS ?= 4
 CHECK_ANTENNA    = python3 scripts/check_antenna.py --threads $(ANTENNA_THREADS)
 
-.PHONY: check-antenna-top check-antenna-lane check-antenna-top-eco test-check-antenna
+.PHONY: check-antenna-top check-antenna-lane test-check-antenna
 
 check-antenna-top:
 	@mkdir -p $(ANTENNA_OUT)
 	$(CHECK_ANTENNA) --gds $(TOP_BUILD)/6_final.gds --top $(TOP_DESIGN) --out $(ANTENNA_OUT)/$(TOP_DESIGN) \
 	    2>&1 | tee $(ANTENNA_OUT)/$(TOP_DESIGN).log
-
-check-antenna-top-eco:
-	@mkdir -p $(ANTENNA_OUT)
-	$(CHECK_ANTENNA) --gds $(ECO_BUILD)/6_final.gds --top $(TOP_DESIGN) --out $(ANTENNA_OUT)/$(TOP_DESIGN)_eco \
-	    2>&1 | tee $(ANTENNA_OUT)/$(TOP_DESIGN)_eco.log
 
 check-antenna-lane:
 	@mkdir -p $(ANTENNA_OUT)
@@ -1036,14 +989,11 @@ handoff_views = $(addprefix $(VIEWS_OUT)/$(1)/$(1),.gds .lef .v .pg.v .func.sdc 
 
 # The lane's flow already has a target views-lane, for its own views in its
 # build folder, so the hand-off targets of each level are named apart.
-.PHONY: views handoff-lane handoff-top handoff-top-eco views-commit power-reports power-reports-eco test-handoff
+.PHONY: views handoff-lane handoff-top views-commit power-reports test-handoff
 
-views:        handoff-lane handoff-top handoff-top-eco
+views:        handoff-lane handoff-top
 handoff-lane: $(call handoff_views,pfb_lane)
 handoff-top:  $(call handoff_views,pfb_top)
-
-# The ECO's views keep the top's file names in a folder of their own.
-handoff-top-eco: $(addprefix $(VIEWS_OUT)/pfb_top_eco/,$(notdir $(call handoff_views,pfb_top)))
 
 # -----------------------------------------------------------------------------
 # Lane views
@@ -1123,43 +1073,6 @@ $(TOP_VIEWS_OUT)/pfb_top.%.sdc: constraints/pfb_top.%.sdc
 	cp $< $@
 
 # -----------------------------------------------------------------------------
-# Views of the top after the supply tap ECO
-# -----------------------------------------------------------------------------
-# The ECO changes only TopMetal2 and the supply pins, so its netlists and
-# timing views must equal release 1.0's; sign-off compares its Liberty with
-# the committed one.
-
-ECO_VIEWS_OUT := $(VIEWS_OUT)/pfb_top_eco
-ECO_DATABASE  := $(ECO_BUILD)/6_final.odb $(LANE_LEF)
-
-$(eval $(call views_hash,pfb_top_eco/gds,,$(ECO_BUILD)/6_final.gds $(ECO_BUILD)/6_final.def,))
-$(eval $(call views_hash,pfb_top_eco/abstract,flow/top/abstract.tcl $(TOP_HANDOFF_FLOW),$(ECO_DATABASE),$(TOP_KEY)))
-$(eval $(call views_hash,pfb_top_eco/extract,flow/top/extract.tcl $(TOP_HANDOFF_FLOW),$(ECO_DATABASE),$(TOP_KEY)))
-$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call views_hash,pfb_top_eco/views_$(corner),$(ECO_VIEWS_OUT)/pfb_top_$(corner).spef \
-    $(LANE_VIEWS_OUT)/pfb_lane_$(corner).lib $(TOP_SDC_FUNC) flow/top/views.tcl $(TOP_HANDOFF_FLOW),$(ECO_DATABASE),$(TOP_KEY))))
-
-$(ECO_VIEWS_OUT)/pfb_top.gds: $(VIEWS_WORK)/pfb_top_eco/gds.hash
-	$(call copy_gds,$(ECO_BUILD))
-
-$(ECO_VIEWS_OUT)/pfb_top.lef: $(VIEWS_WORK)/pfb_top_eco/abstract.hash
-	$(ECO_ENV) $(call views_run,flow/top/abstract.tcl,pfb_top_eco/abstract)
-
-$(ECO_VIEWS_OUT)/pfb_top.v $(ECO_VIEWS_OUT)/pfb_top.pg.v: $(ECO_VIEWS_OUT)/pfb_top.lef ;
-
-$(ECO_VIEWS_OUT)/pfb_top_slow.spef: $(VIEWS_WORK)/pfb_top_eco/extract.hash
-	$(ECO_ENV) SPEF_NOMINAL=$(VIEWS_WORK)/pfb_top_eco/nominal.spef $(call views_run,flow/top/extract.tcl,pfb_top_eco/extract)
-
-$(ECO_VIEWS_OUT)/pfb_top_fast.spef: $(ECO_VIEWS_OUT)/pfb_top_slow.spef ;
-
-$(ECO_VIEWS_OUT)/pfb_top_%.lib: $(VIEWS_WORK)/pfb_top_eco/views_%.hash $(VIEWS_WORK)/pfb_top/views.sdc
-	$(ECO_ENV) LANE_LIB=$(LANE_VIEWS_OUT)/pfb_lane_slow.lib CORNER=$* SDC_VIEWS=$(VIEWS_WORK)/pfb_top/views.sdc \
-	    VIEWS_SPEF=$(ECO_VIEWS_OUT)/pfb_top_$*.spef $(call views_run,flow/top/views.tcl,pfb_top_eco/views_$*)
-
-$(ECO_VIEWS_OUT)/pfb_top.%.sdc: constraints/pfb_top.%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
-
-# -----------------------------------------------------------------------------
 # Committed views
 # -----------------------------------------------------------------------------
 # The abstracts and timing views are committed under views/. Each must open
@@ -1167,8 +1080,7 @@ $(ECO_VIEWS_OUT)/pfb_top.%.sdc: constraints/pfb_top.%.sdc
 # committed LEF with the one just built line by line, comments included.
 
 COMMITTED_VIEWS := $(foreach level,pfb_lane pfb_top,\
-                   $(addprefix $(level)/$(level),.lef $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib))) \
-                   pfb_top_eco/pfb_top.lef
+                   $(addprefix $(level)/$(level),.lef $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib)))
 
 check_header = head -n 1 $(1) | grep -qF '$(VIEW_HEADER)' || { echo "views: $(1) lacks the header"; exit 1; }
 
@@ -1207,13 +1119,6 @@ endef
 
 power-reports:
 	$(call power_reports,$(LANE_POWER_RUN),$(TOP_SIGNOFF_RUN),$(REPORTS_OUT))
-
-# The same reports of the top after the supply tap ECO
-ECO_SIGNOFF_RUN ?= build/signoff/pfb_top_eco
-
-power-reports-eco: TAPS_CONFIG := signoff/pfb_top_eco.toml
-power-reports-eco:
-	$(call power_reports,$(LANE_POWER_RUN),$(ECO_SIGNOFF_RUN),$(REPORTS_OUT)_eco)
 
 # Each report must fail on a bad input and on one that is missing or cut
 # short at a line's end. The drop report gets a top whose worst VDD instance

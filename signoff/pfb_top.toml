@@ -9,16 +9,22 @@ synth = "build/pfb_top/synth.v"
 def = "build/pfb_top/6_final.def"
 gds = "build/pfb_top/6_final.gds"
 
-# The six taps a net that flow/top/pdn.tcl writes to build/pfb_top/power_sources.toml
-# (on the outline fixed at RTL freeze, 3357.12 x 1678.56 um)
+# The twelve taps that flow/top/pdn.tcl writes to build/pfb_top/power_sources.toml,
+# each at the die edge (plan, section 8.9)
 [power]
-sources.VDD = [["TopMetal2", 559.68, 10.00], ["TopMetal2", 1678.56, 10.00], ["TopMetal2", 2797.44, 10.00], ["TopMetal2", 516.96, 1643.32], ["TopMetal2", 1550.88, 1643.32], ["TopMetal2", 2585.28, 1643.32]]
-sources.VSS = [["TopMetal2", 559.68, 35.00], ["TopMetal2", 1678.56, 35.00], ["TopMetal2", 2797.44, 35.00], ["TopMetal2", 516.96, 1668.32], ["TopMetal2", 1550.88, 1668.32], ["TopMetal2", 2585.28, 1668.32]]
+sources.VDD = [["TopMetal2", 529.68, 10.00], ["TopMetal2", 1648.56, 10.00], ["TopMetal2", 2767.44, 10.00], ["TopMetal2", 555.96, 1668.32], ["TopMetal2", 1601.88, 1668.32], ["TopMetal2", 2646.28, 1668.32]]
+sources.VSS = [["TopMetal2", 592.68, 10.00], ["TopMetal2", 1708.56, 10.00], ["TopMetal2", 2849.44, 10.00], ["TopMetal2", 486.96, 1668.32], ["TopMetal2", 1520.88, 1668.32], ["TopMetal2", 2555.28, 1668.32]]
 
 # The top holds over 10,000 cells, so its decks run the kit's main rules as
 # at a release; the extra rules ran on each lane's GDS with the lane's own run.
 [decks]
 extra_rules = false
+
+# The project's own power target: 15% below release 1.1's 99.51 mW for the
+# top with its four lanes (plan, section 10.1)
+[[goal]]
+figure = "power_mw"
+max = 84.5
 
 # Faults planted in a copy of the project, each caught by the bench or by one
 # of the project's own checks
@@ -37,6 +43,14 @@ name = "capture_register_far"
 build = "python3 tests/cases/faults/plant.py move-register build/pfb_top/3_place.def 'u_reorder.captured\\[5\\]' 400000 700000"
 command = "python3 scripts/check_floorplan.py --level top --settings flow/top/settings.tcl --lane-lef build/pfb_lane/pfb_lane.lef --lane-def build/pfb_lane/6_final.def --lane-settings flow/lane/settings.tcl --def build/pfb_top/3_place.def"
 says = "FAIL  capture registers"
+needs = ["build/pfb_top/3_place.def", "build/pfb_lane/pfb_lane.lef", "build/pfb_lane/6_final.def"]
+
+# A south VSS tap moved back behind the VDD bar fails the project's tap rule
+[[fault]]
+name = "tap_behind_bar"
+build = "python3 tests/cases/faults/plant.py tap-behind-bar build/pfb_top/3_place.def"
+command = "python3 scripts/check_floorplan.py --level top --settings flow/top/settings.tcl --lane-lef build/pfb_lane/pfb_lane.lef --lane-def build/pfb_lane/6_final.def --lane-settings flow/lane/settings.tcl --supply-taps 3 --def build/pfb_top/3_place.def"
+says = "FAIL  supply taps"
 needs = ["build/pfb_top/3_place.def", "build/pfb_lane/pfb_lane.lef", "build/pfb_lane/6_final.def"]
 
 # The committed abstract and timing views equal the ones that make views

@@ -28,12 +28,22 @@ def tie_scan_input(path):
     return re.subn(r"\.SCD\([^)]*\)", ".SCD(1'b0)", text, count=1)
 
 
+def tap_behind_bar(path):
+    """First VSS tap of the south edge back on its own bar, behind the VDD bar."""
+    text = Path(path).read_text()
+    pattern = (r"(- VSS \+ NET VSS \+ SPECIAL[^\n]*\n\s*\+ PORT\n\s*\+ LAYER TopMetal2 )"
+               r"\( -?\d+ -?\d+ \) \( -?\d+ -?\d+ \)(\n\s*\+ FIXED )\( \d+ \d+ \)")
+    return re.subn(pattern, r"\g<1>( -20000 -10000 ) ( 20000 10000 )\g<2>( 559680 35000 )", text, count=1)
+
+
 def main():
     command, path = sys.argv[1], sys.argv[2]
     if command == "move-register":
         changed, count = move_register(path, sys.argv[3], int(sys.argv[4]), int(sys.argv[5]))
     elif command == "strip-trunk-rule":
         changed, count = strip_trunk_rule(path)
+    elif command == "tap-behind-bar":
+        changed, count = tap_behind_bar(path)
     elif command == "tie-scan-input":
         changed, count = tie_scan_input(path)
     else:
