@@ -6,7 +6,8 @@ module pfb_reset_sync (
   input  logic clk,
   input  logic rst_n_in,
   input  logic scan_mode,
-  output logic rst_n_out
+  output logic rst_n_out,
+  output logic reset_active
 );
 
   logic first;
@@ -24,5 +25,9 @@ module pfb_reset_sync (
 
   // Scan drives the reset straight from the pin
   assign rst_n_out = scan_mode ? rst_n_in : second;
+
+  // Reset as logic for clock gate enables. It comes from the last stage
+  // rather than the scan mux, so that the raw reset reaches only flops.
+  assign reset_active = !second;
 
 endmodule

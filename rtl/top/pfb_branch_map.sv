@@ -6,6 +6,7 @@ module pfb_branch_map (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_enable,
+  input  logic        reset_active,
   input  logic [7:0]  group_count,
   input  logic        run_start,
   input  logic        run_abort,
@@ -295,7 +296,7 @@ module pfb_branch_map (
   assign update_map = (start_slot & boundary) | !active;
 
   // Sequencer clock runs in a slot, while a start is due and until the idle count settles
-  assign sequencer_enable = in_slot | start_slot | restart_pending | run_start | !idle_count[3] | !rst_n;
+  assign sequencer_enable = in_slot | start_slot | restart_pending | run_start | !idle_count[3] | reset_active;
 
   pfb_clock_gate u_sequencer_gate (
     .clk         (clk),
@@ -520,7 +521,7 @@ module pfb_branch_map (
 
   // Spine registers clock in a slot and for four cycles after it, until the last
   // valid of lane 3 has left its port register
-  assign spine_enable = in_slot | (idle_count[3:2] == 2'd0) | !rst_n;
+  assign spine_enable = in_slot | (idle_count[3:2] == 2'd0) | reset_active;
 
   // Lane ports, one spine stage for lanes 1 and 2 and two for lanes 0 and 3
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
@@ -642,7 +643,7 @@ module pfb_branch_map (
 
   // An abort waits a cycle more than a reservation, so it always follows the
   // start of its own frame. Its tags are read only with frame_abort.
-  assign abort_enable = run_abort | abort_delay | frame_abort | !rst_n;
+  assign abort_enable = run_abort | abort_delay | frame_abort | reset_active;
 
   pfb_clock_gate u_abort_gate (
     .clk         (clk),
@@ -681,7 +682,7 @@ module pfb_branch_map (
                     | (lane_ecc_spine != '0) | (lane_ecc_corrected_spine != '0)
                     | (ecc_uncorrected_centre != '0) | (ecc_corrected_centre != '0)
                     | (ecc_corrected_events != 4'd0) | (ecc_uncorrected_events != 4'd0)
-                    | !rst_n;
+                    | reset_active;
 
   pfb_clock_gate u_ecc_gate (
     .clk         (clk),
@@ -734,7 +735,7 @@ module pfb_branch_map (
                       | (command_restore != 4'd0) | (restore_pending != 4'd0) | (penalized != 4'd0)
                       | (newly_failed != 4'd0) | (lane_alarm != 4'd0) | (checks_on & (force_alarm != 4'd0))
                       | map_change | (update_map & map_moves)
-                      | !rst_n;
+                      | reset_active;
 
   pfb_clock_gate u_voter_gate (
     .clk         (clk),
@@ -808,7 +809,7 @@ module pfb_branch_map (
   assign unfreeze = command_unfreeze | (update_map & map_changed) | (start_slot & boundary & frozen & clean_reached);
 
   // The freeze clock runs in the cycle of the mismatch, so the map freezes with the alarm
-  assign freeze_enable = freeze | unfreeze | (start_slot & boundary) | vote_clean | (clean_count != 8'd0) | !rst_n;
+  assign freeze_enable = freeze | unfreeze | (start_slot & boundary) | vote_clean | (clean_count != 8'd0) | reset_active;
 
   pfb_clock_gate u_freeze_gate (
     .clk         (clk),

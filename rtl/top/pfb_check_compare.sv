@@ -6,6 +6,7 @@ module pfb_check_compare (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         test_enable,
+  input  logic         reset_active,
   input  logic [7:0]   res_valid,
   input  logic [255:0] res_data,
   input  logic [47:0]  res_branch,
@@ -294,7 +295,7 @@ module pfb_check_compare (
   assign recent_enable = centre_chk_valid
                        | recent[0].valid | recent[1].valid | recent[2].valid | recent[3].valid
                        | recent[4].valid | recent[5].valid | recent[6].valid
-                       | !rst_n;
+                       | reset_active;
 
   pfb_clock_gate u_recent_gate (
     .clk         (clk),
@@ -321,7 +322,7 @@ module pfb_check_compare (
   // clear. The mismatch tags are then held between checksums and read only with mismatch.
   assign flag_enable = centre_chk_valid | ballot_full
                      | mismatch | dup_compared | (lost_vote != 4'd0) | vote_clean
-                     | !rst_n;
+                     | reset_active;
 
   pfb_clock_gate u_flag_gate (
     .clk         (clk),
@@ -352,7 +353,7 @@ module pfb_check_compare (
 
   // Ballots of the arbitrated branch, one per role. Every ballot is written with
   // its valid bit set, so a ballot without it is already clear.
-  assign ballot_enable = arbitration_valid | ballot[0].valid | ballot[1].valid | ballot[2].valid | !rst_n;
+  assign ballot_enable = arbitration_valid | ballot[0].valid | ballot[1].valid | ballot[2].valid | reset_active;
 
   pfb_clock_gate u_ballot_gate (
     .clk         (clk),

@@ -6,6 +6,7 @@ module pfb_energy_check (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         test_enable,
+  input  logic         reset_active,
   input  logic         energy_valid,
   input  logic [5:0]   energy_branch,
   input  logic [23:0]  energy_value,
@@ -140,7 +141,7 @@ module pfb_energy_check (
     logic        input_sum_clk;
     logic [35:0] lane_sum;
 
-    assign input_sum_enable = run_start | input_close | (energy_valid & input_started & (sample_lane == 2'(lane))) | !rst_n;
+    assign input_sum_enable = run_start | input_close | (energy_valid & input_started & (sample_lane == 2'(lane))) | reset_active;
 
     pfb_clock_gate u_input_sum_gate (
       .clk         (clk),
@@ -163,7 +164,7 @@ module pfb_energy_check (
   end
 
   // Input window counts and the snapshot flags, clocked at a frame end or an event
-  assign input_enable = frame_end | run_start | map_change | judge_done | !rst_n;
+  assign input_enable = frame_end | run_start | map_change | judge_done | reset_active;
 
   pfb_clock_gate u_input_gate (
     .clk         (clk),
@@ -247,7 +248,7 @@ module pfb_energy_check (
   end
 
   // Staggered takes, so the lanes report on different cycles
-  assign take_enable = energy_take | (take_shift != 13'd0) | lane_take_far[3] | lane_take_far[0] | (nrg_take != 4'd0) | !rst_n;
+  assign take_enable = energy_take | (take_shift != 13'd0) | lane_take_far[3] | lane_take_far[0] | (nrg_take != 4'd0) | reset_active;
 
   pfb_clock_gate u_take_gate (
     .clk         (clk),
@@ -338,7 +339,7 @@ module pfb_energy_check (
     logic        output_sum_clk;
     logic [42:0] lane_sum;
 
-    assign output_sum_enable = (report_valid & (report_lane == 2'(lane)) & !run_start) | !rst_n;
+    assign output_sum_enable = (report_valid & (report_lane == 2'(lane)) & !run_start) | reset_active;
 
     pfb_clock_gate u_output_sum_gate (
       .clk         (clk),
@@ -359,7 +360,7 @@ module pfb_energy_check (
   end
 
   // Output windows from output frame 7
-  assign output_enable = run_start | energy_take | report_last | map_change | !rst_n;
+  assign output_enable = run_start | energy_take | report_last | map_change | reset_active;
 
   pfb_clock_gate u_output_gate (
     .clk         (clk),
@@ -418,7 +419,7 @@ module pfb_energy_check (
   end
 
   // Judge and verdict clock, from the last report of a window until the verdict clears
-  assign judge_enable = (judge_state != JUDGE_IDLE) | report_last | judge_done | energy_alarm | (energy_vote != 4'd0) | !rst_n;
+  assign judge_enable = (judge_state != JUDGE_IDLE) | report_last | judge_done | energy_alarm | (energy_vote != 4'd0) | reset_active;
 
   pfb_clock_gate u_judge_gate (
     .clk         (clk),

@@ -6,6 +6,7 @@ module pfb_golden_store (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_enable,
+  input  logic        reset_active,
   input  logic        ring_request,
   input  logic        ring_write,
   input  logic [8:0]  ring_address,
@@ -76,9 +77,9 @@ module pfb_golden_store (
   assign access_code = select_ring ? ring_code ^ ring_flip : scrub_code;
 
   // Access pipeline runs from an access until its last stage is empty
-  assign pipeline_enable = access | (stage_valid != 3'd0) | !rst_n;
+  assign pipeline_enable = access | (stage_valid != 3'd0) | reset_active;
   assign write_data_enable = access & access_write;
-  assign read_data_enable = (stage_valid[2] & stage_ring[2] & stage_read[2]) | !rst_n;
+  assign read_data_enable = (stage_valid[2] & stage_ring[2] & stage_read[2]) | reset_active;
 
   pfb_clock_gate u_pipeline_gate (
     .clk         (clk),

@@ -6,6 +6,7 @@ module pfb_register_file (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         test_enable,
+  input  logic         reset_active,
   input  logic         access_valid,
   input  logic         access_write,
   input  logic [7:0]   access_address,
@@ -175,7 +176,7 @@ module pfb_register_file (
 
   // Configuration registers only change on a write. The clock also runs in
   // reset, so they are reset even where the reset pin never shows a falling edge.
-  assign clock_enable = write_strobe | !rst_n;
+  assign clock_enable = write_strobe | reset_active;
 
   pfb_clock_gate u_gate (
     .clk         (clk),
@@ -253,7 +254,7 @@ module pfb_register_file (
 
   // Access clock, for commands, golden store access and completion
   assign access_load = access_valid | access_done | gold_done | gold_uncorrectable
-                     | hit_centre | go_done | !rst_n;
+                     | hit_centre | go_done | reset_active;
 
   pfb_clock_gate u_access_gate (
     .clk         (clk),
@@ -315,7 +316,7 @@ module pfb_register_file (
 
   // The copies load one edge after a write to their settings, while
   // access_done is high
-  assign injection_load = access_done | !rst_n;
+  assign injection_load = access_done | reset_active;
 
   pfb_clock_gate u_injection_gate (
     .clk         (clk),
@@ -398,7 +399,7 @@ module pfb_register_file (
   assign event_load = clear_counts | pair_mismatch | recompute_mismatch
                     | (ecc_corrected_events != 4'd0) | (ecc_uncorrected_events != 4'd0)
                     | gold_corrected | gold_uncorrectable | frame_dropped | overrun
-                    | energy_judged | !rst_n;
+                    | energy_judged | reset_active;
 
   pfb_clock_gate u_event_gate (
     .clk         (clk),
@@ -448,9 +449,9 @@ module pfb_register_file (
   end
 
   // Counts on their own count enables
-  assign duplicate_load = dup_compared | !rst_n;
-  assign frame_load = frame_sent | !rst_n;
-  assign scrub_load = scrub_pass | !rst_n;
+  assign duplicate_load = dup_compared | reset_active;
+  assign frame_load = frame_sent | reset_active;
+  assign scrub_load = scrub_pass | reset_active;
 
   pfb_clock_gate u_duplicate_gate (
     .clk         (clk),

@@ -6,6 +6,7 @@ module pfb_reorder_buffer (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_enable,
+  input  logic        reset_active,
   input  logic        result_valid,
   input  logic [5:0]  result_branch,
   input  logic [2:0]  result_frame,
@@ -105,7 +106,7 @@ module pfb_reorder_buffer (
   end
 
   // Input words on their strobes
-  assign input_load = result_valid | frame_start | frame_abort | !rst_n;
+  assign input_load = result_valid | frame_start | frame_abort | reset_active;
 
   pfb_clock_gate u_input_gate (
     .clk         (clk),
@@ -140,7 +141,7 @@ module pfb_reorder_buffer (
   // Buffer states and their status pulses
   assign buffer_load = input_valid | input_start | input_abort
                      | (fft_valid & port_last) | frame_sent | frame_dropped
-                     | !rst_n;
+                     | reset_active;
 
   pfb_clock_gate u_buffer_gate (
     .clk         (clk),
@@ -266,7 +267,7 @@ module pfb_reorder_buffer (
   );
 
   // Read stages, while reading and until the last read has left the macro
-  assign read_load = reading | (read_stage != 3'd0) | !rst_n;
+  assign read_load = reading | (read_stage != 3'd0) | reset_active;
 
   pfb_clock_gate u_read_gate (
     .clk         (clk),
@@ -300,7 +301,7 @@ module pfb_reorder_buffer (
   assign queue_pop = (queue_count != 3'd0) & (!fft_valid | fft_ready);
 
   // Queue and FFT link
-  assign output_load = read_stage[2] | (queue_count != 3'd0) | fft_valid | !rst_n;
+  assign output_load = read_stage[2] | (queue_count != 3'd0) | fft_valid | reset_active;
 
   pfb_clock_gate u_output_gate (
     .clk         (clk),

@@ -8,6 +8,7 @@ module pfb_ring_crossing (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        test_enable,
+  input  logic        reset_active,
   input  logic        commit_rst_n,
   input  logic        ring_request,
   input  logic        ring_request_write,
@@ -122,7 +123,7 @@ module pfb_ring_crossing (
   end
 
   // Response words
-  assign response_load = ((state == CORE_BUSY) & access_done) | !rst_n;
+  assign response_load = ((state == CORE_BUSY) & access_done) | reset_active;
 
   pfb_clock_gate u_response_gate (
     .clk         (clk),

@@ -6,6 +6,7 @@ module pfb_sample_fanout (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         test_enable,
+  input  logic         reset_active,
   input  logic         smp_valid,
   input  logic [11:0]  smp_i,
   input  logic [11:0]  smp_q,
@@ -124,7 +125,7 @@ module pfb_sample_fanout (
 
   // Every gate also runs in reset, so that registers without a reset still
   // take their reset-time values
-  assign sample_load = smp_valid | !rst_n;
+  assign sample_load = smp_valid | reset_active;
 
   pfb_clock_gate u_sample_gate (
     .clk         (clk),
@@ -163,7 +164,7 @@ module pfb_sample_fanout (
                      | stage0_valid | start_local | abort_local
                      | stage1_valid | start_middle | abort_middle
                      | stage2_valid | run_start | run_abort
-                     | !rst_n;
+                     | reset_active;
 
   pfb_clock_gate u_status_gate (
     .clk         (clk),
@@ -201,10 +202,10 @@ module pfb_sample_fanout (
 
   // Address and data words hold between samples, as the lanes read them
   // only with wr_valid
-  assign stage0_load = accept | !rst_n;
-  assign stage1_load = stage0_valid | !rst_n;
-  assign stage2_load = stage1_valid | lane0_delay1_valid | !rst_n;
-  assign write_load = stage2_valid | lane1_delay_valid | lane0_delay2_valid | !rst_n;
+  assign stage0_load = accept | reset_active;
+  assign stage1_load = stage0_valid | reset_active;
+  assign stage2_load = stage1_valid | lane0_delay1_valid | reset_active;
+  assign write_load = stage2_valid | lane1_delay_valid | lane0_delay2_valid | reset_active;
 
   pfb_clock_gate u_stage0_gate (
     .clk         (clk),
@@ -345,7 +346,7 @@ module pfb_sample_fanout (
   end
 
   // Squarer input changes only at a sample and at the phase steps
-  assign energy_load = accept | square_i_phase | square_q_phase | sum_phase | !rst_n;
+  assign energy_load = accept | square_i_phase | square_q_phase | sum_phase | reset_active;
 
   pfb_clock_gate u_energy_gate (
     .clk         (clk),
@@ -388,7 +389,7 @@ module pfb_sample_fanout (
   end
 
   // Report copies follow the branch and the sum one and two edges later
-  assign report_load = sum_phase | energy_local_valid | energy_middle_valid | !rst_n;
+  assign report_load = sum_phase | energy_local_valid | energy_middle_valid | reset_active;
 
   pfb_clock_gate u_report_gate (
     .clk         (clk),

@@ -6,6 +6,7 @@ module pfb_scrubber (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         test_enable,
+  input  logic         reset_active,
   input  logic         scrub_en,
   input  logic         go_request,
   input  logic [1:0]   go_lane,
@@ -142,7 +143,7 @@ module pfb_scrubber (
   logic [38:0]  east_code;
 
   // Scrubber clock runs while there is work, and in reset
-  assign clock_enable = scrub_en | go_request | busy | !rst_n;
+  assign clock_enable = scrub_en | go_request | busy | reset_active;
 
   pfb_clock_gate u_gate (
     .clk         (clk),
@@ -262,7 +263,7 @@ module pfb_scrubber (
     end
   end
 
-  assign error_enable = (scrub_response & response_uncorrectable) | !rst_n;
+  assign error_enable = (scrub_response & response_uncorrectable) | reset_active;
 
   pfb_clock_gate u_error_gate (
     .clk         (clk),
@@ -372,7 +373,7 @@ module pfb_scrubber (
   for (genvar slot = 0; slot < 4; slot++) begin : g_slot
     entry_t stored;
 
-    assign entry_enable[slot] = !rst_n | (clock_enable & ((push & (push_slot == 2'(slot))) | fix_clear));
+    assign entry_enable[slot] = reset_active | (clock_enable & ((push & (push_slot == 2'(slot))) | fix_clear));
 
     pfb_clock_gate u_entry_gate (
       .clk         (clk),
@@ -428,7 +429,7 @@ module pfb_scrubber (
     end
   end
 
-  assign window_enable = !rst_n | (clock_enable & (window_seen | window_active));
+  assign window_enable = reset_active | (clock_enable & (window_seen | window_active));
 
   pfb_clock_gate u_window_gate (
     .clk         (clk),

@@ -30,6 +30,7 @@ module pfb_top (
 
   // Resets
   logic core_rst_n;
+  logic core_reset_active;
   logic ring_domain_rst_n;
   logic core_up;
   logic commit_rst_n;
@@ -185,31 +186,35 @@ module pfb_top (
   // Core reset, ring reset, the ring reset as the core sees it for the write
   // commit flag, and the core reset as the ring sees it
   pfb_reset_sync u_core_reset (
-    .clk       (clk),
-    .rst_n_in  (rst_n),
-    .scan_mode (scan_mode),
-    .rst_n_out (core_rst_n)
+    .clk          (clk),
+    .rst_n_in     (rst_n),
+    .scan_mode    (scan_mode),
+    .rst_n_out    (core_rst_n),
+    .reset_active (core_reset_active)
   );
 
   pfb_reset_sync u_ring_reset (
-    .clk       (ring_clk),
-    .rst_n_in  (ring_rst_n),
-    .scan_mode (scan_mode),
-    .rst_n_out (ring_domain_rst_n)
+    .clk          (ring_clk),
+    .rst_n_in     (ring_rst_n),
+    .scan_mode    (scan_mode),
+    .rst_n_out    (ring_domain_rst_n),
+    .reset_active ()
   );
 
   pfb_reset_sync u_commit_reset (
-    .clk       (clk),
-    .rst_n_in  (ring_rst_n),
-    .scan_mode (scan_mode),
-    .rst_n_out (commit_rst_n)
+    .clk          (clk),
+    .rst_n_in     (ring_rst_n),
+    .scan_mode    (scan_mode),
+    .rst_n_out    (commit_rst_n),
+    .reset_active ()
   );
 
   pfb_reset_sync u_core_down (
-    .clk       (ring_clk),
-    .rst_n_in  (rst_n),
-    .scan_mode (scan_mode),
-    .rst_n_out (core_up)
+    .clk          (ring_clk),
+    .rst_n_in     (rst_n),
+    .scan_mode    (scan_mode),
+    .rst_n_out    (core_up),
+    .reset_active ()
   );
 
   // Top chains are stitched in layout
@@ -369,6 +374,7 @@ module pfb_top (
     .clk           (clk),
     .rst_n         (core_rst_n),
     .test_enable   (scan_en),
+    .reset_active  (core_reset_active),
     .smp_valid     (smp_valid),
     .smp_i         (smp_i),
     .smp_q         (smp_q),
@@ -390,6 +396,7 @@ module pfb_top (
     .clk                    (clk),
     .rst_n                  (core_rst_n),
     .test_enable            (scan_en),
+    .reset_active           (core_reset_active),
     .group_count            (group_count),
     .run_start              (run_start),
     .run_abort              (run_abort),
@@ -441,6 +448,7 @@ module pfb_top (
     .clk                (clk),
     .rst_n              (core_rst_n),
     .test_enable        (scan_en),
+    .reset_active       (core_reset_active),
     .res_valid          (res_valid),
     .res_data           (res_data),
     .res_branch         (res_branch),
@@ -470,6 +478,7 @@ module pfb_top (
     .clk           (clk),
     .rst_n         (core_rst_n),
     .test_enable   (scan_en),
+    .reset_active  (core_reset_active),
     .energy_valid  (energy_valid),
     .energy_branch (energy_branch),
     .energy_value  (energy_value),
@@ -498,6 +507,7 @@ module pfb_top (
     .clk                    (clk),
     .rst_n                  (core_rst_n),
     .test_enable            (scan_en),
+    .reset_active           (core_reset_active),
     .scrub_en               (scrub_en),
     .go_request             (go_request),
     .go_lane                (go_lane),
@@ -531,6 +541,7 @@ module pfb_top (
     .clk                    (clk),
     .rst_n                  (core_rst_n),
     .test_enable            (scan_en),
+    .reset_active           (core_reset_active),
     .ring_request           (gold_request),
     .ring_write             (gold_write),
     .ring_address           (gold_address),
@@ -555,6 +566,7 @@ module pfb_top (
     .clk           (clk),
     .rst_n         (core_rst_n),
     .test_enable   (scan_en),
+    .reset_active  (core_reset_active),
     .result_valid  (primary_valid),
     .result_branch (primary_branch),
     .result_frame  (primary_frame),
@@ -596,6 +608,7 @@ module pfb_top (
     .clk                  (clk),
     .rst_n                (core_rst_n),
     .test_enable          (scan_en),
+    .reset_active         (core_reset_active),
     .commit_rst_n         (commit_rst_n),
     .ring_request         (ring_request),
     .ring_request_write   (ring_request_write),
@@ -619,6 +632,7 @@ module pfb_top (
     .clk                    (clk),
     .rst_n                  (core_rst_n),
     .test_enable            (scan_en),
+    .reset_active           (core_reset_active),
     .access_valid           (access_valid),
     .access_write           (access_write),
     .access_address         (access_address),
