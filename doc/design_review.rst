@@ -11,8 +11,12 @@ requirements and the plan. They worked concrete cases through it and reported
 the faults that they could show, each with its failing case (rows DR-1 to
 DR-9). A second set of cases came later, from a review of the revised plan
 (rows SR-1 to SR-6), and a third from a review of the reset retiming in the
-lanes and the placement of the SRAM capture registers (rows RR-1 to RR-6). Each case held for the plan as it then stood, and the plan
-was fixed. Sections refer to Kendal-PFB plan unless another document is named,
+lanes and the placement of the SRAM capture registers (rows RR-1 to RR-6). A
+fourth set comes from a review of the clock gates that release 1.2 adds to the
+top (plan, section 10.4), made from the requirements, the plan and the list
+of changes alone (rows PR-1 to PR-6). Each of the first three sets held for
+the plan as it then stood, and the plan was fixed. The cases of the fourth
+set were then checked against the RTL. Sections refer to Kendal-PFB plan unless another document is named,
 and the runs named are those of the testbench and of the flow. The cases are
 listed below.
 
@@ -143,4 +147,46 @@ listed below.
 |        | flops in shifted states, so a lane can leave |          | scan_mode falls (section 2). The core reset  | With the core reset alone,     |
 |        | reset before or after the top.               |          | alone, as first specified, leaves the ring   | seeds 3 and 5 fail (make       |
 |        |                                              |          | controller shifted.                          | scan-exit-core-only)           |
++--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| PR-1   | The change list gave the ballot gate's       | high     | No fault in the RTL. A ballot loads only     | vote run (fault counts and the |
+|        | enable as an arbitration in progress or a    |          | while arbitration_valid is high, and the     | voted lane), mutants           |
+|        | valid ballot. If the first two ballots were  |          | gate's enable holds arbitration_valid, so    |                                |
+|        | written in the cycles before                 |          | every ballot write gets its edge.            |                                |
+|        | arbitration_valid rises, the gate would be   |          |                                              |                                |
+|        | closed, no vote would be taken and a healthy |          |                                              |                                |
+|        | lane could lose a vote.                      |          |                                              |                                |
++--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| PR-2   | The change list gave the register file's     | high     | No fault in the RTL. The enable holds the    | pause run (STATUS.OVERRUN      |
+|        | event gate as CLEAR_COUNTS or a counted      |          | overrun pulse and energy_judged as well; the | after an overrun and after     |
+|        | event. STATUS.OVERRUN and ENERGY_STATUS are  |          | list left them out and was corrected.        | CLEAR_COUNTS), ENERGY_STATUS   |
+|        | not counters, so an overrun or a judged      |          |                                              | reads of the bench             |
+|        | energy window with no counted event in the   |          |                                              |                                |
+|        | same cycle would be lost.                    |          |                                              |                                |
++--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| PR-3   | COMMAND.RESTORE written in a quiet frame,    | medium   | No fault in the RTL. The voter gate's enable | rollover run (lane restored by |
+|        | after CLEAR_ALARMS, would meet a closed      |          | holds every bit of the restore command       | COMMAND.RESTORE)               |
+|        | voter gate, so restore_pending would never   |          | pulse.                                       |                                |
+|        | be set and the lane would stay out.          |          |                                              |                                |
++--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| PR-4   | One gate clocks the port registers of all    | low      | Kept. The tree builder balances each gated   | sign-off slack and port        |
+|        | four lanes (write bus, injection copies, ECC |          | clock with the trunk, and sign-off times the | checks, flat timing over both  |
+|        | reports), so about 1.2 mm of gated clock     |          | lane ports with their skew at both corners.  | levels (run 28)                |
+|        | branch lies between launch registers and the |          |                                              |                                |
+|        | lanes' port registers, which the lane port   |          |                                              |                                |
+|        | budget did not assume.                       |          |                                              |                                |
++--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| PR-5   | The plan still said that scan_mode puts the  | low      | Plan sections 7.2, 7.3 and 10 corrected. The | none needed                    |
+|        | gates in their test state (the gates take    |          | reset tree has 2,229 loads, within the 4,096 |                                |
+|        | scan_en), cited a section 10.4 that was      |          | of four levels at a fan-out of 8.            |                                |
+|        | missing, called the sample bus already held  |          |                                              |                                |
+|        | between samples, and gave no reset pin count |          |                                              |                                |
+|        | for the four-level reset tree.               |          |                                              |                                |
++--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| PR-6   | The gates' enables held the synchronized     | medium   | The reset synchronizer gives the inverted    | sign-off crossings check       |
+|        | core reset (not rst_n) so that registers     |          | state of its last stage (reset_active),      | failed on the first layout and |
+|        | clocked by a closed gate would still reset   |          | which equals the synchronized reset in the   | passed after the fix (runs 27, |
+|        | in a simulation without a falling reset      |          | functional mode and never passes the raw     | 28)                            |
+|        | edge. In shift mode the synchronizer's mux   |          | pin, and the enables take it.                |                                |
+|        | passes the raw rst_n, so the raw reset       |          |                                              |                                |
+|        | reached the gates' latch inputs as logic.    |          |                                              |                                |
 +--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+

@@ -15,11 +15,13 @@ delivered as a hard block that holds four placed copies of the hardened lane
 or report it comes from. Runs 14 and 15 are the whole sign-off runs of the lane
 and the top. They judged the layouts built in run 11 (lane) and run 13 (top,
 with a repair stage on the routed wires). Run 18 rebuilt both levels from a
-clean checkout and judged them again with the same figures: both levels are
-signed off, the lane with 32 checks passed and the top with 33. Release 1.1
-changes only the top's TopMetal2 supply shapes (section 3). Run 23 rebuilt the
-lane, release 1.0's top and release 1.1's top from a clean checkout, and each
-ended SIGNOFF PASS with the figures of runs 18 and 21.
+clean checkout and judged them again with the same figures. Release 1.1
+changed only the top's TopMetal2 supply shapes (section 3). Release 1.2 gates
+the clocks of the top's register groups, which cuts the power of the top with
+its lanes from 99.51 mW to 77.29 mW, and lays the top out afresh with the
+same outline, pins, lanes and supply taps. The lane is unchanged. The figures
+of release 1.2 come from run 28 (whole sign-off runs of both levels and the
+project's own checks on the layouts of that commit).
 
 1 Outline and keep-out
 ======================
@@ -87,50 +89,51 @@ position must be taken from the LEF.
 
 VDD and VSS each enter at six taps on TopMetal2, three on the south edge and
 three on the north edge west of the keep-out, and every tap reaches the die
-edge with no shape of the other rail between. The views of release 1.1 (the
-top after its supply tap ECO, section 9) hold these taps, and are the ones to
-integrate. Two TopMetal2 edge bars, 20 um wide and 5 um apart, run along each
+edge with no shape of the other rail between. The grid script draws them at
+the die edge, in the arrangement that release 1.1 brought in by its ECO.
+Two TopMetal2 edge bars, 20 um wide and 5 um apart, run along each
 edge from the west edge of the die, VDD outside on the south edge and VSS
 outside on the north edge. The outer rail's taps are 40 um pins on its bar.
 Each tap of the inner rail is a 20 um finger from its bar to the edge,
 through a cut in the outer bar. The taps are listed below with their
 centres, sizes and currents at the workload, from the tap report of
-``make power-reports-eco`` (run 21).
+``make power-reports`` (run 28).
 
 ===  ===  =====  ========  ========  ===========  ============
 Tap  Net  Edge   x (um)    y (um)    Size (um)    Current (mA)
 ===  ===  =====  ========  ========  ===========  ============
-1    VDD  South  529.68    10.00     40 x 20      13.7
-2    VDD  South  1,648.56  10.00     40 x 20      13.1
-3    VDD  South  2,767.44  10.00     40 x 20      17.6
-4    VDD  North  555.96    1,655.94  20 x 45.24   15.3
-5    VDD  North  1,601.88  1,655.94  20 x 45.24   11.1
-6    VDD  North  2,646.28  1,655.94  20 x 45.24   12.2
-7    VSS  South  592.68    22.50     20 x 45      16.3
-8    VSS  South  1,708.56  22.50     20 x 45      14.8
-9    VSS  South  2,849.44  22.50     20 x 45      15.6
-10   VSS  North  486.96    1,668.44  40 x 20.24   12.6
-11   VSS  North  1,520.88  1,668.44  40 x 20.24   10.9
-12   VSS  North  2,555.28  1,668.44  40 x 20.24   12.7
+1    VDD  South  529.68    10.00     40 x 20      13.6
+2    VDD  South  1,648.56  10.00     40 x 20      13.0
+3    VDD  South  2,767.44  10.00     40 x 20      17.4
+4    VDD  North  555.96    1,655.94  20 x 45.24   10.0
+5    VDD  North  1,601.88  1,655.94  20 x 45.24   4.6
+6    VDD  North  2,646.28  1,655.94  20 x 45.24   5.9
+7    VSS  South  592.68    22.50     20 x 45      16.1
+8    VSS  South  1,708.56  22.50     20 x 45      14.6
+9    VSS  South  2,849.44  22.50     20 x 45      15.4
+10   VSS  North  486.96    1,668.44  40 x 20.24   8.0
+11   VSS  North  1,520.88  1,668.44  40 x 20.24   4.7
+12   VSS  North  2,555.28  1,668.44  40 x 20.24   5.5
 ===  ===  =====  ========  ========  ===========  ============
 
 The currents are estimates. The report comes from the power and IR checks
-of run 21, at the typical corner (1.2 V, 25 C) with the activity of the top's
-workload, which draws 99.51 mW. Each lane is counted at 16.21 mW, the power of
+of run 28, at the typical corner (1.2 V, 25 C) with the activity of the top's
+workload, which draws 77.29 mW. Each lane is counted at 16.21 mW, the power of
 the lane's own workload (run 14), which replays the traffic of lane 0 at the
 peak of the top's workload. Averaged over the top's whole workload, most of
 which is register set-up, a lane drew 7.02 mW (run 6). Sign-off fed each rail
 at its taps as ideal supplies, so the drop of the chip's grid up to the taps
 adds to the drop inside the block. That static drop over both levels, at 1.25
-times the reports' power, is 0.79% for VDD and 0.62% for VSS against the
-specification's 2% (runs 14 and 21). The most loaded supply wire at that
-current is a Metal1 rail beside the keep-out at (3310.14, 1357.02) um, which
-carries 0.56 of its allowance, and the most loaded tap 0.14 of its allowance
-(run 21).
+times the reports' power, is 0.79% for VDD and 0.61% for VSS against the
+specification's 2% (run 28). The most loaded supply wire at that current is
+a Metal1 rail at the west edge of the spine at (10.84, 1357.02) um, which
+carries 0.41 of its allowance, and the most loaded tap 0.13 of its allowance
+(run 28). The lanes draw most of the current, so the south taps carry 20% to
+27% of their rail each and the north taps 7% to 16%.
 
 Release 1.0's taps had the same sites, each rail's three taps on an edge at
 one x, with the inner rail's taps on its bar behind the outer bar. Its views
-are kept in ``views/pfb_top/`` and are not fit for integration.
+are not fit for integration.
 
 4 Clocks
 ========
@@ -162,8 +165,13 @@ Figure (ns)                                  Slow     Typical   Fast
 ``ring_clk``, spread of arrival              0.050    0.038     0.030
 ===========================================  =======  ========  =======
 
-The worst slew at a register's clock pin is 68.6 ps at the typical corner
-(run 15). The Liberty models carry the clock tree path of each clock pin.
+The table is of release 1.1's top. The top of release 1.2 has 78 clock
+gates, each with a tree of its own below it. Sign-off measured its port
+registers (93 on ``clk``, 18 on ``ring_clk``) at a mean clock arrival of
+2.378, 1.498 and 1.006 ns after the ``clk`` pin at the slow, typical and
+fast corners, within 0.168 ns of each other, and of 1.415, 0.885 and 0.574
+ns after the ``ring_clk`` pin, within 0.069 ns (run 28). The worst slew at a
+register's clock pin is 53.3 ps at the typical corner (run 28). The Liberty models carry the clock tree path of each clock pin.
 
 ``clk`` enters at the centre of the north edge, where the root buffer is
 placed. A balanced trunk of 10 nets runs from there along the spine to the
@@ -317,16 +325,8 @@ long after the alarm rises, so it does not measure the specified latency.
 ``make views`` writes the views of both levels from the routed databases into
 ``build/views``, one folder a level, and ``make views-commit`` copies the LEF
 and Liberty files under ``views/``. The views described here were written from
-the layouts of runs 11 (lane) and 13 (top). They are listed below, with
+the layouts of run 11 (lane) and of release 1.2 (top, run 28). They are listed below, with
 ``LEVEL`` standing for ``pfb_top`` or ``pfb_lane``.
-
-The top of release 1.1, after its supply tap ECO, has views of the same names
-in ``build/views/pfb_top_eco``, and its LEF is committed as
-``views/pfb_top_eco/pfb_top.lef``. Its netlists equal release 1.0's, which the
-sign-off command's frozen check proves, and its Liberty views equal the
-committed ``views/pfb_top/pfb_top_*.lib`` within the command's tolerance
-(run 21). The changed supply shapes shift a few coupling capacitances of its
-SPEF in the sixth digit.
 
 ===========  ============================  ====================  ============================================
 View         Files                         Corners, modes        Left out
@@ -367,23 +367,23 @@ typical Liberty.
 The items below are open at hand-off.
 
 - Four of the top's 30 drawn mutants survive (26 caught, the bar) and 2 of
-  the lane's (28 caught). None changes an output of its level under inputs
-  that the specification allows (run 18).
+  the lane's (28 caught), runs 19 and 28. The README lists them.
 - The grid leaves no rows in the channels between lanes, so the 69 south ports
   reach the spine unbuffered, and their buffers sit at the top of each
   channel.
-- The top's synchronized core reset reaches the spine's registers through a
-  serial string of repair buffers. Its worst recovery slack at the slow
-  corner is +2.095 ns (run 15).
 - No constraints time capture in test mode (``scan_mode`` high, ``scan_en``
-  low).
-- The core reset alone does not clear the ring controller after scan (run
-  24), so the ring reset must follow scan as well (section 7).
+  low). Every clock gate of the top takes ``scan_en`` as its test enable.
+- The core reset alone does not clear the ring controller after scan (runs
+  24 and 28), so the ring reset must follow scan as well (section 7).
+- The kit's extra DRC rules and the density rules were not run on release
+  1.2's top. The extra rules passed on release 1.1's top, whose TopMetal2
+  shapes the grid script now draws unchanged (run 21).
 
-The south VSS and north VDD taps of release 1.0, which lay behind the other
-rail's bar, reach the die edge in release 1.1 (section 3). Its sign-off run
-passed with the kit's extra DRC rules on the whole top (run 21). The density
-rules were not run, since no flow step inserts metal fill.
+The synchronized core reset of the top reaches its reset pins through a
+buffer tree built by location (four levels of fan-out 8 or less, 325
+buffers), where release 1.1 had a serial string of repair buffers. Its
+recovery slack at the slow corner rose from +2.23 ns to +5.98 ns at the
+flow's timing of the first routed layout with the tree (run 27).
 
 Six items that were open after run 10 are closed on the layouts of runs 11
 and 13. Gate-level simulation passes 22 of 22 (run 15). Its failures came from

@@ -615,7 +615,11 @@ minimum RC, and reported at the typical corner.
 ``rst_n`` passes through a reset synchronizer on ``clk`` and resets all core
 logic and the four lanes. Each lane retimes the synchronized reset in one flop
 beside its pin, so the lanes leave reset one edge after the top's logic, and
-the top's reset net ends at four flops rather than at the lanes' reset trees. ``ring_rst_n`` passes through one on ``ring_clk``.
+the top's reset net ends at four flops rather than at the lanes' reset trees. In
+the layout the synchronized reset reaches the spine's reset pins through a
+buffer tree built by location after placement, at most 8 loads a buffer
+(the library's fan-out limit), and the four lane pins through a branch of
+their own. ``ring_rst_n`` passes through one on ``ring_clk``.
 Each asserts asynchronously and is released after two edges. The behaviour of
 each reset alone is given in Kendal-PFB interface, section 7.
 
@@ -649,8 +653,11 @@ reset synchronizers and puts the clock gates in their test state, and
 through lane L, chains 16 to 18 through the top's core domain and chain 19
 through the ring domain. No chain crosses a clock domain or ends on the first
 stage of a synchronizer. The RTL ties the scan outputs to 0, and the chains
-are stitched in layout. Clock gates with a test enable gate each MAC pipe, the
-lane's checksum and energy logic, the scrubber and the register file.
+are stitched in layout. Clock gates with a test enable gate each MAC pipe and
+the lane's checksum and energy logic. In the top, from release 1.2 on, they
+gate the register groups of every spine unit that load only on an event
+(section 10.4). Each gate's test enable is ``scan_en``, so every gated flop
+shifts in shift mode and takes its functional enable in capture.
 
 8 Floorplan and clocking
 ========================
@@ -846,8 +853,10 @@ every tap must reach the die edge with no shape of the other rail between.
 The two edge bars of each edge lie side by side, 20 um wide and 5 um apart,
 VDD outside on the south edge and VSS outside on the north edge. Release 1.0
 put the inner rail's taps on the inner bar, where the chip could reach them
-only along the bar from the west edge. Release 1.1 changes TopMetal2 and the
-supply pins alone, as a metal-only ECO on release 1.0's routed top.
+only along the bar from the west edge. Release 1.1 changed TopMetal2 and the
+supply pins alone, as a metal-only ECO on release 1.0's routed top. From
+release 1.2 on, the grid script draws the same taps right after the grid,
+so the first placement already has them.
 
 The six tap sites stay where release 1.0 had them, in the middle of each
 third of the south edge and of the north edge west of the keep-out. They
@@ -858,8 +867,7 @@ of the site. The inner rail gets a finger of TopMetal2 from its bar to the
 edge, 30 um or more east of the site, through a cut in the outer bar that
 leaves 5 um on either side (TopMetal2 spacing for wide shapes). Each finger
 is placed at the first point, in steps of 1 um, where the cut clears every
-TopVia2 of the outer bar, so the ECO leaves every via and every layer below
-TopMetal2 as released. The outer north bar stops 0.24 um short of the die
+TopVia2 of the outer bar, so no via and no layer below TopMetal2 changes. The outer north bar stops 0.24 um short of the die
 edge, at the core's edge, and each of its pins gets a patch up to the edge.
 
 A tap's width follows from 1.25 times its current against 50% of the
@@ -868,8 +876,8 @@ most loaded tap of run 17 carried 15.9 mA, 19.9 mA at 1.25 times, which needs
 2.5 um. The fingers are 20 um wide, the width of the bars that they join,
 and the bar pins 40 um along the edge. The most loaded tap after the ECO
 carries 17.6 mA (run 21), so its finger or pin is used to 0.14 of that
-allowance. The taps are listed below, with their centres and sizes from the
-ECO stage.
+allowance. The taps are listed below, with their centres and sizes as the
+grid script draws them.
 
 ===  ====  =====  ========  ========  ===========  ============
 Tap  Net   Edge   x (um)    y (um)    Size (um)    Shape
@@ -1050,11 +1058,46 @@ P4   Golden store read only when a bank row needs     3.31 mW of reads, dependin
      the word                                         rate while the filter is idle
 P5   Gate the scrubber's groups on their own loads    3.34 mW, about a third idle                1.0 mW
 P6   Gate the lane's port registers on their valids   0.86 mW a lane x 0.6 idle x 4 lanes        2.0 mW
-P7   Sample bus to the lanes, repair sizes            Bus held between samples already; 0.60     < 0.5 mW
-                                                      mW of repeaters
+P7   Sample bus to the lanes, repair sizes            The bus holds between samples once the     < 0.5 mW
+                                                      fanout is gated (P1); 0.60 mW of
+                                                      repeaters
 ===  ===============================================  =========================================  ========
 
 P1 to P3 alone give about 19 mW against the 15.0 mW needed, so the first
 attempt changes the top only and leaves the lane as released. P4 to P6 are
 held for a second attempt. The SRAM accesses of the lane and its MAC pipes
 leave no saving at the same function.
+
+10.4 Clock gates of the top
+---------------------------
+
+Each spine unit clocks its register groups through the clock gate wrapper,
+on the condition under which the group loads. Where the gate's enable is
+exactly that condition, the group has no hold multiplexer. Each gate's test
+enable is ``scan_en``. A group with flops that must take a value in reset
+also has the reset in its enable, taken from the last stage of the core's
+reset synchronizer (``reset_active``), so that the raw reset reaches only
+reset pins. The SRAMs' enable registers, the synchronizers and most valid
+and pulse flops stay on the free-running clock, so every SRAM enable samples
+0 at the first edge after a reset (section 3.3). Data registers of the
+sample fanout, the reorder buffer's input, the checksum spine and the
+scrubber's lane bus hold their last value while their valid is low, where
+they used to follow their inputs, and every reader of them is qualified by
+that valid. The gates are listed by unit below, with the flops of the routed netlist
+whose clock comes from a gate (run 28). Of the top's 4,770 flops, 4,348 are
+behind one of its 78 gates.
+
+==============================  =====  ==============  =================================================
+Unit                            Gates  Flops behind    Enables
+==============================  =====  ==============  =================================================
+Energy check                    17     990 of 995      Sample energy per lane, window ends, judging
+Checksum pairing                9      624 of 635      Each lane's result or checksum, centre compare
+Sequencer, map and voter        13     396 of 408      Slot times, lane load phases, votes, freeze
+Sample fanout                   8      623 of 653      Accepted samples and the write pipeline stages
+Register file                   7      616 of 634      Register writes, access steps, each counter
+Reorder buffer                  4      321 of 382      Results in, frame start and abort, reads out
+Ring crossing, core side        2      75 of 236       Captured request, response of a done access
+Scrubber                        15     595 of 595      Unit work, row buffer pushes, windows, lane bus
+Golden store                    3      108 of 113      Accesses in flight, writes, ring reads
+==============================  =====  ==============  =================================================
+

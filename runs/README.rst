@@ -53,7 +53,10 @@ Run  Level           Commit    Stage reached       Slack   TNS    Hold    Overfl
      top ECO                   signoff, PASS       +0.177         +0.109
 24   top             cfa6976   scan exit test      n/a     n/a    n/a     n/a       n/a  unchanged            run24_scan_exit.rst
 25   top             e7e38fc   reset skew test     n/a     n/a    n/a     n/a       n/a  unchanged            run25_reset_skew.rst
-26   lane, top       (record)  power breakdown     n/a     n/a    n/a     n/a       n/a  unchanged            run26_power_breakdown.rst
+26   lane, top       44d8ea3   power breakdown     n/a     n/a    n/a     n/a       n/a  unchanged            run26_power_breakdown.rst
+27   top             c27e341   GDS, power check    +0.864  0      +0.125  0         0    3357.12 x 1678.56    run27_power_layouts.rst
+28   lane, top       c27e341   sign-off, FAIL at   +0.294  0      +0.116  0         0    unchanged            run28_release_12.rst
+                               top: levels, goals
 ===  ==============  ========  ==================  ======  =====  ======  ========  ===  ===================  =====================
 
 Runs 11 and 12 were made from the working tree between commits c8368d9 and

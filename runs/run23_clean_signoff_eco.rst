@@ -25,9 +25,9 @@ Sign-off, ECO (extra DRC rules on)       45          PASS, 33 checks
 Own checks and power reports, 1.1        21          every check passed
 =======================================  ==========  =======================
 
-The clone sat outside the project's usual parent folder, so the lock check
-found no locked files to compare and printed N/A at all three levels
-(``there is no ../shared/lock``). It was then run alone from the work tree
+The clone sat outside the folder beside the repository that holds the
+locked limits, so the lock check found no locked files to compare and
+printed N/A at all three levels. It was then run alone from the work tree
 at the same commit with ``--only lock`` and its own output folder, and
 passed at each level (2, 2 and 1 items). With it, the counts are those of
 runs 18 and 21: 32 checks at the lane, 33 at the top and 34 for the ECO.

@@ -17,34 +17,16 @@ pfb_top,bench_duplicates_per_frame,56
 pfb_top,bench_frame_cycles,128
 pfb_top,bench_workload_end_ns,541609
 pfb_top,bench_workload_start_ns,510442
-pfb_top,cell_area_um2,495839
+pfb_top,cell_area_um2,508070
 pfb_top,core_area_um2,5.63432e+06
 pfb_top,die_area_um2,5.63513e+06
-pfb_top,excepted_endpoints,5270
+pfb_top,excepted_endpoints,5266
 pfb_top,exceptions,20
-pfb_top,hold_slack_ns,0.108731
+pfb_top,hold_slack_ns,0.115936
 pfb_top,max_delays_ns,83.695
 pfb_top,period_ns,8.695
-pfb_top,power_mw,99.5093
-pfb_top,setup_slack_ns,0.176585
-pfb_top,synth_cells,18096
-pfb_top,timed_endpoints,25406
-pfb_top,wire_length_um,2.55573e+06
-pfb_top_eco,bench_cycles,64306
-pfb_top_eco,bench_duplicates_per_frame,56
-pfb_top_eco,bench_frame_cycles,128
-pfb_top_eco,bench_workload_end_ns,541609
-pfb_top_eco,bench_workload_start_ns,510442
-pfb_top_eco,cell_area_um2,495839
-pfb_top_eco,core_area_um2,5.63432e+06
-pfb_top_eco,die_area_um2,5.63513e+06
-pfb_top_eco,excepted_endpoints,5270
-pfb_top_eco,exceptions,20
-pfb_top_eco,hold_slack_ns,0.108731
-pfb_top_eco,max_delays_ns,83.695
-pfb_top_eco,period_ns,8.695
-pfb_top_eco,power_mw,99.5093
-pfb_top_eco,setup_slack_ns,0.176585
-pfb_top_eco,synth_cells,18096
-pfb_top_eco,timed_endpoints,25406
-pfb_top_eco,wire_length_um,2.55573e+06
+pfb_top,power_mw,77.2914
+pfb_top,setup_slack_ns,0.293865
+pfb_top,synth_cells,16714
+pfb_top,timed_endpoints,25542
+pfb_top,wire_length_um,2.70505e+06
