@@ -1101,3 +1101,15 @@ Scrubber                        15     595 of 595      Unit work, row buffer pus
 Golden store                    3      108 of 113      Accesses in flight, writes, ring reads
 ==============================  =====  ==============  =================================================
 
+
+10.5 Result
+-----------
+
+The top of release 1.2 draws 12.47 mW of its own against 34.69 mW, and with
+its four lanes 77.29 mW against 99.51 mW, 22.3% less (run 28). Its registers
+fell from 22.19 to 4.42 mW and its clock tree buffers from 8.17 to 3.50 mW,
+22.4 mW in all, about 2.4 mW more than P1, P2, P3 and P5 were expected to
+give, because most groups load in fewer cycles than the filter's running
+share. The
+gates themselves draw 0.19 mW. The lane, at 16.21 mW, is unchanged, so
+measure P6 was not needed.
