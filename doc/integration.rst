@@ -19,9 +19,10 @@ clean checkout and judged them again with the same figures. Release 1.1
 changed only the top's TopMetal2 supply shapes (section 3). Release 1.2 gates
 the clocks of the top's register groups, which cuts the power of the top with
 its lanes from 99.51 mW to 77.29 mW, and lays the top out afresh with the
-same outline, pins, lanes and supply taps. The lane is unchanged. The figures
-of release 1.2 come from run 28 (whole sign-off runs of both levels and the
-project's own checks on the layouts of that commit).
+same outline, pins, lanes and supply taps. The lane is unchanged. Release
+1.2 is commit 7a818c7, signed off at both levels from a clean checkout (run
+29) and by release runs (run 30). Its figures below come from run 28, whose
+layouts and figures runs 29 and 30 reproduced.
 
 1 Outline and keep-out
 ======================

@@ -57,6 +57,10 @@ Run  Level           Commit    Stage reached       Slack   TNS    Hold    Overfl
 27   top             c27e341   GDS, power check    +0.864  0      +0.125  0         0    3357.12 x 1678.56    run27_power_layouts.rst
 28   lane, top       c27e341   sign-off, FAIL at   +0.294  0      +0.116  0         0    unchanged            run28_release_12.rst
                                top: levels, goals
+29   lane, top       7a818c7   clean make          +0.871  0      +0.043  0         0    unchanged            run29_clean_signoff_12.rst
+                               signoff, PASS       +0.294         +0.116
+30   lane, top       7a818c7   release, PASS       +0.871  0      +0.043  0         0    unchanged            run30_release_12.rst
+                                                   +0.294         +0.116
 ===  ==============  ========  ==================  ======  =====  ======  ========  ===  ===================  =====================
 
 Runs 11 and 12 were made from the working tree between commits c8368d9 and

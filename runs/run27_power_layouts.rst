@@ -32,6 +32,36 @@ section 7.2 (325 buffers, four levels of fan-out 8 or less, and a branch of
 5 buffers to the lanes), and the route then closed. The remaining short
 edges are left to the detailed router, which ended without a violation.
 
+The reset tree of try b, as the placement step printed it, with the flow's
+timing of the routed layout of try b against release 1.0's top:
+
+=====================  ===================================  ============
+Level                  Buffers                              Loads each
+=====================  ===================================  ============
+4 (root, from the      1 sg13g2_buf_16                      5
+synchronizer)
+3                      2 sg13g2_buf_8, 3 sg13g2_buf_16      7
+2                      35 sg13g2_buf_8                      7 to 8
+1 (leaves)             217 sg13g2_buf_4, 62 sg13g2_buf_8    7 to 8 pins
+Lane branch            1 sg13g2_buf_16 and 4 sg13g2_buf_4   4, then 1
+=====================  ===================================  ============
+
+=====================================  ==============  ==============
+Figure                                 Release 1.0     Try b
+=====================================  ==============  ==============
+Buffers on the core reset, deepest     582, 26         325, 4
+Recovery slack, slow / fast (ns)       +2.23 / +5.88   +5.98 / +7.38
+Removal slack, slow / fast (ns)        +1.25 / +0.49   +1.67 / +0.63
+Lane reset pins, slow (ns)             +1.97 to +4.38  +5.48 to +5.56
+=====================================  ==============  ==============
+
+The tree's cells and nets are kept from repair by ``dont_touch`` up to the
+final database, except the four nets into the lanes' pins, which get the
+lane-edge antenna diodes at global routing. The reset reaches 2,229 loads:
+2,223 reset pins, two gate inputs and the four lane pins. The other reset
+pins of the spine's scan flops are tied off, since their registers have no
+reset.
+
 Try c gave 76.55 mW for the top with its lanes against 99.51 mW at release
 1.1, 15.2 mW below the target of 84.5 mW. The sign-off run started on it
 failed its crossings check (design review, row PR-6): the gates'
