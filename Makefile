@@ -531,7 +531,7 @@ ci-model:
 ci-xcheck:
 	$(MAKE) --no-print-directory xcheck test-xcheck
 
-ci-function-lane:
+ci-function-lane: check-lane-window test-lane-window
 	$(SIGNOFF) run signoff/pfb_lane.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function_lane
 
 ci-function-top:
@@ -726,7 +726,30 @@ LANE_INSTANCES  := u_lane0 u_lane1 u_lane2 u_lane3
 EM_CHECK = python3 scripts/em_check.py --tech-lef $(KIT_TECH_LEF) --scale 1.25 --share 0.5
 IR_TOTAL = python3 scripts/ir_total.py --scale 1.25 --limit 2.0
 
-.PHONY: em-lane em-top ir-total flat-timing flat-timing-lane test-power-checks
+.PHONY: em-lane em-top ir-total flat-timing flat-timing-lane test-power-checks \
+        check-lane-window test-lane-window
+
+# The lane's power window is the part of its workload trace that matches the
+# top's window. A configuration with a window 200 ns early and a trace cut
+# after frame 15 must each fail.
+WINDOW_TEST := build/lane_window_test
+
+check-lane-window:
+	python3 scripts/lane_window.py --check signoff/pfb_lane.toml
+
+test-lane-window:
+	rm -rf $(WINDOW_TEST)
+	mkdir -p $(WINDOW_TEST)/signoff
+	cp signoff/pfb_lane.limits.toml $(WINDOW_TEST)/signoff/
+	awk '/^from_ns = / { $$3 = $$3 - 200 } { print }' signoff/pfb_lane.toml > $(WINDOW_TEST)/signoff/pfb_lane.toml
+	! cmp -s signoff/pfb_lane.toml $(WINDOW_TEST)/signoff/pfb_lane.toml
+	cd $(WINDOW_TEST) && ! python3 $(CURDIR)/scripts/lane_window.py --trace $(CURDIR)/tests/cases/lane_workload.hex \
+	    --check signoff/pfb_lane.toml > early.log 2>&1
+	grep 'FAIL  signoff/pfb_lane.toml: \[power\] window' $(WINDOW_TEST)/early.log
+	cp tests/cases/lane_workload.hex $(WINDOW_TEST)/cut.hex
+	python3 tests/cases/faults/plant.py cut-trace $(WINDOW_TEST)/cut.hex 2300
+	! python3 scripts/lane_window.py --trace $(WINDOW_TEST)/cut.hex --check signoff/pfb_lane.toml > $(WINDOW_TEST)/cut.log 2>&1
+	grep 'FAIL  .*cut.hex' $(WINDOW_TEST)/cut.log
 
 # Supply pins of the placed cells and macros take their width from these
 LANE_EM_LEFS = $(KIT_CELL_LEF) $(foreach macro,$(MACROS),$(PDK_REF)/sg13g2_sram/lef/$(macro).lef)
@@ -858,7 +881,7 @@ SIGNOFF_STEPS := signoff-build signoff-run-lane signoff-run-top check-floorplan-
                  scan-shift-lane scan-shift scan-exit reset-skew xcheck em-lane em-top \
                  ir-total flat-timing power-reports check-antenna-lane check-antenna-top
 
-.PHONY: signoff $(SIGNOFF_STEPS)
+.PHONY: signoff $(SIGNOFF_STEPS) drc-extra-top
 
 signoff:
 	@failed=""; \
@@ -882,6 +905,11 @@ signoff-run-lane:
 
 signoff-run-top: check-top-sources
 	$(SIGNOFF) run signoff/pfb_top.toml -j $(THREADS)
+
+# The kit's extra DRC rules on the top's final GDS, which the top's own
+# configuration leaves out to keep whole runs short
+drc-extra-top:
+	$(SIGNOFF) run signoff/pfb_top_drc.toml --only drc --out build/signoff/pfb_top_drc -j $(THREADS)
 
 # -----------------------------------------------------------------------------
 # Antenna check

@@ -80,3 +80,10 @@ built = "build/views/pfb_lane/pfb_lane.lef"
 [[rebuilt]]
 committed = "views/pfb_lane/pfb_lane_*.lib"
 built = "build/views/pfb_lane/pfb_lane_*.lib"
+
+# Power window: written by scripts/lane_window.py from tests/cases/lane_workload.hex
+# (cycles 1692 to 3100, frames 9 to 19)
+[power]
+workload = "test=workload"
+from_ns = 14718.980
+to_ns = 26962.948

@@ -14,6 +14,8 @@ gds = "build/pfb_top/6_final.gds"
 [power]
 sources.VDD = [["TopMetal2", 529.68, 10.00], ["TopMetal2", 1648.56, 10.00], ["TopMetal2", 2767.44, 10.00], ["TopMetal2", 555.96, 1668.32], ["TopMetal2", 1601.88, 1668.32], ["TopMetal2", 2646.28, 1668.32]]
 sources.VSS = [["TopMetal2", 592.68, 10.00], ["TopMetal2", 1708.56, 10.00], ["TopMetal2", 2849.44, 10.00], ["TopMetal2", 486.96, 1668.32], ["TopMetal2", 1520.88, 1668.32], ["TopMetal2", 2555.28, 1668.32]]
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
 
 # The top holds over 10,000 cells, so its decks run the kit's main rules as
 # at a release; the extra rules ran on each lane's GDS with the lane's own run.

@@ -36,6 +36,25 @@ def tap_behind_bar(path):
     return re.subn(pattern, r"\g<1>( -20000 -10000 ) ( 20000 10000 )\g<2>( 559680 35000 )", text, count=1)
 
 
+def cut_trace(path, cycle):
+    """A lane trace that ends at the given cycle, with its header to match."""
+    lines = Path(path).read_text().splitlines()
+    comments = [line for line in lines if line.startswith("//")]
+    words = [int(line, 16) for line in lines if line and not line.startswith("//")]
+    kept, now = [], 0
+    for word in words[1:-1]:
+        now += (word >> 4) & 0xFFF
+        if now >= cycle:
+            break
+        kept.append(word)
+    end_delta = cycle - (now - ((word >> 4) & 0xFFF))
+    kept.append(15 | end_delta << 4)
+    header = words[0] & ~(((1 << 40) - 1) << 32)
+    header |= (len(kept) + 1) << 32 | cycle << 52
+    text = "\n".join(comments + [f"{w:x}" for w in [header] + kept]) + "\n"
+    return text, len(words) - 1 - len(kept)
+
+
 def main():
     command, path = sys.argv[1], sys.argv[2]
     if command == "move-register":
@@ -44,6 +63,8 @@ def main():
         changed, count = strip_trunk_rule(path)
     elif command == "tap-behind-bar":
         changed, count = tap_behind_bar(path)
+    elif command == "cut-trace":
+        changed, count = cut_trace(path, int(sys.argv[3]))
     elif command == "tie-scan-input":
         changed, count = tie_scan_input(path)
     else:

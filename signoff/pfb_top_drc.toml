@@ -1,0 +1,20 @@
+# -----------------------------------------------------------------------------
+# pfb_top_drc.toml    The top's final GDS against the kit's extra DRC rules
+# -----------------------------------------------------------------------------
+# The top holds over 10,000 cells, so its own configuration runs the kit's
+# main rules (as a release run does) to keep whole runs short. This
+# configuration reads the same layout and is run for its drc check alone:
+#     signoff run signoff/pfb_top_drc.toml --only drc --out build/signoff/pfb_top_drc
+# (make drc-extra-top). The lanes and SRAMs are black boxes here as in every
+# top run; each lane's GDS meets the extra rules in the lane's own run.
+
+include = ["signoff/pfb_top.limits.toml", "signoff/pfb_top.common.toml"]
+name = "pfb_top_drc"
+
+[files]
+synth = "build/pfb_top/synth.v"
+def = "build/pfb_top/6_final.def"
+gds = "build/pfb_top/6_final.gds"
+
+[decks]
+extra_rules = true
