@@ -82,14 +82,16 @@ IR drop over both levels x1.25, VDD / VSS    0.79% / 0.62%    0.79% / 0.61%
 EM, worst item of the top x1.25              0.56             0.41
 Most loaded tap x1.25, of its allowance      0.14             0.13
 Strict antenna ratio, top                    198.6            198.5
-Core reset recovery, slow corner (ns)        +2.095           CORE_RECOVERY
+Core reset recovery, slow corner (ns)        +2.095           +5.386
 ===========================================  ===============  ===============
 
 At release 1.1 the worst recovery path was the serial string of repair
 buffers on the spine's core reset. At release 1.2 it is the path from
-``rst_n`` into the ring's synchronizer of the core reset, whose bound is
-unchanged, and the core reset tree is better than +5.343 ns at the slow
-corner (+6.503 ns at the typical corner to a register file flop).
+``rst_n`` into the ring's synchronizer of the core reset (+5.342 ns), whose
+bound is unchanged. The worst path of the core reset tree, from the core
+reset synchronizer to a register file flop (``u_registers.row_mask_high[2]``),
+has +5.386 ns at the slow corner and +6.503 ns at the typical corner
+(``timing/func/*/sta.tsv`` of this run).
 
 The worst EM item moved from a Metal1 rail beside the keep-out to one at the
 west edge of the spine (10.84, 1357.02 um), because the spine's own current
