@@ -50,6 +50,9 @@ module pfb_lane (
   );
 
   // Port registers
+  logic            write_clk;
+  logic            row_clk;
+  logic            inject_clk;
   logic            write_valid;
   logic [8:0]      write_address;
   logic [29:0]     write_data;
@@ -121,15 +124,71 @@ module pfb_lane (
     end
   end
 
+  // Left ungated, because a gate draws about as much as this one flop
   always_ff @(posedge clk) begin
+    take_parity <= nrg_sel;
+  end
+
+  // Sample write
+  pfb_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (wr_valid),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
     write_address <= wr_addr;
     write_data <= wr_data;
-    start_branch <= slot_branch;
-    start_frame <= slot_frame;
-    start_role <= slot_role;
-    take_parity <= nrg_sel;
+  end
+
+  // Slot descriptors
+  for (genvar pipe = 0; pipe < 2; pipe++) begin : g_start
+    logic       start_clk;
+    logic [5:0] branch;
+    logic [2:0] frame;
+    logic [1:0] role;
+
+    pfb_clock_gate u_start_gate (
+      .clk         (clk),
+      .enable      (slot_valid[pipe]),
+      .test_enable (scan_en),
+      .gated_clk   (start_clk)
+    );
+
+    always_ff @(posedge start_clk) begin
+      branch <= slot_branch[6*pipe+:6];
+      frame <= slot_frame[3*pipe+:3];
+      role <= slot_role[2*pipe+:2];
+    end
+
+    assign start_branch[pipe] = branch;
+    assign start_frame[pipe] = frame;
+    assign start_role[pipe] = role;
+  end
+
+  // Bank row write
+  pfb_clock_gate u_row_gate (
+    .clk         (clk),
+    .enable      (cw_valid),
+    .test_enable (scan_en),
+    .gated_clk   (row_clk)
+  );
+
+  always_ff @(posedge row_clk) begin
     row_address <= cw_addr;
     row_data <= cw_data;
+  end
+
+  // Injection settings
+  pfb_clock_gate u_inject_gate (
+    .clk         (clk),
+    .enable      (inj_en),
+    .test_enable (scan_en),
+    .gated_clk   (inject_clk)
+  );
+
+  always_ff @(posedge inject_clk) begin
     inject_branch <= inj_branch;
     inject_target <= inj_target;
     inject_mask <= inj_mask;
