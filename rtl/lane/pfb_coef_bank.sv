@@ -5,6 +5,7 @@
 module pfb_coef_bank (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            test_enable,
   input  logic [1:0]      read,
   input  logic [1:0][7:0] read_row,
   input  logic            write,
@@ -16,6 +17,7 @@ module pfb_coef_bank (
 );
 
   logic        any_read;
+  logic        write_clk;
   logic [7:0]  row;
   logic        memory_enable;
   logic        write_enable;
@@ -44,12 +46,24 @@ module pfb_coef_bank (
     end
   end
 
-  // Macro inputs, registered without reset
+  // Macro inputs, registered without reset. The row is clocked in every
+  // cycle, because the bank is accessed in 31 of every 32 cycles at full rate.
   always_ff @(posedge clk) begin
     memory_enable <= write | any_read;
     write_enable <= write;
     read_enable <= any_read;
     row_held <= row;
+  end
+
+  // Row code, held between scrub writes
+  pfb_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write),
+    .test_enable (test_enable),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
     write_data_held <= write_data;
   end
 

@@ -6,6 +6,7 @@ module pfb_delay_line (
   input  logic        clk,
   input  logic        read_clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        write,
   input  logic [8:0]  write_address,
   input  logic [29:0] write_data,
@@ -16,6 +17,7 @@ module pfb_delay_line (
   output logic        uncorrectable
 );
 
+  logic        write_clk;
   logic        write_enable;
   logic [8:0]  write_address_held;
   logic [29:0] write_data_held;
@@ -31,13 +33,25 @@ module pfb_delay_line (
   logic        read_done;
   logic        read_captured;
 
-  // Macro inputs, registered without reset
+  // Macro inputs, registered without reset. The read address is clocked in
+  // every cycle, because a pipe reads in 15 of every 16 cycles at full rate.
   always_ff @(posedge clk) begin
     write_enable <= write;
-    write_address_held <= write_address;
-    write_data_held <= write_data;
     read_enable <= read;
     read_address_held <= read_address;
+  end
+
+  // Write word, held between writes
+  pfb_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write),
+    .test_enable (test_enable),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_address_held <= write_address;
+    write_data_held <= write_data;
   end
 
   // Port A writes, port B reads

@@ -233,6 +233,7 @@ module pfb_lane (
       .clk           (clk),
       .read_clk      (pipe_clk[pipe]),
       .rst_n         (lane_rst_n),
+      .test_enable   (scan_en),
       .write         (write_valid),
       .write_address (write_address),
       .write_data    (write_data),
@@ -289,6 +290,7 @@ module pfb_lane (
   pfb_coef_bank u_bank (
     .clk           (clk),
     .rst_n         (lane_rst_n),
+    .test_enable   (scan_en),
     .read          (bank_read),
     .read_row      (bank_row),
     .write         (row_write),
