@@ -6,6 +6,7 @@ module pfb_checksum_energy (
   input  logic             clk,
   input  logic             check_clk,
   input  logic             rst_n,
+  input  logic             test_enable,
   input  logic [1:0]       result_valid,
   input  logic [1:0][31:0] result,
   input  logic [1:0]       primary,
@@ -29,6 +30,8 @@ module pfb_checksum_energy (
   logic signed [15:0] value_q;
   logic signed [31:0] product_i;
   logic signed [31:0] product_q;
+  logic               primary_result;
+  logic               square_clk;
   logic        [30:0] square_i;
   logic        [30:0] square_q;
   logic               square_valid;
@@ -41,6 +44,7 @@ module pfb_checksum_energy (
   logic        [35:0] energy_even;
   logic        [35:0] energy_odd;
   logic        [35:0] report;
+  logic               report_clk;
 
   // Checksums, a cycle after each result leaves
   pfb_crc16 u_crc_0 (
@@ -65,8 +69,17 @@ module pfb_checksum_energy (
   assign product_i = value_i * value_i;
   assign product_q = value_q * value_q;
 
-  // Squares reach 2^30 at most, so bit 31 is dropped
-  always_ff @(posedge check_clk) begin
+  // Squares of primaries. They reach 2^30 at most, so bit 31 is dropped
+  assign primary_result = |(result_valid & primary);
+
+  pfb_clock_gate u_square_gate (
+    .clk         (clk),
+    .enable      (primary_result),
+    .test_enable (test_enable),
+    .gated_clk   (square_clk)
+  );
+
+  always_ff @(posedge square_clk) begin
     square_i <= product_i[30:0];
     square_q <= product_q[30:0];
   end
@@ -76,7 +89,7 @@ module pfb_checksum_energy (
       square_valid <= 1'b0;
       square_parity <= 1'b0;
     end else begin
-      square_valid <= |(result_valid & primary);
+      square_valid <= primary_result;
       square_parity <= result_valid[1] ? parity[1] : parity[0];
     end
   end
@@ -101,7 +114,14 @@ module pfb_checksum_energy (
   // Report
   assign report = take_parity ? energy_odd : energy_even;
 
-  always_ff @(posedge check_clk) begin
+  pfb_clock_gate u_report_gate (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (test_enable),
+    .gated_clk   (report_clk)
+  );
+
+  always_ff @(posedge report_clk) begin
     nrg_data[35:32] <= report[35:32];
     nrg_data[31:0] <= inject ? report[31:0] ^ inject_mask : report[31:0];
   end
@@ -116,6 +136,6 @@ module pfb_checksum_energy (
     end
   end
 
-  assign active = (result_valid != '0) | (sent != '0) | square_valid | take;
+  assign active = (sent != '0) | square_valid | take;
 
 endmodule

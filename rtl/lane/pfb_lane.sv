@@ -251,6 +251,7 @@ module pfb_lane (
       .clk          (clk),
       .pipe_clk     (pipe_clk[pipe]),
       .rst_n        (lane_rst_n),
+      .test_enable  (scan_en),
       .tap_valid    (tap_valid[pipe]),
       .tap          (tap[pipe]),
       .sample       (sample[pipe]),
@@ -267,12 +268,20 @@ module pfb_lane (
     assign parity[pipe] = result_frame[pipe][0];
 
     // Result port registers, flipped after the checksum was taken
+    logic        port_clk;
     logic [31:0] port_data;
     logic [5:0]  port_branch;
     logic [2:0]  port_frame;
     logic [1:0]  port_role;
 
-    always_ff @(posedge pipe_clk[pipe]) begin
+    pfb_clock_gate u_port_gate (
+      .clk         (clk),
+      .enable      (result_valid[pipe]),
+      .test_enable (scan_en),
+      .gated_clk   (port_clk)
+    );
+
+    always_ff @(posedge port_clk) begin
       port_data <= inject_port[pipe] ? result[pipe] ^ inject_mask : result[pipe];
       port_branch <= result_branch[pipe];
       port_frame <= result_frame[pipe];
@@ -313,6 +322,7 @@ module pfb_lane (
     .clk          (clk),
     .check_clk    (check_clk),
     .rst_n        (lane_rst_n),
+    .test_enable  (scan_en),
     .result_valid (result_valid),
     .result       (result),
     .primary      (primary),

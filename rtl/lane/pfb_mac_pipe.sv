@@ -6,6 +6,7 @@ module pfb_mac_pipe (
   input  logic        clk,
   input  logic        pipe_clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        tap_valid,
   input  logic [2:0]  tap,
   input  logic [23:0] sample,
@@ -37,6 +38,7 @@ module pfb_mac_pipe (
   logic signed [30:0] accumulator_i;
   logic signed [30:0] accumulator_q;
   logic        [31:0] rounded;
+  logic               result_clk;
 
   function automatic logic [15:0] saturate(input logic signed [30:0] value);
     if (value[30] == value[29]) begin
@@ -80,10 +82,15 @@ module pfb_mac_pipe (
   assign finishing = product_valid & product_last;
   assign rounded = {saturate(sum_i), saturate(sum_q)};
 
-  always_ff @(posedge pipe_clk) begin
-    if (finishing) begin
-      result <= inject ? rounded ^ inject_mask : rounded;
-    end
+  pfb_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (finishing),
+    .test_enable (test_enable),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    result <= inject ? rounded ^ inject_mask : rounded;
   end
 
   // Valid flags
