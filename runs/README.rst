@@ -61,6 +61,8 @@ Run  Level           Commit    Stage reached       Slack   TNS    Hold    Overfl
                                signoff, PASS       +0.294         +0.116
 30   lane, top       7a818c7   release, PASS       +0.871  0      +0.043  0         0    unchanged            run30_release_12.rst
                                                    +0.294         +0.116
+31   lane, top       a80da06,  power, IR, EM over  n/a     n/a    n/a     n/a       n/a  unchanged            run31_peak_window.rst
+                     7a818c7   the peak window
 ===  ==============  ========  ==================  ======  =====  ======  ========  ===  ===================  =====================
 
 Runs 11 and 12 were made from the working tree between commits c8368d9 and

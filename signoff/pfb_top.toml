@@ -22,11 +22,11 @@ to_ns = "workload_end_ns"
 [decks]
 extra_rules = false
 
-# The project's own power target: 15% below release 1.1's 99.51 mW for the
-# top with its four lanes (plan, section 10.1)
+# The project's own power target: 15% below release 1.1's 152.40 mW for the
+# top with its four lanes over the workload's peak window (plan, section 10.1)
 [[goal]]
 figure = "power_mw"
-max = 84.5
+max = 129.5
 
 # Faults planted in a copy of the project, each caught by the bench or by one
 # of the project's own checks
