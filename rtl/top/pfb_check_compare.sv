@@ -88,6 +88,7 @@ module pfb_check_compare (
 
   // Pairing against the checksums of the last seven cycles
   recent_t [6:0] recent;
+  logic [2:0]    recent_slot;
   logic [6:0]    partner_hit;
   logic          partner_found;
   logic [15:0]   partner_checksum;
@@ -109,7 +110,6 @@ module pfb_check_compare (
   logic          centre_clk;
   logic          tag_clk;
   logic          recent_enable;
-  logic          recent_clk;
   logic          flag_enable;
   logic          flag_clk;
   logic          ballot_enable;
@@ -274,16 +274,17 @@ module pfb_check_compare (
     primary_data <= centre_res_data;
   end
 
-  // Both results of a pair come from one slot, so the partner is at most seven cycles old
+  // Both results of a pair come from one slot, so the partner is at most seven
+  // cycles old. The search ORs over all seven entries, so their order does not matter.
   always_comb begin
     partner_checksum = '0;
-    for (int age = 0; age < 7; age++) begin
-      partner_hit[age] = recent[age].valid
-                       & (recent[age].branch == tag_branch)
-                       & (((recent[age].role == 2'd0) & (tag_role == 2'd1))
-                         | ((recent[age].role == 2'd1) & (tag_role == 2'd0)));
-      if (partner_hit[age]) begin
-        partner_checksum = partner_checksum | recent[age].checksum;
+    for (int entry = 0; entry < 7; entry++) begin
+      partner_hit[entry] = recent[entry].valid
+                         & (recent[entry].branch == tag_branch)
+                         & (((recent[entry].role == 2'd0) & (tag_role == 2'd1))
+                           | ((recent[entry].role == 2'd1) & (tag_role == 2'd0)));
+      if (partner_hit[entry]) begin
+        partner_checksum = partner_checksum | recent[entry].checksum;
       end
     end
   end
@@ -292,24 +293,43 @@ module pfb_check_compare (
   assign pair_differs = partner_found & (partner_checksum != centre_chk_data);
   assign recompute_differs = centre_chk_valid & (tag_role == 2'd0) & (tag_crc != centre_chk_data);
 
+  // Seven entries written in turn, one a cycle, so each holds one of the last
+  // seven cycles. The slot stands still only while every entry is empty.
   assign recent_enable = centre_chk_valid
                        | recent[0].valid | recent[1].valid | recent[2].valid | recent[3].valid
-                       | recent[4].valid | recent[5].valid | recent[6].valid
-                       | reset_active;
+                       | recent[4].valid | recent[5].valid | recent[6].valid;
 
-  pfb_clock_gate u_recent_gate (
-    .clk         (clk),
-    .enable      (recent_enable),
-    .test_enable (test_enable),
-    .gated_clk   (recent_clk)
-  );
-
-  always_ff @(posedge recent_clk or negedge rst_n) begin
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      recent <= '0;
-    end else begin
-      recent <= {recent[5:0], recent_t'{valid: centre_chk_valid, checksum: centre_chk_data, branch: tag_branch, role: tag_role}};
+      recent_slot <= '0;
+    end else if (recent_enable) begin
+      recent_slot <= (recent_slot == 3'd6) ? 3'd0 : recent_slot + 3'd1;
     end
+  end
+
+  for (genvar entry = 0; entry < 7; entry++) begin : g_recent
+    logic    entry_enable;
+    logic    entry_clk;
+    recent_t entry_value;
+
+    assign entry_enable = (recent_enable & (recent_slot == 3'(entry))) | reset_active;
+
+    pfb_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (entry_enable),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry_value <= '0;
+      end else begin
+        entry_value <= '{valid: centre_chk_valid, checksum: centre_chk_data, branch: tag_branch, role: tag_role};
+      end
+    end
+
+    assign recent[entry] = entry_value;
   end
 
   // Flags, one cycle after the central capture
