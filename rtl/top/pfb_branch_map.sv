@@ -169,6 +169,8 @@ module pfb_branch_map (
   // group is reset even where rst_n never shows a falling edge.
   logic       sequencer_enable;
   logic       sequencer_clk;
+  logic       schedule_enable;
+  logic       schedule_clk;
   logic       spine_enable;
   logic       abort_enable;
   logic       abort_clk;
@@ -305,8 +307,17 @@ module pfb_branch_map (
     .gated_clk   (sequencer_clk)
   );
 
-  // Slot timing
-  always_ff @(posedge sequencer_clk or negedge rst_n) begin
+  // Slot, frame and rotation move only at a slot start or a restart
+  assign schedule_enable = start_slot | restart_pending | run_start | reset_active;
+
+  pfb_clock_gate u_schedule_gate (
+    .clk         (clk),
+    .enable      (schedule_enable),
+    .test_enable (test_enable),
+    .gated_clk   (schedule_clk)
+  );
+
+  always_ff @(posedge schedule_clk or negedge rst_n) begin
     if (!rst_n) begin
       active <= 1'b0;
       restart_pending <= 1'b0;
@@ -314,9 +325,6 @@ module pfb_branch_map (
       first_frame <= 1'b0;
       frame_number <= '0;
       slot <= 4'd15;
-      phase <= '0;
-      in_slot <= 1'b0;
-      idle_count <= '0;
       p_index <= '0;
       rotation <= '0;
       reached <= 1'b0;
@@ -349,7 +357,16 @@ module pfb_branch_map (
           reached <= 1'b1;
         end
       end
+    end
+  end
 
+  // Slot timing
+  always_ff @(posedge sequencer_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase <= '0;
+      in_slot <= 1'b0;
+      idle_count <= '0;
+    end else begin
       if (start_slot) begin
         phase <= '0;
         in_slot <= 1'b1;
@@ -519,15 +536,19 @@ module pfb_branch_map (
 
   assign slot_work = in_slot & (kind != KIND_NONE);
 
-  // Spine registers clock in a slot and for four cycles after it, until the last
+  // Spine valids clock in a slot and for four cycles after it, until the last
   // valid of lane 3 has left its port register
   assign spine_enable = in_slot | (idle_count[3:2] == 2'd0) | reset_active;
 
-  // Lane ports, one spine stage for lanes 1 and 2 and two for lanes 0 and 3
+  // Lane ports, one spine stage for lanes 1 and 2 and two for lanes 0 and 3.
+  // The descriptors move on with their valids and hold between slots, because
+  // the lane reads them only with slot_valid.
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
     logic        centre_enable;
     logic        centre_clk;
     logic        spine_clk;
+    logic        port_enable;
+    logic        port_clk;
     logic [1:0]  centre_valid;
     logic [11:0] centre_branch;
     logic [5:0]  centre_frame;
@@ -568,11 +589,30 @@ module pfb_branch_map (
       centre_role <= {descriptor_role[lane][1], descriptor_role[lane][0]};
     end
 
+    pfb_clock_gate u_port_gate (
+      .clk         (clk),
+      .enable      (port_enable),
+      .test_enable (test_enable),
+      .gated_clk   (port_clk)
+    );
+
     if ((lane == 0) || (lane == 3)) begin : g_far
+      logic        middle_enable;
+      logic        middle_clk;
       logic [1:0]  middle_valid;
       logic [11:0] middle_branch;
       logic [5:0]  middle_frame;
       logic [3:0]  middle_role;
+
+      assign middle_enable = (centre_valid != 2'd0) | reset_active;
+      assign port_enable = (middle_valid != 2'd0) | reset_active;
+
+      pfb_clock_gate u_middle_gate (
+        .clk         (clk),
+        .enable      (middle_enable),
+        .test_enable (test_enable),
+        .gated_clk   (middle_clk)
+      );
 
       always_ff @(posedge spine_clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -584,15 +624,20 @@ module pfb_branch_map (
         end
       end
 
-      always_ff @(posedge spine_clk) begin
+      always_ff @(posedge middle_clk) begin
         middle_branch <= centre_branch;
         middle_frame <= centre_frame;
         middle_role <= centre_role;
+      end
+
+      always_ff @(posedge port_clk) begin
         port_branch <= middle_branch;
         port_frame <= middle_frame;
         port_role <= middle_role;
       end
     end else begin : g_near
+      assign port_enable = (centre_valid != 2'd0) | reset_active;
+
       always_ff @(posedge spine_clk or negedge rst_n) begin
         if (!rst_n) begin
           port_valid <= '0;
@@ -601,7 +646,7 @@ module pfb_branch_map (
         end
       end
 
-      always_ff @(posedge spine_clk) begin
+      always_ff @(posedge port_clk) begin
         port_branch <= centre_branch;
         port_frame <= centre_frame;
         port_role <= centre_role;
