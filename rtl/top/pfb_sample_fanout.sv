@@ -84,8 +84,8 @@ module pfb_sample_fanout (
   logic [11:0] square_input;
   logic [11:0] magnitude;
   logic [22:0] square;
-  logic [22:0] square_held;
   logic [22:0] square_i;
+  logic [22:0] square_q;
   logic        sum_phase;
   logic        energy_local_valid;
   logic [5:0]  energy_local_branch;
@@ -96,20 +96,34 @@ module pfb_sample_fanout (
 
   // Gated clocks and their load conditions
   logic        sample_load;
-  logic        status_load;
+  logic        position_load;
+  logic        count_load;
+  logic        count_output_load;
+  logic        abort_frame_load;
   logic        stage0_load;
   logic        stage1_load;
   logic        stage2_load;
   logic        write_load;
-  logic        energy_load;
+  logic        hold_load;
+  logic        square_i_load;
+  logic        square_q_load;
+  logic        sum_load;
+  logic        report_middle_load;
   logic        report_load;
   logic        sample_clk;
-  logic        status_clk;
+  logic        position_clk;
+  logic        count_clk;
+  logic        count_output_clk;
+  logic        abort_frame_clk;
   logic        stage0_clk;
   logic        stage1_clk;
   logic        stage2_clk;
   logic        write_clk;
-  logic        energy_clk;
+  logic        hold_clk;
+  logic        square_i_clk;
+  logic        square_q_clk;
+  logic        sum_clk;
+  logic        report_middle_clk;
   logic        report_clk;
 
   // Pin registers
@@ -158,22 +172,18 @@ module pfb_sample_fanout (
   assign accept = sample_valid & !sample_valid_previous & enable_local;
   assign position_base = rising ? 10'd0 : position;
 
-  // Position and counts move around a sample, an enable edge or an abort,
-  // and their middle and output copies one and two edges later
-  assign status_load = accept | rising | falling
-                     | stage0_valid | start_local | abort_local
-                     | stage1_valid | start_middle | abort_middle
-                     | stage2_valid | run_start | run_abort
-                     | reset_active;
+  // Position and local count move at a sample or an enable edge. The cycle
+  // after an abort also loads, because the count then returns to the position.
+  assign position_load = accept | rising | falling | abort_local | reset_active;
 
-  pfb_clock_gate u_status_gate (
+  pfb_clock_gate u_position_gate (
     .clk         (clk),
-    .enable      (status_load),
+    .enable      (position_load),
     .test_enable (test_enable),
-    .gated_clk   (status_clk)
+    .gated_clk   (position_clk)
   );
 
-  always_ff @(posedge status_clk or negedge rst_n) begin
+  always_ff @(posedge position_clk or negedge rst_n) begin
     if (!rst_n) begin
       position <= '0;
     end else if (accept) begin
@@ -282,26 +292,68 @@ module pfb_sample_fanout (
 
   // Group count and run events. A partial frame at disable is rolled back,
   // so the sequencer never starts it.
-  always_ff @(posedge status_clk or negedge rst_n) begin
+  always_ff @(posedge position_clk or negedge rst_n) begin
     if (!rst_n) begin
       count_local <= '0;
+    end else if (falling & (position[5:0] != 6'd0)) begin
+      count_local <= {position[9:6], 4'd0};
+    end else if (accept) begin
+      count_local <= position_base[9:2] + {7'd0, position_base[1] & position_base[0]};
+    end else begin
+      count_local <= position_base[9:2];
+    end
+  end
+
+  // Each copy loads one edge after the register it copies has moved
+  assign count_load = stage0_valid | start_local | abort_local | abort_middle | reset_active;
+  assign count_output_load = stage1_valid | start_middle | abort_middle | run_abort | reset_active;
+  assign abort_frame_load = stage2_valid | run_start | reset_active;
+
+  pfb_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (count_load),
+    .test_enable (test_enable),
+    .gated_clk   (count_clk)
+  );
+
+  pfb_clock_gate u_count_output_gate (
+    .clk         (clk),
+    .enable      (count_output_load),
+    .test_enable (test_enable),
+    .gated_clk   (count_output_clk)
+  );
+
+  pfb_clock_gate u_abort_frame_gate (
+    .clk         (clk),
+    .enable      (abort_frame_load),
+    .test_enable (test_enable),
+    .gated_clk   (abort_frame_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
       abort_frame_local <= '0;
       count_middle <= '0;
-      abort_frame_middle <= '0;
-      group_count <= '0;
-      abort_frame <= '0;
     end else begin
-      if (falling & (position[5:0] != 6'd0)) begin
-        count_local <= {position[9:6], 4'd0};
-      end else if (accept) begin
-        count_local <= position_base[9:2] + {7'd0, position_base[1] & position_base[0]};
-      end else begin
-        count_local <= position_base[9:2];
-      end
       abort_frame_local <= position[8:6];
       count_middle <= count_local;
+    end
+  end
+
+  always_ff @(posedge count_output_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      abort_frame_middle <= '0;
+      group_count <= '0;
+    end else begin
       abort_frame_middle <= abort_frame_local;
       group_count <= count_middle;
+    end
+  end
+
+  always_ff @(posedge abort_frame_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      abort_frame <= '0;
+    end else begin
       abort_frame <= abort_frame_middle;
     end
   end
@@ -345,17 +397,42 @@ module pfb_sample_fanout (
     end
   end
 
-  // Squarer input changes only at a sample and at the phase steps
-  assign energy_load = accept | square_i_phase | square_q_phase | sum_phase | reset_active;
+  // Sample, both squares and the sum each load in their own phase. The next
+  // sample's I square loads at the sum's edge, which still reads the old one.
+  assign hold_load = accept | reset_active;
+  assign square_i_load = square_i_phase | reset_active;
+  assign square_q_load = square_q_phase | reset_active;
+  assign sum_load = sum_phase | reset_active;
 
-  pfb_clock_gate u_energy_gate (
+  pfb_clock_gate u_hold_gate (
     .clk         (clk),
-    .enable      (energy_load),
+    .enable      (hold_load),
     .test_enable (test_enable),
-    .gated_clk   (energy_clk)
+    .gated_clk   (hold_clk)
   );
 
-  always_ff @(posedge energy_clk) begin
+  pfb_clock_gate u_square_i_gate (
+    .clk         (clk),
+    .enable      (square_i_load),
+    .test_enable (test_enable),
+    .gated_clk   (square_i_clk)
+  );
+
+  pfb_clock_gate u_square_q_gate (
+    .clk         (clk),
+    .enable      (square_q_load),
+    .test_enable (test_enable),
+    .gated_clk   (square_q_clk)
+  );
+
+  pfb_clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (sum_load),
+    .test_enable (test_enable),
+    .gated_clk   (sum_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
     if (accept) begin
       hold_i <= sample_i;
       hold_q <= sample_q;
@@ -367,14 +444,18 @@ module pfb_sample_fanout (
   assign magnitude = square_input[11] ? 12'd0 - square_input : square_input;
   assign square = 23'(magnitude * magnitude);
 
-  always_ff @(posedge energy_clk) begin
-    square_held <= square;
-    if (square_q_phase) begin
-      square_i <= square_held;
-      energy_local_branch <= hold_branch;
-    end
+  always_ff @(posedge square_i_clk) begin
+    square_i <= square;
+  end
+
+  always_ff @(posedge square_q_clk) begin
+    square_q <= square;
+    energy_local_branch <= hold_branch;
+  end
+
+  always_ff @(posedge sum_clk) begin
     if (sum_phase) begin
-      energy_local_value <= {1'b0, square_i} + {1'b0, square_held};
+      energy_local_value <= {1'b0, square_i} + {1'b0, square_q};
     end
   end
 
@@ -388,8 +469,17 @@ module pfb_sample_fanout (
     end
   end
 
-  // Report copies follow the branch and the sum one and two edges later
-  assign report_load = sum_phase | energy_local_valid | energy_middle_valid | reset_active;
+  // Report copies load with their valids and hold between samples, because
+  // the energy check reads them only with energy_valid
+  assign report_middle_load = energy_local_valid | reset_active;
+  assign report_load = energy_middle_valid | reset_active;
+
+  pfb_clock_gate u_report_middle_gate (
+    .clk         (clk),
+    .enable      (report_middle_load),
+    .test_enable (test_enable),
+    .gated_clk   (report_middle_clk)
+  );
 
   pfb_clock_gate u_report_gate (
     .clk         (clk),
@@ -398,9 +488,12 @@ module pfb_sample_fanout (
     .gated_clk   (report_clk)
   );
 
-  always_ff @(posedge report_clk) begin
+  always_ff @(posedge report_middle_clk) begin
     energy_middle_branch <= energy_local_branch;
     energy_middle_value <= energy_local_value;
+  end
+
+  always_ff @(posedge report_clk) begin
     energy_branch <= energy_middle_branch;
     energy_value <= energy_middle_value;
   end
