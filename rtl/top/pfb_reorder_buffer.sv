@@ -78,6 +78,7 @@ module pfb_reorder_buffer (
   word_t [3:0] queue;
   logic [1:0]  queue_head;
   logic [2:0]  queue_count;
+  logic [1:0]  queue_tail;
   logic        queue_push;
   logic        queue_pop;
   logic        port_last;
@@ -86,12 +87,18 @@ module pfb_reorder_buffer (
   // Gated clocks and their load conditions
   logic        input_load;
   logic        buffer_load;
+  logic        write_port_load;
+  logic        read_port_load;
   logic        read_load;
   logic        output_load;
+  logic        link_load;
   logic        input_clk;
   logic        buffer_clk;
+  logic        write_port_clk;
+  logic        read_port_clk;
   logic        read_clk;
   logic        output_clk;
+  logic        link_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -198,9 +205,31 @@ module pfb_reorder_buffer (
     end
   end
 
+  // Macro enables stay on the free clock, so they fall at the first edge after
+  // a reset. Address and data hold between accesses.
+  assign write_port_load = hit | reset_active;
+  assign read_port_load = issue | reset_active;
+
+  pfb_clock_gate u_write_port_gate (
+    .clk         (clk),
+    .enable      (write_port_load),
+    .test_enable (test_enable),
+    .gated_clk   (write_port_clk)
+  );
+
+  pfb_clock_gate u_read_port_gate (
+    .clk         (clk),
+    .enable      (read_port_load),
+    .test_enable (test_enable),
+    .gated_clk   (read_port_clk)
+  );
+
   // Write port
   always_ff @(posedge clk) begin
     write_enable <= hit;
+  end
+
+  always_ff @(posedge write_port_clk) begin
     write_address <= {hit_buffer, input_branch};
     write_data <= input_data;
   end
@@ -226,6 +255,9 @@ module pfb_reorder_buffer (
 
   always_ff @(posedge clk) begin
     read_enable <= issue;
+  end
+
+  always_ff @(posedge read_port_clk) begin
     read_address <= {send, read_next[5:0]};
   end
 
@@ -300,7 +332,7 @@ module pfb_reorder_buffer (
   assign port_take = fft_valid & fft_ready;
   assign queue_pop = (queue_count != 3'd0) & (!fft_valid | fft_ready);
 
-  // Queue and FFT link
+  // Queue control and the link's valid
   assign output_load = read_stage[2] | (queue_count != 3'd0) | fft_valid | reset_active;
 
   pfb_clock_gate u_output_gate (
@@ -312,13 +344,9 @@ module pfb_reorder_buffer (
 
   always_ff @(posedge output_clk or negedge rst_n) begin
     if (!rst_n) begin
-      queue <= '0;
       queue_head <= '0;
       queue_count <= '0;
     end else begin
-      if (queue_push) begin
-        queue[queue_head+queue_count[1:0]] <= '{first: first_stage[2], last: last_stage[2], data: captured};
-      end
       if (queue_pop) begin
         queue_head <= queue_head + 2'd1;
       end
@@ -326,20 +354,63 @@ module pfb_reorder_buffer (
     end
   end
 
-  // FFT link registers
+  // Each queue entry loads only when a word is pushed into it
+  assign queue_tail = queue_head + queue_count[1:0];
+
+  for (genvar entry = 0; entry < 4; entry++) begin : g_queue
+    logic  entry_load;
+    logic  entry_clk;
+    word_t entry_word;
+
+    assign entry_load = (queue_push & (queue_tail == 2'(entry))) | reset_active;
+
+    pfb_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (entry_load),
+      .test_enable (test_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry_word <= '0;
+      end else begin
+        entry_word <= '{first: first_stage[2], last: last_stage[2], data: captured};
+      end
+    end
+
+    assign queue[entry] = entry_word;
+  end
+
+  // FFT link registers. The word changes only when the queue gives a new one.
+  assign link_load = queue_pop | reset_active;
+
+  pfb_clock_gate u_link_gate (
+    .clk         (clk),
+    .enable      (link_load),
+    .test_enable (test_enable),
+    .gated_clk   (link_clk)
+  );
+
   always_ff @(posedge output_clk or negedge rst_n) begin
     if (!rst_n) begin
       fft_valid <= 1'b0;
+    end else if (queue_pop) begin
+      fft_valid <= 1'b1;
+    end else if (fft_ready) begin
+      fft_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge link_clk or negedge rst_n) begin
+    if (!rst_n) begin
       fft_first <= 1'b0;
       fft_data <= '0;
       port_last <= 1'b0;
-    end else if (queue_pop) begin
-      fft_valid <= 1'b1;
+    end else begin
       fft_first <= queue[queue_head].first;
       fft_data <= queue[queue_head].data;
       port_last <= queue[queue_head].last;
-    end else if (fft_ready) begin
-      fft_valid <= 1'b0;
     end
   end
 
