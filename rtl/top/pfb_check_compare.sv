@@ -108,7 +108,11 @@ module pfb_check_compare (
   // group is reset even where rst_n never shows a falling edge.
   logic          centre_enable;
   logic          centre_clk;
+  logic          centre_data_enable;
+  logic          centre_data_clk;
   logic          tag_clk;
+  logic          primary_enable;
+  logic          primary_clk;
   logic          recent_enable;
   logic          flag_enable;
   logic          flag_clk;
@@ -222,7 +226,6 @@ module pfb_check_compare (
 
   always_ff @(posedge centre_clk) begin
     centre_res_id <= merged_res_id;
-    centre_res_data <= merged_res_data;
     centre_res_branch <= merged_res_branch;
     centre_res_role <= merged_res_role;
     centre_res_frame <= merged_res_frame;
@@ -230,7 +233,22 @@ module pfb_check_compare (
     centre_chk_data <= merged_chk_data;
   end
 
-  // Recompute every result's checksum while its own checksum is on the way
+  // Only a primary's data is read, by the recomputed checksum and the reorder
+  // buffer, so the word holds over duplicates and thirds
+  assign centre_data_enable = merged_res_valid & (merged_res_role == 2'd0);
+
+  pfb_clock_gate u_centre_data_gate (
+    .clk         (clk),
+    .enable      (centre_data_enable),
+    .test_enable (test_enable),
+    .gated_clk   (centre_data_clk)
+  );
+
+  always_ff @(posedge centre_data_clk) begin
+    centre_res_data <= merged_res_data;
+  end
+
+  // Recompute a primary's checksum while its own checksum is on the way
   pfb_crc16 u_crc (
     .word (centre_res_data),
     .crc  (recomputed)
@@ -256,7 +274,6 @@ module pfb_check_compare (
     tag_branch <= centre_res_branch;
     tag_role <= centre_res_role;
     tag_frame <= centre_res_frame;
-    tag_crc <= recomputed;
   end
 
   // Primary results towards the reorder buffer
@@ -268,7 +285,19 @@ module pfb_check_compare (
     end
   end
 
-  always_ff @(posedge tag_clk) begin
+  // The recomputed checksum is read only when tag_role is 0, and the primary
+  // outputs only with primary_valid
+  assign primary_enable = centre_res_valid & (centre_res_role == 2'd0);
+
+  pfb_clock_gate u_primary_gate (
+    .clk         (clk),
+    .enable      (primary_enable),
+    .test_enable (test_enable),
+    .gated_clk   (primary_clk)
+  );
+
+  always_ff @(posedge primary_clk) begin
+    tag_crc <= recomputed;
     primary_branch <= centre_res_branch;
     primary_frame <= centre_res_frame;
     primary_data <= centre_res_data;
