@@ -57,6 +57,8 @@ module pfb_scrubber (
   logic clock_enable;
 
   // Group clocks
+  logic       row_clk;
+  logic       row_enable;
   logic [3:0] entry_clk;
   logic [3:0] entry_enable;
   logic       hold_clk;
@@ -160,19 +162,37 @@ module pfb_scrubber (
   assign next_fetch_row = (row_issued & !current_go) ? fetch_row + 8'd1 : fetch_row;
   assign begin_row = credit & (want_go | scrub_en) & ((fetch_state == FETCH_IDLE) | row_issued);
 
-  always_ff @(posedge gated_clk or negedge rst_n) begin
+  // Row numbers move only when a row begins or its second read is issued
+  assign row_enable = (clock_enable & (begin_row | row_issued)) | reset_active;
+
+  pfb_clock_gate u_row_gate (
+    .clk         (clk),
+    .enable      (row_enable),
+    .test_enable (test_enable),
+    .gated_clk   (row_clk)
+  );
+
+  always_ff @(posedge row_clk or negedge rst_n) begin
     if (!rst_n) begin
-      fetch_state <= FETCH_IDLE;
       fetch_row <= '0;
       current_row <= '0;
       current_go <= 1'b0;
-      go_fetched <= 1'b0;
     end else begin
       fetch_row <= next_fetch_row;
       if (begin_row) begin
-        fetch_state <= FETCH_EVEN;
         current_go <= want_go;
         current_row <= want_go ? go_row : next_fetch_row;
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_state <= FETCH_IDLE;
+      go_fetched <= 1'b0;
+    end else begin
+      if (begin_row) begin
+        fetch_state <= FETCH_EVEN;
       end else if (row_issued) begin
         fetch_state <= FETCH_IDLE;
       end else if ((fetch_state == FETCH_EVEN) & read_request & scrub_grant) begin
