@@ -119,9 +119,11 @@ set trunk_factor         2
 
 # Hold at the fast corner drops by about 0.1 ns from global routes to the
 # extracted wires, and sign-off reads that corner with lighter wires still,
-# so the SRAM inputs are given twice the margin of the tree stage.
+# so the SRAM inputs are given three times the margin of the tree stage.
+# With 0.20 ns, a bank write word launched from its gated clock missed hold
+# at sign-off by 0.020 ns (run 32).
 set groute_setup_margin  0.05
-set groute_hold_margin   0.20
+set groute_hold_margin   0.30
 
 set antenna_cell         sg13g2_antennanp
 set antenna_ratio_margin 30
