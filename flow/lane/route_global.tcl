@@ -42,6 +42,8 @@ repair_timing -setup -setup_margin $groute_setup_margin -skip_pin_swap
 hold_fenced_registers 0
 repair_timing -hold -hold_margin $groute_hold_margin -setup_margin $groute_setup_margin
 pad_hold_ends $groute_hold_margin $hold_pad_cell $hold_pad_reserve $hold_pad_rounds
+pad_macro_hold_ends [list $delay_line_master $bank_master] $groute_sram_hold_margin \
+    $hold_pad_cell $hold_pad_reserve $hold_pad_rounds
 detailed_placement
 assign_trunk_rule clk $trunk_rule
 global_route -end_incremental -congestion_report_file $::env(BUILD)/5_1_congestion_repair.rpt

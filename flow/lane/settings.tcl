@@ -119,11 +119,13 @@ set trunk_factor         2
 
 # Hold at the fast corner drops by about 0.1 ns from global routes to the
 # extracted wires, and sign-off reads that corner with lighter wires still,
-# so the SRAM inputs are given three times the margin of the tree stage.
-# With 0.20 ns, a bank write word launched from its gated clock missed hold
-# at sign-off by 0.020 ns (run 32).
+# so the SRAM inputs are given twice the margin of the tree stage, and
+# three times in a padding pass of their own. With 0.20 ns, a bank write
+# word launched from its gated clock missed hold at sign-off by 0.020 ns,
+# and 0.30 ns for every end cost 0.62 mW in hold cells (run 32).
 set groute_setup_margin  0.05
-set groute_hold_margin   0.30
+set groute_hold_margin   0.20
+set groute_sram_hold_margin 0.30
 
 set antenna_cell         sg13g2_antennanp
 set antenna_ratio_margin 30

@@ -71,7 +71,14 @@ set before [net_signatures]
 
 remove_fillers
 global_route -start_incremental
+
+# Both modes hold scan_en and scan_mode constant, so the timer gives their
+# nets no slew, while sign-off still limits it at the clock gates' test
+# pins. Their nets are repaired with the constants lifted, and the modes are
+# read again before timing repair.
+unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+reread_mode_scenes $modes
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
 detailed_placement

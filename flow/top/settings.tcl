@@ -185,9 +185,11 @@ set droute_end_iter        64
 # -----------------------------------------------------------------------------
 
 # The routed top is timed on its own extraction at sign-off's corner factors,
-# so the margins only cover the difference between the two extractions.
+# so the margins only cover the difference between the two extractions. On
+# one long single-load net sign-off read 4% more load than a margin of 10%
+# left room for (run 32), so load has twice that margin.
 set eco_slew_margin        10
-set eco_cap_margin         10
+set eco_cap_margin         20
 set eco_setup_margin       0.05
 set eco_hold_margin        0.05
 
