@@ -14,9 +14,11 @@ DR-9). A second set of cases came later, from a review of the revised plan
 lanes and the placement of the SRAM capture registers (rows RR-1 to RR-6). A
 fourth set comes from a review of the clock gates that release 1.2 adds to the
 top (plan, section 10.4), made from the requirements, the plan and the list
-of changes alone (rows PR-1 to PR-6). Each of the first three sets held for
-the plan as it then stood, and the plan was fixed. The cases of the fourth
-set were then checked against the RTL. Sections refer to Kendal-PFB plan unless another document is named,
+of changes alone (rows PR-1 to PR-6), and a fifth from a review, made in the
+same way, of the clock gates that release 1.3 adds to the lane and the top
+(rows PR-7 to PR-14). Each of the first three sets held for the plan as it
+then stood, and the plan was fixed. The cases of the fourth and fifth sets
+were then checked against the RTL. Sections refer to Kendal-PFB plan unless another document is named,
 and the runs named are those of the testbench and of the flow. The cases are
 listed below.
 
@@ -189,4 +191,57 @@ listed below.
 |        | edge. In shift mode the synchronizer's mux   |          | pin, and the enables take it.                |                                |
 |        | passes the raw rst_n, so the raw reset       |          |                                              |                                |
 |        | reached the gates' latch inputs as logic.    |          |                                              |                                |
++--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| PR-7   | A core reset in mid-traffic, with fft_data   | high     | No fault in the RTL. Every new group with    | reset runs of the bench (core  |
+|        | holding a word or the sequencer in mid-slot, |          | reset values has asynchronous reset pins and | reset at 12 offsets during a   |
+|        | might leave fft_first, fft_data, the         |          | reset_active in its gate's enable (section   | scrub row, resets mid-         |
+|        | sequencer's slot, frame and rotation or the  |          | 10.4), so it takes its reset value with the  | traffic), four-state reset     |
+|        | fanout's group counts at their old values,   |          | gate closed. Groups without reset hold data  | check (make xcheck), scan exit |
+|        | since the new gates' enables were listed     |          | that is read only under a valid.             | with both resets (make scan-   |
+|        | without a reset term.                        |          |                                              | exit, run 35)                  |
++--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| PR-8   | A core reset at row 137 of an idle scrub     | high     | No fault in the RTL. The scrubber's row      | scrub pass timing run          |
+|        | pass might let the pass resume there, so     |          | registers reset asynchronously and their     | (SCRUB_DONE to the cycle after |
+|        | that SCRUB_DONE is set about 245 edges after |          | gate's enable holds reset_active.            | a reset), reset-skew test      |
+|        | the reset instead of 521, with rows 0 to 137 |          |                                              | (make reset-skew, run 35)      |
+|        | unwritten.                                   |          |                                              |                                |
++--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| PR-9   | The sequencer's schedule gate was said to    | medium   | No fault. The enable holds the               | pause and rollover runs        |
+|        | open on a pending restart, yet a branch for  |          | restart_pending flop itself, so the gate     | (ENABLE cleared and set        |
+|        | a pending restart in mid-slot was reported   |          | stays open until the slot end clears it. The | again), coverage 97.7% of      |
+|        | as no longer covered. ENABLE raised again in |          | branch no longer reached is a slot end with  | branches (run 33)              |
+|        | each cycle of a slot might be missed.        |          | no restart pending, where the old code wrote |                                |
+|        |                                              |          | 0 over 0.                                    |                                |
++--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| PR-10  | The checksum history became a ring of seven  | medium   | No fault. The shift register only aged       | vote and rollover runs         |
+|        | entries. If the shift register had cleared a |          | entries and cleared on reset, as the ring    |                                |
+|        | matched entry or flushed on a map change,    |          | does. Both OR the checksums of every         |                                |
+|        | the ring would differ, and a third copy      |          | matching valid entry, so a copy sees the     |                                |
+|        | arriving within 7 cycles of two partners     |          | same partners in both.                       |                                |
+|        | could match both.                            |          |                                              |                                |
++--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| PR-11  | The lane's gate enables come straight from   | medium   | Sign-off times the gate enables as clock     | sign-off slack, gating checks  |
+|        | wr_valid, slot_valid, cw_valid and inj_en,   |          | gating checks in every mode and corner, with | included, at both levels (runs |
+|        | and the reorder buffer's pop gate from       |          | the port budgets as given.                   | 32, 33)                        |
+|        | fft_ready, so the port budgets, written for  |          |                                              |                                |
+|        | paths that end at registers, might not cover |          |                                              |                                |
+|        | a gate's enable.                             |          |                                              |                                |
++--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| PR-12  | SRAM inputs are now launched from gated      | medium   | Found in layout. A bank write word missed    | sign-off hold at both levels   |
+|        | clocks, and the hold padding was sized for   |          | hold at the fast corner at sign-off by 0.020 | (runs 32, 33)                  |
+|        | free-running ones.                           |          | ns. SRAM inputs now get a padding pass of    |                                |
+|        |                                              |          | their own to 0.30 ns at global route.        |                                |
++--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| PR-13  | The evidence was RTL only: no scan shift     | medium   | Scan shift and scan exit run on the routed   | make scan-shift, scan-exit     |
+|        | through the new gates, no lane reset with a  |          | netlists. The bench does not see that        | (run 35), mutant list in the   |
+|        | slot in flight, and the surviving mutant     |          | mutant, since the word rewritten is the one  | README                         |
+|        | 'write_valid stuck at 1' was called          |          | already stored. Whether a read of the same   |                                |
+|        | harmless, although it rewrites an address in |          | address in that cycle would be disturbed was |                                |
+|        | a cycle in which it may be read.             |          | not examined. It is listed for the test work |                                |
+|        |                                              |          | that follows.                                |                                |
++--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| PR-14  | The breakdown that the change list cited did | low      | The figures were the peak window's (run 31), | none needed                    |
+|        | not add up to the plan's lane figure, and    |          | which the plan did not yet hold. Section 10  |                                |
+|        | the plan's section 10 still gave the whole-  |          | now gives both, and the target is judged on  |                                |
+|        | run target.                                  |          | the window.                                  |                                |
 +--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+

@@ -77,6 +77,13 @@ global_route -start_incremental
 # pins. Their nets are repaired with the constants lifted, and the modes are
 # read again before timing repair.
 unset_case_analysis [get_ports {scan_en scan_mode}]
+
+# The repair sizes a new buffer for the net's global route, and the router
+# may then take a detour around the spine's crowded channels. A buffer of
+# the smallest size drove such a detour of 1.4 mm with 320 fF against its
+# limit of 300 fF with a load margin of 20% (run 32), so this repair starts
+# at the next size.
+set_dont_use [get_lib_cells */sg13g2_buf_1]
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 reread_mode_scenes $modes
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
