@@ -654,9 +654,10 @@ through lane L, chains 16 to 18 through the top's core domain and chain 19
 through the ring domain. No chain crosses a clock domain or ends on the first
 stage of a synchronizer. The RTL ties the scan outputs to 0, and the chains
 are stitched in layout. Clock gates with a test enable gate each MAC pipe and
-the lane's checksum and energy logic. In the top, from release 1.2 on, they
-gate the register groups of every spine unit that load only on an event
-(section 10.4). Each gate's test enable is ``scan_en``, so every gated flop
+the lane's checksum and energy logic, and from release 1.3 on the lane's
+input port registers, SRAM write words, result port registers and energy
+report. In the top, from release 1.2 on, they gate the register groups of
+every spine unit that load only on an event (section 10.4). Each gate's test enable is ``scan_en``, so every gated flop
 shifts in shift mode and takes its functional enable in capture.
 
 8 Floorplan and clocking
@@ -961,22 +962,46 @@ the ceilings of section 2.4.
 
 Power is the sign-off command's figure at the typical corner, with the
 activity of the testbench's sustained full-scale noise run on the routed
-netlist, averaged over the whole run. At the top this run lasts 64,306
-cycles. About 89% of it is configuration over the register ring, with the
-filter idle, and the filter runs from ``CTRL.ENABLE`` to the end. A lane's
-figure comes from its own testbench, which replays lane 0's traffic of that
-run, and the top counts each lane at its lane's figure. Release 1.1 draws
-16.21 mW a lane and 99.51 mW for the top with its four lanes. The
-project's target is 84.5 mW for the top with its lanes, 15% below release
-1.1, at the same function, clock, outline and targets.
+netlist, counted over the run's peak window. The window runs from the start
+of output frame 9 to the start of output frame 37, 28 frames at the full
+input rate with the scrubber writing, and the run prints its bounds as the
+figures ``workload_start_ns`` and ``workload_end_ns``. A lane's figure comes
+from its own testbench, which replays lane 0's traffic of that run. That
+replay prints no window, so ``scripts/lane_window.py`` derives it from the
+replay's trace: frames 9 to 19, in which every frame spans 128 cycles with 64
+sample writes and the same slots as frame 9, and writes it into the lane's
+configuration, where ``make check-lane-window`` compares it with the trace.
+The top counts each lane at its lane's figure. IR drop and EM are judged at
+1.25 times that power.
 
-10.2 Breakdown of release 1.1
------------------------------
+Up to release 1.2 every figure was the average over the whole run, 64,306
+cycles at the top, of which about 89% are configuration over the register
+ring with the filter idle. Both figures are given below (runs 19 to 21 and
+28 for the whole run, run 31 for the window).
 
-The groups below are the sign-off command's figures (run 19 for the lane,
-run 21 for the top). The top's internal, switching and leakage figures
-cover its own cells, and its macro figure holds the four lanes and its two
-SRAMs.
+=====================  ===========  ===========  ===========  ===========
+Figure (mW)            1.1 whole    1.1 window   1.2 whole    1.2 window
+=====================  ===========  ===========  ===========  ===========
+Lane                   16.21        28.99        16.21        28.99
+Top's own cells        34.69        36.42        12.47        22.31
+Top with four lanes    99.51        152.40       77.29        138.28
+=====================  ===========  ===========  ===========  ===========
+
+From release 1.3 on, power, IR drop and EM are judged on the window only.
+The project's target is 129.5 mW for the top with its lanes, 15% below
+release 1.1's peak figure of 152.40 mW, at the same function, clock,
+outline and targets. It replaces the 84.5 mW that release 1.2 derived from
+the whole-run average, since the specification sets power at the peak
+workload, and a target on the average mostly rewards savings in the idle
+configuration cycles.
+
+10.2 Breakdown
+--------------
+
+Over the whole run of release 1.1, the groups below are the sign-off
+command's figures (run 19 for the lane, run 21 for the top). The top's
+internal, switching and leakage figures cover its own cells, and its macro
+figure holds the four lanes and its two SRAMs.
 
 ============  ========  ========  =========  =======  =====  ==========  =============  =====
 Level         Total     Internal  Switching  Leakage  Clock  Sequential  Combinational  Macro
@@ -1027,14 +1052,66 @@ Clock tree (buffers)                           8.169
 Spine repeaters and repair buffers             0.601
 =============================================  ======  =========  =====  =====
 
-Nearly all register power is the clock pin of a flop that is clocked in
-every cycle. An idle sg13g2_sdfrbpq_1 draws about 4.6 uW at 115 MHz, and the
-top's 4,770 flops change value in less than 2% of the cycles of the run.
-Only the scrubber and part of the register file are gated, and the
-scrubber's gate was open in every cycle. The golden store was read in 89%
-of the cycles. The lane's SRAM accesses are set by the function: every
-sample is written into all eight delay lines, each tap reads a line and each
-pair of taps a bank row, and the lane's MAC pipes are already gated.
+Over the window (run 31), the groups are the following. The lane is the
+same at releases 1.1 and 1.2.
+
+=============  ========  ========  =========  =======  =====  ==========  =============  ======
+Level          Total     Internal  Switching  Leakage  Clock  Sequential  Combinational  Macro
+=============  ========  ========  =========  =======  =====  ==========  =============  ======
+Lane           28.993    24.159    4.830      0.003    2.670  6.995       4.108          15.220
+Top, 1.1       152.395   27.599    8.819      0.006    8.271  23.391      2.868          117.864
+Top, 1.2       138.284   14.629    7.677      0.007    6.326  11.084      3.060          117.814
+=============  ========  ========  =========  =======  =====  ==========  =============  ======
+
+The units on the window follow, in mW.
+
+==========================================  ======  =========  =====  ======
+Lane unit, releases 1.1 and 1.2             Total   Registers  Logic  SRAM
+==========================================  ======  =========  =====  ======
+Coefficient bank, decoder and write path    6.206   0.828      0.081  5.297
+Delay line, pipe 1                          5.804   0.798      0.045  4.961
+Delay line, pipe 0                          5.791   0.784      0.046  4.962
+MAC pipe 1                                  2.299   1.178      1.121
+MAC pipe 0                                  2.233   1.175      1.059
+Port registers                              0.894   0.869      0.025
+Checksum and energy                         0.733   0.454      0.280
+Slot control, pipes 0 and 1                 0.587   0.542      0.043
+Result port registers, pipes 0 and 1        0.368   0.362      0.006
+Clock gates, reset flop, outputs            0.032
+Clock tree (buffers)                        2.656
+Repair buffers                              1.389
+==========================================  ======  =========  =====  ======
+
+==========================================  ========  ========
+Top unit                                    1.1       1.2
+==========================================  ========  ========
+Four lanes at 28.99 mW each                 115.971   115.971
+Clock tree (buffers)                        8.164     5.993
+Energy check                                4.965     0.922
+Checksum pairing and comparison             4.504     3.617
+Sample fanout and input energy              4.396     3.781
+Reorder buffer, with its SRAM               4.053     3.501
+Scrubber                                    2.758     0.578
+Register file                               2.246     0.235
+Sequencer, map and voter                    2.042     1.149
+Spine repeaters and repair buffers          1.638     1.719
+Ring crossing                               0.913     0.541
+Golden store, with its SRAM                 0.553     0.099
+Ring controller and reset synchronizers     0.194     0.177
+==========================================  ========  ========
+
+Over the whole run, nearly all register power is the clock pin of a flop
+that is clocked in every cycle. An idle sg13g2_sdfrbpq_1 draws about 4.6 uW
+at 115 MHz, and the top's 4,770 flops change value in less than 2% of the
+cycles. On the window the lanes are 84% of release 1.2's figure, and 15.22
+mW of a lane's 28.99 mW are its SRAMs. An SRAM's clock energy is zero while
+its memory enable is low, and a pin toggle costs at most 0.1 pJ against 36
+to 42 pJ an access, so SRAM power is set by the accesses that the function
+needs. Every port and SRAM input register of the lane is clocked in every
+cycle, and so are the top's input energy pipeline (239 flops), the slot
+descriptors to the lanes (195 flops) and the pairing unit's checksum history
+(175 flops). The golden store is read only for scrub rows on the window
+(0.02 mW).
 
 10.3 Measures
 -------------
@@ -1042,6 +1119,8 @@ pair of taps a bank row, and the lane's MAC pipes are already gated.
 The saving expected of each measure is derived from the breakdown, and the
 work follows its order. A gated flop is taken to save 95% of its power in
 the cycles when its gate is closed, and a gate costs about one idle flop.
+Release 1.2 made measures P1, P2, P3 and P5, derived from release 1.1's
+whole-run breakdown.
 
 ===  ===============================================  =========================================  ========
 No.  Measure                                          Derivation                                 Expected
@@ -1063,13 +1142,47 @@ P7   Sample bus to the lanes, repair sizes            The bus holds between samp
                                                       repeaters
 ===  ===============================================  =========================================  ========
 
-P1 to P3 alone give about 19 mW against the 15.0 mW needed, so the first
-attempt changes the top only and leaves the lane as released. P4 to P6 are
-held for a second attempt. The SRAM accesses of the lane and its MAC pipes
-leave no saving at the same function.
+Release 1.3 takes its measures from the window's breakdown. The lanes'
+SRAM accesses (4 x 15.22 mW) are fixed by the function, so the 8.8 mW
+needed below release 1.2's peak must come from the 55.1 mW of the lanes'
+other cells and the top's 20.5 mW of cells other than SRAMs. The fractions
+of cycles in which a group is clocked are those of the window's activity.
 
-10.4 Clock gates of the top
----------------------------
+===  ===============================================  =========================================  ========
+No.  Measure                                          Derivation                                 Expected
+===  ===============================================  =========================================  ========
+L1   Gate the lane's input port registers on their    Write word 39 flops open 0.50, slot        2.1 mW
+     valids (write word, slot descriptors, bank       descriptors 22 at 0.12, bank row 47 at     (4 lanes)
+     row, injection settings)                         0.03, injection 41 at 0: 0.52 mW a lane
+L2   Hold the delay lines' and the bank's SRAM        Delay-line write words 2 x 39 flops at     1.3 mW
+     write words still between writes                 0.50, bank write word 39 at 0.03: 0.32     (4 lanes)
+                                                      mW a lane
+L3   Gate the lane's result port registers, MAC       2 x 43 and 2 x 32 flops from 0.98 to       2.8 mW
+     results, energy squares and report on the        0.12, squares 62 from 0.36 to 0.13,        (4 lanes)
+     cycles that load them                            report 36 to 0.01: 0.71 mW a lane
+T1   Write the pairing unit's checksum history as     175 flops from 0.99 to 0.14                0.61 mW
+     a ring, one entry an event
+T2   Clock the lane descriptors with their valids,    132 flops from 1.00 to 0.23, 20 from       0.49 mW
+     the schedule only at slot starts                 1.00 to 0.13
+T3   Give each phase of the input energy pipeline     209 flops from 1.00 to 0.50                0.43 mW
+     its own gate
+T4   Gate the reorder buffer's queue entries, link    136 flops from 0.63 to 0.13, 34 from       0.40 mW
+     word and SRAM address and data                   0.63 to 0.50, 48 from 1.00 to 0.50
+T5   Load the pairing unit's result word and CRC      89 flops from 0.94 to 0.50                 0.16 mW
+     for primaries only
+T6   Clock the scrubber's row numbers when a row      17 flops from 1.00 to 0.04                 0.07 mW
+     begins or is issued
+===  ===============================================  =========================================  ========
+
+L1 to L3 and T1 to T6 together give about 8.4 mW, besides what the clock
+trees below the new gates save, against the 8.8 mW needed. The lane's MAC
+pipes, delay lines and slot control are clocked in 98% or more of the
+window's cycles and keep their gates as they are. Operand isolation of the
+MAC inputs saves nothing there, for the same reason. The golden store's
+reads (P4) are 0.02 mW on the window.
+
+10.4 Clock gates
+----------------
 
 Each spine unit clocks its register groups through the clock gate wrapper,
 on the condition under which the group loads. Where the gate's enable is
@@ -1084,32 +1197,67 @@ sample fanout, the reorder buffer's input, the checksum spine and the
 scrubber's lane bus hold their last value while their valid is low, where
 they used to follow their inputs, and every reader of them is qualified by
 that valid. The gates are listed by unit below, with the flops of the routed netlist
-whose clock comes from a gate (run 28). Of the top's 4,770 flops, 4,348 are
-behind one of its 78 gates.
+whose clock comes from a gate (run 33). Of the top's 4,773 flops, 4,396 are
+behind one of its 108 gates, against 4,348 of 4,770 behind 78 at release
+1.2.
 
 ==============================  =====  ==============  =================================================
 Unit                            Gates  Flops behind    Enables
 ==============================  =====  ==============  =================================================
 Energy check                    17     990 of 995      Sample energy per lane, window ends, judging
-Checksum pairing                9      624 of 635      Each lane's result or checksum, centre compare
-Sequencer, map and voter        13     396 of 408      Slot times, lane load phases, votes, freeze
-Sample fanout                   8      623 of 653      Accepted samples and the write pipeline stages
+Checksum pairing                17     624 of 638      Each lane's result or checksum, history entries,
+                                                       primaries' result and CRC
+Sequencer, map and voter        20     396 of 408      Slot times, schedule, descriptor stages, votes,
+                                                       freeze
+Sample fanout                   15     623 of 653      Accepted samples, write pipeline stages, each
+                                                       phase of the input energy and counts
 Register file                   7      616 of 634      Register writes, access steps, each counter
-Reorder buffer                  4      321 of 382      Results in, frame start and abort, reads out
+Reorder buffer                  11     369 of 382      Results in, queue entries, link word, SRAM
+                                                       address and data, frame start and abort
 Ring crossing, core side        2      75 of 236       Captured request, response of a done access
-Scrubber                        15     595 of 595      Unit work, row buffer pushes, windows, lane bus
+Scrubber                        16     595 of 595      Unit work, row numbers, row buffer pushes,
+                                                       windows, lane bus
 Golden store                    3      108 of 113      Accesses in flight, writes, ring reads
 ==============================  =====  ==============  =================================================
 
+From release 1.3 the lane has 17 gates, which clock 997 of its 1,224 flops
+(732 behind 3 gates before). They are listed below. None of the lane's new
+groups has a reset, and each is read only under the valid that loads it, so
+the lane's outputs are defined as section 6.2 gives them.
+
+==============================  =====  ==========================================================
+Group                           Gates  Enable
+==============================  =====  ==========================================================
+MAC pipes                       2      Slot or pipe active (as before)
+Checksum and energy             1      Checksum, energy sum or take due (as before)
+Write word at the pins          1      ``wr_valid``
+Slot descriptors                2      ``slot_valid`` of the pipe
+Bank row at the pins            1      ``cw_valid``
+Injection settings              1      ``inj_en``
+Delay-line SRAM write words     2      Sample write of the line
+Bank SRAM write word            1      Bank row write
+Result port registers           2      Result valid of the pipe
+MAC result registers            2      Last tap of the pipe
+Energy squares, report          2      Primary result, take
+==============================  =====  ==========================================================
 
 10.5 Result
 -----------
 
-The top of release 1.2 draws 12.47 mW of its own against 34.69 mW, and with
-its four lanes 77.29 mW against 99.51 mW, 22.3% less (run 28). Its registers
-fell from 22.19 to 4.42 mW and its clock tree buffers from 8.17 to 3.50 mW,
-22.4 mW in all, about 2.4 mW more than P1, P2, P3 and P5 were expected to
-give, because most groups load in fewer cycles than the filter's running
-share. The
-gates themselves draw 0.19 mW. The lane, at 16.21 mW, is unchanged, so
-measure P6 was not needed.
+Over the whole run, the top of release 1.2 draws 12.47 mW of its own against
+34.69 mW, and with its four lanes 77.29 mW against 99.51 mW, 22.3% less (run
+28). Its registers fell from 22.19 to 4.42 mW and its clock tree buffers from
+8.17 to 3.50 mW.
+
+Over the window, release 1.3 draws 126.88 mW for the top with its four
+lanes, against 152.40 mW at release 1.1 (16.7% less) and 138.28 mW at
+release 1.2, which meets the target of 129.5 mW (run 33). A lane draws 26.96
+mW against 28.99 mW: its port registers fell from 0.89 to 0.33 mW, its
+result port registers from 0.37 to 0.09 mW, its checksum and energy unit
+from 0.73 to 0.51 mW and its clock tree from 2.66 to 1.97 mW, 2.04 mW in
+all against the 1.55 mW that L1 to L3 were expected to give. The top's own
+cells draw 19.06 mW against 22.31 mW, of which the clock tree 4.79 against
+5.99 mW, 3.25 mW in all against the 2.2 mW expected of T1 to T6. The first
+layout of the lane gained 2.07 mW, and a hold margin raised for every end
+took 0.62 mW of it back, until the SRAM inputs got a padding pass of their
+own (run 32).
