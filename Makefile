@@ -876,7 +876,7 @@ test-power-checks:
 # runs even when an earlier one fails, and the target fails at the end if any
 # did; the failures are the next work.
 
-SIGNOFF_STEPS := signoff-build signoff-run-lane signoff-run-top check-floorplan-lane \
+SIGNOFF_STEPS := signoff-build check-lane-window signoff-run-lane signoff-run-top check-floorplan-lane \
                  check-floorplan-top check-clock-trunk-lane check-clock-trunk-top \
                  scan-shift-lane scan-shift scan-exit reset-skew xcheck em-lane em-top \
                  ir-total flat-timing power-reports check-antenna-lane check-antenna-top

@@ -1,17 +1,17 @@
 name,figure,value
 pfb_lane,bench_cycles,3379
-pfb_lane,cell_area_um2,178620
+pfb_lane,cell_area_um2,179787
 pfb_lane,core_area_um2,967017
 pfb_lane,die_area_um2,1.07906e+06
 pfb_lane,excepted_endpoints,0
 pfb_lane,exceptions,4
-pfb_lane,hold_slack_ns,0.043231
+pfb_lane,hold_slack_ns,0.039966
 pfb_lane,period_ns,8.695
-pfb_lane,power_mw,16.2057
-pfb_lane,setup_slack_ns,0.871128
-pfb_lane,synth_cells,8187
-pfb_lane,timed_endpoints,5792
-pfb_lane,wire_length_um,854908
+pfb_lane,power_mw,26.9546
+pfb_lane,setup_slack_ns,1.01507
+pfb_lane,synth_cells,8023
+pfb_lane,timed_endpoints,5820
+pfb_lane,wire_length_um,877288
 pfb_top,bench_cycles,64306
 pfb_top,bench_duplicates_per_frame,56
 pfb_top,bench_frame_cycles,128
