@@ -63,6 +63,10 @@ Run  Level           Commit    Stage reached       Slack   TNS    Hold    Overfl
                                                    +0.294         +0.116
 31   lane, top       a80da06,  power, IR, EM over  n/a     n/a    n/a     n/a       n/a  unchanged            run31_peak_window.rst
                      7a818c7   the peak window
+32   lane, top       b68e730   GDS, power, slack   +1.015  0      +0.040  0         0    unchanged            run32_power_layouts_13.rst
+                               and limits          +0.055         +0.086
+33   lane, top       b68e730   sign-off, PASS      +1.015  0      +0.040  0         0    unchanged            run33_signoff_13.rst
+                                                   +0.055         +0.086
 ===  ==============  ========  ==================  ======  =====  ======  ========  ===  ===================  =====================
 
 Runs 11 and 12 were made from the working tree between commits c8368d9 and

@@ -1,0 +1,86 @@
+.. ---------------------------------------------------------------------------
+.. run33_signoff_13.rst    Whole sign-off runs of release 1.3
+.. ---------------------------------------------------------------------------
+
+======================================
+Run 33: whole sign-off of release 1.3
+======================================
+
+Run 33 is ``signoff run signoff/pfb_lane.toml --record`` on layout c of run
+32 and then ``signoff run signoff/pfb_top.toml --record`` on layout g, in the
+working tree at the commits that built them (26db4b8 for the lane, b68e730
+for the top). Both ended SIGNOFF PASS, with 31 checks at the lane and 32 at
+the top, the record check writing the new figures. The top's ``rebuilt``
+check compared release 1.2's views there, since the top's views were
+regenerated only after the run (commit 99c9f4f). The clean rebuild of run
+35 compares the new ones.
+
+.. code-block:: text
+
+   SIGNOFF PASS pfb_lane: 31 passed; not applicable: frozen, levels, record
+   PASS  power        4 of 4 items passed
+         note: activity is counted from 510442 to 541609 ns of the run's 559209
+         note: each pfb_lane counts with the 26.95 mW of its own run
+   PASS  goals        5 of 5 items passed
+   SIGNOFF PASS pfb_top: 32 passed; not applicable: frozen, record
+
+Figures
+=======
+
+Power is over the peak window. The IR, EM and tap figures come from ``make
+em-lane em-top ir-total power-reports`` on these runs, at 1.25 times that
+power. Release 1.2's are those of run 31 on the same window.
+
+=============================================  =============  =============
+Figure                                         Release 1.2    Release 1.3
+=============================================  =============  =============
+Power, top with its lanes (mW)                 138.28         126.88
+Power, lane (mW)                               28.99          26.96
+Power, top's own cells (mW)                    22.31          19.06
+Setup, slow corner, lane / top (ns)            +0.871/+0.294  +1.015/+0.055
+Hold, fast corner, lane / top (ns)             +0.043/+0.116  +0.040/+0.086
+IR drop over both levels x1.25, VDD / VSS      1.39% / 1.07%  1.29% / 0.99%
+IR drop at the workload, lane / top (VDD)      0.056/1.052%   0.054/0.977%
+EM, worst item x1.25, lane / top               0.565 / 0.750  0.379 / 0.871
+Most loaded tap x1.25 (east VDD, south edge)   38.9 mA        36.1 mA
+Coverage of the top, lines / branches          99.0 / 97.7%   99.0 / 97.7%
+Mutants, top, drawn / control                  26/30, 16/20   27/30, 16/20
+Mutants, lane, drawn / control                 28/30          28/30, 18/20
+Cells after synthesis, lane / top              8,187/16,714   8,023/16,381
+Clock gates, lane / top                        3 / 78         17 / 108
+Wire length, lane / top (um)                   854,908 /      877,288 /
+                                               2,705,048      2,864,791
+=============================================  =============  =============
+
+The top's setup slack fell to +0.055 ns. Its worst path is the register
+file's read multiplexer, from the ring crossing's access address to the
+read data, followed by the pairing unit's mismatch compare (+0.222 ns), the
+fanout's squarer (+0.225 ns) and the enable of the new gate of the pairing
+unit's result word (+0.296 ns), from ``timing/func/slow_1p08V_125C``. The worst EM item moved to a Metal1 rail at
+the west edge of the spine (46.69, 1,386.89 um), at 0.871 of its allowance
+at 1.25 times the peak, the highest of any release and still under it. The
+lane's own worst fell with its power.
+
+Mutants
+=======
+
+The top's survivors of the drawn set are the commit reset's first stage
+stuck at 1 (17), lane 2's delay-line read tracker without reset, drawn at
+the top (19), and a ballot written with its valid bit inverted (28). Those
+of the control set are the scrubber's ready count constant (99), the energy
+window's map taint stuck at 0 (102), the fanout's second lane 0 delay valid
+stuck at 1 (109), and a new one, the pairing unit's primary gate enable
+stuck at 1 (111), which opens that gate in more cycles and changes no value.
+The lane's survivors are its port write valid stuck at 1 (22, new with the
+gated write word, which then rewrites the word that the line already holds),
+a delay-line read tracker without reset (31), the checksum gate's term for
+sent results stuck at 1 (94, new, which opens that gate in more cycles) and
+a MAC pipe's product valid without reset (105).
+
+Not run here
+============
+
+The own checks of ``make signoff`` (scan shift, scan exit, reset skew, the
+four-state reset check, floorplan and tap rules, clock trunks, flat timing
+and strict antennas) ran in the clean rebuild of run 35, not on these
+layouts in the working tree. The kit's extra DRC rules are run 36.
