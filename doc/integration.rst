@@ -16,13 +16,15 @@ or report it comes from. Runs 14 and 15 are the whole sign-off runs of the lane
 and the top. They judged the layouts built in run 11 (lane) and run 13 (top,
 with a repair stage on the routed wires). Run 18 rebuilt both levels from a
 clean checkout and judged them again with the same figures. Release 1.1
-changed only the top's TopMetal2 supply shapes (section 3). Release 1.2 gates
-the clocks of the top's register groups, which cuts the power of the top with
-its lanes from 99.51 mW to 77.29 mW, and lays the top out afresh with the
-same outline, pins, lanes and supply taps. The lane is unchanged. Release
-1.2 is commit 7a818c7, signed off at both levels from a clean checkout (run
-29) and by release runs (run 30). Its figures below come from run 28, whose
-layouts and figures runs 29 and 30 reproduced.
+changed only the top's TopMetal2 supply shapes (section 3). Release 1.2
+gated the clocks of the top's register groups and laid the top out afresh
+with the same outline, pins, lanes and supply taps. Release 1.3 gates the
+lane's port and SRAM input registers and more groups of the top, which
+brings the power of the top with its lanes over the workload's peak window
+from 138.28 mW to 126.88 mW, and lays out both levels again. Release 1.3 is
+commit ac522f1, signed off at both levels in whole runs (run 33), from a
+clean checkout (run 35) and by release runs (run 34). Its figures below
+come from run 33 unless another run is named.
 
 1 Outline and keep-out
 ======================
@@ -97,40 +99,44 @@ edge from the west edge of the die, VDD outside on the south edge and VSS
 outside on the north edge. The outer rail's taps are 40 um pins on its bar.
 Each tap of the inner rail is a 20 um finger from its bar to the edge,
 through a cut in the outer bar. The taps are listed below with their
-centres, sizes and currents at the workload, from the tap report of
-``make power-reports`` (run 28).
+centres, sizes and currents at the workload's peak window, from the tap
+report of ``make power-reports`` (run 33).
 
 ===  ===  =====  ========  ========  ===========  ============
 Tap  Net  Edge   x (um)    y (um)    Size (um)    Current (mA)
 ===  ===  =====  ========  ========  ===========  ============
-1    VDD  South  529.68    10.00     40 x 20      13.6
-2    VDD  South  1,648.56  10.00     40 x 20      13.0
-3    VDD  South  2,767.44  10.00     40 x 20      17.4
-4    VDD  North  555.96    1,655.94  20 x 45.24   10.0
-5    VDD  North  1,601.88  1,655.94  20 x 45.24   4.6
-6    VDD  North  2,646.28  1,655.94  20 x 45.24   5.9
-7    VSS  South  592.68    22.50     20 x 45      16.1
-8    VSS  South  1,708.56  22.50     20 x 45      14.6
-9    VSS  South  2,849.44  22.50     20 x 45      15.4
-10   VSS  North  486.96    1,668.44  40 x 20.24   8.0
-11   VSS  North  1,520.88  1,668.44  40 x 20.24   4.7
-12   VSS  North  2,555.28  1,668.44  40 x 20.24   5.5
+1    VDD  South  529.68    10.00     40 x 20      22.5
+2    VDD  South  1,648.56  10.00     40 x 20      21.5
+3    VDD  South  2,767.44  10.00     40 x 20      28.9
+4    VDD  North  555.96    1,655.94  20 x 45.24   12.4
+5    VDD  North  1,601.88  1,655.94  20 x 45.24   7.8
+6    VDD  North  2,646.28  1,655.94  20 x 45.24   12.5
+7    VSS  South  592.68    22.50     20 x 45      26.8
+8    VSS  South  1,708.56  22.50     20 x 45      24.3
+9    VSS  South  2,849.44  22.50     20 x 45      25.7
+10   VSS  North  486.96    1,668.44  40 x 20.24   9.8
+11   VSS  North  1,520.88  1,668.44  40 x 20.24   7.3
+12   VSS  North  2,555.28  1,668.44  40 x 20.24   11.8
 ===  ===  =====  ========  ========  ===========  ============
 
 The currents are estimates. The report comes from the power and IR checks
-of run 28, at the typical corner (1.2 V, 25 C) with the activity of the top's
-workload, which draws 77.29 mW. Each lane is counted at 16.21 mW, the power of
-the lane's own workload (run 14), which replays the traffic of lane 0 at the
-peak of the top's workload. Averaged over the top's whole workload, most of
-which is register set-up, a lane drew 7.02 mW (run 6). Sign-off fed each rail
+of run 33, at the typical corner (1.2 V, 25 C) with the activity of the top's
+workload over its peak window, 28 output frames at the full input rate with
+the scrubber writing, where the top with its lanes draws 126.88 mW. Each
+lane is counted at 26.96 mW, the power of the lane's own workload over the
+matching frames of its replay of lane 0's traffic. Up to release 1.2 these
+figures were averages over the whole workload run, most of which is
+register set-up (77.29 mW at release 1.2, run 28). Sign-off fed each rail
 at its taps as ideal supplies, so the drop of the chip's grid up to the taps
-adds to the drop inside the block. That static drop over both levels, at 1.25
-times the reports' power, is 0.79% for VDD and 0.61% for VSS against the
-specification's 2% (run 28). The most loaded supply wire at that current is
-a Metal1 rail at the west edge of the spine at (10.84, 1357.02) um, which
-carries 0.41 of its allowance, and the most loaded tap 0.13 of its allowance
-(run 28). The lanes draw most of the current, so the south taps carry 20% to
-27% of their rail each and the north taps 7% to 16%.
+adds to the drop inside the block. That static drop over both levels, at
+1.25 times the window's power, is 1.29% for VDD and 0.99% for VSS against
+the specification's 2% (run 33), against 0.79% and 0.61% over the whole run
+at release 1.2 (run 28). The most loaded supply wire at that current is a
+Metal1 rail at the west edge of the spine at (46.69, 1386.89) um, which
+carries 0.87 of its allowance, and the most loaded tap, the east VDD tap of
+the south edge, 36.1 mA, 0.23 of its allowance. The lanes draw most of the
+current, so the south taps carry 20% to 27% of their rail each and the
+north taps 7% to 12%.
 
 Release 1.0's taps had the same sites, each rail's three taps on an edge at
 one x, with the inner rail's taps on its bar behind the outer bar. Its views
@@ -151,28 +157,26 @@ Clock         Functional mode              Shift mode
 ============  ===========================  ===============
 
 The port budgets of section 6 count from a reference register whose clock
-arrives at the mean arrival of the top-level registers on that clock, not from
-the clock pin. The chip's registers that face the block's ports must be
-clocked against that mean arrival. The arrival and its spread over the top's
-4,583 ``clk`` and 187 ``ring_clk`` registers are given below (run 15). The
-lanes' registers are not counted.
+arrives at the mean arrival of the top's port registers on that clock, not
+from the clock pin. The chip's registers that face the block's ports must be
+clocked against that mean arrival. The arrival and its spread over the
+top's port registers (92 on ``clk``, 18 on ``ring_clk``) are given below,
+from sign-off's clock check of run 33. The lanes' registers are not
+counted. Over all of the top's 4,773 registers the spread of ``clk`` is
+0.344 ns at the slow corner, since 108 clock gates each have a tree of
+their own below them.
 
-===========================================  =======  ========  =======
-Figure (ns)                                  Slow     Typical   Fast
-===========================================  =======  ========  =======
-``clk``, mean arrival after the pin          2.507    1.606     1.090
-``clk``, spread of arrival                   0.208    0.124     0.080
-``ring_clk``, mean arrival after the pin     1.384    0.873     0.582
-``ring_clk``, spread of arrival              0.050    0.038     0.030
-===========================================  =======  ========  =======
+=============================================  =======  ========  =======
+Figure (ns)                                    Slow     Typical   Fast
+=============================================  =======  ========  =======
+``clk``, mean arrival after the pin            2.586    1.619     1.061
+``clk``, spread over the port registers        0.157    0.105     0.073
+``ring_clk``, mean arrival after the pin       1.640    1.023     0.667
+``ring_clk``, spread over the port registers   0.025    0.009     0.005
+=============================================  =======  ========  =======
 
-The table is of release 1.1's top. The top of release 1.2 has 78 clock
-gates, each with a tree of its own below it. Sign-off measured its port
-registers (93 on ``clk``, 18 on ``ring_clk``) at a mean clock arrival of
-2.378, 1.498 and 1.006 ns after the ``clk`` pin at the slow, typical and
-fast corners, within 0.168 ns of each other, and of 1.415, 0.885 and 0.574
-ns after the ``ring_clk`` pin, within 0.069 ns (run 28). The worst slew at a
-register's clock pin is 53.3 ps at the typical corner (run 28). The Liberty models carry the clock tree path of each clock pin.
+The worst slew at a register's clock pin is 56.4 ps at the typical corner
+(run 33). The Liberty models carry the clock tree path of each clock pin.
 
 ``clk`` enters at the centre of the north edge, where the root buffer is
 placed. A balanced trunk of 10 nets runs from there along the spine to the
@@ -259,7 +263,7 @@ high selects shift. Shift runs at 20 MHz on both clocks and is timed by the
 shift-mode constraints. Capture in test mode (``scan_mode`` high, ``scan_en``
 low) is timed by neither mode's constraints. No chain crosses a clock domain
 or ends on the first stage of a synchronizer. The chains are listed below with
-their lengths from the floorplan check (run 15).
+their lengths from the scan stitching of release 1.3 (run 32).
 
 =========  ============  ======================================  ===============
 Chains     Clock         Flops                                   Pins, channel
@@ -268,14 +272,14 @@ Chains     Clock         Flops                                   Pins, channel
 4 to 7     ``clk``       ``u_lane1``, 306 each                   Lanes 0 and 1
 8 to 11    ``clk``       ``u_lane2``, 306 each                   Lanes 2 and 3
 12 to 15   ``clk``       ``u_lane3``, 306 each                   Lanes 2 and 3
-16 to 18   ``clk``       Top's core logic, 1,528, 1,528, 1,527   Lanes 1 and 2
+16 to 18   ``clk``       Top's core logic, 1,529, 1,529, 1,528   Lanes 1 and 2
 19         ``ring_clk``  Ring domain, 187                        Lanes 1 and 2
 =========  ============  ======================================  ===============
 
 Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. The RTL ties the scan
 outputs to 0, so only the layout netlists hold the chains. The shift test of
 ``make signoff`` passes through all 20 chains of the routed top netlist of the
-views, with the lanes' routed netlists in place (layouts of runs 11 and 13).
+views, with the lanes' routed netlists in place (release 1.3, run 35).
 
 After scan, the test program must assert both ``rst_n`` and ``ring_rst_n``
 for at least 200 ns once ``scan_mode`` has fallen, and then load the golden
@@ -283,9 +287,10 @@ store and wait for ``STATUS.SCRUB_DONE`` as at power-on (Kendal-PFB
 interface, sections 2 and 6.2). ``make scan-exit`` shifts random data into
 every chain of the routed netlists, applies that sequence, and compares
 every output with a copy of the top that saw only a normal reset. All 16
-seeds matched (run 24). With the core reset alone, 2 of the 16 seeds left
+seeds matched (runs 24 and 35). With the core reset alone, some seeds left
 the ring controller in its shifted state, which sent a response that was
-never requested or held the register ring busy.
+never requested or held the register ring busy (2 of 16 at release 1.1,
+SCAN_CORE_ONLY at release 1.3).
 
 8 Alarms
 ========
@@ -326,7 +331,7 @@ long after the alarm rises, so it does not measure the specified latency.
 ``make views`` writes the views of both levels from the routed databases into
 ``build/views``, one folder a level, and ``make views-commit`` copies the LEF
 and Liberty files under ``views/``. The views described here were written from
-the layouts of run 11 (lane) and of release 1.2 (top, run 28). They are listed below, with
+the layouts of release 1.3 (run 33, rebuilt in run 35). They are listed below, with
 ``LEVEL`` standing for ``pfb_top`` or ``pfb_lane``.
 
 ===========  ============================  ====================  ============================================
@@ -367,18 +372,18 @@ typical Liberty.
 
 The items below are open at hand-off.
 
-- Four of the top's 30 drawn mutants survive (26 caught, the bar) and 2 of
-  the lane's (28 caught), runs 19 and 28. The README lists them.
+- Three of the top's 30 drawn mutants survive (27 caught) and 2 of the
+  lane's (28 caught), run 33. The README lists them.
 - The grid leaves no rows in the channels between lanes, so the 69 south ports
   reach the spine unbuffered, and their buffers sit at the top of each
   channel.
 - No constraints time capture in test mode (``scan_mode`` high, ``scan_en``
-  low). Every clock gate of the top takes ``scan_en`` as its test enable.
+  low). Every clock gate of both levels takes ``scan_en`` as its test enable.
 - The core reset alone does not clear the ring controller after scan (runs
-  24 and 28), so the ring reset must follow scan as well (section 7).
-- The kit's extra DRC rules and the density rules were not run on release
-  1.2's top. The extra rules passed on release 1.1's top, whose TopMetal2
-  shapes the grid script now draws unchanged (run 21).
+  24 and 35), so the ring reset must follow scan as well (section 7).
+- The density rules were not run, since no flow step inserts metal fill.
+- The worst EM item of the top carries 0.87 of its allowance at 1.25 times
+  the peak power, and the top's setup slack is +0.055 ns (run 33).
 
 The synchronized core reset of the top reaches its reset pins through a
 buffer tree built by location (four levels of fan-out 8 or less, 325
