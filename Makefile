@@ -334,6 +334,18 @@ $(eval $(call top_stage_hash,eco,$(TOP_BUILD)/5_2_route.odb flow/top/eco.tcl flo
 $(eval $(call top_stage_hash,final,$(TOP_BUILD)/5_3_eco.odb flow/top/final.tcl $(TOP_TIMING_FLOW),$(LANE_VIEWS),$(TOP_KEY)))
 $(eval $(call top_stage_hash,gds,$(TOP_BUILD)/6_final.def flow/common/merge_gds.py $(TOP_LAYOUT_LEFS) $(TOP_CELL_GDS),$(LANE_GDS),$(KLAYOUT_PYTHON)))
 
+# Every top stage reads the lane's abstract or timing views, which only
+# views-lane brings up to date with the lane's routed database. Once that
+# database exists, each top stage first makes sure of it, so that a top is
+# never built against the views of an earlier lane layout.
+TOP_STAGES := synth floorplan pdn place cts groute route eco final gds
+
+$(addprefix $(TOP_BUILD)/,$(addsuffix .hash,$(TOP_STAGES))): | lane-views-current
+
+.PHONY: lane-views-current
+lane-views-current:
+	if [ -f $(LANE_BUILD)/6_final.odb ]; then $(MAKE) --no-print-directory views-lane; fi
+
 .PHONY: synth-top floorplan-top place-top picture-top check-floorplan-top test-check-floorplan-top \
         signoff-early-top cts-top groute-top route-top final-top gds-top signoff-top-layout clean-top \
         check-clock-trunk-top test-check-clock-trunk-top
