@@ -10,10 +10,21 @@ Run 33 is ``signoff run signoff/pfb_lane.toml --record`` on layout c of run
 32 and then ``signoff run signoff/pfb_top.toml --record`` on layout g, in the
 working tree at the commits that built them (26db4b8 for the lane, b68e730
 for the top). Both ended SIGNOFF PASS, with 31 checks at the lane and 32 at
-the top, the record check writing the new figures. The top's ``rebuilt``
-check compared release 1.2's views there, since the top's views were
-regenerated only after the run (commit 99c9f4f). The clean rebuild of run
-35 compares the new ones.
+the top, the record check writing the new figures.
+
+The top of this run is not release 1.3's. The top's stages hashed the
+lane's views but did not make them, and ``make gds-lane`` does not write
+them, so the top of layouts d to g was synthesized and laid out against the
+timing views of layout a, the first lane layout. The clean rebuild of run
+35 made the lane's views from layout c before the top, and its top differs
+(synthesis 16,390 cells against 16,381, setup +0.743 ns against +0.055 ns);
+its rebuilt and record checks failed against this run's views and figures.
+Commit 670c4c6 makes every top stage bring the lane's views up to date
+first, after which the working tree rebuilt a top whose DEF equals the clean
+rebuild's, and run 37 signs that top off. The lane of this run is release
+1.3's lane (its DEF equals the clean rebuild's). The top's figures below
+are kept as they were measured, for the record, and the release's are those
+of runs 35 and 37.
 
 .. code-block:: text
 
@@ -29,7 +40,8 @@ Figures
 
 Power is over the peak window. The IR, EM and tap figures come from ``make
 em-lane em-top ir-total power-reports`` on these runs, at 1.25 times that
-power. Release 1.2's are those of run 31 on the same window.
+power. Release 1.2's are those of run 31 on the same window. The top's
+column is that of the top built against the stale lane views.
 
 =============================================  =============  =============
 Figure                                         Release 1.2    Release 1.3
@@ -80,7 +92,5 @@ a MAC pipe's product valid without reset (105).
 Not run here
 ============
 
-The own checks of ``make signoff`` (scan shift, scan exit, reset skew, the
-four-state reset check, floorplan and tap rules, clock trunks, flat timing
-and strict antennas) ran in the clean rebuild of run 35, not on these
-layouts in the working tree. The kit's extra DRC rules are run 36.
+The own checks of ``make signoff`` ran in the clean rebuild of run 35, not
+on these layouts. The kit's extra DRC rules are run 36.

@@ -17,16 +17,16 @@ pfb_top,bench_duplicates_per_frame,56
 pfb_top,bench_frame_cycles,128
 pfb_top,bench_workload_end_ns,541609
 pfb_top,bench_workload_start_ns,510442
-pfb_top,cell_area_um2,503001
+pfb_top,cell_area_um2,501186
 pfb_top,core_area_um2,5.63432e+06
 pfb_top,die_area_um2,5.63513e+06
 pfb_top,excepted_endpoints,5272
 pfb_top,exceptions,20
-pfb_top,hold_slack_ns,0.086172
+pfb_top,hold_slack_ns,0.103369
 pfb_top,max_delays_ns,83.695
 pfb_top,period_ns,8.695
-pfb_top,power_mw,126.88
-pfb_top,setup_slack_ns,0.054837
-pfb_top,synth_cells,16381
+pfb_top,power_mw,126.223
+pfb_top,setup_slack_ns,0.743202
+pfb_top,synth_cells,16390
 pfb_top,timed_endpoints,25618
-pfb_top,wire_length_um,2.86479e+06
+pfb_top,wire_length_um,2.73162e+06
