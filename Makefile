@@ -891,9 +891,10 @@ test-power-checks:
 SIGNOFF_STEPS := signoff-build check-lane-window signoff-run-lane signoff-run-top check-floorplan-lane \
                  check-floorplan-top check-clock-trunk-lane check-clock-trunk-top \
                  scan-shift-lane scan-shift scan-exit reset-skew xcheck em-lane em-top \
-                 ir-total flat-timing power-reports check-antenna-lane check-antenna-top
+                 ir-total flat-timing power-reports check-antenna-lane check-antenna-top \
+                 check-pin-grid-top
 
-.PHONY: signoff $(SIGNOFF_STEPS) drc-extra-top
+.PHONY: signoff $(SIGNOFF_STEPS) drc-extra-top test-check-pin-grid
 
 signoff:
 	@failed=""; \
@@ -922,6 +923,24 @@ signoff-run-top: check-top-sources
 # configuration leaves out to keep whole runs short
 drc-extra-top:
 	$(SIGNOFF) run signoff/pfb_top_drc.toml --only drc --out build/signoff/pfb_top_drc -j $(THREADS)
+
+# The kit's rule for pin shapes on the drawing grid, on the top's GDS with
+# the kit's SRAMs left out, which the extra rules flag inside the lanes'
+# copies of the kit's SRAM layouts. A lane GDS with one pin box 1 nm off the
+# grid must fail it.
+CHECK_PIN_GRID := $(KLAYOUT_PYTHON) scripts/check_pin_grid.py
+PIN_GRID_TEST  := build/pin_grid_test
+
+check-pin-grid-top: $(TOP_BUILD)/6_final.gds
+	$(CHECK_PIN_GRID) --gds $< --top pfb_top
+
+test-check-pin-grid: $(LANE_BUILD)/6_final.gds
+	rm -rf $(PIN_GRID_TEST)
+	mkdir -p $(PIN_GRID_TEST)
+	cp $< $(PIN_GRID_TEST)/offgrid.gds
+	$(KLAYOUT_PYTHON) tests/cases/faults/plant.py offgrid-pin $(PIN_GRID_TEST)/offgrid.gds
+	! $(CHECK_PIN_GRID) --gds $(PIN_GRID_TEST)/offgrid.gds --top pfb_lane > $(PIN_GRID_TEST)/offgrid.log 2>&1
+	grep 'check_pin_grid: FAIL  1 pin shapes off the grid, first on Metal1 at (1.001, 1.001)' $(PIN_GRID_TEST)/offgrid.log
 
 # -----------------------------------------------------------------------------
 # Antenna check

@@ -55,6 +55,17 @@ def cut_trace(path, cycle):
     return text, len(words) - 1 - len(kept)
 
 
+def offgrid_pin(path):
+    """One Metal1 pin box, 1 nm off the grid, in the top cell of a GDS."""
+    import klayout.db as db
+    layout = db.Layout()
+    layout.read(path)
+    top = layout.top_cell()
+    top.shapes(layout.layer(8, 2)).insert(db.Box(1001, 1001, 1601, 1601))
+    layout.write(path)
+    return None, 1
+
+
 def main():
     command, path = sys.argv[1], sys.argv[2]
     if command == "move-register":
@@ -65,6 +76,10 @@ def main():
         changed, count = tap_behind_bar(path)
     elif command == "cut-trace":
         changed, count = cut_trace(path, int(sys.argv[3]))
+    elif command == "offgrid-pin":
+        changed, count = offgrid_pin(path)
+        print(f"plant: {command} changed {count} places in {path}")
+        return
     elif command == "tie-scan-input":
         changed, count = tie_scan_input(path)
     else:
