@@ -891,10 +891,9 @@ test-power-checks:
 SIGNOFF_STEPS := signoff-build check-lane-window signoff-run-lane signoff-run-top check-floorplan-lane \
                  check-floorplan-top check-clock-trunk-lane check-clock-trunk-top \
                  scan-shift-lane scan-shift scan-exit reset-skew xcheck em-lane em-top \
-                 ir-total flat-timing power-reports check-antenna-lane check-antenna-top \
-                 check-pin-grid-top
+                 ir-total flat-timing power-reports check-antenna-lane check-antenna-top
 
-.PHONY: signoff $(SIGNOFF_STEPS) drc-extra-top test-check-pin-grid
+.PHONY: signoff $(SIGNOFF_STEPS) drc-extra-top check-pin-grid-top test-check-pin-grid
 
 signoff:
 	@failed=""; \
@@ -925,9 +924,10 @@ drc-extra-top:
 	$(SIGNOFF) run signoff/pfb_top_drc.toml --only drc --out build/signoff/pfb_top_drc -j $(THREADS)
 
 # The kit's rule for pin shapes on the drawing grid, on the top's GDS with
-# the kit's SRAMs left out, which the extra rules flag inside the lanes'
-# copies of the kit's SRAM layouts. A lane GDS with one pin box 1 nm off the
-# grid must fail it.
+# the kit's SRAMs left out. It stood in for that rule on release 1.2's top,
+# where the extra rules checked the lanes inside and flagged the kit's own
+# SRAM layouts (run 36). A lane GDS with one pin box 1 nm off the grid must
+# fail it.
 CHECK_PIN_GRID := $(KLAYOUT_PYTHON) scripts/check_pin_grid.py
 PIN_GRID_TEST  := build/pin_grid_test
 

@@ -21,10 +21,10 @@ gated the clocks of the top's register groups and laid the top out afresh
 with the same outline, pins, lanes and supply taps. Release 1.3 gates the
 lane's port and SRAM input registers and more groups of the top, which
 brings the power of the top with its lanes over the workload's peak window
-from 138.28 mW to 126.88 mW, and lays out both levels again. Release 1.3 is
-commit ac522f1, signed off at both levels in whole runs (run 33), from a
-clean checkout (run 35) and by release runs (run 34). Its figures below
-come from run 33 unless another run is named.
+from 138.28 mW to 126.22 mW, and lays out both levels again. Release 1.3 is
+commit 7a787e6, rebuilt from a clean checkout with every own check passing
+(run 35), signed off in whole runs (runs 35 and 37) and by release runs
+(run 34). Its figures below come from run 35 unless another run is named.
 
 1 Outline and keep-out
 ======================
@@ -100,7 +100,7 @@ outside on the north edge. The outer rail's taps are 40 um pins on its bar.
 Each tap of the inner rail is a 20 um finger from its bar to the edge,
 through a cut in the outer bar. The taps are listed below with their
 centres, sizes and currents at the workload's peak window, from the tap
-report of ``make power-reports`` (run 33).
+report of ``make power-reports`` (run 35).
 
 ===  ===  =====  ========  ========  ===========  ============
 Tap  Net  Edge   x (um)    y (um)    Size (um)    Current (mA)
@@ -108,21 +108,21 @@ Tap  Net  Edge   x (um)    y (um)    Size (um)    Current (mA)
 1    VDD  South  529.68    10.00     40 x 20      22.5
 2    VDD  South  1,648.56  10.00     40 x 20      21.5
 3    VDD  South  2,767.44  10.00     40 x 20      28.9
-4    VDD  North  555.96    1,655.94  20 x 45.24   12.4
-5    VDD  North  1,601.88  1,655.94  20 x 45.24   7.8
-6    VDD  North  2,646.28  1,655.94  20 x 45.24   12.5
+4    VDD  North  555.96    1,655.94  20 x 45.24   12.3
+5    VDD  North  1,601.88  1,655.94  20 x 45.24   7.5
+6    VDD  North  2,646.28  1,655.94  20 x 45.24   12.4
 7    VSS  South  592.68    22.50     20 x 45      26.8
 8    VSS  South  1,708.56  22.50     20 x 45      24.3
 9    VSS  South  2,849.44  22.50     20 x 45      25.7
-10   VSS  North  486.96    1,668.44  40 x 20.24   9.8
-11   VSS  North  1,520.88  1,668.44  40 x 20.24   7.3
-12   VSS  North  2,555.28  1,668.44  40 x 20.24   11.8
+10   VSS  North  486.96    1,668.44  40 x 20.24   9.6
+11   VSS  North  1,520.88  1,668.44  40 x 20.24   7.1
+12   VSS  North  2,555.28  1,668.44  40 x 20.24   11.7
 ===  ===  =====  ========  ========  ===========  ============
 
 The currents are estimates. The report comes from the power and IR checks
-of run 33, at the typical corner (1.2 V, 25 C) with the activity of the top's
+of run 35, at the typical corner (1.2 V, 25 C) with the activity of the top's
 workload over its peak window, 28 output frames at the full input rate with
-the scrubber writing, where the top with its lanes draws 126.88 mW. Each
+the scrubber writing, where the top with its lanes draws 126.22 mW. Each
 lane is counted at 26.96 mW, the power of the lane's own workload over the
 matching frames of its replay of lane 0's traffic. Up to release 1.2 these
 figures were averages over the whole workload run, most of which is
@@ -130,12 +130,12 @@ register set-up (77.29 mW at release 1.2, run 28). Sign-off fed each rail
 at its taps as ideal supplies, so the drop of the chip's grid up to the taps
 adds to the drop inside the block. That static drop over both levels, at
 1.25 times the window's power, is 1.29% for VDD and 0.99% for VSS against
-the specification's 2% (run 33), against 0.79% and 0.61% over the whole run
+the specification's 2% (run 35), against 0.79% and 0.61% over the whole run
 at release 1.2 (run 28). The most loaded supply wire at that current is a
-Metal1 rail at the west edge of the spine at (46.69, 1386.89) um, which
-carries 0.87 of its allowance, and the most loaded tap, the east VDD tap of
-the south edge, 36.1 mA, 0.23 of its allowance. The lanes draw most of the
-current, so the south taps carry 20% to 27% of their rail each and the
+Metal1 rail at the east end of the spine beside the keep-out at (3114.30,
+1394.82) um, which carries 0.78 of its allowance, and the most loaded tap,
+the east VDD tap of the south edge, 36.1 mA, 0.23 of its allowance. The lanes draw most of the
+current, so the south taps carry 20% to 28% of their rail each and the
 north taps 7% to 12%.
 
 Release 1.0's taps had the same sites, each rail's three taps on an edge at
@@ -161,22 +161,22 @@ arrives at the mean arrival of the top's port registers on that clock, not
 from the clock pin. The chip's registers that face the block's ports must be
 clocked against that mean arrival. The arrival and its spread over the
 top's port registers (92 on ``clk``, 18 on ``ring_clk``) are given below,
-from sign-off's clock check of run 33. The lanes' registers are not
+from sign-off's clock check of run 35. The lanes' registers are not
 counted. Over all of the top's 4,773 registers the spread of ``clk`` is
-0.344 ns at the slow corner, since 108 clock gates each have a tree of
+0.314 ns at the slow corner, since 108 clock gates each have a tree of
 their own below them.
 
 =============================================  =======  ========  =======
 Figure (ns)                                    Slow     Typical   Fast
 =============================================  =======  ========  =======
-``clk``, mean arrival after the pin            2.586    1.619     1.061
-``clk``, spread over the port registers        0.157    0.105     0.073
-``ring_clk``, mean arrival after the pin       1.640    1.023     0.667
-``ring_clk``, spread over the port registers   0.025    0.009     0.005
+``clk``, mean arrival after the pin            2.547    1.613     1.086
+``clk``, spread over the port registers        0.131    0.102     0.094
+``ring_clk``, mean arrival after the pin       1.213    0.762     0.508
+``ring_clk``, spread over the port registers   0.041    0.041     0.039
 =============================================  =======  ========  =======
 
-The worst slew at a register's clock pin is 56.4 ps at the typical corner
-(run 33). The Liberty models carry the clock tree path of each clock pin.
+The worst slew at a register's clock pin is 55.1 ps at the typical corner
+(run 35). The Liberty models carry the clock tree path of each clock pin.
 
 ``clk`` enters at the centre of the north edge, where the root buffer is
 placed. A balanced trunk of 10 nets runs from there along the spine to the
@@ -290,7 +290,7 @@ every output with a copy of the top that saw only a normal reset. All 16
 seeds matched (runs 24 and 35). With the core reset alone, some seeds left
 the ring controller in its shifted state, which sent a response that was
 never requested or held the register ring busy (2 of 16 at release 1.1,
-SCAN_CORE_ONLY at release 1.3).
+3 of 16 at release 1.3, run 34).
 
 8 Alarms
 ========
@@ -331,7 +331,7 @@ long after the alarm rises, so it does not measure the specified latency.
 ``make views`` writes the views of both levels from the routed databases into
 ``build/views``, one folder a level, and ``make views-commit`` copies the LEF
 and Liberty files under ``views/``. The views described here were written from
-the layouts of release 1.3 (run 33, rebuilt in run 35). They are listed below, with
+the layouts of release 1.3 (run 35). They are listed below, with
 ``LEVEL`` standing for ``pfb_top`` or ``pfb_lane``.
 
 ===========  ============================  ====================  ============================================
@@ -373,7 +373,7 @@ typical Liberty.
 The items below are open at hand-off.
 
 - Three of the top's 30 drawn mutants survive (27 caught) and 2 of the
-  lane's (28 caught), run 33. The README lists them.
+  lane's (28 caught), runs 35 and 37. The README lists them.
 - The grid leaves no rows in the channels between lanes, so the 69 south ports
   reach the spine unbuffered, and their buffers sit at the top of each
   channel.
@@ -382,8 +382,8 @@ The items below are open at hand-off.
 - The core reset alone does not clear the ring controller after scan (runs
   24 and 35), so the ring reset must follow scan as well (section 7).
 - The density rules were not run, since no flow step inserts metal fill.
-- The worst EM item of the top carries 0.87 of its allowance at 1.25 times
-  the peak power, and the top's setup slack is +0.055 ns (run 33).
+- The worst EM item of the top carries 0.78 of its allowance at 1.25 times
+  the peak power (run 35).
 
 The synchronized core reset of the top reaches its reset pins through a
 buffer tree built by location (four levels of fan-out 8 or less, 325

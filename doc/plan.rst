@@ -1197,7 +1197,7 @@ sample fanout, the reorder buffer's input, the checksum spine and the
 scrubber's lane bus hold their last value while their valid is low, where
 they used to follow their inputs, and every reader of them is qualified by
 that valid. The gates are listed by unit below, with the flops of the routed netlist
-whose clock comes from a gate (run 33). Of the top's 4,773 flops, 4,396 are
+whose clock comes from a gate (run 37). Of the top's 4,773 flops, 4,396 are
 behind one of its 108 gates, against 4,348 of 4,770 behind 78 at release
 1.2.
 
@@ -1249,15 +1249,15 @@ Over the whole run, the top of release 1.2 draws 12.47 mW of its own against
 28). Its registers fell from 22.19 to 4.42 mW and its clock tree buffers from
 8.17 to 3.50 mW.
 
-Over the window, release 1.3 draws 126.88 mW for the top with its four
-lanes, against 152.40 mW at release 1.1 (16.7% less) and 138.28 mW at
-release 1.2, which meets the target of 129.5 mW (run 33). A lane draws 26.96
+Over the window, release 1.3 draws 126.22 mW for the top with its four
+lanes, against 152.40 mW at release 1.1 (17.2% less) and 138.28 mW at
+release 1.2, which meets the target of 129.5 mW (run 37). A lane draws 26.96
 mW against 28.99 mW: its port registers fell from 0.89 to 0.33 mW, its
 result port registers from 0.37 to 0.09 mW, its checksum and energy unit
 from 0.73 to 0.51 mW and its clock tree from 2.66 to 1.97 mW, 2.04 mW in
 all against the 1.55 mW that L1 to L3 were expected to give. The top's own
-cells draw 19.06 mW against 22.31 mW, of which the clock tree 4.79 against
-5.99 mW, 3.25 mW in all against the 2.2 mW expected of T1 to T6. The first
+cells draw 18.40 mW against 22.31 mW, of which the clock tree 4.25 against
+5.99 mW, 3.91 mW in all against the 2.2 mW expected of T1 to T6. The first
 layout of the lane gained 2.07 mW, and a hold margin raised for every end
 took 0.62 mW of it back, until the SRAM inputs got a padding pass of their
 own (run 32).

@@ -67,6 +67,14 @@ Run  Level           Commit    Stage reached       Slack   TNS    Hold    Overfl
                                and limits          +0.055         +0.086
 33   lane, top       b68e730   sign-off, PASS      +1.015  0      +0.040  0         0    unchanged            run33_signoff_13.rst
                                                    +0.055         +0.086
+34   lane, top       7a787e6   release, PASS       +1.015  0      +0.040  0         0    unchanged            run34_release_13.rst
+                                                   +0.743         +0.103
+35   lane, top       ac522f1   clean make          +1.015  0      +0.040  0         0    unchanged            run35_clean_signoff_13.rst
+                               signoff, top FAIL   +0.743         +0.103
+                               at rebuilt, record
+36   top             7a818c7,  DRC, extra rules    n/a     n/a    n/a     n/a       0    unchanged            run36_extra_drc.rst
+                     7a787e6
+37   top             670c4c6   sign-off, PASS      +0.743  0      +0.103  0         0    unchanged            run35_clean_signoff_13.rst
 ===  ==============  ========  ==================  ======  =====  ======  ========  ===  ===================  =====================
 
 Runs 11 and 12 were made from the working tree between commits c8368d9 and

@@ -83,7 +83,11 @@ Top reorder buffer                     3.501        3.226
 Top sequencer, map and voter           1.149        0.720
 =====================================  ===========  ===========
 
-The first attempt meets the target, 16.7% below release 1.1's 152.40 mW, so
+Layouts d to g were synthesized and laid out against the timing views of
+lane layout a, because the top's stages did not bring the lane's views up to
+date (run 33 gives the cause and the fix). Rebuilt against layout c's views,
+the released top draws 126.22 mW with the same lanes, 17.2% below release
+1.1's 152.40 mW (run 37). The first attempt meets the target either way, so
 no second attempt was needed. The lane's clock gates number 17 (997 of its
 1,224 flops behind them) and the top's 108 (4,396 of 4,773).
 
