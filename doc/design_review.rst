@@ -209,7 +209,7 @@ listed below.
 | PR-9   | The sequencer's schedule gate was said to    | medium   | No fault. The enable holds the               | pause and rollover runs        |
 |        | open on a pending restart, yet a branch for  |          | restart_pending flop itself, so the gate     | (ENABLE cleared and set        |
 |        | a pending restart in mid-slot was reported   |          | stays open until the slot end clears it. The | again), coverage 97.7% of      |
-|        | as no longer covered. ENABLE raised again in |          | branch no longer reached is a slot end with  | branches (run 33)              |
+|        | as no longer covered. ENABLE raised again in |          | branch no longer reached is a slot end with  | branches (run 37)              |
 |        | each cycle of a slot might be missed.        |          | no restart pending, where the old code wrote |                                |
 |        |                                              |          | 0 over 0.                                    |                                |
 +--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
@@ -222,13 +222,13 @@ listed below.
 +--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
 | PR-11  | The lane's gate enables come straight from   | medium   | Sign-off times the gate enables as clock     | sign-off slack, gating checks  |
 |        | wr_valid, slot_valid, cw_valid and inj_en,   |          | gating checks in every mode and corner, with | included, at both levels (runs |
-|        | and the reorder buffer's pop gate from       |          | the port budgets as given.                   | 32, 33)                        |
+|        | and the reorder buffer's pop gate from       |          | the port budgets as given.                   | 35, 37)                        |
 |        | fft_ready, so the port budgets, written for  |          |                                              |                                |
 |        | paths that end at registers, might not cover |          |                                              |                                |
 |        | a gate's enable.                             |          |                                              |                                |
 +--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
 | PR-12  | SRAM inputs are now launched from gated      | medium   | Found in layout. A bank write word missed    | sign-off hold at both levels   |
-|        | clocks, and the hold padding was sized for   |          | hold at the fast corner at sign-off by 0.020 | (runs 32, 33)                  |
+|        | clocks, and the hold padding was sized for   |          | hold at the fast corner at sign-off by 0.020 | (runs 32, 35)                  |
 |        | free-running ones.                           |          | ns. SRAM inputs now get a padding pass of    |                                |
 |        |                                              |          | their own to 0.30 ns at global route.        |                                |
 +--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
