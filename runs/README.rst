@@ -75,6 +75,8 @@ Run  Level           Commit    Stage reached       Slack   TNS    Hold    Overfl
 36   top             7a818c7,  DRC, extra rules    n/a     n/a    n/a     n/a       0    unchanged            run36_extra_drc.rst
                      7a787e6
 37   top             670c4c6   sign-off, PASS      +0.743  0      +0.103  0         0    unchanged            run35_clean_signoff_13.rst
+38   lane, top       ad0fe75   clean make          +1.015  0      +0.040  0         0    unchanged            run35_clean_signoff_13.rst
+                               signoff, PASS       +0.743         +0.103
 ===  ==============  ========  ==================  ======  =====  ======  ========  ===  ===================  =====================
 
 Runs 11 and 12 were made from the working tree between commits c8368d9 and

@@ -2,9 +2,9 @@
 .. run35_clean_signoff_13.rst    Clean rebuild and whole runs of release 1.3
 .. ---------------------------------------------------------------------------
 
-=====================================================
-Runs 35 and 37: clean rebuild of release 1.3
-=====================================================
+===================================================
+Runs 35, 37 and 38: clean rebuilds of release 1.3
+===================================================
 
 Run 35 is ``make signoff THREADS=8`` in a clean clone of commit ac522f1 with
 an empty build folder. It rebuilt both levels to GDS and their views, ran
@@ -81,3 +81,20 @@ The top's worst setup path now runs from the sequencer's slot register to
 lane 0's centre descriptor (+0.743 ns). The worst EM item lies on a Metal1
 rail at the east end of the spine beside the keep-out (3,114.30, 1,394.82
 um).
+
+Run 38: a second clean rebuild
+==============================
+
+Run 38 is ``make signoff THREADS=8`` in a fresh clone of commit ad0fe75
+(release 1.3 with the pin grid check in ``make signoff`` at that commit)
+with an empty build folder. Every step passed, in 69 minutes 29 seconds:
+both levels SIGNOFF PASS (lane 32 checks, top 33 with rebuilt and record),
+and every own check, with the figures of run 35. Its lane and top DEF files
+are identical to the working tree's.
+
+.. code-block:: text
+
+   SIGNOFF PASS pfb_lane: 32 passed; not applicable: frozen, levels
+   SIGNOFF PASS pfb_top: 33 passed; not applicable: frozen
+   check_pin_grid: PASS  every pin shape on the grid
+   make signoff: every step passed
