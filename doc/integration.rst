@@ -23,8 +23,8 @@ lane's port and SRAM input registers and more groups of the top, which
 brings the power of the top with its lanes over the workload's peak window
 from 138.28 mW to 126.22 mW, and lays out both levels again. Release 1.3 is
 commit 7a787e6, rebuilt from a clean checkout with every own check passing
-(run 35), signed off in whole runs (runs 35 and 37) and by release runs
-(run 34). Its figures below come from run 35 unless another run is named.
+(runs 35 and 38), signed off in whole runs (runs 37 and 38) and by release
+runs (run 34). Its figures below come from run 35 unless another run is named.
 
 1 Outline and keep-out
 ======================
