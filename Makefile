@@ -1279,3 +1279,44 @@ test-handoff:
 	grep 'lacks the header' $(BAD_REPORTS)/no_header.log
 	printf '%s\n' '# $(VIEW_HEADER)' 'VERSION 5.8 ;' 'END LIBRARY' > $(BAD_REPORTS)/header.lef
 	$(call check_header,$(BAD_REPORTS)/header.lef)
+
+# -----------------------------------------------------------------------------
+# Mutant proofs
+# -----------------------------------------------------------------------------
+# Miters of a unit against a changed copy, over every cycle, for changes that
+# no test at the ports can show. Each proof fails unless it closes. The test
+# target runs the same miters on changes that do show, or without an
+# assumption that a proof needs, and passes only when each of them fails.
+
+FORMAL_OUT     := build/formal
+FORMAL_COPIES  := $(FORMAL_OUT)/mutants
+FORMAL_CHANGES := commit_first_high read_done_unreset primary_gate_open slot_active_late \
+                  primary_gate_shut slot_active_off line_cut mac_cut
+FORMAL_PROOFS  := register_commit-proof commit_reset-proof read_done-proof pairing-proof \
+                  reorder-proof slot_cut-proof
+FORMAL_TESTS   := register_commit-slack_short commit_reset-ring_early commit_reset-clock_stopped \
+                  read_done-scan_bypass pairing-gate_shut reorder-words_swapped slot_cut-gate_off
+
+.PHONY: proof-mutants test-proof-mutants formal-copies
+
+formal-copies:
+	rm -rf $(FORMAL_COPIES)
+	for change in $(FORMAL_CHANGES); do python3 tests/formal/mutate.py $$change --out $(FORMAL_COPIES); done
+
+# One sby task, UNIT-TASK. Its log ends with DONE (PASS), DONE (FAIL) or
+# another status, which the targets below judge.
+$(FORMAL_OUT)/%.log: formal-copies FORCE
+	cd tests/formal && sby -f -d $(CURDIR)/$(FORMAL_OUT)/$* $(word 1,$(subst -, ,$*)).sby \
+	    $(word 2,$(subst -, ,$*)) > $(CURDIR)/$@.new 2>&1 || true
+	mv $@.new $@
+
+proof-mutants: $(addprefix $(FORMAL_OUT)/,$(addsuffix .log,$(FORMAL_PROOFS)))
+	for run in $(FORMAL_PROOFS); do \
+	    grep -q 'DONE (PASS, rc=0)' $(FORMAL_OUT)/$$run.log || { echo "proof-mutants: $$run did not close"; exit 1; }; \
+	    echo "proof-mutants: $$run closed"; done
+
+test-proof-mutants: $(addprefix $(FORMAL_OUT)/,$(addsuffix .log,$(FORMAL_TESTS)))
+	for run in $(FORMAL_TESTS); do \
+	    grep -q 'DONE (FAIL, rc=2)' $(FORMAL_OUT)/$$run.log || { echo "test-proof-mutants: $$run did not fail"; exit 1; }; \
+	    echo "test-proof-mutants: $$run failed"; done
+

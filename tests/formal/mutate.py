@@ -38,7 +38,9 @@ CHANGES = {
         [("assign active = line_read | (stage_valid != '0);",
           "assign active = 1'b0 | (stage_valid != '0);")]),
     # cuts for the slot control's miter: the delay line's SRAM and the MAC's
-    # multipliers become ports, so that the miter can share them
+    # multipliers become ports, so that the miter can share them, and each
+    # clock gate becomes the enable of the registers behind it (a leading *
+    # replaces every occurrence)
     "line_cut": (
         "rtl/lane/pfb_delay_line.sv", "pfb_delay_line",
         [("  output logic        uncorrectable\n);",
@@ -51,7 +53,11 @@ CHANGES = {
           "                      write_enable ? write_data_held : 30'd0,\n"
           "                      read_enable, read_enable ? read_address_held : 9'd0};\n"
           "  assign read_word = sram_read_word;\n"
-          "  assign write_port_word = '0;\n")]),
+          "  assign write_port_word = '0;\n"),
+         ("  input  logic        read_clk,\n",
+          "  input  logic        read_clk,\n  input  logic        read_gate,\n"),
+         ("  always_ff @(posedge write_clk) begin", "  always_ff @(posedge clk) if (write) begin"),
+         ("*  always_ff @(posedge read_clk) begin", "  always_ff @(posedge clk) if (read_gate) begin")]),
     "mac_cut": (
         "rtl/lane/pfb_mac_pipe.sv", "pfb_mac_pipe",
         [("  output logic        active\n);",
@@ -67,7 +73,11 @@ CHANGES = {
           "  assign cut_sample_i = sample_i;\n"
           "  assign cut_sample_q = sample_q;\n"
           "  assign cut_coefficient = coefficient;\n\n"
-          "  // Accumulate\n")]),
+          "  // Accumulate\n"),
+         ("  input  logic        pipe_clk,\n",
+          "  input  logic        pipe_clk,\n  input  logic        pipe_gate,\n"),
+         ("*  always_ff @(posedge pipe_clk) begin", "  always_ff @(posedge clk) if (pipe_gate) begin"),
+         ("  always_ff @(posedge result_clk) begin", "  always_ff @(posedge clk) if (finishing) begin")]),
     # real differences, for the checks that a proof can fail
     "primary_gate_shut": (
         "rtl/top/pfb_check_compare.sv", "pfb_check_compare",
@@ -98,7 +108,11 @@ def main():
                 sys.exit(f"mutate: {path}: no SRAM instance for {args.change}")
             text = text[:match.start() + 1] + new + text[match.end():]
             continue
-        if text.count(old) != 1:
+        if old.startswith("*"):
+            old = old[1:]
+            if old not in text:
+                sys.exit(f"mutate: {path}: text of {args.change} not found")
+        elif text.count(old) != 1:
             sys.exit(f"mutate: {path}: text of {args.change} found {text.count(old)} times")
         text = text.replace(old, new)
 
