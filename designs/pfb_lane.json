@@ -49,7 +49,8 @@
       "+test=resets_61",
       "+test=resets_62",
       "+test=random_71",
-      "+test=random_72"
+      "+test=random_72",
+      "+test=hold"
     ]
   },
   "spec": "doc/plan.rst",
