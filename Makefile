@@ -1279,3 +1279,74 @@ test-handoff:
 	grep 'lacks the header' $(BAD_REPORTS)/no_header.log
 	printf '%s\n' '# $(VIEW_HEADER)' 'VERSION 5.8 ;' 'END LIBRARY' > $(BAD_REPORTS)/header.lef
 	$(call check_header,$(BAD_REPORTS)/header.lef)
+
+# -----------------------------------------------------------------------------
+# Lane mutants that no port test can see
+# -----------------------------------------------------------------------------
+
+# Each proof compares the lane, or one of its units, with a copy that holds
+# one mutation, and fails when the proof does not close. The test targets
+# show the same proofs failing where a real difference exists.
+
+FORMAL_OUT     := build/formal
+FORMAL_SOURCES := tests/formal/make_lane_mutant.py tests/formal/lane_miter.sh tests/formal/lane_cells.v \
+                  tests/formal/lane_boxes.v tests/formal/lane_view.sv tests/formal/lane_check_unit.sv \
+                  designs/pfb_lane.json $(LANE_RTL)
+
+lane_miter = python3 tests/formal/make_lane_mutant.py $(1) $(FORMAL_OUT)/$(1) && \
+             tests/formal/lane_miter.sh $(FORMAL_OUT)/$(1) $(2) $@ $(3)
+lane_proof = (cd tests/formal && sby -f -d $(CURDIR)/$(FORMAL_OUT)/$(1)/$(2) $(3) $(2))
+
+.PHONY: formal-lane-mutants test-formal-lane-mutants formal-lane-units test-formal-lane-units \
+        shadow-lane-mutants
+
+# Whole lane
+$(FORMAL_OUT)/read_issued/miter.il: $(FORMAL_SOURCES)
+	$(call lane_miter,read_issued,pfb_lane)
+
+$(FORMAL_OUT)/check_active/miter.il: $(FORMAL_SOURCES)
+	$(call lane_miter,check_active,pfb_lane_view)
+
+$(FORMAL_OUT)/check_stopped/miter.il: $(FORMAL_SOURCES)
+	$(call lane_miter,check_stopped,pfb_lane_view)
+
+formal-lane-mutants: $(FORMAL_OUT)/read_issued/miter.il $(FORMAL_OUT)/check_active/miter.il
+	$(call lane_proof,lane,read_issued,lane_equiv.sby)
+	$(call lane_proof,lane,check_active,lane_equiv.sby)
+
+test-formal-lane-mutants: $(FORMAL_OUT)/read_issued/miter.il $(FORMAL_OUT)/check_stopped/miter.il
+	! $(call lane_proof,lane,check_stopped,lane_equiv.sby)
+	grep -q 'DONE (FAIL' $(FORMAL_OUT)/lane/check_stopped/logfile.txt
+	! $(call lane_proof,lane,free_release,lane_equiv.sby)
+	grep -q 'DONE (FAIL' $(FORMAL_OUT)/lane/free_release/logfile.txt
+
+# Units, with the lane's drive of their inputs as assumptions
+$(FORMAL_OUT)/read_issued/unit.il: $(FORMAL_SOURCES)
+	$(call lane_miter,read_issued,pfb_delay_line,-GMUTANT=1)
+
+$(FORMAL_OUT)/check_active/unit.il: $(FORMAL_SOURCES)
+	$(call lane_miter,check_active,pfb_check_unit)
+
+$(FORMAL_OUT)/check_stopped/unit.il: $(FORMAL_SOURCES)
+	$(call lane_miter,check_stopped,pfb_check_unit)
+
+formal-lane-units: $(FORMAL_OUT)/read_issued/unit.il $(FORMAL_OUT)/check_active/unit.il
+	$(call lane_proof,unit,read_issued,lane_unit.sby)
+	$(call lane_proof,unit,check_active,lane_unit.sby)
+
+test-formal-lane-units: $(FORMAL_OUT)/read_issued/unit.il $(FORMAL_OUT)/check_stopped/unit.il
+	! $(call lane_proof,unit,check_stopped,lane_unit.sby)
+	grep -q 'DONE (FAIL' $(FORMAL_OUT)/unit/check_stopped/logfile.txt
+	! $(call lane_proof,unit,free_read,lane_unit.sby)
+	grep -q 'DONE (FAIL' $(FORMAL_OUT)/unit/free_read/logfile.txt
+	! $(call lane_proof,unit,free_release,lane_unit.sby)
+	grep -q 'DONE (FAIL' $(FORMAL_OUT)/unit/free_release/logfile.txt
+
+# Simulation evidence, not a proof: the testbench's runs with each mutant
+# beside the design, every output compared in every cycle
+shadow-lane-mutants:
+	tests/formal/lane_shadow.sh pipe_gate $(FORMAL_OUT)/shadow/pipe_gate
+	tests/formal/lane_shadow.sh read_issued $(FORMAL_OUT)/shadow/read_issued
+	tests/formal/lane_shadow.sh product_valid $(FORMAL_OUT)/shadow/product_valid mask_checksums
+	tests/formal/lane_shadow.sh check_active $(FORMAL_OUT)/shadow/check_active mask_checksums
+	! tests/formal/lane_shadow.sh check_stopped $(FORMAL_OUT)/shadow/check_stopped

@@ -1,0 +1,58 @@
+#!/bin/sh
+# ---------------------------------------------------------------------------
+# lane_miter.sh    Builds the miter of the lane against a mutated copy
+# ---------------------------------------------------------------------------
+#
+# usage: lane_miter.sh MUTANT_DIR TOP OUT [GATE_PARAMETERS]
+#   MUTANT_DIR       copy written by make_lane_mutant.py
+#   TOP              pfb_lane (every output), pfb_lane_view (chk_data masked),
+#                    or a unit of the lane
+#   OUT              RTLIL file of the miter
+#   GATE_PARAMETERS  parameters of the mutated top, such as -GMUTANT=1
+#
+# Both copies are flattened, their RTL assertions dropped and their SRAMs
+# turned into ports, so the miter feeds both the same SRAM words and compares
+# every SRAM pin along with the lane's outputs.
+
+set -e
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../.." && pwd)
+mutant=$1
+top=$2
+out=$3
+gate_parameters=$4
+
+gold=$(python3 -c "import json; print(' '.join('$root/' + f for f in json.load(open('$root/designs/pfb_lane.json'))['files']))")
+gate=$(cat "$mutant/files.txt" | tr '\n' ' ')
+slang="--ignore-assertions --ignore-timing --timescale 1ns/1ps -I$root/rtl/common -I$root/rtl/lane"
+
+yosys -q -l "$out.log" -p "
+read_verilog -sv $here/lane_cells.v $here/lane_boxes.v
+read_slang --top $top $slang $gold $here/lane_view.sv $here/lane_check_unit.sv
+hierarchy -top $top
+proc
+flatten
+chformal -remove
+opt_clean
+rename $top gold
+design -stash gold
+
+read_verilog -sv $here/lane_cells.v $here/lane_boxes.v
+read_slang --top $top $gate_parameters $slang $gate $here/lane_view.sv $here/lane_check_unit.sv
+hierarchy -top $top
+proc
+flatten
+chformal -remove
+opt_clean
+rename $top gate
+design -stash gate
+
+read_verilog -sv $here/lane_cells.v $here/lane_boxes.v
+design -copy-from gold -as gold gold
+design -copy-from gate -as gate gate
+expose -evert gold/t:RM_IHPSG13_* gate/t:RM_IHPSG13_*
+miter -equiv -flatten -make_assert gold gate miter
+hierarchy -top miter
+stat
+write_rtlil $out
+"
