@@ -1294,11 +1294,11 @@ FORMAL_SOURCES := tests/formal/make_lane_mutant.py tests/formal/lane_miter.sh te
                   designs/pfb_lane.json $(LANE_RTL)
 
 lane_miter = python3 tests/formal/make_lane_mutant.py $(1) $(FORMAL_OUT)/$(1) && \
-             tests/formal/lane_miter.sh $(FORMAL_OUT)/$(1) $(2) $@ $(3)
+             tests/formal/lane_miter.sh $(FORMAL_OUT)/$(1) $(2) $@ $(3) $(4)
 lane_proof = (cd tests/formal && sby -f -d $(CURDIR)/$(FORMAL_OUT)/$(1)/$(2) $(3) $(2))
 
 .PHONY: formal-lane-mutants test-formal-lane-mutants formal-lane-units test-formal-lane-units \
-        shadow-lane-mutants
+        formal-lane-open shadow-lane-mutants
 
 # Whole lane
 $(FORMAL_OUT)/read_issued/miter.il: $(FORMAL_SOURCES)
@@ -1312,13 +1312,14 @@ $(FORMAL_OUT)/check_stopped/miter.il: $(FORMAL_SOURCES)
 
 formal-lane-mutants: $(FORMAL_OUT)/read_issued/miter.il $(FORMAL_OUT)/check_active/miter.il
 	$(call lane_proof,lane,read_issued,lane_equiv.sby)
+	$(call lane_proof,lane,read_issued_any_release,lane_equiv.sby)
 	$(call lane_proof,lane,check_active,lane_equiv.sby)
 
-test-formal-lane-mutants: $(FORMAL_OUT)/read_issued/miter.il $(FORMAL_OUT)/check_stopped/miter.il
-	! $(call lane_proof,lane,check_stopped,lane_equiv.sby)
-	grep -q 'DONE (FAIL' $(FORMAL_OUT)/lane/check_stopped/logfile.txt
-	! $(call lane_proof,lane,free_release,lane_equiv.sby)
-	grep -q 'DONE (FAIL' $(FORMAL_OUT)/lane/free_release/logfile.txt
+# In scan mode the pin reset reaches the flops directly, and read_issued
+# shows when that reset falls and rises between two edges.
+test-formal-lane-mutants: $(FORMAL_OUT)/read_issued/miter.il
+	! $(call lane_proof,lane,read_issued_scan,lane_equiv.sby)
+	grep -q 'DONE (FAIL' $(FORMAL_OUT)/lane/read_issued_scan/logfile.txt
 
 # Units, with the lane's drive of their inputs as assumptions
 $(FORMAL_OUT)/read_issued/unit.il: $(FORMAL_SOURCES)
@@ -1341,6 +1342,22 @@ test-formal-lane-units: $(FORMAL_OUT)/read_issued/unit.il $(FORMAL_OUT)/check_st
 	grep -q 'DONE (FAIL' $(FORMAL_OUT)/unit/free_read/logfile.txt
 	! $(call lane_proof,unit,free_release,lane_unit.sby)
 	grep -q 'DONE (FAIL' $(FORMAL_OUT)/unit/free_release/logfile.txt
+
+# Not closed yet: every register asserted equal, and the registers that the
+# mutation may leave different only while the lane reads them. Each proof
+# stops after an hour and then fails.
+$(FORMAL_OUT)/%/lane_helped_proof.sv: $(FORMAL_OUT)/%/registers.il tests/formal/make_lane_helpers.py
+	python3 tests/formal/make_lane_helpers.py $< $* $@
+
+$(FORMAL_OUT)/product_valid/registers.il: $(FORMAL_SOURCES)
+	$(call lane_miter,product_valid,pfb_lane_view,"",registers)
+
+$(FORMAL_OUT)/pipe_gate/registers.il: $(FORMAL_SOURCES)
+	$(call lane_miter,pipe_gate,pfb_lane,"",registers)
+
+formal-lane-open: $(FORMAL_OUT)/product_valid/lane_helped_proof.sv $(FORMAL_OUT)/pipe_gate/lane_helped_proof.sv
+	$(call lane_proof,helped,product_valid,lane_helped.sby)
+	$(call lane_proof,helped,pipe_gate,lane_helped.sby)
 
 # Simulation evidence, not a proof: the testbench's runs with each mutant
 # beside the design, every output compared in every cycle

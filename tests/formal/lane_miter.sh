@@ -3,12 +3,15 @@
 # lane_miter.sh    Builds the miter of the lane against a mutated copy
 # ---------------------------------------------------------------------------
 #
-# usage: lane_miter.sh MUTANT_DIR TOP OUT [GATE_PARAMETERS]
+# usage: lane_miter.sh MUTANT_DIR TOP OUT [GATE_PARAMETERS [registers]]
 #   MUTANT_DIR       copy written by make_lane_mutant.py
 #   TOP              pfb_lane (every output), pfb_lane_view (chk_data masked),
 #                    or a unit of the lane
 #   OUT              RTLIL file of the miter
 #   GATE_PARAMETERS  parameters of the mutated top, such as -GMUTANT=1
+#   registers        also expose every register and latch of both copies,
+#                    and give the miter gold_ and gate_ outputs in place of
+#                    its assertion, for make_lane_helpers.py
 #
 # Both copies are flattened, their RTL assertions dropped and their SRAMs
 # turned into ports, so the miter feeds both the same SRAM words and compares
@@ -21,6 +24,12 @@ mutant=$1
 top=$2
 out=$3
 gate_parameters=$4
+expose=
+compare=-make_assert
+if [ "$5" = registers ]; then
+  expose="expose -dff $top"
+  compare=-make_outputs
+fi
 
 gold=$(python3 -c "import json; print(' '.join('$root/' + f for f in json.load(open('$root/designs/pfb_lane.json'))['files']))")
 gate=$(cat "$mutant/files.txt" | tr '\n' ' ')
@@ -34,6 +43,7 @@ proc
 flatten
 chformal -remove
 opt_clean
+$expose
 rename $top gold
 design -stash gold
 
@@ -44,6 +54,7 @@ proc
 flatten
 chformal -remove
 opt_clean
+$expose
 rename $top gate
 design -stash gate
 
@@ -51,7 +62,7 @@ read_verilog -sv $here/lane_cells.v $here/lane_boxes.v
 design -copy-from gold -as gold gold
 design -copy-from gate -as gate gate
 expose -evert gold/t:RM_IHPSG13_* gate/t:RM_IHPSG13_*
-miter -equiv -flatten -make_assert gold gate miter
+miter -equiv -flatten $compare gold gate miter
 hierarchy -top miter
 stat
 write_rtlil $out

@@ -74,13 +74,15 @@ module lane_proof (
   // that the clock gates' latches open on the common start state.
   always @* begin
     assume (started || !clk);
-    assume (!scan_mode);
     assume (!scan_en);
+`ifndef SCAN_MODE
+    assume (!scan_mode);
+`endif
   end
 
   // rst_n starts low and rises only in the high phase that follows a rising
   // edge at which it was still low, as the top's synchronizer releases it.
-`ifndef FREE_RELEASE
+`ifndef ANY_RELEASE
   always @* begin
     if (rst_n && !reset_was)
       assume (clk && clock_was && !clock_before);
