@@ -19,33 +19,50 @@ from pathlib import Path
 
 PIPE = "g_pipe[0]."
 
-# Pipe 0 registers that an extra pipe clock may load, and the gold signal
-# (or expression) under which the lane reads them
+# Pipe 0 registers that an extra pipe clock may load, and the condition
+# under which the lane reads them. {p:NAME} is a gold signal of pipe 0,
+# {t:NAME} one of the lane.
 PIPE_DATA = {
-    PIPE + "u_line.captured": "{p}u_line.read_captured",
-    PIPE + "u_line.sample": "{p}u_slot.stage_valid[3]",
-    PIPE + "u_mac.coefficient_high": "{p}u_slot.stage_valid[3]",
-    PIPE + "u_mac.product_i": "{p}u_mac.product_valid",
-    PIPE + "u_mac.product_q": "{p}u_mac.product_valid",
-    PIPE + "u_mac.product_first": "{p}u_mac.product_valid",
-    PIPE + "u_mac.product_last": "{p}u_mac.product_valid",
-    PIPE + "u_mac.accumulator_i": "{p}u_mac.product_valid && !{p}u_mac.product_first",
-    PIPE + "u_mac.accumulator_q": "{p}u_mac.product_valid && !{p}u_mac.product_first",
+    PIPE + "u_line.captured": "{p:u_slot.stage_valid}[2]",
+    PIPE + "u_line.sample": "{p:u_slot.stage_valid}[3]",
+    PIPE + "u_mac.coefficient_high": "{p:u_slot.stage_valid}[3]",
+    PIPE + "u_mac.product_i": "{p:u_mac.product_valid}",
+    PIPE + "u_mac.product_q": "{p:u_mac.product_valid}",
+    PIPE + "u_mac.product_first": "{p:u_mac.product_valid}",
+    PIPE + "u_mac.product_last": "{p:u_mac.product_valid}",
+    PIPE + "u_mac.accumulator_i": "{p:u_mac.product_valid} && !{p:u_mac.product_first}",
+    PIPE + "u_mac.accumulator_q": "{p:u_mac.product_valid} && !{p:u_mac.product_first}",
 }
+
+# The read tracker of the delay line moves with the slot control's stages,
+# and the taps of a slot follow each other through the stages: a tap other
+# than 0 in a stage has the tap before it one stage further on
+PIPE_ORDER = [
+    "{p:u_line.read_issued} == {p:u_slot.stage_valid}[0]",
+    "{p:u_line.read_done} == {p:u_slot.stage_valid}[1]",
+    "{p:u_line.read_captured} == {p:u_slot.stage_valid}[2]",
+    "!({p:u_slot.busy} && {p:u_slot.next_tap} != 3'd0) || {p:u_slot.stage_valid}[0]",
+    "!({p:u_slot.stage_valid}[0] && {p:u_slot.stage_tap}[2:0] != 3'd0) || {p:u_slot.stage_valid}[1]",
+    "!({p:u_slot.stage_valid}[1] && {p:u_slot.stage_tap}[5:3] != 3'd0) || {p:u_slot.stage_valid}[2]",
+    "!({p:u_slot.stage_valid}[2] && {p:u_slot.stage_tap}[8:6] != 3'd0) || {p:u_slot.stage_valid}[3]",
+    "!({p:u_slot.stage_valid}[3] && {p:u_slot.stage_tap}[11:9] != 3'd0) || {p:u_mac.product_valid}",
+]
 
 RULES = {
     "pipe_gate": {
         "read": PIPE_DATA,
         "free": [PIPE + "u_gate.u_cell.open"],
+        "order": PIPE_ORDER,
     },
     "product_valid": {
         "read": {
             **PIPE_DATA,
-            PIPE + "u_mac.product_valid": "{t}u_reset.retimed",
-            PIPE + "u_mac.result": "{p}u_mac.result_valid || {t}res_valid[0]",
+            PIPE + "u_mac.product_valid": "{t:u_reset.retimed}",
+            PIPE + "u_mac.result": "{p:u_mac.result_valid} || {t:res_valid}[0]",
             "u_check.chk_data": None,
         },
         "free": [PIPE + "u_gate.u_cell.open", PIPE + "u_mac.u_result_gate.u_cell.open"],
+        "order": PIPE_ORDER,
     },
 }
 
@@ -102,22 +119,19 @@ def main():
             wires[name] = f"w{len(wires)}"
         return wires[name]
 
-    def gold(signal):
-        return signal.format(p=f"gold_{prefix}{PIPE}", t=f"gold_{prefix}")
+    def gold(text):
+        def replace(match):
+            scope = PIPE if match.group(1) == "p" else ""
+            name = f"gold_{prefix}{scope}{match.group(2)}"
+            if name not in names:
+                sys.exit(f"make_lane_helpers: {name} is not a port of {miter}")
+            return wire(name)
+        return re.sub(r"\{(p|t):([^}]+)\}", replace, text)
 
-    # every named gold signal in a condition must be a miter port
     conditions = {}
     for register, condition in rules["read"].items():
-        if condition is None:
-            conditions[prefix + register] = None
-            continue
-        text = gold(condition)
-        for signal in re.findall(r"gold_[\w.\[\]]+", text):
-            base = re.sub(r"\[\d+\]$", "", signal)
-            if base not in names:
-                sys.exit(f"make_lane_helpers: {base} is not a port of {miter}")
-            text = text.replace(signal, f"{wire(base)}{signal[len(base):]}")
-        conditions[prefix + register] = text
+        conditions[prefix + register] = None if condition is None else gold(condition)
+    order = [gold(rule) for rule in rules["order"]]
     free = {prefix + name for name in rules["free"]}
     for register in list(conditions) + sorted(free):
         if "gold_" + register not in names:
@@ -143,6 +157,8 @@ def main():
     lines.append("  miter u_miter (\n" + ",\n".join(connections) + "\n  );")
     lines.append(ASSUMPTIONS)
     lines.append("  always @* begin")
+    for rule in order:
+        lines.append(f"    assert ({rule});")
     for name in compared:
         if name in free:
             continue
@@ -158,7 +174,7 @@ def main():
     header = ["// generated by tests/formal/make_lane_helpers.py, do not edit", ""]
     out.write_text("\n".join(header + lines) + "\n")
     print(f"make_lane_helpers: {len(compared)} signals, {len(conditions)} read-only, "
-          f"{len(free)} free, written to {out}")
+          f"{len(free)} free, {len(order)} order rules, written to {out}")
 
 
 if __name__ == "__main__":
