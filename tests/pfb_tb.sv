@@ -2508,10 +2508,59 @@ module pfb_tb;
     wait_started(frames_started + 3, 5, "frames with an empty mask");
     reg_expect(REG_INJ_CTRL, 32'h1, 32'h1, "INJ_CTRL.ENABLE with an empty mask");
     reg_write(REG_INJ_CTRL, 32'd0);
+    arbitration_every_tag();
 
     stop_samples();
     drain("mismatch");
     reg_expect(REG_FRAME_COUNT, 32'hFFFF_FFFF, frames_since_reset, "FRAME_COUNT after mismatch");
+  endtask
+
+  // =========================================================================
+  // Run: mismatch, arbitration over every frame tag
+  // =========================================================================
+
+  // Lane 3 is the primary lane of branch 11 and its pipe 0 reports last in a
+  // slot, so the primary's checksum is the one that completes each ballot.
+  // Twelve frames of votes give every frame tag modulo 8 at least once.
+  // Kendal-PFB plan, sections 4.5 and 5.3.
+  task automatic arbitration_every_tag();
+    logic [31:0] data;
+    bit seen;
+    bit reached;
+    int frames_taken;
+
+    phase("persistent fault on the primary of branch 11 below VOTE_LIMIT: only lane 3 loses votes");
+    reg_write(REG_VOTE_LIMIT, 32'd255);
+    reg_write(REG_COMMAND, COMMAND_CLEAR_COUNTS);
+    corrupt_allowed = 1'b1;
+    corrupt_branch = 11;
+    corrupt_mask = 32'h0000_0100;
+    corrupt_words = 0;
+    corrupt_frames = 0;
+    alarm_allowed[ALARM_MISMATCH] = 1'b1;
+    set_injection(3, TARGET_BEFORE_CHECKSUM, 1'b0, 11, corrupt_mask);
+    wait_alarm(ALARM_MISMATCH, 128 * 6, seen);
+    check(seen, "persistent fault on the primary of branch 11 raised no alarm_mismatch");
+    wait_started(frames_started + 12, 14, "frames of arbitration on branch 11");
+    reg_read(REG_FAULT_COUNT, data);
+    note($sformatf("FAULT_COUNT %08h after twelve frames of arbitration", data));
+    check(lane_faults(data, 0) == 0 && lane_faults(data, 1) == 0 && lane_faults(data, 2) == 0,
+          $sformatf("vote over every frame tag: FAULT_COUNT %08h charges a lane other than 3 over twelve frames", data));
+    check(lane_faults(data, 3) >= 8,
+          $sformatf("vote over every frame tag: FAULT_COUNT %08h, lane 3 lost %0d votes in twelve frames of arbitration",
+                    data, lane_faults(data, 3)));
+    reg_expect(REG_STATUS, 32'h1F, 32'h10, "STATUS during arbitration below VOTE_LIMIT");
+
+    // Clean frames release the map
+    reg_write(REG_INJ_CTRL, 32'd0);
+    wait_started(frames_started + 2, 4, "frames after the arbitration");
+    corrupt_allowed = 1'b0;
+    wait_status_bit(STATUS_FROZEN, 1'b0, 8, reached, frames_taken);
+    check(reached, "map still frozen after the fault on branch 11 ended");
+    reg_write(REG_COMMAND, COMMAND_CLEAR_COUNTS);
+    reg_write(REG_VOTE_LIMIT, 32'd4);
+    clear_alarms();
+    alarm_allowed = '0;
   endtask
 
   // =========================================================================
@@ -2785,6 +2834,39 @@ module pfb_tb;
     reg_expect(REG_STATUS, 32'hF, 32'h0, {what, ": LANE_OUT"});
   endtask
 
+  // =========================================================================
+  // Run: energy, one window of 128 frames
+  // =========================================================================
+
+  // Full-scale noise over the longest window takes every lane's input sum
+  // above 2^32, so the whole width of the input energy reaches the judge.
+  // Kendal-PFB plan, section 5.4, and Kendal-PFB interface, section 6.2
+  // (ENERGY_STATUS).
+  task automatic energy_long_window();
+    localparam int WINDOW_CODE = 7;
+    localparam int DELAY = 4;
+    longint input_energy;
+
+    phase("full-scale noise, one window of 128 frames");
+    step_frame = 0;
+    noise_shift = 0;
+    energy_windows(WINDOW_CODE, 1, "one window of 128 frames");
+    for (int lane = 0; lane < lane_count; lane++) begin
+      input_energy = 0;
+      for (int f = 0; f < (1 << WINDOW_CODE); f++)
+        for (int branch = lane; branch < BRANCHES; branch += lane_count)
+          input_energy += sample_energy(BRANCHES * (FIRST_FRAME + f - DELAY) + branch);
+      note($sformatf("lane %0d input energy %0d over the window", lane, input_energy));
+      check(input_energy >= (64'sd1 <<< 32) && input_energy < (64'sd1 <<< 36),
+            $sformatf("one window of 128 frames: lane %0d input energy %0d outside 2^32 to 2^36",
+                      lane, input_energy));
+    end
+    stop_samples();
+    drain("one window of 128 frames");
+    clear_alarms();
+    step_frame = 15;
+  endtask
+
   task automatic run_energy();
     logic [31:0] data;
     bit seen;
@@ -2796,6 +2878,7 @@ module pfb_tb;
     step_frame = 15;
     gap_percent = 0;
     ready_mode = READY_ON;
+    energy_long_window();
 
     phase("6 dB step, windows of four frames");
     energy_windows(2, 6, "windows of four frames");
