@@ -1279,3 +1279,59 @@ test-handoff:
 	grep 'lacks the header' $(BAD_REPORTS)/no_header.log
 	printf '%s\n' '# $(VIEW_HEADER)' 'VERSION 5.8 ;' 'END LIBRARY' > $(BAD_REPORTS)/header.lef
 	$(call check_header,$(BAD_REPORTS)/header.lef)
+
+# -----------------------------------------------------------------------------
+# Proofs and bound checks of changed units
+# -----------------------------------------------------------------------------
+# tests/formal/mutate.py writes a copy of the RTL with one stated change. Each
+# proof target fails unless the solver closes its proof, and each test target
+# shows the proof failing on a copy with a real difference. The bound checks
+# run every top testbench run with checkers bound into the design.
+
+FORMAL_OUT := build/formal
+FORMAL_SBY  = cd tests/formal && sby -f -d ../../$(FORMAL_OUT)/$(1) $(2)
+
+.PHONY: formal-fanout-valid test-formal-fanout-valid formal-energy-taint test-formal-energy-taint \
+        formal-energy-taint-miter bound-checks test-bound-checks
+
+formal-fanout-valid:
+	python3 tests/formal/mutate.py fanout_lane0_valid $(FORMAL_OUT)/fanout_valid
+	$(call FORMAL_SBY,fanout_valid_prove,fanout_valid.sby prove)
+	grep -q 'DONE (PASS' $(FORMAL_OUT)/fanout_valid_prove/logfile.txt
+
+test-formal-fanout-valid:
+	python3 tests/formal/mutate.py fanout_abort_falling $(FORMAL_OUT)/fanout_test
+	! ( $(call FORMAL_SBY,fanout_valid_test,fanout_valid.sby test) )
+	grep -q 'DONE (FAIL' $(FORMAL_OUT)/fanout_valid_test/logfile.txt
+
+formal-energy-taint:
+	python3 tests/formal/mutate.py energy_taint_probe $(FORMAL_OUT)/energy_probe
+	$(call FORMAL_SBY,energy_property_prove,energy_taint_property.sby prove)
+	grep -q 'DONE (PASS' $(FORMAL_OUT)/energy_property_prove/logfile.txt
+
+test-formal-energy-taint:
+	python3 tests/formal/mutate.py energy_taint_probe,energy_snapshot_untainted $(FORMAL_OUT)/energy_probe_test
+	! ( $(call FORMAL_SBY,energy_property_test,energy_taint_property.sby test) )
+	grep -q 'DONE (FAIL' $(FORMAL_OUT)/energy_property_test/logfile.txt
+
+formal-energy-taint-miter:
+	python3 tests/formal/mutate.py energy_output_taint $(FORMAL_OUT)/energy_taint
+	$(call FORMAL_SBY,energy_taint_prove,energy_taint.sby)
+	grep -q 'DONE (PASS' $(FORMAL_OUT)/energy_taint_prove/logfile.txt
+
+BOUND_CHECKS := $(abspath tests/formal/delay_line_reads.sv tests/formal/energy_taint_check.sv)
+
+$(FORMAL_OUT)/bound_copy/rtl: FORCE
+	rm -rf $(FORMAL_OUT)/bound_copy
+	mkdir -p $(FORMAL_OUT)/bound_copy
+	cp -r rtl $(FORMAL_OUT)/bound_copy/
+
+bound-checks: $(FORMAL_OUT)/bound_copy/rtl
+	EXTRA="$(BOUND_CHECKS)" tests/formal/simulate_copy.sh $(FORMAL_OUT)/bound_copy $(FORMAL_OUT)/bound \
+	    | tee $(FORMAL_OUT)/bound.txt
+	! grep -v ' pass $$' $(FORMAL_OUT)/bound.txt
+
+test-bound-checks: $(FORMAL_OUT)/bound_copy/rtl
+	EXTRA="$(BOUND_CHECKS)" DEFINES=+define+DELAY_LINE_READS_FORGET tests/formal/simulate_copy.sh \
+	    $(FORMAL_OUT)/bound_copy $(FORMAL_OUT)/bound_test "+test=workload" | tee $(FORMAL_OUT)/bound_test.txt
+	grep -q 'FAIL .*address 0 read before it was written' $(FORMAL_OUT)/bound_test.txt

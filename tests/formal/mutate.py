@@ -2,10 +2,10 @@
 # -----------------------------------------------------------------------------
 # mutate.py    Copy the RTL with one stated change applied
 # -----------------------------------------------------------------------------
-"""Usage: mutate.py CHANGE OUTDIR
+"""Usage: mutate.py CHANGE[,CHANGE...] OUTDIR
 
-Copies rtl/ to OUTDIR/rtl and applies CHANGE, one text replacement that
-must match exactly once. The copy is for simulation and proofs only.
+Copies rtl/ to OUTDIR/rtl and applies each CHANGE, one text replacement
+that must match exactly once. The copy is for simulation and proofs only.
 """
 
 import shutil
@@ -33,6 +33,24 @@ CHANGES = {
         "  logic        lane0_delay2_valid_q;\n  wire         lane0_delay2_valid = 1'b1;\n",
         "lane0_delay2_valid stuck at 1",
     ),
+    "energy_taint_probe": (
+        "rtl/top/pfb_energy_check.sv",
+        "  output logic         energy_judged\n);\n",
+        "  output logic         energy_judged,\n  output logic         judge_start_tainted\n);\n",
+        "observation port, a judgement starting while output_taint is set",
+    ),
+    "energy_snapshot_untainted": (
+        "rtl/top/pfb_energy_check.sv",
+        "          snapshot_taint[slot] <= input_taint | map_change;\n",
+        "          snapshot_taint[slot] <= 1'b0;\n",
+        "closing input windows never tainted, a real difference for the proof's own test",
+    ),
+    "fanout_abort_falling": (
+        "rtl/top/pfb_sample_fanout.sv",
+        "      abort_local <= falling & (position[5:0] != 6'd0);\n",
+        "      abort_local <= (position[5:0] != 6'd0);\n",
+        "falling stuck at 1 in the abort, a real difference for the proof's own test",
+    ),
     "scrubber_ready_run": (
         "rtl/top/pfb_scrubber.sv",
         "    if (!ready[0]) begin\n      ready_run = 3'd0;\n",
@@ -42,17 +60,8 @@ CHANGES = {
 }
 
 
-def main():
-    if len(sys.argv) != 3 or sys.argv[1] not in CHANGES:
-        sys.exit("usage: mutate.py {%s} OUTDIR" % ",".join(CHANGES))
-    name, outdir = sys.argv[1], Path(sys.argv[2])
+def apply(root, name, text):
     path, old, new, what = CHANGES[name]
-    root = Path(__file__).resolve().parents[2]
-    if outdir.exists():
-        shutil.rmtree(outdir)
-    shutil.copytree(root / "rtl", outdir / "rtl")
-    target = outdir / path
-    text = target.read_text()
     if text.count(old) != 1:
         sys.exit("%s: the text to change occurs %d times in %s" % (name, text.count(old), path))
     if name == "fanout_lane0_valid":
@@ -62,8 +71,27 @@ def main():
             sys.exit("%s: the register assignment occurs %d times" % (name, text.count(extra_old)))
         text = text.replace(extra_old, "      lane0_delay2_valid_q <= lane0_delay1_valid;\n")
         text = text.replace("      lane0_delay2_valid <= 1'b0;\n", "      lane0_delay2_valid_q <= 1'b0;\n")
-    target.write_text(text.replace(old, new))
+    if name == "energy_taint_probe":
+        # the probe reads the judge start condition, behaviour is unchanged
+        text = text.replace("\nendmodule", "\n  assign judge_start_tainted = (judge_state == JUDGE_IDLE) & report_last\n"
+                            "    & snapshot_valid[output_window[0]] & !snapshot_taint[output_window[0]]\n"
+                            "    & (snapshot_window[output_window[0]] == output_window) & output_taint;\n\nendmodule")
     print("%s: %s in %s" % (name, what, path))
+    return text.replace(old, new)
+
+
+def main():
+    names = sys.argv[1].split(",") if len(sys.argv) == 3 else []
+    if not names or any(name not in CHANGES for name in names):
+        sys.exit("usage: mutate.py {%s}[,...] OUTDIR" % ",".join(CHANGES))
+    outdir = Path(sys.argv[2])
+    root = Path(__file__).resolve().parents[2]
+    if outdir.exists():
+        shutil.rmtree(outdir)
+    shutil.copytree(root / "rtl", outdir / "rtl")
+    for name in names:
+        target = outdir / CHANGES[name][0]
+        target.write_text(apply(root, name, target.read_text()))
 
 
 if __name__ == "__main__":
