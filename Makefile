@@ -1291,10 +1291,27 @@ test-handoff:
 FORMAL_OUT := build/formal
 FORMAL_SBY  = cd tests/formal && sby -f -d ../../$(FORMAL_OUT)/$(1) $(2)
 
-.PHONY: formal-fanout-valid test-formal-fanout-valid formal-energy-taint test-formal-energy-taint \
+.PHONY: check-fanout-cone test-check-fanout-cone formal-fanout-valid test-formal-fanout-valid formal-energy-taint test-formal-energy-taint \
         formal-energy-taint-miter bound-checks test-bound-checks
 
-formal-fanout-valid:
+# The changed register reaches only these outputs, so the miter leaves the
+# others, such as the energy report words, to this structural check.
+FANOUT_CONE = yosys -p 'script tests/formal/fanout_cone.ys' | grep '^pfb_sample_fanout/' | sort
+
+check-fanout-cone:
+	@mkdir -p $(FORMAL_OUT)
+	$(FANOUT_CONE) > $(FORMAL_OUT)/fanout_cone.txt
+	cat $(FORMAL_OUT)/fanout_cone.txt
+	printf '%s\n' pfb_sample_fanout/wr_addr pfb_sample_fanout/wr_data pfb_sample_fanout/wr_valid | cmp - $(FORMAL_OUT)/fanout_cone.txt
+
+test-check-fanout-cone:
+	@mkdir -p $(FORMAL_OUT)
+	sed 's/w:lane0_delay2_valid/w:stage0_valid/' tests/formal/fanout_cone.ys > $(FORMAL_OUT)/fanout_cone_stage0.ys
+	yosys -p 'script $(FORMAL_OUT)/fanout_cone_stage0.ys' | grep '^pfb_sample_fanout/' | sort \
+	    > $(FORMAL_OUT)/fanout_cone_stage0.txt
+	grep -q 'pfb_sample_fanout/group_count' $(FORMAL_OUT)/fanout_cone_stage0.txt
+
+formal-fanout-valid: check-fanout-cone
 	python3 tests/formal/mutate.py fanout_lane0_valid $(FORMAL_OUT)/fanout_valid
 	$(call FORMAL_SBY,fanout_valid_prove,fanout_valid.sby prove)
 	grep -q 'DONE (PASS' $(FORMAL_OUT)/fanout_valid_prove/logfile.txt

@@ -122,8 +122,8 @@ module fanout_valid_miter;
   // =========================================================================
   // Outputs after the first reset. Every write of the design reaches its
   // lane unchanged. An extra write of lane 0 repeats the last write since
-  // the reset, or before it goes to address 0. The energy report is
-  // compared under its valid, as the energy check reads it only then.
+  // the reset, or before it goes to address 0. The energy report words lie
+  // outside the changed register's fan-out, which fanout_cone.ys checks.
   // =========================================================================
 
   integer lane;
@@ -151,8 +151,6 @@ module fanout_valid_miter;
       assert (run_abort_design == run_abort_changed);
       assert (abort_frame_design == abort_frame_changed);
       assert (energy_valid_design == energy_valid_changed);
-      assert (!energy_valid_design || energy_branch_design == energy_branch_changed);
-      assert (!energy_valid_design || energy_value_design == energy_value_changed);
       assert (overrun_design == overrun_changed);
     end
   end
