@@ -2291,7 +2291,7 @@ module pfb_tb;
     int rise;
     string what;
     what = $sformatf("ROW_CTRL write for edge %0d of a frame, %s row %0d of lane 0", offset,
-                     fault ? "a fault in" : "clearing", row);
+                     pick(fault, "a fault in", "clearing"), row);
     reg_write(REG_CTRL, CTRL_RUN);
     reg_write(REG_CTRL, CTRL_ENABLE | CTRL_CHECK_EN);
     reg_write(REG_ROW_MASK_LO, fault ? 32'h1 << mask_bit : 32'd0);
