@@ -1291,7 +1291,7 @@ test-handoff:
 FORMAL_OUT := build/formal
 FORMAL_SBY  = cd tests/formal && sby -f -d ../../$(FORMAL_OUT)/$(1) $(2)
 
-.PHONY: check-fanout-cone test-check-fanout-cone formal-fanout-valid test-formal-fanout-valid formal-energy-taint test-formal-energy-taint \
+.PHONY: check-fanout-cone test-check-fanout-cone formal-fanout-valid test-formal-fanout-valid formal-energy-taint formal-energy-taint-windows test-formal-energy-taint \
         formal-energy-taint-miter bound-checks test-bound-checks
 
 # The changed register reaches only these outputs, so the miter leaves the
@@ -1325,6 +1325,16 @@ formal-energy-taint:
 	python3 tests/formal/mutate.py energy_taint_probe $(FORMAL_OUT)/energy_probe
 	$(call FORMAL_SBY,energy_property_prove,energy_taint_property.sby prove)
 	grep -q 'DONE (PASS' $(FORMAL_OUT)/energy_property_prove/logfile.txt
+
+# The same property with the window fixed at each of its eight values
+ENERGY_WINDOWS := 0 1 2 3 4 5 6 7
+
+formal-energy-taint-windows:
+	python3 tests/formal/mutate.py energy_taint_probe $(FORMAL_OUT)/energy_probe
+	for window in $(ENERGY_WINDOWS); do \
+	    ( $(call FORMAL_SBY,energy_window$$window,energy_taint_property.sby window$$window) ) || exit 1; \
+	    grep -q 'DONE (PASS' $(FORMAL_OUT)/energy_window$$window/logfile.txt || exit 1; \
+	done
 
 test-formal-energy-taint:
 	python3 tests/formal/mutate.py energy_taint_probe,energy_snapshot_untainted $(FORMAL_OUT)/energy_probe_test

@@ -159,6 +159,9 @@ module energy_taint_miter;
     end
   end
 
+  // Takes come once a sequencer frame, and at slot times 0 and 8 of the
+  // first, so at least 32 cycles apart, and each lane's report is in
+  // before the next take.
   always @(posedge clk) begin
     if (rst_n) begin
       assume (!(take_counted & run_start));
@@ -166,7 +169,7 @@ module energy_taint_miter;
         assume (lead >= 6'sd0);
       assume (lead <= 6'sd0);
       if (energy_take)
-        assume (take_gap >= 5'd15);
+        assume (take_gap == 5'd31);
     end
   end
 

@@ -53,6 +53,9 @@ module energy_taint_property;
     window_log <= free_window_log;
     group_delay <= free_group_delay;
     assume (free_window_log == window_log);
+`ifdef WINDOW_LOG
+    assume (window_log == `WINDOW_LOG);
+`endif
     assume (free_group_delay == group_delay);
   end
 
@@ -142,6 +145,9 @@ module energy_taint_property;
     end
   end
 
+  // Takes come once a sequencer frame, and at slot times 0 and 8 of the
+  // first, so at least 32 cycles apart, and each lane's report is in
+  // before the next take.
   always @(posedge clk) begin
     if (rst_n) begin
       assume (!(take_counted & run_start));
@@ -149,7 +155,7 @@ module energy_taint_property;
         assume (lead >= 6'sd0);
       assume (lead <= 6'sd0);
       if (energy_take)
-        assume (take_gap >= 5'd15);
+        assume (take_gap == 5'd31);
     end
   end
 
