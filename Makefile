@@ -1291,7 +1291,7 @@ test-handoff:
 FORMAL_OUT := build/formal
 FORMAL_SBY  = cd tests/formal && sby -f -d ../../$(FORMAL_OUT)/$(1) $(2)
 
-.PHONY: check-fanout-cone test-check-fanout-cone formal-fanout-valid test-formal-fanout-valid formal-energy-taint formal-energy-taint-windows test-formal-energy-taint \
+.PHONY: check-fanout-cone test-check-fanout-cone formal-fanout-valid test-formal-fanout-valid formal-energy-taint formal-energy-taint-windows bounded-energy-taint test-formal-energy-taint \
         formal-energy-taint-miter bound-checks test-bound-checks
 
 # The changed register reaches only these outputs, so the miter leaves the
@@ -1335,6 +1335,12 @@ formal-energy-taint-windows:
 	    ( $(call FORMAL_SBY,energy_window$$window,energy_taint_property.sby window$$window) ) || exit 1; \
 	    grep -q 'DONE (PASS' $(FORMAL_OUT)/energy_window$$window/logfile.txt || exit 1; \
 	done
+
+# A bounded check only, 120 clk cycles from reset, for when the proof is undecided
+bounded-energy-taint:
+	python3 tests/formal/mutate.py energy_taint_probe $(FORMAL_OUT)/energy_probe
+	$(call FORMAL_SBY,energy_property_bounded,energy_taint_property.sby bounded)
+	grep -q 'DONE (PASS' $(FORMAL_OUT)/energy_property_bounded/logfile.txt
 
 test-formal-energy-taint:
 	python3 tests/formal/mutate.py energy_taint_probe,energy_snapshot_untainted $(FORMAL_OUT)/energy_probe_test
