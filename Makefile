@@ -1336,11 +1336,12 @@ formal-energy-taint-windows:
 	    grep -q 'DONE (PASS' $(FORMAL_OUT)/energy_window$$window/logfile.txt || exit 1; \
 	done
 
-# A bounded check only, 120 clk cycles from reset, for when the proof is undecided
+# A bounded check only, 80 clk cycles deep, with frames allowed to end in
+# consecutive cycles after the first, so that windows are judged within reach
 bounded-energy-taint:
 	python3 tests/formal/mutate.py energy_taint_probe $(FORMAL_OUT)/energy_probe
-	$(call FORMAL_SBY,energy_property_bounded,energy_taint_property.sby bounded)
-	grep -q 'DONE (PASS' $(FORMAL_OUT)/energy_property_bounded/logfile.txt
+	$(call FORMAL_SBY,energy_property_fast,energy_taint_property.sby fast)
+	grep -q 'DONE (PASS' $(FORMAL_OUT)/energy_property_fast/logfile.txt
 
 test-formal-energy-taint:
 	python3 tests/formal/mutate.py energy_taint_probe,energy_snapshot_untainted $(FORMAL_OUT)/energy_probe_test

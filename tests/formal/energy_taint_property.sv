@@ -126,6 +126,8 @@ module energy_taint_property;
   // frame 7.
   reg signed [5:0] lead;
   reg        [4:0] take_gap;
+  reg        [7:0] frame_gap;
+  reg              framed;
   wire             frame_end = energy_valid & (energy_branch == 6'd63);
   wire             take_counted = energy_take & !take_discard;
 
@@ -133,7 +135,17 @@ module energy_taint_property;
     if (!rst_n) begin
       lead <= -6'sd8;
       take_gap <= 5'd31;
+      frame_gap <= 8'd0;
+      framed <= 1'b0;
     end else begin
+      if (run_start)
+        framed <= 1'b0;
+      else if (frame_end)
+        framed <= 1'b1;
+      if (run_start | frame_end)
+        frame_gap <= 8'd0;
+      else if (frame_gap != 8'd255)
+        frame_gap <= frame_gap + 8'd1;
       if (run_start)
         lead <= -6'sd8;
       else
@@ -147,7 +159,10 @@ module energy_taint_property;
 
   // Takes come once a sequencer frame, and at slot times 0 and 8 of the
   // first, so at least 32 cycles apart, and each lane's report is in
-  // before the next take.
+  // before the next take. A frame of 64 samples at one every two cycles
+  // ends at least 127 cycles after the enable or the previous frame.
+  // FAST_FRAMES keeps only the first of these spacings, after the enable,
+  // which shortens traces for bounded checks.
   always @(posedge clk) begin
     if (rst_n) begin
       assume (!(take_counted & run_start));
@@ -156,6 +171,13 @@ module energy_taint_property;
       assume (lead <= 6'sd0);
       if (energy_take)
         assume (take_gap == 5'd31);
+`ifdef FAST_FRAMES
+      if (frame_end && !framed)
+        assume (frame_gap >= 8'd32);
+`else
+      if (frame_end)
+        assume (frame_gap >= 8'd127);
+`endif
     end
   end
 
