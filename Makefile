@@ -1321,6 +1321,7 @@ test-proof-mutants: $(addprefix $(FORMAL_OUT)/,$(addsuffix .log,$(FORMAL_TESTS))
 	    echo "test-proof-mutants: $$run failed"; done
 
 # Lane mutants that no port test can see
+
 # Each proof compares the lane, or one of its units, with a copy that holds
 # one mutation, and fails when the proof does not close. The test targets
 # show the same proofs failing where a real difference exists.
@@ -1403,3 +1404,91 @@ shadow-lane-mutants:
 	tests/formal/lane_shadow.sh product_valid $(FORMAL_OUT)/shadow/product_valid mask_checksums
 	tests/formal/lane_shadow.sh check_active $(FORMAL_OUT)/shadow/check_active mask_checksums
 	! tests/formal/lane_shadow.sh check_stopped $(FORMAL_OUT)/shadow/check_stopped
+
+# Proofs and bound checks of changed top units
+
+# tests/formal/mutate_rtl.py writes a copy of the RTL with one stated change. Each
+# proof target fails unless the solver closes its proof, and each test target
+# shows the proof failing on a copy with a real difference. The bound checks
+# run every top testbench run with checkers bound into the design.
+
+FORMAL_SBY  = cd tests/formal && sby -f -d ../../$(FORMAL_OUT)/$(1) $(2)
+
+.PHONY: check-fanout-cone test-check-fanout-cone formal-fanout-valid test-formal-fanout-valid formal-energy-taint formal-energy-taint-windows bounded-energy-taint test-formal-energy-taint \
+        formal-energy-taint-miter bound-checks test-bound-checks
+
+# The changed register reaches only these outputs, so the miter leaves the
+# others, such as the energy report words, to this structural check.
+FANOUT_CONE = yosys -p 'script tests/formal/fanout_cone.ys' | grep '^pfb_sample_fanout/' | sort
+
+check-fanout-cone:
+	@mkdir -p $(FORMAL_OUT)
+	$(FANOUT_CONE) > $(FORMAL_OUT)/fanout_cone.txt
+	cat $(FORMAL_OUT)/fanout_cone.txt
+	printf '%s\n' pfb_sample_fanout/wr_addr pfb_sample_fanout/wr_data pfb_sample_fanout/wr_valid | cmp - $(FORMAL_OUT)/fanout_cone.txt
+
+test-check-fanout-cone:
+	@mkdir -p $(FORMAL_OUT)
+	sed 's/w:lane0_delay2_valid/w:stage0_valid/' tests/formal/fanout_cone.ys > $(FORMAL_OUT)/fanout_cone_stage0.ys
+	yosys -p 'script $(FORMAL_OUT)/fanout_cone_stage0.ys' | grep '^pfb_sample_fanout/' | sort \
+	    > $(FORMAL_OUT)/fanout_cone_stage0.txt
+	grep -q 'pfb_sample_fanout/group_count' $(FORMAL_OUT)/fanout_cone_stage0.txt
+
+formal-fanout-valid: check-fanout-cone
+	python3 tests/formal/mutate_rtl.py fanout_lane0_valid $(FORMAL_OUT)/fanout_valid
+	$(call FORMAL_SBY,fanout_valid_prove,fanout_valid.sby prove)
+	grep -q 'DONE (PASS' $(FORMAL_OUT)/fanout_valid_prove/logfile.txt
+
+test-formal-fanout-valid:
+	python3 tests/formal/mutate_rtl.py fanout_abort_falling $(FORMAL_OUT)/fanout_test
+	! ( $(call FORMAL_SBY,fanout_valid_test,fanout_valid.sby test) )
+	grep -q 'DONE (FAIL' $(FORMAL_OUT)/fanout_valid_test/logfile.txt
+
+formal-energy-taint:
+	python3 tests/formal/mutate_rtl.py energy_taint_probe $(FORMAL_OUT)/energy_probe
+	$(call FORMAL_SBY,energy_property_prove,energy_taint_property.sby prove)
+	grep -q 'DONE (PASS' $(FORMAL_OUT)/energy_property_prove/logfile.txt
+
+# The same property with the window fixed at each of its eight values
+ENERGY_WINDOWS := 0 1 2 3 4 5 6 7
+
+formal-energy-taint-windows:
+	python3 tests/formal/mutate_rtl.py energy_taint_probe $(FORMAL_OUT)/energy_probe
+	for window in $(ENERGY_WINDOWS); do \
+	    ( $(call FORMAL_SBY,energy_window$$window,energy_taint_property.sby window$$window) ) || exit 1; \
+	    grep -q 'DONE (PASS' $(FORMAL_OUT)/energy_window$$window/logfile.txt || exit 1; \
+	done
+
+# A bounded check only, 80 clk cycles deep, with frames allowed to end in
+# consecutive cycles after the first, so that windows are judged within reach
+bounded-energy-taint:
+	python3 tests/formal/mutate_rtl.py energy_taint_probe $(FORMAL_OUT)/energy_probe
+	$(call FORMAL_SBY,energy_property_fast,energy_taint_property.sby fast)
+	grep -q 'DONE (PASS' $(FORMAL_OUT)/energy_property_fast/logfile.txt
+
+test-formal-energy-taint:
+	python3 tests/formal/mutate_rtl.py energy_taint_probe,energy_snapshot_untainted $(FORMAL_OUT)/energy_probe_test
+	! ( $(call FORMAL_SBY,energy_property_test,energy_taint_property.sby test) )
+	grep -q 'DONE (FAIL' $(FORMAL_OUT)/energy_property_test/logfile.txt
+
+formal-energy-taint-miter:
+	python3 tests/formal/mutate_rtl.py energy_output_taint $(FORMAL_OUT)/energy_taint
+	$(call FORMAL_SBY,energy_taint_prove,energy_taint.sby)
+	grep -q 'DONE (PASS' $(FORMAL_OUT)/energy_taint_prove/logfile.txt
+
+BOUND_CHECKS := $(abspath tests/formal/delay_line_reads.sv tests/formal/energy_taint_check.sv)
+
+$(FORMAL_OUT)/bound_copy/rtl: FORCE
+	rm -rf $(FORMAL_OUT)/bound_copy
+	mkdir -p $(FORMAL_OUT)/bound_copy
+	cp -r rtl $(FORMAL_OUT)/bound_copy/
+
+bound-checks: $(FORMAL_OUT)/bound_copy/rtl
+	EXTRA="$(BOUND_CHECKS)" tests/formal/simulate_copy.sh $(FORMAL_OUT)/bound_copy $(FORMAL_OUT)/bound \
+	    | tee $(FORMAL_OUT)/bound.txt
+	! grep -v ' pass $$' $(FORMAL_OUT)/bound.txt
+
+test-bound-checks: $(FORMAL_OUT)/bound_copy/rtl
+	EXTRA="$(BOUND_CHECKS)" DEFINES=+define+DELAY_LINE_READS_FORGET tests/formal/simulate_copy.sh \
+	    $(FORMAL_OUT)/bound_copy $(FORMAL_OUT)/bound_test "+test=workload" | tee $(FORMAL_OUT)/bound_test.txt
+	grep -q 'FAIL .*address 0 read before it was written' $(FORMAL_OUT)/bound_test.txt
