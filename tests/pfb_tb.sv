@@ -2277,13 +2277,14 @@ module pfb_tb;
   // One ROW_CTRL row write to lane 0 at a chosen edge of a frame, with
   // SCRUB_EN low. A short spell of SCRUB_EN first fills the row buffer with
   // scrub rows, which the next window writes to all lanes, so the buffer is
-  // empty when the row write comes. The spell is also needed because with
-  // SCRUB_EN low the scrubber serves a second GO only after its clock has run
-  // without one. The corrected count of the next whole frame must then show
-  // the row's new state, as lane 0 reads rows 0 to 3 once a frame for its
-  // primary of branch 0. The ring_clk phase moves by about 1.5 clk cycles a
-  // frame, so a few frames give a ring_clk edge that lands the write on the
-  // chosen core edge or the next.
+  // empty when the row write comes. The spell also works round a defect:
+  // with SCRUB_EN low the scrubber serves a second GO only after its clock
+  // has run without one, which the interface does not provide for (listed,
+  // make row-write-scrub-off). The corrected count of the next whole frame
+  // must then show the row's new state, as lane 0 reads rows 0 to 3 once a
+  // frame for its primary of branch 0. The ring_clk phase moves by about 1.5
+  // clk cycles a frame, so a few frames give a ring_clk edge that lands the
+  // write on the chosen core edge or the next.
   task automatic timed_row_write(input int row, input bit fault, input int offset, input int mask_bit);
     logic [31:0] data;
     longint taken;
