@@ -1283,212 +1283,244 @@ test-handoff:
 # -----------------------------------------------------------------------------
 # Mutant proofs
 # -----------------------------------------------------------------------------
-# Miters of a unit against a changed copy, over every cycle, for changes that
-# no test at the ports can show. Each proof fails unless it closes. The test
-# target runs the same miters on changes that do show, or without an
-# assumption that a proof needs, and passes only when each of them fails.
+# Miters of a unit, or of the whole lane, against a copy that holds one
+# change, for changes that no test at the ports can show. Every sby task
+# UNIT-TASK writes its log to build/formal/UNIT-TASK.log, and the aggregate
+# targets judge the logs: a proof must end in DONE (PASS) and its failing
+# check, on a real difference or without an assumption that the proof needs,
+# in DONE (FAIL). The sby runs are independent and run side by side, at most
+# MUTANT_JOBS at a time, whatever -j the caller gives. Evidence targets run
+# the testbenches and bounded checks, which are not proofs.
 
-FORMAL_OUT     := build/formal
-FORMAL_COPIES  := $(FORMAL_OUT)/mutants
-FORMAL_CHANGES := commit_first_high read_done_unreset primary_gate_open slot_active_late \
-                  primary_gate_shut slot_active_off line_cut mac_cut
-FORMAL_PROOFS  := register_commit-proof commit_reset-proof read_done-proof pairing-proof \
-                  reorder-proof slot_cut-proof
-FORMAL_TESTS   := register_commit-slack_short commit_reset-ring_early commit_reset-clock_stopped \
-                  read_done-scan_bypass pairing-gate_shut reorder-words_swapped slot_cut-gate_off
+MUTANT_JOBS   := 4
+OPEN_LIMIT    ?= 1200
+FORMAL_OUT    := build/formal
+FORMAL_COPIES := $(FORMAL_OUT)/mutants
+MUTATE        := python3 tests/formal/mutate.py
+MUTANT_RTL    := tests/formal/mutate.py $(sort $(wildcard rtl/*/*.sv))
+LANE_MITER    := tests/formal/lane_miter.sh tests/formal/clock_gate_cell.v tests/formal/lane_boxes.v \
+                 tests/formal/lane_view.sv tests/formal/lane_check_unit.sv designs/pfb_lane.json
 
-.PHONY: proof-mutants test-proof-mutants formal-copies
+# Closed proofs and their failing checks
+TOP_PROOFS  := register_commit-proof commit_reset-proof read_done-proof pairing-proof reorder-proof \
+               slot_cut-proof fanout_valid-prove
+TOP_TESTS   := register_commit-slack_short commit_reset-ring_early commit_reset-clock_stopped \
+               read_done-scan_bypass pairing-gate_shut reorder-words_swapped slot_cut-gate_off fanout_valid-test
+LANE_PROOFS := lane_equiv-read_issued lane_equiv-read_issued_any_release lane_equiv-check_active \
+               lane_unit-read_issued lane_unit-check_active
+LANE_TESTS  := lane_equiv-read_issued_scan lane_unit-check_stopped lane_unit-free_read lane_unit-free_release
 
-formal-copies:
-	rm -rf $(FORMAL_COPIES)
-	for change in $(FORMAL_CHANGES); do python3 tests/formal/mutate.py $$change --out $(FORMAL_COPIES); done
+# Proofs that do not close, each stopped after OPEN_LIMIT seconds
+ENERGY_WINDOWS := $(addprefix energy_taint_property-window,0 1 2 3 4 5 6 7)
+OPEN_PROOFS    := lane_helped-product_valid lane_helped-pipe_gate energy_taint_property-prove \
+                  $(ENERGY_WINDOWS) energy_taint-prove
 
-# One sby task, UNIT-TASK. Its log ends with DONE (PASS), DONE (FAIL) or
-# another status, which the targets below judge.
-$(FORMAL_OUT)/%.log: formal-copies FORCE
-	cd tests/formal && sby -f -d $(CURDIR)/$(FORMAL_OUT)/$* $(word 1,$(subst -, ,$*)).sby \
-	    $(word 2,$(subst -, ,$*)) > $(CURDIR)/$@.new 2>&1 || true
+# Earlier attempts on the open lane changes, run one at a time under the same
+# limit: scorr and PDR, BMC, and k-induction with the register invariants
+OPEN_ATTEMPTS := lane_equiv-product_valid lane_equiv-pipe_gate lane_equiv-check_stopped \
+                 lane_equiv-product_valid_bmc lane_equiv-pipe_gate_bmc lane_helped-product_valid_kind \
+                 lane_helped-pipe_gate_kind lane_helped-product_valid_short lane_helped-pipe_gate_short
+
+# The lane-level proofs take six to eight minutes each, the rest fit in CI
+CI_PROOFS := $(TOP_PROOFS) lane_unit-read_issued lane_unit-check_active
+CI_TESTS  := $(TOP_TESTS) lane_unit-check_stopped lane_unit-free_read lane_unit-free_release
+
+formal_logs = $(addprefix $(FORMAL_OUT)/,$(addsuffix .log,$(1)))
+
+# runs, status that each log must end in, word for one that does
+define judge_logs
+	failed=0; for run in $(1); do \
+	    if grep -q '$(2)' $(FORMAL_OUT)/$$run.log; then echo "$@: $$run $(3)"; \
+	    else echo "$@: $$run did not end in $(2)"; failed=1; fi; done; exit $$failed
+endef
+
+.PHONY: proof-mutants test-proof-mutants proof-mutants-open ci-proofs mutant-evidence test-mutant-evidence \
+        check-fanout-cone test-check-fanout-cone formal-energy-taint-windows bound-checks test-bound-checks
+
+proof-mutants: check-fanout-cone
+	$(MAKE) --no-print-directory -j $(MUTANT_JOBS) $(call formal_logs,$(LANE_PROOFS) $(TOP_PROOFS))
+	$(call judge_logs,$(LANE_PROOFS) $(TOP_PROOFS),DONE (PASS, rc=0),closed)
+
+test-proof-mutants: test-check-fanout-cone
+	$(MAKE) --no-print-directory -j $(MUTANT_JOBS) $(call formal_logs,$(LANE_TESTS) $(TOP_TESTS))
+	$(call judge_logs,$(LANE_TESTS) $(TOP_TESTS),DONE (FAIL, rc=2),failed)
+
+proof-mutants-open:
+	$(MAKE) --no-print-directory -j $(MUTANT_JOBS) $(call formal_logs,$(OPEN_PROOFS))
+	$(call judge_logs,$(OPEN_PROOFS),DONE (PASS, rc=0),closed)
+
+ci-proofs: check-fanout-cone test-check-fanout-cone
+	$(MAKE) --no-print-directory -j $(MUTANT_JOBS) $(call formal_logs,$(CI_PROOFS) $(CI_TESTS))
+	$(call judge_logs,$(CI_PROOFS),DONE (PASS, rc=0),closed)
+	$(call judge_logs,$(CI_TESTS),DONE (FAIL, rc=2),failed)
+
+formal-energy-taint-windows:
+	$(MAKE) --no-print-directory -j $(MUTANT_JOBS) $(call formal_logs,$(ENERGY_WINDOWS))
+	$(call judge_logs,$(ENERGY_WINDOWS),DONE (PASS, rc=0),closed)
+
+# One task on its own, judged as above: make formal-UNIT-TASK
+FAILING_TASKS := $(TOP_TESTS) $(LANE_TESTS) energy_taint_property-test
+
+formal-%: $(FORMAL_OUT)/%.log
+	$(call judge_logs,$*,$(if $(filter $*,$(FAILING_TASKS)),DONE (FAIL, rc=2),DONE (PASS, rc=0)),ended as it must)
+
+# One sby task. A log is written only when sby has finished or was stopped,
+# and the aggregate targets judge its last status.
+$(FORMAL_OUT)/%.log: FORCE
+	@mkdir -p $(FORMAL_OUT)
+	cd tests/formal && $(if $(filter $*,$(OPEN_PROOFS) $(OPEN_ATTEMPTS)),timeout -s INT -k 60 $(OPEN_LIMIT)) \
+	    sby -f -d $(CURDIR)/$(FORMAL_OUT)/$* $(word 1,$(subst -, ,$*)).sby $(word 2,$(subst -, ,$*)) \
+	    > $(CURDIR)/$@.new 2>&1 || true
 	mv $@.new $@
 
-proof-mutants: $(addprefix $(FORMAL_OUT)/,$(addsuffix .log,$(FORMAL_PROOFS)))
-	for run in $(FORMAL_PROOFS); do \
-	    grep -q 'DONE (PASS, rc=0)' $(FORMAL_OUT)/$$run.log || { echo "proof-mutants: $$run did not close"; exit 1; }; \
-	    echo "proof-mutants: $$run closed"; done
+# Changed copies
+# Renamed units for the top proofs, and copies of rtl/ for the others
+UNIT_CHANGES := commit_first_high read_done_unreset primary_gate_open primary_gate_shut slot_active_late \
+                slot_active_off line_cut mac_cut
+COPY_fanout_valid       := fanout_lane0_valid
+COPY_fanout_test        := fanout_abort_falling
+COPY_energy_probe       := energy_taint_probe
+COPY_energy_probe_test  := energy_taint_probe,energy_snapshot_untainted
+COPY_energy_taint       := energy_output_taint
+COPY_evidence/design    := none
 
-test-proof-mutants: $(addprefix $(FORMAL_OUT)/,$(addsuffix .log,$(FORMAL_TESTS)))
-	for run in $(FORMAL_TESTS); do \
-	    grep -q 'DONE (FAIL, rc=2)' $(FORMAL_OUT)/$$run.log || { echo "test-proof-mutants: $$run did not fail"; exit 1; }; \
-	    echo "test-proof-mutants: $$run failed"; done
+$(FORMAL_COPIES)/done: $(MUTANT_RTL)
+	rm -rf $(FORMAL_COPIES)
+	for change in $(UNIT_CHANGES); do $(MUTATE) $$change --out $(FORMAL_COPIES); done
+	touch $@
 
-# Lane mutants that no port test can see
+$(FORMAL_OUT)/%/copy.done: $(MUTANT_RTL)
+	$(MUTATE) $(or $(COPY_$*),$*) --copy --out $(FORMAL_OUT)/$*
+	touch $@
 
-# Each proof compares the lane, or one of its units, with a copy that holds
-# one mutation, and fails when the proof does not close. The test targets
-# show the same proofs failing where a real difference exists.
+$(call formal_logs,register_commit-proof register_commit-slack_short commit_reset-proof commit_reset-ring_early \
+    commit_reset-clock_stopped read_done-proof read_done-scan_bypass pairing-proof pairing-gate_shut \
+    reorder-proof reorder-words_swapped slot_cut-proof slot_cut-gate_off): $(FORMAL_COPIES)/done
+$(FORMAL_OUT)/fanout_valid-prove.log: $(FORMAL_OUT)/fanout_valid/copy.done
+$(FORMAL_OUT)/fanout_valid-test.log: $(FORMAL_OUT)/fanout_test/copy.done
+$(FORMAL_OUT)/energy_taint_property-test.log: $(FORMAL_OUT)/energy_probe_test/copy.done
+$(call formal_logs,energy_taint_property-prove energy_taint_property-fast $(ENERGY_WINDOWS)): \
+    $(FORMAL_OUT)/energy_probe/copy.done
+$(FORMAL_OUT)/energy_taint-prove.log: $(FORMAL_OUT)/energy_taint/copy.done
 
-FORMAL_SOURCES := tests/formal/make_lane_mutant.py tests/formal/lane_miter.sh tests/formal/lane_cells.v \
-                  tests/formal/lane_boxes.v tests/formal/lane_view.sv tests/formal/lane_check_unit.sv \
-                  designs/pfb_lane.json $(LANE_RTL)
+LANE_COPIES := read_issued check_active check_stopped product_valid pipe_gate
+COPY_DIRS   := $(LANE_COPIES) fanout_valid fanout_test energy_probe energy_probe_test energy_taint evidence/design
 
-lane_miter = python3 tests/formal/make_lane_mutant.py $(1) $(FORMAL_OUT)/$(1) && \
-             tests/formal/lane_miter.sh $(FORMAL_OUT)/$(1) $(2) $@ $(3) $(4)
-lane_proof = (cd tests/formal && sby -f -d $(CURDIR)/$(FORMAL_OUT)/$(1)/$(2) $(3) $(2))
+# Copies and miters stay once built, as several runs read each
+.SECONDARY: $(foreach copy,$(COPY_DIRS),$(FORMAL_OUT)/$(copy)/copy.done) \
+            $(foreach copy,$(LANE_COPIES),$(FORMAL_OUT)/$(copy)/miter.il $(FORMAL_OUT)/$(copy)/unit.il \
+                $(FORMAL_OUT)/$(copy)/registers.il $(FORMAL_OUT)/$(copy)/lane_helped_proof.sv)
 
-.PHONY: formal-lane-mutants test-formal-lane-mutants formal-lane-units test-formal-lane-units \
-        formal-lane-open shadow-lane-mutants
+# Lane miters
+# Design and copy flattened, with the SRAMs shared as ports: miter.il for
+# the lane, unit.il for one unit, registers.il with every register exposed
+lane_top = $(if $(filter read_issued pipe_gate,$(1)),pfb_lane,pfb_lane_view)
 
-# Whole lane
-$(FORMAL_OUT)/read_issued/miter.il: $(FORMAL_SOURCES)
-	$(call lane_miter,read_issued,pfb_lane)
+$(FORMAL_OUT)/%/miter.il: $(FORMAL_OUT)/%/copy.done $(LANE_MITER) $(LANE_RTL)
+	tests/formal/lane_miter.sh $(FORMAL_OUT)/$* $(call lane_top,$*) $@
 
-$(FORMAL_OUT)/check_active/miter.il: $(FORMAL_SOURCES)
-	$(call lane_miter,check_active,pfb_lane_view)
+$(FORMAL_OUT)/read_issued/unit.il: $(FORMAL_OUT)/read_issued/copy.done $(LANE_MITER) $(LANE_RTL)
+	tests/formal/lane_miter.sh $(FORMAL_OUT)/read_issued pfb_delay_line $@ -GMUTANT=1
 
-$(FORMAL_OUT)/check_stopped/miter.il: $(FORMAL_SOURCES)
-	$(call lane_miter,check_stopped,pfb_lane_view)
+$(FORMAL_OUT)/%/unit.il: $(FORMAL_OUT)/%/copy.done $(LANE_MITER) $(LANE_RTL)
+	tests/formal/lane_miter.sh $(FORMAL_OUT)/$* pfb_check_unit $@
 
-formal-lane-mutants: $(FORMAL_OUT)/read_issued/miter.il $(FORMAL_OUT)/check_active/miter.il
-	$(call lane_proof,lane,read_issued,lane_equiv.sby)
-	$(call lane_proof,lane,read_issued_any_release,lane_equiv.sby)
-	$(call lane_proof,lane,check_active,lane_equiv.sby)
+$(FORMAL_OUT)/%/registers.il: $(FORMAL_OUT)/%/copy.done $(LANE_MITER) $(LANE_RTL)
+	tests/formal/lane_miter.sh $(FORMAL_OUT)/$* $(call lane_top,$*) $@ "" registers
 
-# In scan mode the pin reset reaches the flops directly, and read_issued
-# shows when that reset falls and rises between two edges.
-test-formal-lane-mutants: $(FORMAL_OUT)/read_issued/miter.il
-	! $(call lane_proof,lane,read_issued_scan,lane_equiv.sby)
-	grep -q 'DONE (FAIL' $(FORMAL_OUT)/lane/read_issued_scan/logfile.txt
-
-# Units, with the lane's drive of their inputs as assumptions
-$(FORMAL_OUT)/read_issued/unit.il: $(FORMAL_SOURCES)
-	$(call lane_miter,read_issued,pfb_delay_line,-GMUTANT=1)
-
-$(FORMAL_OUT)/check_active/unit.il: $(FORMAL_SOURCES)
-	$(call lane_miter,check_active,pfb_check_unit)
-
-$(FORMAL_OUT)/check_stopped/unit.il: $(FORMAL_SOURCES)
-	$(call lane_miter,check_stopped,pfb_check_unit)
-
-formal-lane-units: $(FORMAL_OUT)/read_issued/unit.il $(FORMAL_OUT)/check_active/unit.il
-	$(call lane_proof,unit,read_issued,lane_unit.sby)
-	$(call lane_proof,unit,check_active,lane_unit.sby)
-
-test-formal-lane-units: $(FORMAL_OUT)/read_issued/unit.il $(FORMAL_OUT)/check_stopped/unit.il
-	! $(call lane_proof,unit,check_stopped,lane_unit.sby)
-	grep -q 'DONE (FAIL' $(FORMAL_OUT)/unit/check_stopped/logfile.txt
-	! $(call lane_proof,unit,free_read,lane_unit.sby)
-	grep -q 'DONE (FAIL' $(FORMAL_OUT)/unit/free_read/logfile.txt
-	! $(call lane_proof,unit,free_release,lane_unit.sby)
-	grep -q 'DONE (FAIL' $(FORMAL_OUT)/unit/free_release/logfile.txt
-
-# Not closed yet: every register asserted equal, and the registers that the
-# mutation may leave different only while the lane reads them. Each proof
-# stops after an hour and then fails.
+# Every register of both copies asserted equal, and those that the change may
+# leave different only while the lane reads them
 $(FORMAL_OUT)/%/lane_helped_proof.sv: $(FORMAL_OUT)/%/registers.il tests/formal/make_lane_helpers.py
 	python3 tests/formal/make_lane_helpers.py $< $* $@
 
-$(FORMAL_OUT)/product_valid/registers.il: $(FORMAL_SOURCES)
-	$(call lane_miter,product_valid,pfb_lane_view,"",registers)
+$(call formal_logs,lane_equiv-read_issued lane_equiv-read_issued_any_release lane_equiv-read_issued_scan): \
+    $(FORMAL_OUT)/read_issued/miter.il
+$(FORMAL_OUT)/lane_equiv-check_active.log: $(FORMAL_OUT)/check_active/miter.il
+$(FORMAL_OUT)/lane_equiv-check_stopped.log: $(FORMAL_OUT)/check_stopped/miter.il
+$(call formal_logs,lane_equiv-product_valid lane_equiv-product_valid_bmc): $(FORMAL_OUT)/product_valid/miter.il
+$(call formal_logs,lane_equiv-pipe_gate lane_equiv-pipe_gate_bmc): $(FORMAL_OUT)/pipe_gate/miter.il
+$(call formal_logs,lane_unit-read_issued lane_unit-free_read lane_unit-free_release): $(FORMAL_OUT)/read_issued/unit.il
+$(FORMAL_OUT)/lane_unit-check_active.log: $(FORMAL_OUT)/check_active/unit.il
+$(FORMAL_OUT)/lane_unit-check_stopped.log: $(FORMAL_OUT)/check_stopped/unit.il
+$(call formal_logs,lane_helped-product_valid lane_helped-product_valid_kind lane_helped-product_valid_short): \
+    $(FORMAL_OUT)/product_valid/lane_helped_proof.sv
+$(call formal_logs,lane_helped-pipe_gate lane_helped-pipe_gate_kind lane_helped-pipe_gate_short): \
+    $(FORMAL_OUT)/pipe_gate/lane_helped_proof.sv
 
-$(FORMAL_OUT)/pipe_gate/registers.il: $(FORMAL_SOURCES)
-	$(call lane_miter,pipe_gate,pfb_lane,"",registers)
-
-formal-lane-open: $(FORMAL_OUT)/product_valid/lane_helped_proof.sv $(FORMAL_OUT)/pipe_gate/lane_helped_proof.sv
-	$(call lane_proof,helped,product_valid,lane_helped.sby)
-	$(call lane_proof,helped,pipe_gate,lane_helped.sby)
-
-# Simulation evidence, not a proof: the testbench's runs with each mutant
-# beside the design, every output compared in every cycle
-shadow-lane-mutants:
-	tests/formal/lane_shadow.sh pipe_gate $(FORMAL_OUT)/shadow/pipe_gate
-	tests/formal/lane_shadow.sh read_issued $(FORMAL_OUT)/shadow/read_issued
-	tests/formal/lane_shadow.sh product_valid $(FORMAL_OUT)/shadow/product_valid mask_checksums
-	tests/formal/lane_shadow.sh check_active $(FORMAL_OUT)/shadow/check_active mask_checksums
-	! tests/formal/lane_shadow.sh check_stopped $(FORMAL_OUT)/shadow/check_stopped
-
-# Proofs and bound checks of changed top units
-
-# tests/formal/mutate_rtl.py writes a copy of the RTL with one stated change. Each
-# proof target fails unless the solver closes its proof, and each test target
-# shows the proof failing on a copy with a real difference. The bound checks
-# run every top testbench run with checkers bound into the design.
-
-FORMAL_SBY  = cd tests/formal && sby -f -d ../../$(FORMAL_OUT)/$(1) $(2)
-
-.PHONY: check-fanout-cone test-check-fanout-cone formal-fanout-valid test-formal-fanout-valid formal-energy-taint formal-energy-taint-windows bounded-energy-taint test-formal-energy-taint \
-        formal-energy-taint-miter bound-checks test-bound-checks
-
-# The changed register reaches only these outputs, so the miter leaves the
-# others, such as the energy report words, to this structural check.
-FANOUT_CONE = yosys -p 'script tests/formal/fanout_cone.ys' | grep '^pfb_sample_fanout/' | sort
+# Fan-out cone
+# The changed register of fanout_valid reaches only these outputs, so the
+# miter leaves the others, such as the energy report words, to this check.
+# The register stage0_valid reaches more, which the check must see.
+FANOUT_CONE = yosys -p 'script $(1)' | grep '^pfb_sample_fanout/' | sort
 
 check-fanout-cone:
 	@mkdir -p $(FORMAL_OUT)
-	$(FANOUT_CONE) > $(FORMAL_OUT)/fanout_cone.txt
+	$(call FANOUT_CONE,tests/formal/fanout_cone.ys) > $(FORMAL_OUT)/fanout_cone.txt
 	cat $(FORMAL_OUT)/fanout_cone.txt
-	printf '%s\n' pfb_sample_fanout/wr_addr pfb_sample_fanout/wr_data pfb_sample_fanout/wr_valid | cmp - $(FORMAL_OUT)/fanout_cone.txt
+	printf '%s\n' pfb_sample_fanout/wr_addr pfb_sample_fanout/wr_data pfb_sample_fanout/wr_valid \
+	    | cmp - $(FORMAL_OUT)/fanout_cone.txt
 
 test-check-fanout-cone:
 	@mkdir -p $(FORMAL_OUT)
 	sed 's/w:lane0_delay2_valid/w:stage0_valid/' tests/formal/fanout_cone.ys > $(FORMAL_OUT)/fanout_cone_stage0.ys
-	yosys -p 'script $(FORMAL_OUT)/fanout_cone_stage0.ys' | grep '^pfb_sample_fanout/' | sort \
-	    > $(FORMAL_OUT)/fanout_cone_stage0.txt
+	$(call FANOUT_CONE,$(FORMAL_OUT)/fanout_cone_stage0.ys) > $(FORMAL_OUT)/fanout_cone_stage0.txt
 	grep -q 'pfb_sample_fanout/group_count' $(FORMAL_OUT)/fanout_cone_stage0.txt
 
-formal-fanout-valid: check-fanout-cone
-	python3 tests/formal/mutate_rtl.py fanout_lane0_valid $(FORMAL_OUT)/fanout_valid
-	$(call FORMAL_SBY,fanout_valid_prove,fanout_valid.sby prove)
-	grep -q 'DONE (PASS' $(FORMAL_OUT)/fanout_valid_prove/logfile.txt
+# Evidence
+# Side-by-side runs of every testbench run, with every output compared in
+# every cycle. The lane's chk_data is compared only beside chk_valid for the
+# changes that touch it in the cycles where it is undefined.
+EVIDENCE_OUT  := $(FORMAL_OUT)/evidence
+SHADOW_LANE   := pipe_gate read_issued product_valid check_active
+SHADOW_MASKED := product_valid check_active
+SHADOW_TOP    := primary_gate_open slot_active_late
+BOUND_CHECKS  := $(abspath tests/formal/delay_line_reads.sv tests/formal/energy_taint_check.sv)
+BENCH_COPY     = MODELS='$(MODELS)' tests/formal/bench_copy.sh
 
-test-formal-fanout-valid:
-	python3 tests/formal/mutate_rtl.py fanout_abort_falling $(FORMAL_OUT)/fanout_test
-	! ( $(call FORMAL_SBY,fanout_valid_test,fanout_valid.sby test) )
-	grep -q 'DONE (FAIL' $(FORMAL_OUT)/fanout_valid_test/logfile.txt
+EVIDENCE      := $(addprefix $(EVIDENCE_OUT)/lane_,$(addsuffix .txt,$(SHADOW_LANE))) \
+                 $(addprefix $(EVIDENCE_OUT)/top_,$(addsuffix .txt,$(SHADOW_TOP))) \
+                 $(EVIDENCE_OUT)/bound.txt $(FORMAL_OUT)/energy_taint_property-fast.log
+TEST_EVIDENCE := $(EVIDENCE_OUT)/lane_check_stopped.fail $(EVIDENCE_OUT)/top_primary_gate_shut.fail \
+                 $(EVIDENCE_OUT)/bound_forget.fail $(FORMAL_OUT)/energy_taint_property-test.log
 
-formal-energy-taint:
-	python3 tests/formal/mutate_rtl.py energy_taint_probe $(FORMAL_OUT)/energy_probe
-	$(call FORMAL_SBY,energy_property_prove,energy_taint_property.sby prove)
-	grep -q 'DONE (PASS' $(FORMAL_OUT)/energy_property_prove/logfile.txt
+mutant-evidence:
+	$(MAKE) --no-print-directory -j $(MUTANT_JOBS) $(EVIDENCE)
+	$(call judge_logs,energy_taint_property-fast,DONE (PASS, rc=0),holds to its bound)
 
-# The same property with the window fixed at each of its eight values
-ENERGY_WINDOWS := 0 1 2 3 4 5 6 7
+test-mutant-evidence:
+	$(MAKE) --no-print-directory -j $(MUTANT_JOBS) $(TEST_EVIDENCE)
+	$(call judge_logs,energy_taint_property-test,DONE (FAIL, rc=2),failed)
 
-formal-energy-taint-windows:
-	python3 tests/formal/mutate_rtl.py energy_taint_probe $(FORMAL_OUT)/energy_probe
-	for window in $(ENERGY_WINDOWS); do \
-	    ( $(call FORMAL_SBY,energy_window$$window,energy_taint_property.sby window$$window) ) || exit 1; \
-	    grep -q 'DONE (PASS' $(FORMAL_OUT)/energy_window$$window/logfile.txt || exit 1; \
-	done
+$(EVIDENCE_OUT)/lane_%.txt: FORCE
+	MASK=$(if $(filter $*,$(SHADOW_MASKED)),mask_checksums) MODELS='$(MODELS)' \
+	    tests/formal/side_by_side.sh lane $* $(EVIDENCE_OUT)/lane_$* > $@.new
+	mv $@.new $@
 
-# A bounded check only, 80 clk cycles deep, with frames allowed to end in
-# consecutive cycles after the first, so that windows are judged within reach
-bounded-energy-taint:
-	python3 tests/formal/mutate_rtl.py energy_taint_probe $(FORMAL_OUT)/energy_probe
-	$(call FORMAL_SBY,energy_property_fast,energy_taint_property.sby fast)
-	grep -q 'DONE (PASS' $(FORMAL_OUT)/energy_property_fast/logfile.txt
+$(EVIDENCE_OUT)/top_%.txt: FORCE
+	MODELS='$(MODELS)' tests/formal/side_by_side.sh top $* $(EVIDENCE_OUT)/top_$* > $@.new
+	mv $@.new $@
 
-test-formal-energy-taint:
-	python3 tests/formal/mutate_rtl.py energy_taint_probe,energy_snapshot_untainted $(FORMAL_OUT)/energy_probe_test
-	! ( $(call FORMAL_SBY,energy_property_test,energy_taint_property.sby test) )
-	grep -q 'DONE (FAIL' $(FORMAL_OUT)/energy_property_test/logfile.txt
+$(EVIDENCE_OUT)/lane_check_stopped.fail: FORCE
+	! MODELS='$(MODELS)' tests/formal/side_by_side.sh lane check_stopped $(EVIDENCE_OUT)/lane_check_stopped > $@
+	grep -q 'FAIL SHADOW ERROR' $@
 
-formal-energy-taint-miter:
-	python3 tests/formal/mutate_rtl.py energy_output_taint $(FORMAL_OUT)/energy_taint
-	$(call FORMAL_SBY,energy_taint_prove,energy_taint.sby)
-	grep -q 'DONE (PASS' $(FORMAL_OUT)/energy_taint_prove/logfile.txt
+$(EVIDENCE_OUT)/top_primary_gate_shut.fail: FORCE
+	! MODELS='$(MODELS)' tests/formal/side_by_side.sh top primary_gate_shut $(EVIDENCE_OUT)/top_primary_gate_shut \
+	    "+test=workload" > $@
+	grep -q 'FAIL SHADOW ERROR' $@
 
-BOUND_CHECKS := $(abspath tests/formal/delay_line_reads.sv tests/formal/energy_taint_check.sv)
+# Checkers bound into the design over every top testbench run: no delay line
+# reads address 0 before its write since the lane reset, and no energy
+# judgement starts while output_taint is set. The failing check ignores the
+# writes.
+$(EVIDENCE_OUT)/bound.txt: $(EVIDENCE_OUT)/design/copy.done FORCE
+	EXTRA="$(BOUND_CHECKS)" $(BENCH_COPY) top $(EVIDENCE_OUT)/design $(EVIDENCE_OUT)/bound > $@.new
+	mv $@.new $@
 
-$(FORMAL_OUT)/bound_copy/rtl: FORCE
-	rm -rf $(FORMAL_OUT)/bound_copy
-	mkdir -p $(FORMAL_OUT)/bound_copy
-	cp -r rtl $(FORMAL_OUT)/bound_copy/
+$(EVIDENCE_OUT)/bound_forget.fail: $(EVIDENCE_OUT)/design/copy.done FORCE
+	! EXTRA="$(BOUND_CHECKS)" DEFINES=+define+DELAY_LINE_READS_FORGET $(BENCH_COPY) top $(EVIDENCE_OUT)/design \
+	    $(EVIDENCE_OUT)/bound_forget "+test=workload" > $@
+	grep -q 'FAIL .*address 0 read before it was written' $@
 
-bound-checks: $(FORMAL_OUT)/bound_copy/rtl
-	EXTRA="$(BOUND_CHECKS)" tests/formal/simulate_copy.sh $(FORMAL_OUT)/bound_copy $(FORMAL_OUT)/bound \
-	    | tee $(FORMAL_OUT)/bound.txt
-	! grep -v ' pass $$' $(FORMAL_OUT)/bound.txt
-
-test-bound-checks: $(FORMAL_OUT)/bound_copy/rtl
-	EXTRA="$(BOUND_CHECKS)" DEFINES=+define+DELAY_LINE_READS_FORGET tests/formal/simulate_copy.sh \
-	    $(FORMAL_OUT)/bound_copy $(FORMAL_OUT)/bound_test "+test=workload" | tee $(FORMAL_OUT)/bound_test.txt
-	grep -q 'FAIL .*address 0 read before it was written' $(FORMAL_OUT)/bound_test.txt
+bound-checks: $(EVIDENCE_OUT)/bound.txt
+test-bound-checks: $(EVIDENCE_OUT)/bound_forget.fail

@@ -4,7 +4,7 @@
 # Lists the output ports in the transitive fan-out of lane0_delay2_valid,
 # through registers. Only wr_valid, wr_addr and wr_data may appear.
 
-read_slang --top pfb_sample_fanout --single-unit --ignore-assertions tests/formal/clock_gate_model.sv rtl/common/pfb_pkg.sv rtl/common/pfb_clock_gate.sv rtl/common/pfb_secded_enc.sv rtl/top/pfb_sample_fanout.sv
+read_slang --top pfb_sample_fanout --single-unit --ignore-assertions tests/formal/clock_gate_cell.v rtl/common/pfb_pkg.sv rtl/common/pfb_clock_gate.sv rtl/common/pfb_secded_enc.sv rtl/top/pfb_sample_fanout.sv
 proc
 flatten
 opt_clean

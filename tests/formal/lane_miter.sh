@@ -4,7 +4,7 @@
 # ---------------------------------------------------------------------------
 #
 # usage: lane_miter.sh MUTANT_DIR TOP OUT [GATE_PARAMETERS [registers]]
-#   MUTANT_DIR       copy written by make_lane_mutant.py
+#   MUTANT_DIR       copy of rtl/ written by mutate.py --copy
 #   TOP              pfb_lane (every output), pfb_lane_view (chk_data masked),
 #                    or a unit of the lane
 #   OUT              RTLIL file of the miter
@@ -31,34 +31,35 @@ if [ "$5" = registers ]; then
   compare=-make_outputs
 fi
 
-gold=$(python3 -c "import json; print(' '.join('$root/' + f for f in json.load(open('$root/designs/pfb_lane.json'))['files']))")
-gate=$(cat "$mutant/files.txt" | tr '\n' ' ')
+lane_files() {
+  python3 -c "import json; print(' '.join('$1/' + f for f in json.load(open('$root/designs/pfb_lane.json'))['files']))"
+}
+gold=$(lane_files "$root")
+gate=$(lane_files "$mutant")
 slang="--ignore-assertions --ignore-timing --timescale 1ns/1ps -I$root/rtl/common -I$root/rtl/lane"
 
+# Yosys commands that read one copy, flattened and stashed as NAME
+read_copy() {
+  cat <<EOF
+read_verilog -sv $here/clock_gate_cell.v $here/lane_boxes.v
+read_slang --top $top $2 $slang $3 $here/lane_view.sv $here/lane_check_unit.sv
+hierarchy -top $top
+proc
+flatten
+chformal -remove
+opt_clean
+$expose
+rename $top $1
+design -stash $1
+EOF
+}
+
 yosys -q -l "$out.log" -p "
-read_verilog -sv $here/lane_cells.v $here/lane_boxes.v
-read_slang --top $top $slang $gold $here/lane_view.sv $here/lane_check_unit.sv
-hierarchy -top $top
-proc
-flatten
-chformal -remove
-opt_clean
-$expose
-rename $top gold
-design -stash gold
+$(read_copy gold "" "$gold")
 
-read_verilog -sv $here/lane_cells.v $here/lane_boxes.v
-read_slang --top $top $gate_parameters $slang $gate $here/lane_view.sv $here/lane_check_unit.sv
-hierarchy -top $top
-proc
-flatten
-chformal -remove
-opt_clean
-$expose
-rename $top gate
-design -stash gate
+$(read_copy gate "$gate_parameters" "$gate")
 
-read_verilog -sv $here/lane_cells.v $here/lane_boxes.v
+read_verilog -sv $here/clock_gate_cell.v $here/lane_boxes.v
 design -copy-from gold -as gold gold
 design -copy-from gate -as gate gate
 expose -evert gold/t:RM_IHPSG13_* gate/t:RM_IHPSG13_*

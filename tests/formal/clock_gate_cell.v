@@ -1,8 +1,11 @@
 // ---------------------------------------------------------------------------
-// lane_cells.v    Clock gate cell of the lane for proofs and shadow runs
+// clock_gate_cell.v    Latch model of the kit's clock gate cell
 // ---------------------------------------------------------------------------
 
-// Clock gate, latch open while the clock is low
+// The latch is open while CLK is low, so GCLK pulses only in cycles whose
+// enable was high before the rising edge. Every proof reads this model. The
+// slot control's miter also turns the pipe's gates into register enables,
+// by text changes of mutate.py (line_cut, mac_cut).
 module sg13g2_slgcp_1 (
   output wire GCLK,
   input  wire CLK,

@@ -1,5 +1,5 @@
 // ---------------------------------------------------------------------------
-// lane_shadow.sv    Design and mutant lanes side by side, outputs compared
+// side_by_side_lane.sv    Design and mutant lanes, outputs compared
 // ---------------------------------------------------------------------------
 //
 // Stands in for pfb_lane under tests/lane_tb.sv. The testbench sees the

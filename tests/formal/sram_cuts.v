@@ -1,25 +1,6 @@
 // ---------------------------------------------------------------------------
-// cells.v    Kit cell and SRAM stand-ins for the proofs
+// sram_cuts.v    SRAM stand-ins of the top unit proofs
 // ---------------------------------------------------------------------------
-
-// Clock gate: enable latched while CLK is low, so GCLK pulses only in cycles
-// whose enable was high before the rising edge
-module sg13g2_slgcp_1 (
-  input  wire CLK,
-  input  wire GATE,
-  input  wire SCE,
-  output wire GCLK
-);
-
-  reg enable_latched;
-
-  always @*
-    if (!CLK)
-      enable_latched = GATE | SCE;
-
-  assign GCLK = CLK & enable_latched;
-
-endmodule
 
 // Two-port SRAMs. Each is cut out of both copies of a proof, and its pins
 // are compared instead of its contents. The macro ignores address and data
