@@ -1335,7 +1335,8 @@ define judge_logs
 endef
 
 .PHONY: proof-mutants test-proof-mutants proof-mutants-open ci-proofs mutant-evidence test-mutant-evidence \
-        check-fanout-cone test-check-fanout-cone formal-energy-taint-windows bound-checks test-bound-checks
+        check-fanout-cone test-check-fanout-cone formal-energy-taint-windows bound-checks test-bound-checks \
+        row-write-scrub-off
 
 proof-mutants: check-fanout-cone
 	$(MAKE) --no-print-directory -j $(MUTANT_JOBS) $(call formal_logs,$(LANE_PROOFS) $(TOP_PROOFS))
@@ -1524,3 +1525,17 @@ $(EVIDENCE_OUT)/bound_forget.fail: $(EVIDENCE_OUT)/design/copy.done FORCE
 
 bound-checks: $(EVIDENCE_OUT)/bound.txt
 test-bound-checks: $(EVIDENCE_OUT)/bound_forget.fail
+
+# Listed miss
+# With CTRL.SCRUB_EN low a second ROW_CTRL.GO is never served. The testbench
+# raises SCRUB_EN for one register write before each row write, and this run
+# removes that write from a copy of the testbench, so it fails on the design
+# with ROW_CTRL.GO never cleared. It is kept outside the aggregate targets.
+ROW_WRITE_OUT   := $(FORMAL_OUT)/row_write_scrub_off
+ROW_WRITE_SPELL := row);\n    reg_write(REG_CTRL, CTRL_RUN);\n    reg_write(REG_CTRL, CTRL_ENABLE | CTRL_CHECK_EN);
+
+row-write-scrub-off: $(EVIDENCE_OUT)/design/copy.done
+	python3 tests/formal/replace_once.py tests/pfb_tb.sv $(ROW_WRITE_OUT)/pfb_tb.sv \
+	    '$(ROW_WRITE_SPELL)' 'row);\n    reg_write(REG_CTRL, CTRL_ENABLE | CTRL_CHECK_EN);'
+	BENCH=$(abspath $(ROW_WRITE_OUT)/pfb_tb.sv) $(BENCH_COPY) top $(EVIDENCE_OUT)/design $(ROW_WRITE_OUT) \
+	    "+test=scrub +seed=4" | tee $(ROW_WRITE_OUT)/run.txt
