@@ -66,27 +66,7 @@ RULES = {
     },
 }
 
-ASSUMPTIONS = """
-  reg started      = 1'b0;
-  reg clock_was    = 1'b0;
-  reg clock_before = 1'b0;
-  reg reset_was    = 1'b0;
-
-  always @($global_clock) begin
-    started      <= 1'b1;
-    clock_was    <= clk;
-    clock_before <= clock_was;
-    reset_was    <= rst_n;
-  end
-
-  always @* begin
-    assume (started || !clk);
-    assume (!scan_mode);
-    assume (!scan_en);
-    if (rst_n && !reset_was)
-      assume (clk && clock_was && !clock_before);
-  end
-"""
+ENVIRONMENT = '\n  `include "lane_environment.svh"\n'
 
 
 def ports(miter):
@@ -155,7 +135,7 @@ def main():
     connections = [f"    .{name} ({name[3:]})" for name, _ in inputs if "." not in name]
     connections += [f"    .\\{name} ({label})" for name, label in wires.items()]
     lines.append("  miter u_miter (\n" + ",\n".join(connections) + "\n  );")
-    lines.append(ASSUMPTIONS)
+    lines.append(ENVIRONMENT)
     lines.append("  always @* begin")
     for rule in order:
         lines.append(f"    assert ({rule});")
