@@ -1331,7 +1331,9 @@ formal_logs = $(addprefix $(FORMAL_OUT)/,$(addsuffix .log,$(1)))
 define judge_logs
 	failed=0; for run in $(1); do \
 	    if grep -q '$(2)' $(FORMAL_OUT)/$$run.log; then echo "$@: $$run $(3)"; \
-	    else echo "$@: $$run did not end in $(2)"; failed=1; fi; done; exit $$failed
+	    else echo "$@: $$run did not end in $(2):" \
+	        "$$(grep -o 'DONE (.*' $(FORMAL_OUT)/$$run.log || echo 'stopped without a status')"; \
+	        failed=1; fi; done; exit $$failed
 endef
 
 .PHONY: proof-mutants test-proof-mutants proof-mutants-open ci-proofs mutant-evidence test-mutant-evidence \
@@ -1493,19 +1495,23 @@ test-mutant-evidence:
 	$(call judge_logs,energy_taint_property-test,DONE (FAIL, rc=2),failed)
 
 $(EVIDENCE_OUT)/lane_%.txt: FORCE
+	@mkdir -p $(EVIDENCE_OUT)
 	MASK=$(if $(filter $*,$(SHADOW_MASKED)),mask_checksums) MODELS='$(MODELS)' \
 	    tests/formal/side_by_side.sh lane $* $(EVIDENCE_OUT)/lane_$* > $@.new
 	mv $@.new $@
 
 $(EVIDENCE_OUT)/top_%.txt: FORCE
+	@mkdir -p $(EVIDENCE_OUT)
 	MODELS='$(MODELS)' tests/formal/side_by_side.sh top $* $(EVIDENCE_OUT)/top_$* > $@.new
 	mv $@.new $@
 
 $(EVIDENCE_OUT)/lane_check_stopped.fail: FORCE
+	@mkdir -p $(EVIDENCE_OUT)
 	! MODELS='$(MODELS)' tests/formal/side_by_side.sh lane check_stopped $(EVIDENCE_OUT)/lane_check_stopped > $@
 	grep -q 'FAIL SHADOW ERROR' $@
 
 $(EVIDENCE_OUT)/top_primary_gate_shut.fail: FORCE
+	@mkdir -p $(EVIDENCE_OUT)
 	! MODELS='$(MODELS)' tests/formal/side_by_side.sh top primary_gate_shut $(EVIDENCE_OUT)/top_primary_gate_shut \
 	    "+test=workload" > $@
 	grep -q 'FAIL SHADOW ERROR' $@
