@@ -524,7 +524,7 @@ test-check-taps: $(TOP_BUILD)/3_place.def
 # fails.
 
 CI_OUT   := build/ci
-CI_STEPS := ci-model ci-xcheck ci-function-lane ci-function-top ci-flow-lane ci-flow-top
+CI_STEPS := ci-model ci-xcheck ci-function-lane ci-function-top ci-proofs ci-flow-lane ci-flow-top
 
 .PHONY: ci $(CI_STEPS)
 
@@ -891,7 +891,8 @@ test-power-checks:
 SIGNOFF_STEPS := signoff-build check-lane-window signoff-run-lane signoff-run-top check-floorplan-lane \
                  check-floorplan-top check-clock-trunk-lane check-clock-trunk-top \
                  scan-shift-lane scan-shift scan-exit reset-skew xcheck em-lane em-top \
-                 ir-total flat-timing power-reports check-antenna-lane check-antenna-top
+                 ir-total flat-timing power-reports check-antenna-lane check-antenna-top \
+                 proof-mutants test-proof-mutants mutant-evidence test-mutant-evidence
 
 .PHONY: signoff $(SIGNOFF_STEPS) drc-extra-top check-pin-grid-top test-check-pin-grid
 
@@ -1533,15 +1534,16 @@ bound-checks: $(EVIDENCE_OUT)/bound.txt
 test-bound-checks: $(EVIDENCE_OUT)/bound_forget.fail
 
 # Listed miss
-# With CTRL.SCRUB_EN low a second ROW_CTRL.GO is never served. The testbench
-# raises SCRUB_EN for one register write before each row write, and this run
-# removes that write from a copy of the testbench, so it fails on the design
-# with ROW_CTRL.GO never cleared. It is kept outside the aggregate targets.
+# With CTRL.SCRUB_EN low a second ROW_CTRL.GO is never served. The scrub run
+# of tests/proposed/pfb_tb.sv raises SCRUB_EN for one register write before
+# each row write, and this target removes that write from a copy of the
+# testbench, so it fails on the design with ROW_CTRL.GO never cleared. It is
+# kept outside the aggregate targets.
 ROW_WRITE_OUT   := $(FORMAL_OUT)/row_write_scrub_off
 ROW_WRITE_SPELL := row);\n    reg_write(REG_CTRL, CTRL_RUN);\n    reg_write(REG_CTRL, CTRL_ENABLE | CTRL_CHECK_EN);
 
 row-write-scrub-off: $(EVIDENCE_OUT)/design/copy.done
-	python3 tests/formal/replace_once.py tests/pfb_tb.sv $(ROW_WRITE_OUT)/pfb_tb.sv \
+	python3 tests/formal/replace_once.py tests/proposed/pfb_tb.sv $(ROW_WRITE_OUT)/pfb_tb.sv \
 	    '$(ROW_WRITE_SPELL)' 'row);\n    reg_write(REG_CTRL, CTRL_ENABLE | CTRL_CHECK_EN);'
 	BENCH=$(abspath $(ROW_WRITE_OUT)/pfb_tb.sv) $(BENCH_COPY) top $(EVIDENCE_OUT)/design $(ROW_WRITE_OUT) \
 	    "+test=scrub +seed=4" | tee $(ROW_WRITE_OUT)/run.txt
