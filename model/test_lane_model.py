@@ -640,6 +640,11 @@ def test_traces_are_current(tmp_path, monkeypatch):
     for name in ("prototype.hex", "noise.hex"):
         (tmp_path / name).write_bytes((CASES / name).read_bytes())
     generator.main()
+    spec = importlib.util.spec_from_file_location("make_lane_hold_case", CASES / "make_lane_hold_case.py")
+    hold = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(hold)
+    monkeypatch.setattr(hold, "HERE", tmp_path)
+    hold.case_hold()
     made = sorted(path.name for path in tmp_path.glob("lane_*.hex"))
     kept = sorted(path.name for path in CASES.glob("lane_*.hex"))
     assert made == kept
