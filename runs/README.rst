@@ -77,6 +77,12 @@ Run  Level           Commit    Stage reached       Slack   TNS    Hold    Overfl
 37   top             670c4c6   sign-off, PASS      +0.743  0      +0.103  0         0    unchanged            run35_clean_signoff_13.rst
 38   lane, top       ad0fe75   clean make          +1.015  0      +0.040  0         0    unchanged            run35_clean_signoff_13.rst
                                signoff, PASS       +0.743         +0.103
+39   lane, top       855c4db,  bench, coverage,    n/a     n/a    n/a     n/a       n/a  unchanged            run39_mutant_tests.rst
+                     500c0ae   mutants, gatesim,
+                               power
+40   lane, top       191e4ed   mutant proofs       n/a     n/a    n/a     n/a       n/a  unchanged            run39_mutant_tests.rst
+41   lane, top       bc7c2f6   sign-off, second    +1.015  0      +0.040  0         0    unchanged            run39_mutant_tests.rst
+                               top bench           +0.743         +0.103
 ===  ==============  ========  ==================  ======  =====  ======  ========  ===  ===================  =====================
 
 Runs 11 and 12 were made from the working tree between commits c8368d9 and
