@@ -1535,7 +1535,7 @@ test-bound-checks: $(EVIDENCE_OUT)/bound_forget.fail
 
 # Listed miss
 # With CTRL.SCRUB_EN low a second ROW_CTRL.GO is never served. The scrub run
-# of tests/proposed/pfb_tb.sv raises SCRUB_EN for one register write before
+# of tests/pfb_tb.sv raises SCRUB_EN for one register write before
 # each row write, and this target removes that write from a copy of the
 # testbench, so it fails on the design with ROW_CTRL.GO never cleared. It is
 # kept outside the aggregate targets.
@@ -1543,7 +1543,7 @@ ROW_WRITE_OUT   := $(FORMAL_OUT)/row_write_scrub_off
 ROW_WRITE_SPELL := row);\n    reg_write(REG_CTRL, CTRL_RUN);\n    reg_write(REG_CTRL, CTRL_ENABLE | CTRL_CHECK_EN);
 
 row-write-scrub-off: $(EVIDENCE_OUT)/design/copy.done
-	python3 tests/formal/replace_once.py tests/proposed/pfb_tb.sv $(ROW_WRITE_OUT)/pfb_tb.sv \
+	python3 tests/formal/replace_once.py tests/pfb_tb.sv $(ROW_WRITE_OUT)/pfb_tb.sv \
 	    '$(ROW_WRITE_SPELL)' 'row);\n    reg_write(REG_CTRL, CTRL_ENABLE | CTRL_CHECK_EN);'
 	BENCH=$(abspath $(ROW_WRITE_OUT)/pfb_tb.sv) $(BENCH_COPY) top $(EVIDENCE_OUT)/design $(ROW_WRITE_OUT) \
 	    "+test=scrub +seed=4" | tee $(ROW_WRITE_OUT)/run.txt

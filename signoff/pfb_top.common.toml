@@ -2,8 +2,6 @@
 # pfb_top.common.toml    Sign-off settings common to both top layouts
 # -----------------------------------------------------------------------------
 
-design = "design.json"
-
 [[mode]]
 name = "func"
 sdc = ["constraints/pfb_top.func.sdc"]

@@ -3,6 +3,7 @@
 # -----------------------------------------------------------------------------
 
 include = ["signoff/pfb_top.limits.toml", "signoff/pfb_top.common.toml"]
+design = "design.json"
 
 [files]
 synth = "build/pfb_top/synth.v"
@@ -27,16 +28,6 @@ extra_rules = false
 [[goal]]
 figure = "power_mw"
 max = 129.5
-
-# The locked testbench with the checks added for mutants that it let
-# survive: a vote over every frame tag (mismatch), one 128-frame energy
-# window (energy) and row writes over the scrub window (scrub). It is to
-# replace tests/pfb_tb.sv when the locked copy is renewed. Until then it runs
-# as a second bench, with the three runs that it changed.
-[[extra_bench]]
-top = "pfb_tb"
-files = ["tests/proposed/pfb_tb.sv"]
-plusargs = ["+test=mismatch", "+test=energy", "+test=scrub +seed=4"]
 
 # Faults planted in a copy of the project, each caught by the bench or by one
 # of the project's own checks

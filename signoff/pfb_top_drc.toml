@@ -9,6 +9,7 @@
 # top run; each lane's GDS meets the extra rules in the lane's own run.
 
 include = ["signoff/pfb_top.limits.toml", "signoff/pfb_top.common.toml"]
+design = "design.json"
 name = "pfb_top_drc"
 
 [files]

@@ -85,6 +85,7 @@ module pfb_tb;
   localparam int ACCESS_EDGES      = 3;
   localparam int WINDOW_READ_DELAY = 201;
   localparam int ENABLE_DELAY      = 500;
+  localparam int ROW_READ_DELAY    = 90;
 
   localparam int SOURCE_RANDOM = 0;
   localparam int SOURCE_NOISE  = 1;
@@ -2229,6 +2230,118 @@ module pfb_tb;
     alarm_seen = '0;
     alarm_reported = '0;
     wait_scrub_passes();
+    row_writes_over_window();
+  endtask
+
+  // =========================================================================
+  // Run: scrub, row writes around the scrub window
+  // =========================================================================
+
+  // Writes a register at the core edge target or the one after. Returns
+  // taken -1 when no ring_clk edge leads to either before they have passed.
+  task automatic exact_write(input logic [7:0] address, input logic [31:0] value, input longint target,
+                             input string what, output longint taken);
+    real ring_at;
+    longint edge_index;
+    logic [31:0] data;
+    taken = -1;
+    forever begin
+      ring_edge();
+      ring_at = $realtime - DRIVE_SKEW;
+      edge_index = edge_at(request_time(ring_at, 6)) + ACCESS_EDGES;
+      if (edge_index > target + 1)
+        return;
+      if (edge_index >= target && edge_clear(request_time(ring_at, 6)))
+        break;
+    end
+    access_now(1'b1, address, value, what, data, taken);
+  endtask
+
+  // Sum of ECC_COUNT.corrected over one frame, read between the bank reads
+  // of branch 0 and the scrub window of two frames in a row.
+  task automatic corrected_per_frame(input string what, output int rise);
+    logic [31:0] first;
+    logic [31:0] second;
+    longint taken;
+    int frame;
+    frame = epoch_samples / BRANCHES + 1;
+    while (epoch_samples <= BRANCHES * frame)
+      @(posedge clk);
+    timed_read(REG_ECC_COUNT, frame_sample_cycle[frame] + ROW_READ_DELAY, 1'b1, what, first, taken);
+    while (epoch_samples <= BRANCHES * (frame + 1))
+      @(posedge clk);
+    timed_read(REG_ECC_COUNT, frame_sample_cycle[frame + 1] + ROW_READ_DELAY, 1'b1, what, second, taken);
+    rise = int'(second[15:0]) - int'(first[15:0]);
+  endtask
+
+  // One ROW_CTRL row write to lane 0 at a chosen edge of a frame, with
+  // SCRUB_EN low. A short spell of SCRUB_EN first fills the row buffer with
+  // scrub rows, which the next window writes to all lanes, so the buffer is
+  // empty when the row write comes. The spell also works round a defect:
+  // with SCRUB_EN low the scrubber serves a second GO only after its clock
+  // has run without one, which the interface does not provide for (listed,
+  // make row-write-scrub-off). The corrected count of the next whole frame
+  // must then show the row's new state, as lane 0 reads rows 0 to 3 once a
+  // frame for its primary of branch 0. The ring_clk phase moves by about 1.5
+  // clk cycles a frame, so a few frames give a ring_clk edge that lands the
+  // write on the chosen core edge or the next.
+  task automatic timed_row_write(input int row, input bit fault, input int offset, input int mask_bit);
+    logic [31:0] data;
+    longint taken;
+    int frame;
+    int rise;
+    string what;
+    what = $sformatf("ROW_CTRL write for edge %0d of a frame, %s row %0d of lane 0", offset,
+                     pick(fault, "a fault in", "clearing"), row);
+    reg_write(REG_CTRL, CTRL_RUN);
+    reg_write(REG_CTRL, CTRL_ENABLE | CTRL_CHECK_EN);
+    reg_write(REG_ROW_MASK_LO, fault ? 32'h1 << mask_bit : 32'd0);
+    taken = -1;
+    for (int attempt = 0; attempt < 8 && taken < 0; attempt++) begin
+      frame = epoch_samples / BRANCHES + 1;
+      while (epoch_samples <= BRANCHES * frame)
+        @(posedge clk);
+      exact_write(REG_ROW_CTRL, {16'd0, 8'(row), 5'd0, 2'd0, 1'b1}, frame_sample_cycle[frame] + offset, what, taken);
+    end
+    if (taken < 0) begin
+      fail({what, ": no ring_clk edge placed the write in 8 frames"});
+      return;
+    end
+    for (int poll = 0; poll < poll_count; poll++) begin
+      reg_read(REG_ROW_CTRL, data);
+      if (data[0] === 1'b0)
+        break;
+    end
+    check(data[0] === 1'b0, {what, ": ROW_CTRL.GO never cleared"});
+    corrected_per_frame(what, rise);
+    note($sformatf("%s: edge %0d of frame %0d, %0d corrected a frame", what,
+                   taken - frame_sample_cycle[frame], frame, rise));
+    check(rise == int'(fault), $sformatf("%s (edge %0d of frame %0d): ECC_COUNT rose by %0d in a frame, expected %0d",
+                                         what, taken - frame_sample_cycle[frame], frame, rise, int'(fault)));
+  endtask
+
+  // Row writes around the start of the scrub window, about 125 cycles after
+  // branch 0 of a frame reaches the pins, with nothing else in the row
+  // buffer. The writes set and clear a fault in turn, one core edge apart.
+  // Kendal-PFB interface, section 6.3, and Kendal-PFB plan, section 4.6.
+  task automatic row_writes_over_window();
+    localparam int FIRST_OFFSET = 112;
+    localparam int LAST_OFFSET = 129;
+
+    phase("ROW_CTRL writes swept over the scrub window, SCRUB_EN low");
+    configure();
+    sample_source = SOURCE_RANDOM;
+    gap_percent = 0;
+    ready_mode = READY_ON;
+    enable_filter(CTRL_ENABLE | CTRL_CHECK_EN);
+    sample_credit = STREAM_SIZE - 64;
+    wait_started(2, 14, "row writes warm-up");
+    reg_write(REG_ROW_MASK_HI, 32'd0);
+    for (int offset = FIRST_OFFSET; offset <= LAST_OFFSET; offset++)
+      timed_row_write((offset / 2) % 4, offset % 2 == 0, offset, 5 + offset % 26);
+    stop_samples();
+    drain("row writes over the scrub window");
+    reg_write(REG_CTRL, CTRL_SCRUB_EN | CTRL_CHECK_EN);
   endtask
 
   // =========================================================================
@@ -2508,10 +2621,59 @@ module pfb_tb;
     wait_started(frames_started + 3, 5, "frames with an empty mask");
     reg_expect(REG_INJ_CTRL, 32'h1, 32'h1, "INJ_CTRL.ENABLE with an empty mask");
     reg_write(REG_INJ_CTRL, 32'd0);
+    arbitration_every_tag();
 
     stop_samples();
     drain("mismatch");
     reg_expect(REG_FRAME_COUNT, 32'hFFFF_FFFF, frames_since_reset, "FRAME_COUNT after mismatch");
+  endtask
+
+  // =========================================================================
+  // Run: mismatch, arbitration over every frame tag
+  // =========================================================================
+
+  // Lane 3 is the primary lane of branch 11 and its pipe 0 reports last in a
+  // slot, so the primary's checksum is the one that completes each ballot.
+  // Twelve frames of votes give every frame tag modulo 8 at least once.
+  // Kendal-PFB plan, sections 4.5 and 5.3.
+  task automatic arbitration_every_tag();
+    logic [31:0] data;
+    bit seen;
+    bit reached;
+    int frames_taken;
+
+    phase("persistent fault on the primary of branch 11 below VOTE_LIMIT: only lane 3 loses votes");
+    reg_write(REG_VOTE_LIMIT, 32'd255);
+    reg_write(REG_COMMAND, COMMAND_CLEAR_COUNTS);
+    corrupt_allowed = 1'b1;
+    corrupt_branch = 11;
+    corrupt_mask = 32'h0000_0100;
+    corrupt_words = 0;
+    corrupt_frames = 0;
+    alarm_allowed[ALARM_MISMATCH] = 1'b1;
+    set_injection(3, TARGET_BEFORE_CHECKSUM, 1'b0, 11, corrupt_mask);
+    wait_alarm(ALARM_MISMATCH, 128 * 6, seen);
+    check(seen, "persistent fault on the primary of branch 11 raised no alarm_mismatch");
+    wait_started(frames_started + 12, 14, "frames of arbitration on branch 11");
+    reg_read(REG_FAULT_COUNT, data);
+    note($sformatf("FAULT_COUNT %08h after twelve frames of arbitration", data));
+    check(lane_faults(data, 0) == 0 && lane_faults(data, 1) == 0 && lane_faults(data, 2) == 0,
+          $sformatf("vote over every frame tag: FAULT_COUNT %08h charges a lane other than 3 over twelve frames", data));
+    check(lane_faults(data, 3) >= 8,
+          $sformatf("vote over every frame tag: FAULT_COUNT %08h, lane 3 lost %0d votes in twelve frames of arbitration",
+                    data, lane_faults(data, 3)));
+    reg_expect(REG_STATUS, 32'h1F, 32'h10, "STATUS during arbitration below VOTE_LIMIT");
+
+    // Clean frames release the map
+    reg_write(REG_INJ_CTRL, 32'd0);
+    wait_started(frames_started + 2, 4, "frames after the arbitration");
+    corrupt_allowed = 1'b0;
+    wait_status_bit(STATUS_FROZEN, 1'b0, 8, reached, frames_taken);
+    check(reached, "map still frozen after the fault on branch 11 ended");
+    reg_write(REG_COMMAND, COMMAND_CLEAR_COUNTS);
+    reg_write(REG_VOTE_LIMIT, 32'd4);
+    clear_alarms();
+    alarm_allowed = '0;
   endtask
 
   // =========================================================================
@@ -2785,6 +2947,39 @@ module pfb_tb;
     reg_expect(REG_STATUS, 32'hF, 32'h0, {what, ": LANE_OUT"});
   endtask
 
+  // =========================================================================
+  // Run: energy, one window of 128 frames
+  // =========================================================================
+
+  // Full-scale noise over the longest window takes every lane's input sum
+  // above 2^32, so the whole width of the input energy reaches the judge.
+  // Kendal-PFB plan, section 5.4, and Kendal-PFB interface, section 6.2
+  // (ENERGY_STATUS).
+  task automatic energy_long_window();
+    localparam int WINDOW_CODE = 7;
+    localparam int DELAY = 4;
+    longint input_energy;
+
+    phase("full-scale noise, one window of 128 frames");
+    step_frame = 0;
+    noise_shift = 0;
+    energy_windows(WINDOW_CODE, 1, "one window of 128 frames");
+    for (int lane = 0; lane < lane_count; lane++) begin
+      input_energy = 0;
+      for (int f = 0; f < (1 << WINDOW_CODE); f++)
+        for (int branch = lane; branch < BRANCHES; branch += lane_count)
+          input_energy += sample_energy(BRANCHES * (FIRST_FRAME + f - DELAY) + branch);
+      note($sformatf("lane %0d input energy %0d over the window", lane, input_energy));
+      check(input_energy >= (64'sd1 <<< 32) && input_energy < (64'sd1 <<< 36),
+            $sformatf("one window of 128 frames: lane %0d input energy %0d outside 2^32 to 2^36",
+                      lane, input_energy));
+    end
+    stop_samples();
+    drain("one window of 128 frames");
+    clear_alarms();
+    step_frame = 15;
+  endtask
+
   task automatic run_energy();
     logic [31:0] data;
     bit seen;
@@ -2796,6 +2991,7 @@ module pfb_tb;
     step_frame = 15;
     gap_percent = 0;
     ready_mode = READY_ON;
+    energy_long_window();
 
     phase("6 dB step, windows of four frames");
     energy_windows(2, 6, "windows of four frames");
