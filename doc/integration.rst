@@ -367,7 +367,24 @@ the typical corner. The figures of this document at the typical corner are
 estimates, and the SRAMs' power in the tap currents comes from the kit's
 typical Liberty.
 
-10 Open items
+10 Errata
+=========
+
+Releases 1.0 to 1.3 serve a second ``ROW_CTRL.GO`` only while
+``CTRL.SCRUB_EN`` is set. The scrubber marks a fetched row write with a flag
+that clears only on an edge of its gated clock after ``GO`` has fallen, and
+with scrubbing off that clock stops in the same cycle. The flag then blocks
+the next request, and ``GO`` stays set. Release 1.4 clears the flag together
+with ``GO`` and serves every row write whatever ``SCRUB_EN`` is (Kendal-PFB
+interface, section 6.3).
+
+Software for releases 1.0 to 1.3 sets ``SCRUB_EN`` for one register write
+before each ``ROW_CTRL`` write that sets ``GO``, and may clear it again in the
+next write. The scrubber's clock runs for that access and clears the flag.
+The row write is then served as in release 1.4, and ``GO`` clears within the
+bounds of the interface.
+
+11 Open items
 =============
 
 The items below are open at hand-off.

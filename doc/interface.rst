@@ -306,12 +306,46 @@ report that was changed.
 Setting ``ROW_CTRL.GO`` has the scrubber write bank row ``ROW`` of lane
 ``LANE`` once from the golden store, with the 39-bit row code XORed with
 ``ROW_MASK``. Two set mask bits give an uncorrectable row, one a correctable
-row. The row is rewritten correctly by the next scrub pass.
+row. While ``CTRL.SCRUB_EN`` is set, the next scrub pass rewrites the row
+correctly. Every write that sets ``GO`` while it is clear is served exactly
+once, whether ``SCRUB_EN`` is set or not. ``GO`` clears once the scrubber
+has sent the row towards the lane's bank, and the row write is done at that
+edge. Software waits for ``GO`` to clear before it sets it again. If the golden word of the row is
+uncorrectable, no bank is written, the error is reported as for a scrub pass,
+and ``GO`` clears all the same.
 
 ``ROW_MASK`` is sampled when ``ROW_CTRL`` is written, so the masks of the next
-fault can be written while a row is still waiting for its window. A write of
-``ROW_CTRL`` while ``GO`` is still set replaces the waiting row write, and
-software waits for ``GO`` to clear before it sets it again.
+fault can be written while a row is still waiting for its window. The
+scrubber takes ``ROW`` when it starts to read the row from the golden store,
+and ``LANE`` and the mask when it issues the row. A write of ``ROW_CTRL``
+while ``GO`` is still set changes the fields that the waiting row write has
+not yet taken, starts no second row write, and leaves ``GO`` set until that
+row write is done. The one exception is a write that sets ``GO`` and is done
+at the edge at which ``GO`` would clear: ``GO`` then stays set, and the write
+is served as a new row write.
+
+``GO`` clears within the bounds below, counted from the ``clk`` edge at which
+the last ``ROW_CTRL`` write is done. They follow from the scrub windows of
+Kendal-PFB plan, section 4.6: a row needs two golden-store reads, waits
+behind at most the three rows that the scrubber buffers ahead of it, and
+leaves in the next free bank cycle. While the filter is enabled, bank rows
+are written only in the scrub windows of running sequencer frames, so a row
+write waits while the sequencer waits for samples. Each ring access to the
+golden store and each corrected golden word in that time adds one cycle.
+
+==================  ==========================================================
+Filter              ``GO`` clears
+==================  ==========================================================
+Disabled            Within 32 ``clk`` cycles, with ``SCRUB_EN`` set or clear
+Enabled             By the end of the second scrub window that starts after the
+                    write, which is within 2 sequencer frames and 16 cycles
+                    (272 cycles at the full rate)
+==================  ==========================================================
+
+A core reset clears ``GO`` and drops a row write that has not yet been issued
+to the bank. Releases 1.0 to 1.3 served a second row write only while
+``SCRUB_EN`` was set, and never served a write that set ``GO`` again at the
+edge at which it would clear (Kendal-PFB integration notes, section 10).
 
 7 Resets
 ========
@@ -327,7 +361,10 @@ While the core is in reset, samples are dropped, ``fft_valid`` and every alarm
 are low, and register requests complete with status 1. The lane map returns
 to four lanes, every register returns to its reset value, and the coefficient
 banks and golden store keep their contents. The golden store is never written
-by a reset. An idle scrub pass writes each bank row to all lanes at once, so
+by a reset. A core reset starts no SRAM access, so each lane's delay lines
+also keep the sample words that they hold, and a read after the reset
+returns the word of the last write to that address until the sequencer
+writes it again. An idle scrub pass writes each bank row to all lanes at once, so
 in the RTL and at the gate level without delays a core reset that cuts the
 pass leaves a row written in every lane or in none. In silicon the reset
 reaches the four lanes at different times, and a reset that falls within
@@ -335,7 +372,11 @@ about a nanosecond of the row's write edge can leave it written in some
 lanes only. The next pass rewrites it before ``STATUS.SCRUB_DONE`` is set.
 
 While the ring is in reset, ``ring_out_valid`` is low and ring input is
-dropped. A register access that is in progress when the ring reset asserts
+dropped. ``clk`` must run at its rate throughout a ring reset, as
+``ring_clk`` must throughout a core reset. The core domain takes the ring
+reset through a synchronizer on ``clk``, which clears the register write
+that the core is committing, and it needs 8 ``clk`` edges within the reset.
+The 200 ns minimum gives 23. A register access that is in progress when the ring reset asserts
 is either done once or not at all, and its response is not sent. A register
 access that is in progress when the core reset asserts completes with status
 1 and is not done, unless the core had already done it, in which case it
@@ -373,6 +414,8 @@ Second lane failed or forced                  The alarm is raised, but the map k
 Reorder buffer full                           The whole frame is dropped and counted.
 Sample in two consecutive cycles              The second sample is dropped, STATUS.OVERRUN is set.
 Register access while the core is in reset    Completes with status 1, nothing is done.
+ROW_CTRL write with GO as a row write is done  GO stays set, and the write is served as a new row
+                                              write (section 6.3).
 Ring request while a response is sent         The arriving bytes are dropped.
 ============================================  ====================================================
 
