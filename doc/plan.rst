@@ -621,7 +621,11 @@ buffer tree built by location after placement, at most 8 loads a buffer
 (the library's fan-out limit), and the four lane pins through a branch of
 their own. ``ring_rst_n`` passes through one on ``ring_clk``.
 Each asserts asynchronously and is released after two edges. The behaviour of
-each reset alone is given in Kendal-PFB interface, section 7.
+each reset alone is given in Kendal-PFB interface, section 7. A core reset
+starts no SRAM access, so the delay lines keep their words through it, as the
+banks and the golden store do. ``clk`` must run during a ring reset, since
+the core takes the ring reset through a synchronizer on ``clk`` that needs 8
+edges within it.
 
 A register access crosses between the domains by a four-phase handshake. The
 ring controller holds the request payload in registers without reset, stable
@@ -648,8 +652,8 @@ lower its acknowledge, which takes a few ``clk`` cycles.
 -------------------------
 
 The design is full scan with muxed scan flops. ``scan_mode`` bypasses the
-reset synchronizers and puts the clock gates in their test state, and
-``scan_en`` selects shift at 20 MHz. Of the 20 chains, chains 4L to 4L + 3 run
+reset synchronizers, and ``scan_en`` selects shift at 20 MHz and is the test
+enable of every clock gate. Of the 20 chains, chains 4L to 4L + 3 run
 through lane L, chains 16 to 18 through the top's core domain and chain 19
 through the ring domain. No chain crosses a clock domain or ends on the first
 stage of a synchronizer. The RTL ties the scan outputs to 0, and the chains
@@ -1261,3 +1265,77 @@ cells draw 18.40 mW against 22.31 mW, of which the clock tree 4.25 against
 layout of the lane gained 2.07 mW, and a hold margin raised for every end
 took 0.62 mW of it back, until the SRAM inputs got a padding pass of their
 own (run 32).
+
+11 Row-write ECO
+================
+
+Release 1.4 is release 1.3's routed top with one functional change, made as
+an ECO. With ``CTRL.SCRUB_EN`` low, releases 1.0 to 1.3 serve a second
+``ROW_CTRL.GO`` only after the scrubber's gated clock has run without a
+request, because the flag that marks a fetched row write (``go_fetched``)
+clears only on that clock once ``GO`` has fallen, and the clock stops in the
+same cycle (Kendal-PFB interface, section 6.3, gives the intended
+behaviour). The lane does not change.
+
+11.1 Change
+-----------
+
+The RTL change stands in ``eco/rtl.patch``, which the flow applies to a copy
+of the RTL. Two next-state functions change:
+
+==========================  ================================================  ====================================
+Register                    Release 1.3                                       Release 1.4
+==========================  ================================================  ====================================
+``u_scrubber.go_fetched``   cleared in a cycle with ``go_request`` low        cleared with ``go_done``
+``u_registers.go_bit``      a ``ROW_CTRL`` write keeps ``GO`` if it was set   kept only if ``go_done`` is low
+==========================  ================================================  ====================================
+
+``go_done`` is one of the terms that keep the scrubber's clock running, so
+the flag now falls at the edge at which ``GO`` falls, whatever ``SCRUB_EN``
+is. The scrubber's clock enable and gate are unchanged, so the clock runs in
+exactly the cycles in which it ran before. The change to ``go_bit`` keeps a
+``ROW_CTRL`` write that clears ``GO`` in the cycle of ``go_done`` from
+starting a second row write, which the first change would otherwise allow.
+
+11.2 Targets from the patch
+---------------------------
+
+The changed registers' new next-state logic was synthesized and matched
+against the released netlist by value (``scripts/eco_cones.py``). Only the
+two registers above differ. Each takes one new gate and one gate of an input
+that the released netlist does not hold, and each loses the gate that drove
+its data pin and one gate that only that gate read. The nets follow from
+those pins. These are the ECO's targets, set as goals in its sign-off
+configuration beside the specification's limits:
+
+===================  ======  ==================================================
+Figure               Target  Derivation
+===================  ======  ==================================================
+Cells added          4       two for each changed register
+Cells removed        4       the two gates of each released cone that feed
+                             nothing else
+Cells moved          0       every released cell keeps its place
+Cells resized        0       no repair on the routed top
+Nets rerouted        18      4 new nets, 4 nets removed with their drivers and
+                             10 nets whose pins change
+===================  ======  ==================================================
+
+Every other figure of release 1.3 must hold: setup and hold in both modes at
+both corners, the port budgets, IR drop and EM at 1.25 times the window's
+power, the clock trunks, frame cycles, duplicates, the alarm latency, the
+outline, channels, keep-out and the twelve edge taps, strict antennas, DRC
+with the kit's extra rules, LVS, and the coverage and mutant bars.
+
+11.3 Layout stage
+-----------------
+
+The ECO stage starts from release 1.3's final database. It adds the new
+cells, moves the changed registers' data pins to them, and sweeps every
+combinational cell that is left driving nothing. Each new cell is placed in
+the free sites nearest its register where no signal wire runs over it on
+Metal1 or Metal2, with every other cell in place, and the fill is put back
+around it. The router moves other nets' wires to make way for new ones, so
+the nets with changed pins are routed in a session in which every other
+wire is held as a special wire, and their routes are spliced into the
+database. The scrubber's clock gate keeps its cell and sinks, and no flop is
+added, so the scan chains and the clock tree are those of release 1.3.
