@@ -628,7 +628,8 @@ $(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/gds.hash
 # fails.
 
 CI_OUT   := build/ci
-CI_STEPS := ci-model ci-xcheck ci-function-lane ci-function-top ci-proofs ci-flow-lane ci-flow-top
+CI_STEPS := ci-model ci-xcheck ci-function-lane ci-function-top ci-function-top-eco ci-proofs ci-flow-lane \
+            ci-flow-top ci-flow-top-eco
 
 .PHONY: ci $(CI_STEPS)
 
@@ -653,6 +654,11 @@ ci-function-lane: check-lane-window test-lane-window
 ci-function-top:
 	$(SIGNOFF) run signoff/pfb_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function_top
 
+# The ECO's RTL and bench copies come from the patches, as in make signoff
+ci-function-top-eco:
+	$(MAKE) --no-print-directory eco-source
+	$(SIGNOFF) run signoff/pfb_top_eco.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function_top_eco
+
 ci-flow-lane:
 	$(MAKE) --no-print-directory place-lane check-floorplan-lane test-check-floorplan \
 	    equivalence-lane test-equivalence-lane signoff-early-lane
@@ -662,6 +668,9 @@ ci-flow-lane:
 # the synthesized netlist.
 ci-flow-top: $(TOP_NETLIST)
 	$(SIGNOFF_EARLY) signoff/pfb_top.toml --early $(TOP_NETLIST) --out $(CI_OUT)/early_top
+
+ci-flow-top-eco: $(ECO_NETLIST)
+	$(SIGNOFF_EARLY) signoff/pfb_top_eco.toml --early $(ECO_NETLIST) --out $(CI_OUT)/early_top_eco
 
 # -----------------------------------------------------------------------------
 # Own checks
