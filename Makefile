@@ -1711,19 +1711,10 @@ test-eco-tests: $(ECO_BENCH)
 row-write-scrub-off-eco: $(ECO_SOURCE)/rtl.done
 	$(call row_write_scrub_off,$(ECO_SOURCE),$(ECO_OWN_OUT)/row_write_scrub_off)
 
-# The bench patch's runs on the routed ECO netlist, as sign-off's gate-level
-# simulation runs the locked bench
-gatesim-eco: $(ECO_TOP_NETLIST) $(ECO_BENCH)
-	@mkdir -p $(ECO_TESTS_OUT)/gates
-	@failed=0; \
-	for run in $(ECO_RUNS); do \
-	    log=$(ECO_TESTS_OUT)/gates/$$(echo "$$run" | tr -d '+ =').log; \
-	    $(call simulate_gates,pfb_tb,FUNCTIONAL,$(MODELS) $(SCAN_LANE_NETLIST) $(ECO_TOP_NETLIST) $(ECO_BENCH)) \
-	        $$run > $$log 2>&1 || failed=1; \
-	    grep -qx 'BENCH PASS' $$log || failed=1; \
-	    echo "$$run: $$(grep -m1 -E 'BENCH (PASS|FAIL)' $$log || echo 'no result')"; \
-	done; \
-	exit $$failed
+# The bench patch's runs on the routed ECO netlist, by the sign-off command's
+# gate-level simulation of a configuration that takes that bench as its own
+gatesim-eco: $(ECO_BUILD)/6_final.gds $(ECO_BENCH)
+	$(SIGNOFF) run signoff/pfb_top_eco_gates.toml --only gatesim -j $(THREADS) --out build/signoff/pfb_top_eco_gates
 
 signoff-run-top-eco: $(ECO_BUILD)/6_final.gds $(ECO_BENCH)
 	$(SIGNOFF) run signoff/pfb_top_eco.toml -j $(THREADS)
