@@ -16,9 +16,11 @@ fourth set comes from a review of the clock gates that release 1.2 adds to the
 top (plan, section 10.4), made from the requirements, the plan and the list
 of changes alone (rows PR-1 to PR-6), and a fifth from a review, made in the
 same way, of the clock gates that release 1.3 adds to the lane and the top
-(rows PR-7 to PR-14). Each of the first three sets held for the plan as it
-then stood, and the plan was fixed. The cases of the fourth and fifth sets
-were then checked against the RTL. Sections refer to Kendal-PFB plan unless another document is named,
+(rows PR-7 to PR-14). A sixth set comes from a review of release 1.4's
+row-write fix, made from the requirements, the plan, interface section 6.3
+and the RTL patch alone (rows ER-1 to ER-8). Each of the first three sets
+held for the plan as it then stood, and the plan was fixed. The cases of the
+fourth, fifth and sixth sets were then checked against the RTL. Sections refer to Kendal-PFB plan unless another document is named,
 and the runs named are those of the testbench and of the flow. The cases are
 listed below.
 
@@ -244,4 +246,48 @@ listed below.
 |        | not add up to the plan's lane figure, and    |          | which the plan did not yet hold. Section 10  |                                |
 |        | the plan's section 10 still gave the whole-  |          | now gives both, and the target is judged on  |                                |
 |        | run target.                                  |          | the window.                                  |                                |
++--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| ER-1   | With SCRUB_EN low, a second GO after a       | high     | Fixed by the patch: the flag clears with     | row_write run of the bench     |
+|        | served one. The flag must clear at the edge  |          | go_done, one of the terms that keep the      | patch, make row-write-scrub-   |
+|        | at which GO clears, and the clock must still |          | scrubber's clock running. Served once, GO    | off-eco (run 48)               |
+|        | run there.                                   |          | clears.                                      |                                |
++--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| ER-2   | A ROW_CTRL write with GO done at the edge at | medium   | The write now starts a new row write, as     | none at the ports: the edge is |
+|        | which the row write completes. Releases 1.0  |          | interface section 6.3 states. The erratum    | not visible there (listed)     |
+|        | to 1.3 kept GO set for good, with SCRUB_EN   |          | covers the old behaviour.                    |                                |
+|        | set or clear.                                |          |                                              |                                |
++--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| ER-3   | A ROW_CTRL write without GO done at the edge | medium   | Fixed in the patch: a ROW_CTRL write keeps   | equivalence of the ECO netlist |
+|        | at which the row write completes. With the   |          | GO only if it sets GO, or GO is set and      | to the patched RTL (run 48);   |
+|        | first change alone GO stays set and a second |          | go_done is low.                              | no port test lands the edge    |
+|        | row write is served with the new fields.     |          |                                              | (listed)                       |
++--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| ER-4   | If go_request were a registered copy of GO,  | low      | No fault: go_request is GO itself in the RTL | back-to-back counts of the     |
+|        | the cycle after the clear would see a        |          | (read).                                      | row_write run (run 48)         |
+|        | request with the flag already clear and      |          |                                              |                                |
+|        | serve it twice.                              |          |                                              |                                |
++--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| ER-5   | The flag's only other way back was the clear | low      | No fault: the flag has the core reset        | GO as the first access after a |
+|        | with GO low, which the patch removes.        |          | (read).                                      | core reset, row_write run (run |
+|        | Without a reset of its own, a core reset     |          |                                              | 48)                            |
+|        | between fetch and issue would leave it set.  |          |                                              |                                |
++--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| ER-6   | Shift may leave the flag set, and it no      | low      | The interface requires both resets after     | make scan-exit-eco, 16 of 16   |
+|        | longer clears by itself. The plan named both |          | scan, which clear it. Plan section 7.3 now   | seeds (run 48)                 |
+|        | scan_mode and scan_en as the gates' test     |          | names scan_en alone as the test enable.      |                                |
+|        | state.                                       |          |                                              |                                |
++--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| ER-7   | The bound's two forms (second window, 272    | medium   | Section 6.3 counts the bound from the last   | bound sweeps of the row_write  |
+|        | cycles) and the moment a row write is done   |          | ROW_CTRL write's edge and ties the exception | run over edges 108 to 171,     |
+|        | were not tied to one reference, and with the |          | to the edge at which GO clears. The patch    | SCRUB_EN high and low, with    |
+|        | filter running the scrubber's clock stops    |          | does not change when the scrubber's clock    | the lane's bank write and read |
+|        | inside a lane's window.                      |          | runs, so its window state sees the same      | assertion (run 48)             |
+|        |                                              |          | edges as in release 1.3.                     |                                |
++--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| ER-8   | Section 6.3 did not cover an uncorrectable   | medium   | Section 6.3 now covers each: GO clears       | documents only; the            |
+|        | row, an enabled filter whose sequencer       |          | without a bank write, row writes wait with   | uncorrectable row is not       |
+|        | waits, a rewrite that changes LANE,          |          | the sequencer, the bound counts from the     | tested (listed)                |
+|        | rewriting with SCRUB_EN low, or ring         |          | last write, the next pass rewrites only with |                                |
+|        | accesses and corrected words during the      |          | SCRUB_EN set, and each event adds a cycle.   |                                |
+|        | wait.                                        |          |                                              |                                |
 +--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+

@@ -370,19 +370,24 @@ typical Liberty.
 10 Errata
 =========
 
-Releases 1.0 to 1.3 serve a second ``ROW_CTRL.GO`` only while
-``CTRL.SCRUB_EN`` is set. The scrubber marks a fetched row write with a flag
-that clears only on an edge of its gated clock after ``GO`` has fallen, and
-with scrubbing off that clock stops in the same cycle. The flag then blocks
-the next request, and ``GO`` stays set. Release 1.4 clears the flag together
-with ``GO`` and serves every row write whatever ``SCRUB_EN`` is (Kendal-PFB
-interface, section 6.3).
+With the filter enabled and ``CTRL.SCRUB_EN`` clear, releases 1.0 to 1.3
+serve the first ``ROW_CTRL.GO`` and no later one. The scrubber marks a
+fetched row write with a flag that clears only on an edge of its gated clock
+after ``GO`` has fallen. With scrubbing off, that clock stops in the same
+cycle once the row has left in a scrub window, so the flag blocks the next
+request and ``GO`` stays set. With the filter disabled the row leaves by a
+shorter path whose last stages keep the clock running one edge longer, and
+every write is served. In every state, a write that sets ``GO`` again at the
+edge at which it would clear is never served, and ``GO`` stays set. Release
+1.4 clears the flag together with ``GO`` and serves every row write
+(Kendal-PFB interface, section 6.3).
 
 Software for releases 1.0 to 1.3 sets ``SCRUB_EN`` for one register write
 before each ``ROW_CTRL`` write that sets ``GO``, and may clear it again in the
 next write. The scrubber's clock runs for that access and clears the flag.
 The row write is then served as in release 1.4, and ``GO`` clears within the
-bounds of the interface.
+bounds of the interface. Software also writes ``ROW_CTRL`` only while ``GO``
+reads clear.
 
 11 Open items
 =============

@@ -343,9 +343,10 @@ Enabled             By the end of the second scrub window that starts after the
 ==================  ==========================================================
 
 A core reset clears ``GO`` and drops a row write that has not yet been issued
-to the bank. Releases 1.0 to 1.3 served a second row write only while
-``SCRUB_EN`` was set, and never served a write that set ``GO`` again at the
-edge at which it would clear (Kendal-PFB integration notes, section 10).
+to the bank. With the filter enabled and ``SCRUB_EN`` clear, releases 1.0 to
+1.3 served no row write after the first, and they never served a write that
+set ``GO`` again at the edge at which it would clear (Kendal-PFB integration
+notes, section 10).
 
 7 Resets
 ========

@@ -1270,12 +1270,13 @@ own (run 32).
 ================
 
 Release 1.4 is release 1.3's routed top with one functional change, made as
-an ECO. With ``CTRL.SCRUB_EN`` low, releases 1.0 to 1.3 serve a second
-``ROW_CTRL.GO`` only after the scrubber's gated clock has run without a
-request, because the flag that marks a fetched row write (``go_fetched``)
-clears only on that clock once ``GO`` has fallen, and the clock stops in the
-same cycle (Kendal-PFB interface, section 6.3, gives the intended
-behaviour). The lane does not change.
+an ECO. With the filter enabled and ``CTRL.SCRUB_EN`` low, releases 1.0 to
+1.3 serve a second ``ROW_CTRL.GO`` only after the scrubber's gated clock has
+run without a request, because the flag that marks a fetched row write
+(``go_fetched``) clears only on that clock once ``GO`` has fallen, and the
+clock stops in the same cycle when the row has left in a scrub window
+(Kendal-PFB interface, section 6.3, gives the intended behaviour). The lane
+does not change.
 
 11.1 Change
 -----------

@@ -83,6 +83,20 @@ Run  Level           Commit    Stage reached       Slack   TNS    Hold    Overfl
 40   lane, top       191e4ed   mutant proofs       n/a     n/a    n/a     n/a       n/a  unchanged            run39_mutant_tests.rst
 41   lane, top       bc7c2f6   sign-off, second    +1.015  0      +0.040  0         0    unchanged            run39_mutant_tests.rst
                                top bench           +0.743         +0.103
+42   top             1fb98f8   sign-off, renewed   +0.743  0      +0.103  0         0    unchanged            run42_renewed_bench.rst
+                               bench, PASS
+43   top ECO         a6fec15   ECO round 1         +1.192  0      +0.131  n/a       0    unchanged            run43_eco_rounds.rst
+                               (36 nets rerouted)
+44   top ECO         a6fec15   ECO round 2         n/a     n/a    n/a     n/a       0    unchanged            run43_eco_rounds.rst
+                               (74 nets rerouted)
+45   top ECO         a6fec15   ECO round 3         n/a     n/a    n/a     n/a       0    unchanged            run43_eco_rounds.rst
+                               (35 nets rerouted)
+46   top ECO         a6fec15   ECO round 4, no     n/a     n/a    n/a     n/a       n/a  unchanged            run43_eco_rounds.rst
+                               pin access
+47   top ECO         a6fec15   ECO round 5, 18     +0.759  0      +0.102  n/a       0    unchanged            run43_eco_rounds.rst
+                               nets, sign-off
+                               logic, timing,
+                               layout
 ===  ==============  ========  ==================  ======  =====  ======  ========  ===  ===================  =====================
 
 Runs 11 and 12 were made from the working tree between commits c8368d9 and
