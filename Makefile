@@ -1005,11 +1005,10 @@ SIGNOFF_STEPS := signoff-build check-lane-window signoff-run-lane signoff-run-to
                  check-floorplan-top check-clock-trunk-lane check-clock-trunk-top \
                  scan-shift-lane scan-shift scan-exit reset-skew xcheck em-lane em-top \
                  ir-total flat-timing power-reports check-antenna-lane check-antenna-top \
-                 proof-mutants test-proof-mutants mutant-evidence test-mutant-evidence \
                  test-eco-scripts eco-tests test-eco-tests row-write-scrub-off-eco gatesim-eco signoff-run-top-eco \
                  check-floorplan-top-eco check-clock-trunk-top-eco scan-shift-eco scan-exit-eco \
                  reset-skew-eco xcheck-eco em-top-eco ir-total-eco flat-timing-eco power-reports-eco \
-                 check-antenna-top-eco
+                 check-antenna-top-eco proof-mutants test-proof-mutants mutant-evidence test-mutant-evidence
 
 .PHONY: signoff $(SIGNOFF_STEPS) drc-extra-top check-pin-grid-top test-check-pin-grid
 

@@ -25,6 +25,11 @@ from 138.28 mW to 126.22 mW, and lays out both levels again. Release 1.3 is
 commit 7a787e6, rebuilt from a clean checkout with every own check passing
 (runs 35 and 38), signed off in whole runs (runs 37 and 38) and by release
 runs (run 34). Its figures below come from run 35 unless another run is named.
+Release 1.4 is release 1.3's routed top with a functional ECO of four cells
+that removes the row-write erratum of section 10, with the same outline,
+pins, placement, clock tree, scan chains, supply taps and lanes. Its
+figures equal release 1.3's within the rounding of this document, except
+where run 48 is named.
 
 1 Outline and keep-out
 ======================
@@ -331,8 +336,12 @@ long after the alarm rises, so it does not measure the specified latency.
 ``make views`` writes the views of both levels from the routed databases into
 ``build/views``, one folder a level, and ``make views-commit`` copies the LEF
 and Liberty files under ``views/``. The views described here were written from
-the layouts of release 1.3 (run 35). They are listed below, with
-``LEVEL`` standing for ``pfb_top`` or ``pfb_lane``.
+the layouts of release 1.3 (run 35). Release 1.4's top has views of its own
+with the same file names, which ``make handoff-top-eco`` writes to
+``build/views/pfb_top_eco`` and ``make views-commit-eco`` copies to
+``views/pfb_top_eco`` (run 48). A chip that takes release 1.4 uses those
+and the lane's views of release 1.3. They are listed below, with ``LEVEL``
+standing for ``pfb_top`` or ``pfb_lane``.
 
 ===========  ============================  ====================  ============================================
 View         Files                         Corners, modes        Left out
@@ -394,8 +403,11 @@ reads clear.
 
 The items below are open at hand-off.
 
-- Three of the top's 30 drawn mutants survive (27 caught) and 2 of the
-  lane's (28 caught), runs 35 and 37. The README lists them.
+- Two of the top's 30 drawn mutants survive (28 caught) at releases 1.3
+  and 1.4 with the renewed testbench, and 1 of the lane's (29 caught),
+  runs 41, 42 and 48. The README lists them with their proofs.
+- Releases 1.0 to 1.3 have the row-write erratum of section 10, which
+  release 1.4 removes.
 - The grid leaves no rows in the channels between lanes, so the 69 south ports
   reach the spine unbuffered, and their buffers sit at the top of each
   channel.
@@ -405,7 +417,7 @@ The items below are open at hand-off.
   24 and 35), so the ring reset must follow scan as well (section 7).
 - The density rules were not run, since no flow step inserts metal fill.
 - The worst EM item of the top carries 0.78 of its allowance at 1.25 times
-  the peak power (run 35).
+  the peak power (runs 35 and 48).
 
 The synchronized core reset of the top reaches its reset pins through a
 buffer tree built by location (four levels of fan-out 8 or less, 325
