@@ -1340,3 +1340,15 @@ the nets with changed pins are routed in a session in which every other
 wire is held as a special wire, and their routes are spliced into the
 database. The scrubber's clock gate keeps its cell and sinks, and no flop is
 added, so the scan chains and the clock tree are those of release 1.3.
+
+11.4 Result
+-----------
+
+The stage met every target at the fifth round (runs 43 to 47). In the first
+rounds the router moved up to 56 other nets to make way for the changed
+ones, until they were routed with every other wire held and the new cells
+were placed clear of wires. The sign-off command's whole run of the ECO
+passed with 4 cells added, 4 removed, none moved and 18 nets rerouted
+(run 48). Setup slack is +0.759 ns against +0.743 ns, hold slack +0.102 ns
+against +0.103 ns, and the window's power 126.2254 mW against 126.2230 mW.
+IR drop and the worst EM item are unchanged.
