@@ -415,7 +415,7 @@ Second lane failed or forced                  The alarm is raised, but the map k
 Reorder buffer full                           The whole frame is dropped and counted.
 Sample in two consecutive cycles              The second sample is dropped, STATUS.OVERRUN is set.
 Register access while the core is in reset    Completes with status 1, nothing is done.
-ROW_CTRL write with GO as a row write is done  GO stays set, and the write is served as a new row
+ROW_CTRL write with GO as a row write ends    GO stays set, and the write is served as a new row
                                               write (section 6.3).
 Ring request while a response is sent         The arriving bytes are dropped.
 ============================================  ====================================================

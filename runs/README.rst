@@ -97,6 +97,14 @@ Run  Level           Commit    Stage reached       Slack   TNS    Hold    Overfl
                                nets, sign-off
                                logic, timing,
                                layout
+48   top ECO         d698402   sign-off, PASS,     +0.759  0      +0.102  0         0    unchanged            run48_eco_signoff.rst
+                               tests of the fix,
+                               own checks
+49   lane, top,      1b1d1f8   clean make          +1.015  0      +0.040  0         0    unchanged            run49_clean_signoff_14.rst
+     top ECO                   signoff, PASS       +0.743         +0.103
+                                                   +0.759         +0.102
+50   lane, top ECO   1b1d1f8   release, PASS       +1.015  0      +0.040  0         0    unchanged            run49_clean_signoff_14.rst
+                                                   +0.759         +0.102
 ===  ==============  ========  ==================  ======  =====  ======  ========  ===  ===================  =====================
 
 Runs 11 and 12 were made from the working tree between commits c8368d9 and

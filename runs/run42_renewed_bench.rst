@@ -2,9 +2,9 @@
 .. run42_renewed_bench.rst    Release 1.3's top with the renewed testbench
 .. ---------------------------------------------------------------------------
 
-===================================================
+====================================================
 Run 42: release 1.3's top with the renewed testbench
-===================================================
+====================================================
 
 The locked copy of the testbench was renewed with the checks that runs 39
 to 41 had added as a second bench of the top: a vote over every frame tag

@@ -45,21 +45,22 @@ command's frozen check counts them (new and removed nets included) or, where
 no sign-off run was made, as a comparison of the nets' routes in the two
 DEFs gives them.
 
-=====  ==========================================  =====  =======  ===========  ==================
-Run    Route                                       Cells  Nets     Router       Result
-                                                   +/-    rerouted violations
-=====  ==========================================  =====  =======  ===========  ==================
-43     Incremental global and detailed route of    4/4    36       16, then 0   Goal of 18 missed
+=====  ==========================================  =======  ========  ==========  ==================
+Run    Route                                       Cells    Nets      Router      Result
+                                                   added/   rerouted  violations
+                                                   removed
+=====  ==========================================  =======  ========  ==========  ==================
+43     Incremental global and detailed route of    4/4      36        16, then 0  Goal of 18 missed
        the 14 changed nets in the ECO session
-44     As 43, the changed nets routed first,       4/4    74       1, then 0    Worse, not kept
+44     As 43, the changed nets routed first,       4/4      74        1, then 0   Worse, not kept
        without timing
-45     As 43, wires kept on nets that only gain    4/4    35       8, then 0    Not kept
+45     As 43, wires kept on nets that only gain    4/4      35        8, then 0   Not kept
        a pin
-46     Every other wire held as a special wire     4/4    n/a      stopped      No pin access
+46     Every other wire held as a special wire     4/4      n/a       stopped     No pin access
        in a session of its own
-47     As 46, new cells in free sites clear of     4/4    18       2, then 0    Goal met
+47     As 46, new cells in free sites clear of     4/4      18        2, then 0   Goal met
        Metal1 and Metal2 wires
-=====  ==========================================  =====  =======  ===========  ==================
+=====  ==========================================  =======  ========  ==========  ==================
 
 Run 43. The ECO session removed the fill, added and swept the cells,
 placed the new cells with every other cell locked, took the wires off the
