@@ -515,110 +515,6 @@ test-check-taps: $(TOP_BUILD)/3_place.def
 	    test $$status -eq 2
 
 # -----------------------------------------------------------------------------
-# Row-write ECO of the top
-# -----------------------------------------------------------------------------
-# Release 1.4 is release 1.3's routed top with the RTL change of eco/rtl.patch.
-# The patch and the bench patch are applied to copies of rtl/ and of the
-# testbench, the changed RTL is synthesized, and scripts/eco_cones.py finds
-# the logic that the routed top must take. The layout stage adds that logic,
-# sweeps what it replaces and routes only the nets whose pins changed.
-
-ECO_BUILD   ?= build/pfb_top_eco
-ECO_SOURCE  := $(ECO_BUILD)/source
-ECO_RTL     := $(addprefix $(ECO_SOURCE)/,$(TOP_RTL))
-ECO_BENCH   := $(ECO_SOURCE)/tests/pfb_tb.sv
-ECO_NETLIST := $(ECO_BUILD)/synth.v
-ECO_CONES   := $(ECO_BUILD)/eco_cones.tcl
-ECO_ROOTS   := u_registers.go_bit/D u_scrubber.go_fetched/D
-ECO_ENV      = $(TOP_ENV) BUILD=$(ECO_BUILD) RELEASE_BUILD=$(TOP_BUILD) NETLIST=$(ECO_NETLIST) \
-               ECO_CONES=$(ECO_CONES)
-ECO_LIBS     = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-ECO_LEFS     = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(TOP_MACRO_LEFS) $(LANE_LEF)
-ECO_FLOW    := flow/top/eco_function.tcl flow/top/eco_route.tcl scripts/eco_splice.py flow/top/eco_final.tcl
-
-.PHONY: eco-source synth-top-eco eco-top gds-top-eco test-eco-scripts
-
-eco-source:    $(ECO_SOURCE)/rtl.done $(ECO_BENCH)
-synth-top-eco: $(ECO_NETLIST)
-eco-top:       $(ECO_BUILD)/6_final.odb
-gds-top-eco:   $(ECO_BUILD)/6_final.gds
-
-define eco_stage_hash
-$(ECO_BUILD)/$(1).hash: $(2) FORCE
-	@mkdir -p $(ECO_BUILD)
-	@{ sha256sum $(2) $(3); echo '$(4)'; } > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
-endef
-
-$(eval $(call eco_stage_hash,rtl,$(TOP_RTL) eco/rtl.patch,,patch))
-$(eval $(call eco_stage_hash,bench,tests/pfb_tb.sv $(wildcard eco/pfb_tb.patch),,patch))
-$(eval $(call eco_stage_hash,synth,$(ECO_SOURCE)/rtl.done $(TOP_SDC_FUNC) tools/synth.tcl tools/tools.mk,$(ECO_RTL) $(LANE_LIB),$(SYNTHESIZE) $(TOP_MACROS)))
-$(eval $(call eco_stage_hash,cones,$(TOP_NETLIST) $(ECO_NETLIST) $(TOP_BUILD)/6_final.def scripts/eco_cones.py,$(ECO_LEFS) $(ECO_LIBS),$(ECO_ROOTS)))
-$(eval $(call eco_stage_hash,layout,$(TOP_BUILD)/6_final.odb $(ECO_CONES) $(ECO_FLOW) $(TOP_TIMING_FLOW),$(LANE_VIEWS),$(TOP_KEY)))
-$(eval $(call eco_stage_hash,gds,$(ECO_BUILD)/6_final.def flow/common/merge_gds.py $(TOP_LAYOUT_LEFS) $(TOP_CELL_GDS),$(LANE_GDS),$(KLAYOUT_PYTHON)))
-
-$(addprefix $(ECO_BUILD)/,$(addsuffix .hash,synth cones layout gds)): | lane-views-current
-
-# The copies are rebuilt whole, so that nothing of an earlier patch stays
-$(ECO_SOURCE)/rtl.done: $(ECO_BUILD)/rtl.hash
-	rm -rf $(ECO_SOURCE)/rtl
-	mkdir -p $(ECO_SOURCE)
-	cp -r rtl $(ECO_SOURCE)/rtl
-	patch -d $(ECO_SOURCE) -p1 --no-backup-if-mismatch < eco/rtl.patch
-	touch $@
-
-$(ECO_RTL): $(ECO_SOURCE)/rtl.done ;
-
-$(ECO_BENCH): $(ECO_BUILD)/bench.hash
-	mkdir -p $(dir $@)
-	cp tests/pfb_tb.sv $@
-	patch -d $(ECO_SOURCE) -p1 --no-backup-if-mismatch < eco/pfb_tb.patch
-
-$(ECO_NETLIST): $(ECO_BUILD)/synth.hash
-	rm -rf $(ECO_BUILD)/stages
-	SYNTH_TOP=$(TOP_DESIGN) SYNTH_RTL='$(ECO_RTL)' SYNTH_SDC=$(TOP_SDC_FUNC) SYNTH_OUT=$(ECO_BUILD) \
-	SYNTH_MACROS='$(TOP_MACROS)' SYNTH_BLACKBOXES=pfb_lane SYNTH_BOX_LIBS='$(LANE_LIB)' \
-	SYNTH_RESETS='rst_n ring_rst_n' $(SYNTHESIZE) 2>&1 | tee $(ECO_BUILD)/synth.log
-
-# Only the registers that the patch changes may differ
-$(ECO_CONES): $(ECO_BUILD)/cones.hash
-	python3 scripts/eco_cones.py --old $(TOP_NETLIST) --new $(ECO_NETLIST) --def $(TOP_BUILD)/6_final.def \
-	    --lef $(ECO_LEFS) --lib $(ECO_LIBS) --expect $(ECO_ROOTS) --out $@ 2>&1 | tee $(ECO_BUILD)/cones.log
-
-# Edit and placement, the route with every other wire held, the splice, and
-# the checks with extraction
-$(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/layout.hash
-	$(ECO_ENV) $(LAYOUT) flow/top/eco_function.tcl 2>&1 | tee $(ECO_BUILD)/eco_placed.log
-	! grep -E $(LOG_FAULTS) $(ECO_BUILD)/eco_placed.log
-	$(ECO_ENV) $(LAYOUT) flow/top/eco_route.tcl 2>&1 | tee $(ECO_BUILD)/eco_routes.log
-	! grep -E $(LOG_FAULTS) $(ECO_BUILD)/eco_routes.log
-	python3 scripts/eco_splice.py --placed $(ECO_BUILD)/eco_placed.def --routes $(ECO_BUILD)/eco_routes.def \
-	    --nets $(ECO_BUILD)/eco_nets.txt --out $(ECO_BUILD)/eco_routed.def
-	$(ECO_ENV) $(LAYOUT) flow/top/eco_final.tcl 2>&1 | tee $(ECO_BUILD)/6_final.log
-	! grep -E $(LOG_FAULTS) $(ECO_BUILD)/6_final.log
-
-$(ECO_BUILD)/6_final.def $(ECO_BUILD)/6_final.spef $(ECO_BUILD)/eco_changes.txt: $(ECO_BUILD)/6_final.odb ;
-
-# The cone finder must fail on two equal netlists and on a list of changed
-# registers that leaves one out, and the splice on a DEF without the routes.
-test-eco-scripts: $(ECO_CONES) $(ECO_BUILD)/6_final.odb
-	! python3 scripts/eco_cones.py --old $(TOP_NETLIST) --new $(TOP_NETLIST) --def $(TOP_BUILD)/6_final.def \
-	    --lef $(ECO_LEFS) --lib $(ECO_LIBS) --out $(ECO_BUILD)/test_same.tcl > $(ECO_BUILD)/test_same.log 2>&1
-	grep 'no endpoint differs' $(ECO_BUILD)/test_same.log
-	! python3 scripts/eco_cones.py --old $(TOP_NETLIST) --new $(ECO_NETLIST) --def $(TOP_BUILD)/6_final.def \
-	    --lef $(ECO_LEFS) --lib $(ECO_LIBS) --expect $(lastword $(ECO_ROOTS)) --out $(ECO_BUILD)/test_short.tcl \
-	    > $(ECO_BUILD)/test_short.log 2>&1
-	grep 'changed endpoints .*, expected' $(ECO_BUILD)/test_short.log
-	! python3 scripts/eco_splice.py --placed $(ECO_BUILD)/eco_placed.def --routes $(ECO_BUILD)/eco_placed.def \
-	    --nets $(ECO_BUILD)/eco_nets.txt --out $(ECO_BUILD)/test_splice.def > $(ECO_BUILD)/test_splice.log 2>&1
-	grep 'has no route' $(ECO_BUILD)/test_splice.log
-
-$(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/gds.hash
-	$(KLAYOUT_PYTHON) flow/common/merge_gds.py --def $(ECO_BUILD)/6_final.def --top $(TOP_DESIGN) \
-	    --lef $(abspath $(TOP_LAYOUT_LEFS)) --gds $(TOP_CELL_GDS) $(abspath $(LANE_GDS)) \
-	    --map $(PLATFORM_DIR)/sg13g2.map --out $@ 2>&1 | tee $(ECO_BUILD)/6_final_gds.log
-
-# -----------------------------------------------------------------------------
 # Continuous integration
 # -----------------------------------------------------------------------------
 # Model tests, the four-state reset check, the function checks of both levels
@@ -628,8 +524,7 @@ $(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/gds.hash
 # fails.
 
 CI_OUT   := build/ci
-CI_STEPS := ci-model ci-xcheck ci-function-lane ci-function-top ci-function-top-eco ci-proofs ci-flow-lane \
-            ci-flow-top ci-flow-top-eco
+CI_STEPS := ci-model ci-xcheck ci-function-lane ci-function-top ci-proofs ci-flow-lane ci-flow-top
 
 .PHONY: ci $(CI_STEPS)
 
@@ -654,11 +549,6 @@ ci-function-lane: check-lane-window test-lane-window
 ci-function-top:
 	$(SIGNOFF) run signoff/pfb_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function_top
 
-# The ECO's RTL and bench copies come from the patches, as in make signoff
-ci-function-top-eco:
-	$(MAKE) --no-print-directory eco-source
-	$(SIGNOFF) run signoff/pfb_top_eco.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function_top_eco
-
 ci-flow-lane:
 	$(MAKE) --no-print-directory place-lane check-floorplan-lane test-check-floorplan \
 	    equivalence-lane test-equivalence-lane signoff-early-lane
@@ -668,9 +558,6 @@ ci-flow-lane:
 # the synthesized netlist.
 ci-flow-top: $(TOP_NETLIST)
 	$(SIGNOFF_EARLY) signoff/pfb_top.toml --early $(TOP_NETLIST) --out $(CI_OUT)/early_top
-
-ci-flow-top-eco: $(ECO_NETLIST)
-	$(SIGNOFF_EARLY) signoff/pfb_top_eco.toml --early $(ECO_NETLIST) --out $(CI_OUT)/early_top_eco
 
 # -----------------------------------------------------------------------------
 # Own checks
@@ -1005,10 +892,7 @@ SIGNOFF_STEPS := signoff-build check-lane-window signoff-run-lane signoff-run-to
                  check-floorplan-top check-clock-trunk-lane check-clock-trunk-top \
                  scan-shift-lane scan-shift scan-exit reset-skew xcheck em-lane em-top \
                  ir-total flat-timing power-reports check-antenna-lane check-antenna-top \
-                 test-eco-scripts eco-tests test-eco-tests row-write-scrub-off-eco gatesim-eco signoff-run-top-eco \
-                 check-floorplan-top-eco check-clock-trunk-top-eco scan-shift-eco scan-exit-eco \
-                 reset-skew-eco xcheck-eco em-top-eco ir-total-eco flat-timing-eco power-reports-eco \
-                 check-antenna-top-eco proof-mutants test-proof-mutants mutant-evidence test-mutant-evidence
+                 proof-mutants test-proof-mutants mutant-evidence test-mutant-evidence
 
 .PHONY: signoff $(SIGNOFF_STEPS) drc-extra-top check-pin-grid-top test-check-pin-grid
 
@@ -1023,14 +907,11 @@ signoff:
 
 # The top's make run starts once the lane's views exist, since the top reads
 # them when its rules are made. The hand-off views follow, since sign-off
-# proves the committed ones equal to them, and then the ECO of release 1.3's
-# top with its own views.
+# proves the committed ones equal to them.
 signoff-build:
 	$(MAKE) --no-print-directory gds-lane views-lane
 	$(MAKE) --no-print-directory gds-top
 	$(MAKE) --no-print-directory views
-	$(MAKE) --no-print-directory eco-source gds-top-eco
-	$(MAKE) --no-print-directory handoff-top-eco
 
 signoff-run-lane:
 	$(SIGNOFF) run signoff/pfb_lane.toml -j $(THREADS)
@@ -1457,8 +1338,7 @@ define judge_logs
 endef
 
 .PHONY: proof-mutants test-proof-mutants proof-mutants-open ci-proofs mutant-evidence test-mutant-evidence \
-        check-fanout-cone test-check-fanout-cone formal-energy-taint-windows bound-checks test-bound-checks \
-        row-write-scrub-off
+        check-fanout-cone test-check-fanout-cone formal-energy-taint-windows bound-checks test-bound-checks
 
 proof-mutants: check-fanout-cone
 	$(MAKE) --no-print-directory -j $(MUTANT_JOBS) $(call formal_logs,$(LANE_PROOFS) $(TOP_PROOFS))
@@ -1651,140 +1531,3 @@ $(EVIDENCE_OUT)/bound_forget.fail: $(EVIDENCE_OUT)/design/copy.done FORCE
 
 bound-checks: $(EVIDENCE_OUT)/bound.txt
 test-bound-checks: $(EVIDENCE_OUT)/bound_forget.fail
-
-# Row writes with SCRUB_EN low
-# The scrub run of tests/pfb_tb.sv raises SCRUB_EN for one register write
-# before each row write, which works round the row-write erratum of releases
-# 1.0 to 1.3. These targets remove that write from a copy of the testbench.
-# On release 1.3's RTL the run fails with ROW_CTRL.GO never cleared, a listed
-# miss kept outside the aggregate targets. On the ECO's RTL it must pass.
-ROW_WRITE_OUT   := $(FORMAL_OUT)/row_write_scrub_off
-ROW_WRITE_SPELL := row);\n    reg_write(REG_CTRL, CTRL_RUN);\n    reg_write(REG_CTRL, CTRL_ENABLE | CTRL_CHECK_EN);
-
-# RTL copy, output folder
-define row_write_scrub_off
-	python3 tests/formal/replace_once.py tests/pfb_tb.sv $(2)/pfb_tb.sv \
-	    '$(ROW_WRITE_SPELL)' 'row);\n    reg_write(REG_CTRL, CTRL_ENABLE | CTRL_CHECK_EN);'
-	BENCH=$(abspath $(2)/pfb_tb.sv) $(BENCH_COPY) top $(1) $(2) "+test=scrub +seed=4" | tee $(2)/run.txt
-endef
-
-row-write-scrub-off: $(EVIDENCE_OUT)/design/copy.done
-	$(call row_write_scrub_off,$(EVIDENCE_OUT)/design,$(ROW_WRITE_OUT))
-
-# -----------------------------------------------------------------------------
-# Row-write ECO: tests, sign-off, own checks and views
-# -----------------------------------------------------------------------------
-# The ECO's own checks are the top's, run on the ECO's layout, netlist and
-# sign-off folder. Release 1.3's views stay under views/pfb_top, and the
-# ECO's go to views/pfb_top_eco under the same file names.
-
-ECO_SIGNOFF_RUN := build/signoff/pfb_top_eco
-ECO_VIEWS_OUT   := $(VIEWS_OUT)/pfb_top_eco
-ECO_OWN_OUT     := $(OWN_OUT)/eco
-ECO_DATABASE    := $(ECO_BUILD)/6_final.odb $(LANE_LEF)
-ECO_TOP_NETLIST := $(ECO_VIEWS_OUT)/pfb_top.v
-ECO_TESTS_OUT   := $(ECO_OWN_OUT)/tests
-ECO_RUNS        := "+test=row_write" "+test=scrub +seed=4"
-ECO_RELEASE_RTL := $(ECO_OWN_OUT)/release_13
-
-.PHONY: eco-tests test-eco-tests row-write-scrub-off-eco gatesim-eco signoff-run-top-eco \
-        check-floorplan-top-eco check-clock-trunk-top-eco scan-shift-eco scan-exit-eco reset-skew-eco \
-        xcheck-eco em-top-eco ir-total-eco flat-timing-eco check-antenna-top-eco power-reports-eco \
-        handoff-top-eco views-commit-eco
-
-# The bench patch's runs pass on the ECO's RTL, and each fails on release
-# 1.3's RTL with the row write not served.
-eco-tests: $(ECO_SOURCE)/rtl.done $(ECO_BENCH)
-	BENCH=$(abspath $(ECO_BENCH)) $(BENCH_COPY) top $(ECO_SOURCE) $(ECO_TESTS_OUT)/eco $(ECO_RUNS)
-
-test-eco-tests: $(ECO_BENCH)
-	rm -rf $(ECO_RELEASE_RTL)
-	mkdir -p $(ECO_RELEASE_RTL)
-	cp -r rtl $(ECO_RELEASE_RTL)/rtl
-	for run in $(ECO_RUNS); do \
-	    ! BENCH=$(abspath $(ECO_BENCH)) $(BENCH_COPY) top $(ECO_RELEASE_RTL) $(ECO_TESTS_OUT)/release_13 "$$run" \
-	        | tee -a $(ECO_TESTS_OUT)/release_13.txt; \
-	done
-	grep -c FAIL $(ECO_TESTS_OUT)/release_13.txt
-
-row-write-scrub-off-eco: $(ECO_SOURCE)/rtl.done
-	$(call row_write_scrub_off,$(ECO_SOURCE),$(ECO_OWN_OUT)/row_write_scrub_off)
-
-# The bench patch's runs on the routed ECO netlist, by the sign-off command's
-# gate-level simulation of a configuration that takes that bench as its own
-gatesim-eco: $(ECO_BUILD)/6_final.gds $(ECO_BENCH)
-	$(SIGNOFF) run signoff/pfb_top_eco_gates.toml --only gatesim -j $(THREADS) --out build/signoff/pfb_top_eco_gates
-
-signoff-run-top-eco: $(ECO_BUILD)/6_final.gds $(ECO_BENCH)
-	$(SIGNOFF) run signoff/pfb_top_eco.toml -j $(THREADS)
-
-check-floorplan-top-eco: $(ECO_BUILD)/6_final.def
-	$(CHECK_TOP) --supply-taps 3 --def $<
-
-check-clock-trunk-top-eco: $(ECO_BUILD)/6_final.def
-	$(CHECK_TRUNK_TOP) --def $<
-
-scan-shift-eco: $(ECO_TOP_NETLIST)
-	$(MAKE) --no-print-directory scan-shift SCAN_TOP_NETLIST=$< SCAN_OUT=$(ECO_OWN_OUT)/scan
-
-scan-exit-eco: $(ECO_TOP_NETLIST)
-	$(MAKE) --no-print-directory scan-exit SCAN_TOP_NETLIST=$< SCAN_EXIT_OUT=$(ECO_OWN_OUT)/scan_exit
-
-reset-skew-eco: $(ECO_TOP_NETLIST)
-	$(MAKE) --no-print-directory reset-skew SCAN_TOP_NETLIST=$< RESET_SKEW_OUT=$(ECO_OWN_OUT)/reset_skew
-
-xcheck-eco: $(ECO_SOURCE)/rtl.done
-	$(MAKE) --no-print-directory xcheck XCHECK_RTL='$(ECO_RTL)' XCHECK_OUT=$(ECO_OWN_OUT)/xcheck
-
-em-top-eco:
-	$(MAKE) --no-print-directory em-top TOP_SIGNOFF_RUN=$(ECO_SIGNOFF_RUN)
-
-ir-total-eco:
-	$(MAKE) --no-print-directory ir-total TOP_SIGNOFF_RUN=$(ECO_SIGNOFF_RUN)
-
-flat-timing-eco:
-	$(MAKE) --no-print-directory flat-timing TOP_SIGNOFF_RUN=$(ECO_SIGNOFF_RUN) POWER_OUT=$(ECO_OWN_OUT)/power
-
-check-antenna-top-eco: $(ECO_BUILD)/6_final.gds
-	@mkdir -p $(ANTENNA_OUT)
-	$(CHECK_ANTENNA) --gds $< --top $(TOP_DESIGN) --out $(ANTENNA_OUT)/$(TOP_DESIGN)_eco \
-	    2>&1 | tee $(ANTENNA_OUT)/$(TOP_DESIGN)_eco.log
-
-power-reports-eco:
-	$(call power_reports,$(LANE_POWER_RUN),$(ECO_SIGNOFF_RUN),$(ECO_VIEWS_OUT)/reports)
-
-# Views of the ECO, timed with the lane's views as the top's are
-handoff-top-eco: $(addprefix $(ECO_VIEWS_OUT)/,$(notdir $(call handoff_views,pfb_top)))
-
-$(eval $(call views_hash,pfb_top_eco/gds,,$(ECO_BUILD)/6_final.gds $(ECO_BUILD)/6_final.def,))
-$(eval $(call views_hash,pfb_top_eco/abstract,flow/top/abstract.tcl $(TOP_HANDOFF_FLOW),$(ECO_DATABASE),$(TOP_KEY)))
-$(eval $(call views_hash,pfb_top_eco/extract,flow/top/extract.tcl $(TOP_HANDOFF_FLOW),$(ECO_DATABASE),$(TOP_KEY)))
-$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call views_hash,pfb_top_eco/views_$(corner),$(ECO_VIEWS_OUT)/pfb_top_$(corner).spef \
-    $(LANE_VIEWS_OUT)/pfb_lane_$(corner).lib $(TOP_SDC_FUNC) flow/top/views.tcl $(TOP_HANDOFF_FLOW),$(ECO_DATABASE),$(TOP_KEY))))
-
-$(ECO_VIEWS_OUT)/pfb_top.gds: $(VIEWS_WORK)/pfb_top_eco/gds.hash
-	$(call copy_gds,$(ECO_BUILD))
-
-$(ECO_VIEWS_OUT)/pfb_top.lef: $(VIEWS_WORK)/pfb_top_eco/abstract.hash
-	$(ECO_ENV) $(call views_run,flow/top/abstract.tcl,pfb_top_eco/abstract)
-
-$(ECO_VIEWS_OUT)/pfb_top.v $(ECO_VIEWS_OUT)/pfb_top.pg.v: $(ECO_VIEWS_OUT)/pfb_top.lef ;
-
-$(ECO_VIEWS_OUT)/pfb_top_slow.spef: $(VIEWS_WORK)/pfb_top_eco/extract.hash
-	$(ECO_ENV) SPEF_NOMINAL=$(VIEWS_WORK)/pfb_top_eco/nominal.spef $(call views_run,flow/top/extract.tcl,pfb_top_eco/extract)
-
-$(ECO_VIEWS_OUT)/pfb_top_fast.spef: $(ECO_VIEWS_OUT)/pfb_top_slow.spef ;
-
-$(ECO_VIEWS_OUT)/pfb_top_%.lib: $(VIEWS_WORK)/pfb_top_eco/views_%.hash $(VIEWS_WORK)/pfb_top/views.sdc
-	$(ECO_ENV) LANE_LIB=$(LANE_VIEWS_OUT)/pfb_lane_slow.lib CORNER=$* SDC_VIEWS=$(VIEWS_WORK)/pfb_top/views.sdc \
-	    VIEWS_SPEF=$(ECO_VIEWS_OUT)/pfb_top_$*.spef $(call views_run,flow/top/views.tcl,pfb_top_eco/views_$*)
-
-$(ECO_VIEWS_OUT)/pfb_top.%.sdc: constraints/pfb_top.%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
-
-ECO_COMMITTED_VIEWS := $(addprefix pfb_top_eco/pfb_top,.lef $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib))
-
-views-commit-eco: handoff-top-eco
-	for view in $(ECO_COMMITTED_VIEWS); do $(call check_header,$(VIEWS_OUT)/$$view); done
-	for view in $(ECO_COMMITTED_VIEWS); do mkdir -p views/$$(dirname $$view); cp $(VIEWS_OUT)/$$view views/$$view; done

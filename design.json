@@ -73,7 +73,8 @@
       "+test=backpressure +seed=3",
       "+test=ring",
       "+test=rollover",
-      "+test=scrub +seed=4"
+      "+test=scrub +seed=4",
+      "+test=row_write"
     ]
   },
   "spec": "doc/plan.rst",

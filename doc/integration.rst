@@ -336,11 +336,10 @@ long after the alarm rises, so it does not measure the specified latency.
 ``make views`` writes the views of both levels from the routed databases into
 ``build/views``, one folder a level, and ``make views-commit`` copies the LEF
 and Liberty files under ``views/``. The views described here were written from
-the layouts of release 1.3 (run 35). Release 1.4's top has views of its own
-with the same file names, which ``make handoff-top-eco`` writes to
-``build/views/pfb_top_eco`` and ``make views-commit-eco`` copies to
-``views/pfb_top_eco`` (run 48). A chip that takes release 1.4 uses those
-and the lane's views of release 1.3. They are listed below, with ``LEVEL``
+the layouts of release 1.3 (run 35). Release 1.4's top has views of its own,
+which commit 1b1d1f8 holds under ``views/pfb_top_eco`` (run 48). A chip
+that takes release 1.4 uses those and the lane's views of release 1.3. They
+are listed below, with ``LEVEL``
 standing for ``pfb_top`` or ``pfb_lane``.
 
 ===========  ============================  ====================  ============================================

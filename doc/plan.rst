@@ -1266,26 +1266,19 @@ layout of the lane gained 2.07 mW, and a hold margin raised for every end
 took 0.62 mW of it back, until the SRAM inputs got a padding pass of their
 own (run 32).
 
-11 Row-write ECO
+11 Row-write fix
 ================
 
-Release 1.4 is release 1.3's routed top with one functional change, made as
-an ECO. With the filter enabled and ``CTRL.SCRUB_EN`` low, releases 1.0 to
-1.3 serve a second ``ROW_CTRL.GO`` only after the scrubber's gated clock has
-run without a request, because the flag that marks a fetched row write
+With the filter enabled and ``CTRL.SCRUB_EN`` low, releases 1.0 to 1.3 serve
+a second ``ROW_CTRL.GO`` only after the scrubber's gated clock has run
+without a request, because the flag that marks a fetched row write
 (``go_fetched``) clears only on that clock once ``GO`` has fallen, and the
 clock stops in the same cycle when the row has left in a scrub window
-(Kendal-PFB interface, section 6.3, gives the intended behaviour). The lane
-does not change.
-
-11.1 Change
------------
-
-The RTL change stands in ``eco/rtl.patch``, which the flow applies to a copy
-of the RTL. Two next-state functions change:
+(Kendal-PFB interface, section 6.3, gives the intended behaviour). Two
+next-state functions of the top change:
 
 ==========================  ================================================  ====================================
-Register                    Release 1.3                                       Release 1.4
+Register                    Releases 1.0 to 1.3                               Release 1.4 on
 ==========================  ================================================  ====================================
 ``u_scrubber.go_fetched``   cleared in a cycle with ``go_request`` low        cleared with ``go_done``
 ``u_registers.go_bit``      a ``ROW_CTRL`` write keeps ``GO`` if it was set   kept only if ``go_done`` is low
@@ -1298,57 +1291,7 @@ exactly the cycles in which it ran before. The change to ``go_bit`` keeps a
 ``ROW_CTRL`` write that clears ``GO`` in the cycle of ``go_done`` from
 starting a second row write, which the first change would otherwise allow.
 
-11.2 Targets from the patch
----------------------------
-
-The changed registers' new next-state logic was synthesized and matched
-against the released netlist by value (``scripts/eco_cones.py``). Only the
-two registers above differ. Each takes one new gate and one gate of an input
-that the released netlist does not hold, and each loses the gate that drove
-its data pin and one gate that only that gate read. The nets follow from
-those pins. These are the ECO's targets, set as goals in its sign-off
-configuration beside the specification's limits:
-
-===================  ======  ==================================================
-Figure               Target  Derivation
-===================  ======  ==================================================
-Cells added          4       two for each changed register
-Cells removed        4       the two gates of each released cone that feed
-                             nothing else
-Cells moved          0       every released cell keeps its place
-Cells resized        0       no repair on the routed top
-Nets rerouted        18      4 new nets, 4 nets removed with their drivers and
-                             10 nets whose pins change
-===================  ======  ==================================================
-
-Every other figure of release 1.3 must hold: setup and hold in both modes at
-both corners, the port budgets, IR drop and EM at 1.25 times the window's
-power, the clock trunks, frame cycles, duplicates, the alarm latency, the
-outline, channels, keep-out and the twelve edge taps, strict antennas, DRC
-with the kit's extra rules, LVS, and the coverage and mutant bars.
-
-11.3 Layout stage
------------------
-
-The ECO stage starts from release 1.3's final database. It adds the new
-cells, moves the changed registers' data pins to them, and sweeps every
-combinational cell that is left driving nothing. Each new cell is placed in
-the free sites nearest its register where no signal wire runs over it on
-Metal1 or Metal2, with every other cell in place, and the fill is put back
-around it. The router moves other nets' wires to make way for new ones, so
-the nets with changed pins are routed in a session in which every other
-wire is held as a special wire, and their routes are spliced into the
-database. The scrubber's clock gate keeps its cell and sinks, and no flop is
-added, so the scan chains and the clock tree are those of release 1.3.
-
-11.4 Result
------------
-
-The stage met every target at the fifth round (runs 43 to 47). In the first
-rounds the router moved up to 56 other nets to make way for the changed
-ones, until they were routed with every other wire held and the new cells
-were placed clear of wires. The sign-off command's whole run of the ECO
-passed with 4 cells added, 4 removed, none moved and 18 nets rerouted
-(run 48). Setup slack is +0.759 ns against +0.743 ns, hold slack +0.102 ns
-against +0.103 ns, and the window's power 126.2254 mW against 126.2230 mW.
-IR drop and the worst EM item are unchanged.
+Release 1.4 (commit 1b1d1f8) made the change as a functional ECO of release
+1.3's routed top: 4 cells added, 4 removed, none moved and 18 nets rerouted
+(runs 43 to 48). From release 2.0 on, the change is part of the RTL and the
+top is laid out from it.

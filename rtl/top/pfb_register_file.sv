@@ -289,8 +289,10 @@ module pfb_register_file (
         inject_enable <= 1'b0;
       end
 
+      // A ROW_CTRL write in the cycle that completes the row write keeps GO
+      // only if it sets GO again
       if (write_strobe & (access_address == ADDRESS_ROW_CTRL)) begin
-        go_bit <= access_data[0] | go_bit;
+        go_bit <= access_data[0] | (go_bit & !go_done);
       end else if (go_done) begin
         go_bit <= 1'b0;
       end

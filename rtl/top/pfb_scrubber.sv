@@ -199,9 +199,11 @@ module pfb_scrubber (
         fetch_state <= FETCH_ODD;
       end
 
+      // The flag falls with go_done, whose cycle keeps this clock running,
+      // so the next ROW_CTRL.GO is served whatever SCRUB_EN is
       if (begin_row & want_go) begin
         go_fetched <= 1'b1;
-      end else if (!go_request) begin
+      end else if (go_done) begin
         go_fetched <= 1'b0;
       end
     end
