@@ -26,12 +26,16 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 CELL_AREA    ?=
 NETLIST      := $(BUILD)/synth.v
 
-export PDK_ROOT THREADS DESIGN BUILD MACROS SDC_FUNC SDC_SHIFT PLATFORM_DIR CELL_AREA NETLIST
+# Core clock period that synthesis and layout close to. One layout serves
+# both speed grades, so it is built at the faster one.
+CLK_PERIOD   ?= 7.692
+
+export PDK_ROOT THREADS DESIGN BUILD MACROS SDC_FUNC SDC_SHIFT PLATFORM_DIR CELL_AREA NETLIST CLK_PERIOD
 
 COMMON_FLOW := flow/common/libraries.tcl flow/common/scan.tcl flow/common/checks.tcl flow/lane/settings.tcl
 TIMING_FLOW := $(COMMON_FLOW) flow/common/scenes.tcl flow/common/clock_trunk.tcl flow/common/hold.tcl \
                $(SDC_FUNC) $(SDC_SHIFT)
-LAYOUT_KEY  := $(LAYOUT) $(PLATFORM_DIR) $(MACROS)
+LAYOUT_KEY  := $(LAYOUT) $(PLATFORM_DIR) $(MACROS) CLK_PERIOD=$(CLK_PERIOD)
 
 # GDS merge and the clock trunk check
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
@@ -55,7 +59,7 @@ $(BUILD)/$(1).hash: $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-$(eval $(call stage_hash,synth,$(LANE_RTL) $(SDC_FUNC) tools/synth.tcl tools/tools.mk,$(SYNTHESIZE) $(MACROS)))
+$(eval $(call stage_hash,synth,$(LANE_RTL) $(SDC_FUNC) tools/synth.tcl tools/tools.mk,$(SYNTHESIZE) $(MACROS) CLK_PERIOD=$(CLK_PERIOD)))
 $(eval $(call stage_hash,floorplan,$(NETLIST) $(SDC_FUNC) flow/lane/floorplan.tcl $(COMMON_FLOW),$(LAYOUT_KEY) $(CELL_AREA)))
 $(eval $(call stage_hash,pdn,$(BUILD)/2_1_floorplan.odb flow/lane/pdn.tcl $(COMMON_FLOW),$(LAYOUT_KEY)))
 $(eval $(call stage_hash,place,$(BUILD)/2_2_pdn.odb $(SDC_FUNC) flow/lane/place.tcl $(COMMON_FLOW),$(LAYOUT_KEY)))
@@ -228,6 +232,7 @@ test-check-clock-trunk: $(BUILD)/6_final.def
 
 signoff-early-lane: $(BUILD)/3_place.def
 	$(SIGNOFF_EARLY) signoff/pfb_lane.toml --early $< --out build/signoff_early_lane
+	$(SIGNOFF_EARLY) signoff/pfb_lane_130.toml --early $< --out build/signoff_early_lane_130
 
 signoff-lane: $(BUILD)/6_final.def $(BUILD)/6_final.gds
 	$(SIGNOFF) run signoff/pfb_lane.toml --only timing,layout --out build/signoff_lane_layout
@@ -293,7 +298,7 @@ TOP_ENV  = DESIGN=$(TOP_DESIGN) BUILD=$(TOP_BUILD) MACROS='$(TOP_MACROS)' NETLIS
            SDC_FUNC=$(TOP_SDC_FUNC) SDC_SHIFT=$(TOP_SDC_SHIFT) CELL_AREA=$(TOP_CELL_AREA) \
            LANE_LEF=$(LANE_LEF) LANE_LIB=$(LANE_LIB)
 TOP_FLOW := flow/common/libraries.tcl flow/common/scan.tcl flow/common/checks.tcl flow/top/settings.tcl
-TOP_KEY  := $(LAYOUT) $(PLATFORM_DIR) $(TOP_MACROS)
+TOP_KEY  := $(LAYOUT) $(PLATFORM_DIR) $(TOP_MACROS) CLK_PERIOD=$(CLK_PERIOD)
 
 # Prerequisites, files hashed alone, and the command
 define top_stage_hash
@@ -308,7 +313,7 @@ define top_run
 	! grep -E $(LOG_FAULTS) $(TOP_BUILD)/$(2).log
 endef
 
-$(eval $(call top_stage_hash,synth,$(TOP_RTL) $(TOP_SDC_FUNC) tools/synth.tcl tools/tools.mk,$(LANE_LIB),$(SYNTHESIZE) $(TOP_MACROS)))
+$(eval $(call top_stage_hash,synth,$(TOP_RTL) $(TOP_SDC_FUNC) tools/synth.tcl tools/tools.mk,$(LANE_LIB),$(SYNTHESIZE) $(TOP_MACROS) CLK_PERIOD=$(CLK_PERIOD)))
 $(eval $(call top_stage_hash,floorplan,$(TOP_NETLIST) $(TOP_SDC_FUNC) flow/top/floorplan.tcl $(TOP_FLOW) $(STANDIN_LEF),$(LANE_LEF) $(LANE_LIB),$(TOP_KEY) $(TOP_CELL_AREA)))
 $(eval $(call top_stage_hash,pdn,$(TOP_BUILD)/2_1_floorplan.odb flow/top/pdn.tcl $(TOP_FLOW),$(LANE_LEF),$(TOP_KEY)))
 $(eval $(call top_stage_hash,place,$(TOP_BUILD)/2_2_pdn.odb $(TOP_SDC_FUNC) flow/top/place.tcl $(TOP_FLOW),$(LANE_LEF) $(LANE_LIB),$(TOP_KEY)))
@@ -475,6 +480,32 @@ signoff-early-top: $(TOP_BUILD)/3_place.def
 signoff-top-layout: $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.gds
 	$(SIGNOFF) run signoff/pfb_top.toml --only timing,layout -j $(THREADS) --out build/signoff_top_layout
 
+# Worst setup path of each path class at the slow corner, or hold path at the
+# fast one (CLASSES_CORNER=fast), on the final database and its extracted
+# wires (or the wires of CLASSES_SPEF, such as the sign-off run's), or on a
+# given stage with wires estimated from its global route (STAGE=5_1_groute).
+# CLASSES_MACROS=1 gives the reads and inputs of each SRAM type.
+STAGE          ?= 6_final
+CLASSES_CORNER ?= slow
+CLASSES_MACROS ?=
+CLASSES_OUT    := build/path_classes
+
+.PHONY: path-classes-lane path-classes-top
+
+path-classes-lane:
+	@mkdir -p $(CLASSES_OUT)
+	LEVEL=lane STAGE_DB=$(LANE_BUILD)/$(STAGE).odb $(if $(filter 6_final,$(STAGE)),STAGE_SPEF=$(or $(CLASSES_SPEF),$(LANE_BUILD)/6_final.spef)) \
+	    CORNER=$(CLASSES_CORNER) $(if $(CLASSES_MACROS),MACROS_ONLY=1) \
+	    REPORT=$(CLASSES_OUT)/lane_$(STAGE)_$(CLASSES_CORNER)$(if $(CLASSES_MACROS),_macros).txt $(LAYOUT) \
+	    flow/common/path_classes.tcl 2>&1 | tee $(CLASSES_OUT)/lane_$(STAGE).log
+
+path-classes-top:
+	@mkdir -p $(CLASSES_OUT)
+	$(TOP_ENV) LEVEL=top STAGE_DB=$(TOP_BUILD)/$(STAGE).odb $(if $(filter 6_final,$(STAGE)),STAGE_SPEF=$(or $(CLASSES_SPEF),$(TOP_BUILD)/6_final.spef)) \
+	    CORNER=$(CLASSES_CORNER) $(if $(CLASSES_MACROS),MACROS_ONLY=1) \
+	    REPORT=$(CLASSES_OUT)/top_$(STAGE)_$(CLASSES_CORNER)$(if $(CLASSES_MACROS),_macros).txt $(LAYOUT) \
+	    flow/common/path_classes.tcl 2>&1 | tee $(CLASSES_OUT)/top_$(STAGE).log
+
 clean-top:
 	rm -rf $(TOP_BUILD)
 
@@ -487,10 +518,12 @@ clean-top:
 # The sources that sign-off's configuration names must be the ones that the
 # grid script wrote.
 check-top-sources: $(TOP_BUILD)/2_2_pdn.odb
-	python3 -c 'import sys, tomllib; \
-	    built, named = (tomllib.load(open(f, "rb"))["power"]["sources"] for f in sys.argv[1:]); \
-	    sys.exit(0 if built == named else "signoff/pfb_top.toml does not name the sources of $(TOP_BUILD)/power_sources.toml")' \
-	    $(TOP_BUILD)/power_sources.toml signoff/pfb_top.toml
+	for config in signoff/pfb_top.toml signoff/pfb_top_130.toml; do \
+	    python3 -c 'import sys, tomllib; \
+	        built, named = (tomllib.load(open(f, "rb"))["power"]["sources"] for f in sys.argv[1:]); \
+	        sys.exit(0 if built == named else sys.argv[2] + " does not name the sources of $(TOP_BUILD)/power_sources.toml")' \
+	        $(TOP_BUILD)/power_sources.toml $$config; \
+	done
 
 # Each supply tap must reach its edge on TopMetal2 with no shape of the other
 # rail between, three a rail on each edge and the north ones west of the
@@ -518,10 +551,10 @@ test-check-taps: $(TOP_BUILD)/3_place.def
 # Continuous integration
 # -----------------------------------------------------------------------------
 # Model tests, the four-state reset check, the function checks of both levels
-# (lock, design, bench, coverage since RTL freeze, mutants),
-# the lane through global placement with its equivalence and floorplan checks,
-# and the early sign-off run of each level. Every step stops the run when it
-# fails.
+# (lock, design, bench, coverage since RTL freeze, mutants) and the bench at
+# the 130 MHz grade, the lane through global placement with its equivalence
+# and floorplan checks, and the early sign-off run of each level at both
+# grades. Every step stops the run when it fails.
 
 CI_OUT   := build/ci
 CI_STEPS := ci-model ci-xcheck ci-function-lane ci-function-top ci-proofs ci-flow-lane ci-flow-top
@@ -545,9 +578,11 @@ ci-xcheck:
 
 ci-function-lane: check-lane-window test-lane-window
 	$(SIGNOFF) run signoff/pfb_lane.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function_lane
+	$(SIGNOFF) run signoff/pfb_lane_130.toml --only design,bench --out $(CI_OUT)/function_lane_130
 
 ci-function-top:
 	$(SIGNOFF) run signoff/pfb_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function_top
+	$(SIGNOFF) run signoff/pfb_top_130.toml --only design,bench --out $(CI_OUT)/function_top_130
 
 ci-flow-lane:
 	$(MAKE) --no-print-directory place-lane check-floorplan-lane test-check-floorplan \
@@ -558,6 +593,7 @@ ci-flow-lane:
 # the synthesized netlist.
 ci-flow-top: $(TOP_NETLIST)
 	$(SIGNOFF_EARLY) signoff/pfb_top.toml --early $(TOP_NETLIST) --out $(CI_OUT)/early_top
+	$(SIGNOFF_EARLY) signoff/pfb_top_130.toml --early $(TOP_NETLIST) --out $(CI_OUT)/early_top_130
 
 # -----------------------------------------------------------------------------
 # Own checks
@@ -730,6 +766,11 @@ test-xcheck:
 LANE_POWER_RUN  ?= build/signoff/pfb_lane
 LANE_TIMING_RUN ?= build/signoff/pfb_lane
 TOP_SIGNOFF_RUN ?= build/signoff/pfb_top
+
+# The same at the 130 MHz grade, whose bench runs at its period
+LANE_POWER_RUN_130  ?= build/signoff/pfb_lane_130
+LANE_TIMING_RUN_130 ?= build/signoff/pfb_lane_130
+TOP_SIGNOFF_RUN_130 ?= build/signoff/pfb_top_130
 POWER_OUT       := build/power_checks
 KIT_TECH_LEF    := $(PDK_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef
 KIT_CELL_LEF    := $(PDK_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
@@ -739,20 +780,23 @@ EM_CHECK = python3 scripts/em_check.py --tech-lef $(KIT_TECH_LEF) --scale 1.25 -
 IR_TOTAL = python3 scripts/ir_total.py --scale 1.25 --limit 2.0
 
 .PHONY: em-lane em-top ir-total flat-timing flat-timing-lane test-power-checks \
+        em-lane-130 em-top-130 ir-total-130 flat-timing-130 \
         check-lane-window test-lane-window
 
 # The lane's power window is the part of its workload trace that matches the
-# top's window. A configuration with a window 200 ns early and a trace cut
-# after frame 15 must each fail.
+# top's window, at each grade's period. A configuration with a window 200 ns
+# early, a trace cut after frame 15 and the fast grade's window checked at the
+# slow grade's period must each fail.
 WINDOW_TEST := build/lane_window_test
 
 check-lane-window:
 	python3 scripts/lane_window.py --check signoff/pfb_lane.toml
+	python3 scripts/lane_window.py --check signoff/pfb_lane_130.toml
 
 test-lane-window:
 	rm -rf $(WINDOW_TEST)
 	mkdir -p $(WINDOW_TEST)/signoff
-	cp signoff/pfb_lane.limits.toml $(WINDOW_TEST)/signoff/
+	cp signoff/pfb_lane.limits.toml signoff/pfb_lane.common.toml $(WINDOW_TEST)/signoff/
 	awk '/^from_ns = / { $$3 = $$3 - 200 } { print }' signoff/pfb_lane.toml > $(WINDOW_TEST)/signoff/pfb_lane.toml
 	! cmp -s signoff/pfb_lane.toml $(WINDOW_TEST)/signoff/pfb_lane.toml
 	cd $(WINDOW_TEST) && ! python3 $(CURDIR)/scripts/lane_window.py --trace $(CURDIR)/tests/cases/lane_workload.hex \
@@ -762,6 +806,11 @@ test-lane-window:
 	python3 tests/cases/faults/plant.py cut-trace $(WINDOW_TEST)/cut.hex 2300
 	! python3 scripts/lane_window.py --trace $(WINDOW_TEST)/cut.hex --check signoff/pfb_lane.toml > $(WINDOW_TEST)/cut.log 2>&1
 	grep 'FAIL  .*cut.hex' $(WINDOW_TEST)/cut.log
+	sed 's/CLK_PERIOD = "7.692"/CLK_PERIOD = "8.695"/' signoff/pfb_lane_130.toml > $(WINDOW_TEST)/signoff/pfb_lane_130.toml
+	! cmp -s signoff/pfb_lane_130.toml $(WINDOW_TEST)/signoff/pfb_lane_130.toml
+	cd $(WINDOW_TEST) && ! python3 $(CURDIR)/scripts/lane_window.py --trace $(CURDIR)/tests/cases/lane_workload.hex \
+	    --check signoff/pfb_lane_130.toml > slow_grade.log 2>&1
+	grep 'FAIL  signoff/pfb_lane_130.toml: \[power\] window' $(WINDOW_TEST)/slow_grade.log
 
 # Supply pins of the placed cells and macros take their width from these
 LANE_EM_LEFS = $(KIT_CELL_LEF) $(foreach macro,$(MACROS),$(PDK_REF)/sg13g2_sram/lef/$(macro).lef)
@@ -776,19 +825,29 @@ em-top:
 ir-total:
 	$(IR_TOTAL) --level pfb_lane=$(LANE_POWER_RUN)/report.json --level pfb_top=$(TOP_SIGNOFF_RUN)/report.json
 
+em-lane-130:
+	$(EM_CHECK) --run $(LANE_POWER_RUN_130) --cell-lef $(LANE_EM_LEFS)
+
+em-top-130:
+	$(EM_CHECK) --run $(TOP_SIGNOFF_RUN_130) --cell-lef $(TOP_EM_LEFS)
+
+ir-total-130:
+	$(IR_TOTAL) --level pfb_lane=$(LANE_POWER_RUN_130)/report.json --level pfb_top=$(TOP_SIGNOFF_RUN_130)/report.json
+
 # One timer session for each mode and corner, as in sign-off. Every session
 # runs, and the target fails after them if any failed.
 FLAT_TIMING = sta -threads $(THREADS) -no_init -no_splash -exit flow/common/flat_timing.tcl
 
-# Level, its sign-off folder, its SRAMs, the lane's instances in it
+# Level, its sign-off folder, its SRAMs, the lane's instances in it, the
+# lane's sign-off folder, the grade's period and its report folder
 define flat_timing
-	@mkdir -p $(POWER_OUT)/$(1)
+	@mkdir -p $(7)
 	@failed=0; \
 	for mode in func shift; do \
 	    for corner in slow fast; do \
-	        log=$(POWER_OUT)/$(1)/$${mode}_$${corner}.log; \
-	        LEVEL=$(1) LEVEL_OUT=$(2) SDC=constraints/$(1).$$mode.sdc MODE=$$mode CORNER=$$corner \
-	        MACROS='$(3)' BLOCK_OUT=$(LANE_TIMING_RUN) BLOCK_INSTANCES='$(4)' REPORT_DIR=$(POWER_OUT)/$(1) \
+	        log=$(7)/$${mode}_$${corner}.log; \
+	        CLK_PERIOD=$(6) LEVEL=$(1) LEVEL_OUT=$(2) SDC=constraints/$(1).$$mode.sdc MODE=$$mode CORNER=$$corner \
+	        MACROS='$(3)' BLOCK_OUT=$(5) BLOCK_INSTANCES='$(4)' REPORT_DIR=$(7) \
 	            $(FLAT_TIMING) > $$log 2>&1 || failed=1; \
 	        grep -E '^(flat timing|Error|no parasitics)' $$log || { echo "$$log: no result"; failed=1; }; \
 	    done; \
@@ -797,11 +856,14 @@ define flat_timing
 endef
 
 flat-timing:
-	$(call flat_timing,pfb_top,$(TOP_SIGNOFF_RUN),$(MACROS) $(TOP_MACROS),$(LANE_INSTANCES))
+	$(call flat_timing,pfb_top,$(TOP_SIGNOFF_RUN),$(MACROS) $(TOP_MACROS),$(LANE_INSTANCES),$(LANE_TIMING_RUN),$(PERIOD_115),$(POWER_OUT)/pfb_top)
+
+flat-timing-130:
+	$(call flat_timing,pfb_top,$(TOP_SIGNOFF_RUN_130),$(MACROS) $(TOP_MACROS),$(LANE_INSTANCES),$(LANE_TIMING_RUN_130),$(PERIOD_130),$(POWER_OUT)/pfb_top_130)
 
 # The lane alone, against sign-off's own slack of the lane
 flat-timing-lane:
-	$(call flat_timing,pfb_lane,$(LANE_TIMING_RUN),$(MACROS),)
+	$(call flat_timing,pfb_lane,$(LANE_TIMING_RUN),$(MACROS),,$(LANE_TIMING_RUN),$(PERIOD_115),$(POWER_OUT)/pfb_lane)
 
 # Each check must fail on a bad input and on one that is missing or cut short.
 # The current check gets one Metal5 strap at 10 mA, and a wire at 1 mA on a
@@ -811,7 +873,7 @@ flat-timing-lane:
 BAD_EM     := $(POWER_OUT)/bad_em
 BAD_IR     := $(POWER_OUT)/bad_ir
 BAD_TIMING := $(POWER_OUT)/bad_timing
-LANE_FLAT   = LEVEL=pfb_lane MODE=func CORNER=slow MACROS='$(MACROS)' REPORT_DIR=$(BAD_TIMING)
+LANE_FLAT   = LEVEL=pfb_lane MODE=func CORNER=slow MACROS='$(MACROS)' REPORT_DIR=$(BAD_TIMING) CLK_PERIOD=$(PERIOD_115)
 
 test-power-checks:
 	rm -rf $(BAD_EM) $(BAD_IR) $(BAD_TIMING)
@@ -863,9 +925,7 @@ test-power-checks:
 	    2>&1 | tee $(BAD_IR)/missing.log
 	grep 'No such file' $(BAD_IR)/missing.log
 
-	sed 's/-period 8.695/-period 4.0/' constraints/pfb_lane.func.sdc > $(BAD_TIMING)/short_clock.sdc
-	! cmp -s constraints/pfb_lane.func.sdc $(BAD_TIMING)/short_clock.sdc
-	! $(LANE_FLAT) LEVEL_OUT=$(LANE_TIMING_RUN) SDC=$(BAD_TIMING)/short_clock.sdc $(FLAT_TIMING) \
+	! $(LANE_FLAT) CLK_PERIOD=4.0 LEVEL_OUT=$(LANE_TIMING_RUN) SDC=constraints/pfb_lane.func.sdc $(FLAT_TIMING) \
 	    > $(BAD_TIMING)/short_clock.log 2>&1
 	grep 'flat timing: pfb_lane func slow_1p08V_125C setup .* VIOLATED' $(BAD_TIMING)/short_clock.log
 	ln -s $(abspath $(LANE_TIMING_RUN)/layout) $(BAD_TIMING)/lost_net/layout
@@ -891,7 +951,8 @@ test-power-checks:
 SIGNOFF_STEPS := signoff-build check-lane-window signoff-run-lane signoff-run-top check-floorplan-lane \
                  check-floorplan-top check-clock-trunk-lane check-clock-trunk-top \
                  scan-shift-lane scan-shift scan-exit reset-skew xcheck em-lane em-top \
-                 ir-total flat-timing power-reports check-antenna-lane check-antenna-top \
+                 ir-total flat-timing power-reports signoff-run-lane-130 signoff-run-top-130 em-lane-130 \
+                 em-top-130 ir-total-130 flat-timing-130 power-reports-130 check-antenna-lane check-antenna-top \
                  proof-mutants test-proof-mutants mutant-evidence test-mutant-evidence
 
 .PHONY: signoff $(SIGNOFF_STEPS) drc-extra-top check-pin-grid-top test-check-pin-grid
@@ -918,6 +979,12 @@ signoff-run-lane:
 
 signoff-run-top: check-top-sources
 	$(SIGNOFF) run signoff/pfb_top.toml -j $(THREADS)
+
+signoff-run-lane-130:
+	$(SIGNOFF) run signoff/pfb_lane_130.toml -j $(THREADS)
+
+signoff-run-top-130: check-top-sources
+	$(SIGNOFF) run signoff/pfb_top_130.toml -j $(THREADS)
 
 # The kit's extra DRC rules on the top's final GDS, which the top's own
 # configuration leaves out to keep whole runs short
@@ -1019,6 +1086,9 @@ VIEWS_WORK      := $(VIEWS_OUT)/work
 LANE_VIEWS_OUT  := $(VIEWS_OUT)/pfb_lane
 TOP_VIEWS_OUT   := $(VIEWS_OUT)/pfb_top
 HANDOFF_CORNERS := slow fast
+HANDOFF_GRADES  := 115 130
+PERIOD_115      := 8.695
+PERIOD_130      := 7.692
 HANDOFF_FLOW    := flow/common/handoff.tcl
 VIEW_HEADER     := Generated by make views from the routed database; do not edit
 
@@ -1044,12 +1114,23 @@ define copy_gds
 	cp $(1)/6_final.gds $@
 endef
 
-handoff_views = $(addprefix $(VIEWS_OUT)/$(1)/$(1),.gds .lef .v .pg.v .func.sdc .shift.sdc \
-                $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef))
+# One layout serves both speed grades, so only the timing views and the SDC
+# come once a grade.
+handoff_views = $(addprefix $(VIEWS_OUT)/$(1)/$(1),.gds .lef .v .pg.v $(foreach corner,$(HANDOFF_CORNERS),_$(corner).spef) \
+                $(foreach grade,$(HANDOFF_GRADES),_$(grade).func.sdc _$(grade).shift.sdc \
+                    $(foreach corner,$(HANDOFF_CORNERS),_$(grade)_$(corner).lib)))
+
+# The grade's period is written into the SDC in place of the environment
+# variable that the flow and sign-off set.
+define grade_sdc
+	@mkdir -p $(@D)
+	sed 's/\$$::env(CLK_PERIOD)/$(PERIOD_$(1))/' $< > $@
+	! grep -n '::env' $@
+endef
 
 # The lane's flow already has a target views-lane, for its own views in its
 # build folder, so the hand-off targets of each level are named apart.
-.PHONY: views handoff-lane handoff-top views-commit power-reports test-handoff
+.PHONY: views handoff-lane handoff-top views-commit power-reports power-reports-130 test-handoff
 
 views:        handoff-lane handoff-top
 handoff-lane: $(call handoff_views,pfb_lane)
@@ -1064,8 +1145,9 @@ LANE_HANDOFF_FLOW := $(COMMON_FLOW) $(HANDOFF_FLOW)
 $(eval $(call views_hash,pfb_lane/gds,,$(BUILD)/6_final.gds $(BUILD)/6_final.def,))
 $(eval $(call views_hash,pfb_lane/abstract,flow/lane/abstract.tcl $(LANE_HANDOFF_FLOW),$(BUILD)/6_final.odb,$(LAYOUT_KEY)))
 $(eval $(call views_hash,pfb_lane/extract,flow/lane/extract.tcl $(LANE_HANDOFF_FLOW),$(BUILD)/6_final.odb,$(LAYOUT_KEY)))
-$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call views_hash,pfb_lane/views_$(corner),$(LANE_VIEWS_OUT)/pfb_lane_$(corner).spef \
-    $(SDC_FUNC) flow/lane/views.tcl $(LANE_HANDOFF_FLOW),$(BUILD)/6_final.odb,$(LAYOUT_KEY))))
+$(foreach grade,$(HANDOFF_GRADES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call views_hash,pfb_lane/views_$(grade)_$(corner),\
+    $(LANE_VIEWS_OUT)/pfb_lane_$(corner).spef $(SDC_FUNC) flow/lane/views.tcl $(LANE_HANDOFF_FLOW),$(BUILD)/6_final.odb,\
+    $(LAYOUT_KEY) $(PERIOD_$(grade))))))
 
 $(LANE_VIEWS_OUT)/pfb_lane.gds: $(VIEWS_WORK)/pfb_lane/gds.hash
 	$(call copy_gds,$(BUILD))
@@ -1084,13 +1166,16 @@ $(VIEWS_WORK)/pfb_lane/views.sdc: $(SDC_FUNC)
 	@mkdir -p $(@D)
 	grep -v '^ *set_driving_cell' $< > $@
 
-$(LANE_VIEWS_OUT)/pfb_lane_%.lib: $(VIEWS_WORK)/pfb_lane/views_%.hash $(VIEWS_WORK)/pfb_lane/views.sdc
-	CORNER=$* SDC_VIEWS=$(VIEWS_WORK)/pfb_lane/views.sdc VIEWS_SPEF=$(LANE_VIEWS_OUT)/pfb_lane_$*.spef \
-	    $(call views_run,flow/lane/views.tcl,pfb_lane/views_$*)
+define lane_grade_views
+$(LANE_VIEWS_OUT)/pfb_lane_$(1)_%.lib: $(VIEWS_WORK)/pfb_lane/views_$(1)_%.hash $(VIEWS_WORK)/pfb_lane/views.sdc
+	CLK_PERIOD=$(PERIOD_$(1)) VIEW_NAME=pfb_lane_$(1)_$$* CORNER=$$* SDC_VIEWS=$(VIEWS_WORK)/pfb_lane/views.sdc \
+	    VIEWS_SPEF=$(LANE_VIEWS_OUT)/pfb_lane_$$*.spef $$(call views_run,flow/lane/views.tcl,pfb_lane/views_$(1)_$$*)
 
-$(LANE_VIEWS_OUT)/pfb_lane.%.sdc: constraints/pfb_lane.%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
+$(LANE_VIEWS_OUT)/pfb_lane_$(1).%.sdc: constraints/pfb_lane.%.sdc
+	$$(call grade_sdc,$(1))
+endef
+
+$(foreach grade,$(HANDOFF_GRADES),$(eval $(call lane_grade_views,$(grade))))
 
 # -----------------------------------------------------------------------------
 # Top views
@@ -1104,8 +1189,9 @@ TOP_DATABASE     := $(TOP_BUILD)/6_final.odb $(LANE_LEF)
 $(eval $(call views_hash,pfb_top/gds,,$(TOP_BUILD)/6_final.gds $(TOP_BUILD)/6_final.def,))
 $(eval $(call views_hash,pfb_top/abstract,flow/top/abstract.tcl $(TOP_HANDOFF_FLOW),$(TOP_DATABASE),$(TOP_KEY)))
 $(eval $(call views_hash,pfb_top/extract,flow/top/extract.tcl $(TOP_HANDOFF_FLOW),$(TOP_DATABASE),$(TOP_KEY)))
-$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call views_hash,pfb_top/views_$(corner),$(TOP_VIEWS_OUT)/pfb_top_$(corner).spef \
-    $(LANE_VIEWS_OUT)/pfb_lane_$(corner).lib $(TOP_SDC_FUNC) flow/top/views.tcl $(TOP_HANDOFF_FLOW),$(TOP_DATABASE),$(TOP_KEY))))
+$(foreach grade,$(HANDOFF_GRADES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call views_hash,pfb_top/views_$(grade)_$(corner),\
+    $(TOP_VIEWS_OUT)/pfb_top_$(corner).spef $(LANE_VIEWS_OUT)/pfb_lane_$(grade)_$(corner).lib $(TOP_SDC_FUNC) flow/top/views.tcl \
+    $(TOP_HANDOFF_FLOW),$(TOP_DATABASE),$(TOP_KEY) $(PERIOD_$(grade))))))
 
 $(TOP_VIEWS_OUT)/pfb_top.gds: $(VIEWS_WORK)/pfb_top/gds.hash
 	$(call copy_gds,$(TOP_BUILD))
@@ -1124,13 +1210,17 @@ $(VIEWS_WORK)/pfb_top/views.sdc: $(TOP_SDC_FUNC)
 	@mkdir -p $(@D)
 	grep -v '^ *set_driving_cell' $< > $@
 
-$(TOP_VIEWS_OUT)/pfb_top_%.lib: $(VIEWS_WORK)/pfb_top/views_%.hash $(VIEWS_WORK)/pfb_top/views.sdc
-	$(TOP_ENV) LANE_LIB=$(LANE_VIEWS_OUT)/pfb_lane_slow.lib CORNER=$* SDC_VIEWS=$(VIEWS_WORK)/pfb_top/views.sdc \
-	    VIEWS_SPEF=$(TOP_VIEWS_OUT)/pfb_top_$*.spef $(call views_run,flow/top/views.tcl,pfb_top/views_$*)
+define top_grade_views
+$(TOP_VIEWS_OUT)/pfb_top_$(1)_%.lib: $(VIEWS_WORK)/pfb_top/views_$(1)_%.hash $(VIEWS_WORK)/pfb_top/views.sdc
+	$(TOP_ENV) CLK_PERIOD=$(PERIOD_$(1)) LANE_LIB=$(LANE_VIEWS_OUT)/pfb_lane_$(1)_slow.lib VIEW_NAME=pfb_top_$(1)_$$* \
+	    CORNER=$$* SDC_VIEWS=$(VIEWS_WORK)/pfb_top/views.sdc VIEWS_SPEF=$(TOP_VIEWS_OUT)/pfb_top_$$*.spef \
+	    $$(call views_run,flow/top/views.tcl,pfb_top/views_$(1)_$$*)
 
-$(TOP_VIEWS_OUT)/pfb_top.%.sdc: constraints/pfb_top.%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
+$(TOP_VIEWS_OUT)/pfb_top_$(1).%.sdc: constraints/pfb_top.%.sdc
+	$$(call grade_sdc,$(1))
+endef
+
+$(foreach grade,$(HANDOFF_GRADES),$(eval $(call top_grade_views,$(grade))))
 
 # -----------------------------------------------------------------------------
 # Committed views
@@ -1139,8 +1229,8 @@ $(TOP_VIEWS_OUT)/pfb_top.%.sdc: constraints/pfb_top.%.sdc
 # with the header that the view scripts write, because sign-off compares a
 # committed LEF with the one just built line by line, comments included.
 
-COMMITTED_VIEWS := $(foreach level,pfb_lane pfb_top,\
-                   $(addprefix $(level)/$(level),.lef $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib)))
+COMMITTED_VIEWS := $(foreach level,pfb_lane pfb_top,$(addprefix $(level)/$(level),.lef \
+                   $(foreach grade,$(HANDOFF_GRADES),$(foreach corner,$(HANDOFF_CORNERS),_$(grade)_$(corner).lib))))
 
 check_header = head -n 1 $(1) | grep -qF '$(VIEW_HEADER)' || { echo "views: $(1) lacks the header"; exit 1; }
 
@@ -1179,6 +1269,9 @@ endef
 
 power-reports:
 	$(call power_reports,$(LANE_POWER_RUN),$(TOP_SIGNOFF_RUN),$(REPORTS_OUT))
+
+power-reports-130:
+	$(call power_reports,$(LANE_POWER_RUN_130),$(TOP_SIGNOFF_RUN_130),$(REPORTS_OUT)/130)
 
 # Each report must fail on a bad input and on one that is missing or cut
 # short at a line's end. The drop report gets a top whose worst VDD instance

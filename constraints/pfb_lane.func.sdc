@@ -6,7 +6,11 @@
 # Clock clk
 # -----------------------------------------------------------------------------
 
-create_clock -name clk -period 8.695 [get_ports clk]
+# The speed grade sets the core clock: 8.695 ns at 115 MHz, 7.692 ns at
+# 130 MHz. Flow and sign-off give it in the environment.
+set clk_period $::env(CLK_PERIOD)
+
+create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 0.26 [get_clocks clk]
 set_clock_uncertainty -hold  0.05 [get_clocks clk]
 
@@ -41,15 +45,16 @@ set_load 0.015 [all_outputs]
 # Every port is registered within 50 um of its pin, inside the lane and in
 # the spine above it, so a boundary path is one clock-to-output (0.41 ns at
 # the slow corner into 15 fF), under 100 um of wire and one setup (0.36 ns).
-# Each level takes half the period. Inputs arrive 4.35 ns after the mean clock
-# at the lane's registers, which covers the spine's launch, its wire and the
-# offset between the two trees with some 3.5 ns to spare. Outputs must reach
-# the pin 4.35 ns before the spine captures them.
+# Each level takes half the period, rounded up to 0.05 ns: 4.35 ns at 115 MHz
+# and 3.85 ns at 130 MHz. Inputs arrive that long after the mean clock at the
+# lane's registers, which covers the spine's launch, its wire and the offset
+# between the two trees with some 3 ns to spare. Outputs must reach the pin
+# that long before the spine captures them.
 
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-set port_max 4.35
+set port_max [expr {ceil($clk_period * 20.0) / 40.0}]
 set port_min 0.0
 
 set reset_input     [get_ports rst_n]

@@ -6,7 +6,11 @@
 # Clocks
 # =============================================================================
 
-create_clock -name clk      -period 8.695 [get_ports clk]
+# The speed grade sets the core clock: 8.695 ns at 115 MHz, 7.692 ns at
+# 130 MHz. Flow and sign-off give it in the environment.
+set clk_period $::env(CLK_PERIOD)
+
+create_clock -name clk      -period $clk_period [get_ports clk]
 create_clock -name ring_clk -period 50.0  [get_ports ring_clk]
 
 set_clock_uncertainty -setup 0.26 [all_clocks]
@@ -79,7 +83,7 @@ set_output_delay {*}$core -min 0.0  $core_chain_out
 # edge, and the bound of one clk period below replaces the recovery check
 # that the arrival would bring.
 set_input_delay  {*}$core 0.0 [get_ports rst_n]
-set_max_delay 8.695 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 # Removal from the raw reset is resynchronized, so it is not timed.
 set_false_path -hold -from [get_ports rst_n]
 
@@ -118,9 +122,9 @@ set_false_path -hold -from [get_ports ring_rst_n]
 # unrelated clocks has no meaning.
 
 # Requests and their payload: one clk period.
-set_max_delay 8.695 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 # Acknowledge, response data and the core reset seen by the ring: one clk period.
-set_max_delay 8.695 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 # No hold check from ring_clk to the unrelated clk.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 # No hold check from clk to the unrelated ring_clk.

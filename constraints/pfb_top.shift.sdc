@@ -6,6 +6,9 @@
 # Clocks
 # =============================================================================
 
+# The crossings keep the functional bound of the speed grade's period.
+set clk_period $::env(CLK_PERIOD)
+
 create_clock -name clk      -period 50.0  [get_ports clk]
 create_clock -name ring_clk -period 50.0  [get_ports ring_clk]
 
@@ -113,13 +116,13 @@ set_false_path -hold -from [get_ports ring_rst_n]
 # =============================================================================
 # No chain crosses between the clocks, and shift leaves the functional
 # crossings in place. They keep the functional mode's bound of one clk period
-# (8.695 ns), clock latency aside, and no hold check, since the clocks stay
+# (the speed grade's), clock latency aside, and no hold check, since the clocks stay
 # unrelated.
 
 # Ring to core: the functional bound.
-set_max_delay 8.695 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
 # Core to ring: the functional bound.
-set_max_delay 8.695 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 # No hold check from ring_clk to the unrelated clk.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 # No hold check from clk to the unrelated ring_clk.

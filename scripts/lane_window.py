@@ -166,11 +166,17 @@ def edge_ns(cycle, period_ns):
 
 
 def func_period(config):
-    """The func mode's clk period from the configuration and its includes."""
+    """The func mode's clk period from the configuration and its includes.
+
+    The speed grade's CLK_PERIOD of the func mode wins over the limit."""
     data = tomllib.loads(Path(config).read_text())
     includes = data.get("include", [])
     includes = [includes] if isinstance(includes, str) else includes
     sources = [data] + [tomllib.loads(Path(name).read_text()) for name in includes]
+    for source in sources:
+        for mode in source.get("mode", []):
+            if mode.get("name") == "func" and "CLK_PERIOD" in mode.get("vars", {}):
+                return float(mode["vars"]["CLK_PERIOD"]), data
     for source in sources:
         for clock in source.get("timing", {}).get("clock", []):
             if clock.get("name") == "clk" and "func" in clock.get("modes", ["func"]):

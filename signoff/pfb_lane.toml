@@ -1,19 +1,22 @@
 # -----------------------------------------------------------------------------
-# pfb_lane.toml    Sign-off configuration of the filter lane
+# pfb_lane.toml    Sign-off of the filter lane at the 115 MHz grade
 # -----------------------------------------------------------------------------
 
-include = "signoff/pfb_lane.limits.toml"
+include = ["signoff/pfb_lane.limits.toml", "signoff/pfb_lane.common.toml"]
 design = "designs/pfb_lane.json"
 
 [[mode]]
 name = "func"
 sdc = ["constraints/pfb_lane.func.sdc"]
+vars = { CLK_PERIOD = "8.695" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/pfb_lane.shift.sdc"]
+vars = { CLK_PERIOD = "8.695" }
 
-# Port budgets: half the period on each side of the lane's boundary
+# Port budgets: half the period on each side of the lane's boundary, rounded
+# up to 0.05 ns
 [[timing.port]]
 name = "*"
 modes = ["func"]
@@ -21,32 +24,6 @@ input_ns = [0.0, 4.35]
 output_ns = [0.0, 4.35]
 driver = "sg13g2_buf_4"
 load_ff = 15
-
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_ns = [0.0, 25.0]
-output_ns = [0.0, 25.0]
-driver = "sg13g2_buf_4"
-load_ff = 15
-
-[files]
-synth = "build/pfb_lane/synth.v"
-def = "build/pfb_lane/6_final.def"
-gds = "build/pfb_lane/6_final.gds"
-
-[[macro]]
-name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after the first placement"
-
 
 # Faults planted in a copy of the project, each caught by one of the
 # project's own checks
@@ -67,7 +44,7 @@ needs = ["build/pfb_lane/6_final.def"]
 [[fault]]
 name = "scan_input_tied"
 build = "python3 tests/cases/faults/plant.py tie-scan-input build/pfb_lane/pfb_lane.v"
-command = "make scan-shift-lane THREADS=4"
+command = "make scan-shift-lane"
 says = "leads from"
 needs = ["build/pfb_lane/pfb_lane.v"]
 

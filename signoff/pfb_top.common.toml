@@ -1,14 +1,6 @@
 # -----------------------------------------------------------------------------
-# pfb_top.common.toml    Sign-off settings common to both top layouts
+# pfb_top.common.toml    Sign-off settings common to both speed grades
 # -----------------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc = ["constraints/pfb_top.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/pfb_top.shift.sdc"]
 
 # Ports that the locked limits leave out: clocks, resets and test ports
 [[timing.port]]

@@ -1,9 +1,19 @@
 # -----------------------------------------------------------------------------
-# pfb_top.toml    Sign-off configuration of the top level
+# pfb_top.toml    Sign-off of the top level at the 115 MHz grade
 # -----------------------------------------------------------------------------
 
 include = ["signoff/pfb_top.limits.toml", "signoff/pfb_top.common.toml"]
 design = "design.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pfb_top.func.sdc"]
+vars = { CLK_PERIOD = "8.695" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pfb_top.shift.sdc"]
+vars = { CLK_PERIOD = "8.695" }
 
 [files]
 synth = "build/pfb_top/synth.v"

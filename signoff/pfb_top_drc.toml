@@ -12,6 +12,16 @@ include = ["signoff/pfb_top.limits.toml", "signoff/pfb_top.common.toml"]
 design = "design.json"
 name = "pfb_top_drc"
 
+[[mode]]
+name = "func"
+sdc = ["constraints/pfb_top.func.sdc"]
+vars = { CLK_PERIOD = "8.695" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pfb_top.shift.sdc"]
+vars = { CLK_PERIOD = "8.695" }
+
 [files]
 synth = "build/pfb_top/synth.v"
 def = "build/pfb_top/6_final.def"

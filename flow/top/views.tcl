@@ -26,6 +26,10 @@ read_spef $::env(VIEWS_SPEF)
 
 report_worst_slack -max
 report_worst_slack -min
-write_timing_model -library_name $::env(DESIGN)_$corner -cell_name $::env(DESIGN) \
-    $views_out/$::env(DESIGN)_$corner.lib
-mark_view $views_out/$::env(DESIGN)_$corner.lib
+# Hand-off views carry the speed grade in their name
+set view_name $::env(DESIGN)_$corner
+if {[info exists ::env(VIEW_NAME)]} {
+    set view_name $::env(VIEW_NAME)
+}
+write_timing_model -library_name $view_name -cell_name $::env(DESIGN) $views_out/$view_name.lib
+mark_view $views_out/$view_name.lib

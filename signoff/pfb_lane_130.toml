@@ -1,0 +1,38 @@
+# -----------------------------------------------------------------------------
+# pfb_lane_130.toml    Sign-off of the filter lane at the 130 MHz grade
+# -----------------------------------------------------------------------------
+
+include = ["signoff/pfb_lane.limits.toml", "signoff/pfb_lane.common.toml"]
+design = "designs/pfb_lane_130.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pfb_lane.func.sdc"]
+vars = { CLK_PERIOD = "7.692" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pfb_lane.shift.sdc"]
+vars = { CLK_PERIOD = "7.692" }
+
+# Port budgets: half the period on each side of the lane's boundary, rounded
+# up to 0.05 ns
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 3.85]
+output_ns = [0.0, 3.85]
+driver = "sg13g2_buf_4"
+load_ff = 15
+
+# The grade's clock
+[[goal]]
+figure = "period_ns"
+max = 7.692
+
+# Power window: written by scripts/lane_window.py from tests/cases/lane_workload.hex
+# (cycles 1692 to 3100, frames 9 to 19)
+[power]
+workload = "test=workload"
+from_ns = 13019.710
+to_ns = 23850.046

@@ -1,0 +1,42 @@
+# -----------------------------------------------------------------------------
+# pfb_top_130.toml    Sign-off of the top level at the 130 MHz grade
+# -----------------------------------------------------------------------------
+
+include = ["signoff/pfb_top.limits.toml", "signoff/pfb_top.common.toml"]
+design = "designs/pfb_top_130.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pfb_top.func.sdc"]
+vars = { CLK_PERIOD = "7.692" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pfb_top.shift.sdc"]
+vars = { CLK_PERIOD = "7.692" }
+
+# The one layout of both grades
+[files]
+synth = "build/pfb_top/synth.v"
+def = "build/pfb_top/6_final.def"
+gds = "build/pfb_top/6_final.gds"
+
+[power]
+sources.VDD = [["TopMetal2", 529.68, 10.00], ["TopMetal2", 1648.56, 10.00], ["TopMetal2", 2767.44, 10.00], ["TopMetal2", 555.96, 1668.32], ["TopMetal2", 1601.88, 1668.32], ["TopMetal2", 2646.28, 1668.32]]
+sources.VSS = [["TopMetal2", 592.68, 10.00], ["TopMetal2", 1708.56, 10.00], ["TopMetal2", 2849.44, 10.00], ["TopMetal2", 486.96, 1668.32], ["TopMetal2", 1520.88, 1668.32], ["TopMetal2", 2555.28, 1668.32]]
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+
+[decks]
+extra_rules = false
+
+# The grade's clock
+[[goal]]
+figure = "period_ns"
+max = 7.692
+
+# The 115 MHz grade's power target at the same energy a cycle:
+# 129.5 mW x 130 / 115 (plan, section 10.1)
+[[goal]]
+figure = "power_mw"
+max = 146.4
