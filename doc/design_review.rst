@@ -18,9 +18,13 @@ of changes alone (rows PR-1 to PR-6), and a fifth from a review, made in the
 same way, of the clock gates that release 1.3 adds to the lane and the top
 (rows PR-7 to PR-14). A sixth set comes from a review of release 1.4's
 row-write fix, made from the requirements, the plan, interface section 6.3
-and the RTL patch alone (rows ER-1 to ER-8). Each of the first three sets
-held for the plan as it then stood, and the plan was fixed. The cases of the
-fourth, fifth and sixth sets were then checked against the RTL. Sections refer to Kendal-PFB plan unless another document is named,
+and the RTL patch alone (rows ER-1 to ER-8). A seventh set comes from a
+review of the 130 MHz speed grade of release 2.0, made from the
+requirements, the plan's changed sections, the RTL diff and the constraints
+diff alone (rows GR-1 to GR-10). Each of the first three sets held for the
+plan as it then stood, and the plan was fixed. The cases of the fourth,
+fifth and sixth sets were then checked against the RTL, and those of the
+seventh against the layouts of run 52. Sections refer to Kendal-PFB plan unless another document is named,
 and the runs named are those of the testbench and of the flow. The cases are
 listed below.
 
@@ -290,4 +294,71 @@ listed below.
 |        | rewriting with SCRUB_EN low, or ring         |          | last write, the next pass rewrites only with |                                |
 |        | accesses and corrected words during the      |          | SCRUB_EN set, and each event adds a cycle.   |                                |
 |        | wait.                                        |          |                                              |                                |
++--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| GR-1   | Section 9.4 said the tree places each macro  | high     | No miss: the skew table gives moves from the | run 52 (path classes, both     |
+|        | clock within 0.14 ns of its capture flops,   |          | present arrivals, whose slacks already hold  | corners); sign-off slack at    |
+|        | while the skew table allows a bank clock     |          | the present skew (-0.04 ns at the delay      | both grades (run 54)           |
+|        | only 0.06 ns later and a delay-line clock    |          | lines, -0.01 ns at the banks). Section 9.4   |                                |
+|        | 0.13 ns later, so a bank 0.14 ns late would  |          | now gives the present skews and says the     |                                |
+|        | miss input hold by 0.08 ns.                  |          | bounds are moves from them. No offset is     |                                |
+|        |                                              |          | planned, since every read and input meets at |                                |
+|        |                                              |          | both grades.                                 |                                |
++--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| GR-2   | The read table left 0.18 ns at the delay     | medium   | The 0.18 ns is before skew and reconvergence | run 52                         |
+|        | lines, but the skew table bounded a later    |          | credit (-0.12 + 0.08 ns), the 0.13 ns is the |                                |
+|        | delay-line clock to 0.13 ns; the 0.05 ns     |          | read's slack with them. The read table's     |                                |
+|        | went unexplained.                            |          | column now says before skew, and the text    |                                |
+|        |                                              |          | gives the skew.                              |                                |
++--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| GR-3   | At 130 MHz the currents rise by 130/115, so  | medium   | IR drop over both levels, the top's drop and | runs 54 and 55 (ir, em-        |
+|        | IR drop and EM are judged at 1.25 x 146.4    |          | EM are measured at 1.25 times the faster     | top-130, ir-total-130)         |
+|        | mW; the plan gave no figures for the faster  |          | grade's window power by sign-off and the own |                                |
+|        | grade.                                       |          | scripts, and the grid is changed only if one |                                |
+|        |                                              |          | is over (section 9.4, integration notes      |                                |
+|        |                                              |          | section 4). The target's scaling of leakage  |                                |
+|        |                                              |          | is stated in section 10.1.                   |                                |
++--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| GR-4   | A single lane power window would measure the | medium   | Already held: the lane has one window a      | make check-lane-window test-   |
+|        | faster grade's lane over other traffic,      |          | grade, each written from the trace at its    | lane-window (CI)               |
+|        | since the frames end 1,284 ns earlier at     |          | grade's period, and make check-lane-window   |                                |
+|        | 7.692 ns.                                    |          | checks both. The check fails on the faster   |                                |
+|        |                                              |          | window checked at 8.695 ns.                  |                                |
++--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| GR-5   | The top's port budgets at 130 MHz are kept   | medium   | The budgets are the specification's limits   | sign-off slack of the alarm    |
+|        | in ns on the plan's word that the            |          | in ns and hold at both grades. The           | outputs, +0.69 ns at 7.692 ns  |
+|        | neighbours' delays do not scale; the alarm   |          | integration notes list them for each grade,  | (run 52)                       |
+|        | outputs then keep 2.632 ns inside.           |          | with what is left inside, for the chip to    |                                |
+|        |                                              |          | confirm.                                     |                                |
++--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| GR-6   | The SDCs read CLK_PERIOD with no default, so | medium   | make views writes one SDC a mode and grade   | make views (run 52); sign-off  |
+|        | an integrator could not read them, and the   |          | with the period written in, and one Liberty  | slack and rebuilt at both      |
+|        | hand-off for two grades and the SRAMs' pulse |          | a corner and grade. The views of the two     | grades (runs 54, 55)           |
+|        | widths were not stated.                      |          | grades differ by one rounding of 1 fs. The   |                                |
+|        |                                              |          | sign-off command's slack check covers        |                                |
+|        |                                              |          | minimum period and pulse width at each       |                                |
+|        |                                              |          | grade. The hand-off SDCs still source the    |                                |
+|        |                                              |          | sign-off command's helper for the mean clock |                                |
+|        |                                              |          | arrival, as in every release (integration    |                                |
+|        |                                              |          | notes section 9).                            |                                |
++--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| GR-7   | Section 9.2 gave the lane's half-period      | low      | Section 9.2 gives both grades: 4.35 and 3.85 | run 52                         |
+|        | budget as 4.35 ns and the reset's recovery   |          | ns, and 2.8 and 2.47 ns of recovery slack.   |                                |
+|        | slack at 8.695 ns only.                      |          |                                              |                                |
++--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| GR-8   | Sections 3.3 and 9.4 gave two sets of SRAM   | low      | Section 3.3 gives the kit's figures and says | documents only                 |
+|        | access times at the slow corner.             |          | that section 9.4 adds the derate and the     |                                |
+|        |                                              |          | load.                                        |                                |
++--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| GR-9   | The row-write fix was not shown to work at   | low      | The second row write is what interface       | sign-off bench at both grades  |
+|        | both clock ratios, and a ROW_CTRL write with |          | section 6.3 requires of a write that sets GO | (runs 54, 55); row-write       |
+|        | GO set in the go_done cycle starts a second  |          | at the clearing edge (review row ER-2). The  | proofs (make proof-row-write)  |
+|        | row write.                                   |          | locked testbench's row_write run passes at   |                                |
+|        |                                              |          | 8.695 and 7.692 ns. ER-2 and ER-3 are proved |                                |
+|        |                                              |          | at unit level.                               |                                |
++--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| GR-10  | In shift mode the crossing bounds follow the | low      | The functional bound is kept in shift, where | documents only                 |
+|        | grade although both clocks run at 50 ns, and |          | it is tighter than any path needs. Section   |                                |
+|        | a 200 ns ring reset spans only 4 clk edges   |          | 9.4 states that the ring reset's 8 clk edges |                                |
+|        | at 50 ns.                                    |          | apply in functional mode, since both resets  |                                |
+|        |                                              |          | bypass their synchronizers in test mode.     |                                |
 +--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+

@@ -10,7 +10,8 @@ Kendal-PFB interface
 ==========
 
 Kendal-PFB is the polyphase channelizer front end of a payload processor. It
-takes one complex 12-bit sample every two cycles of ``clk`` (115 MHz), filters
+takes one complex 12-bit sample every two cycles of ``clk`` (115 MHz, or
+130 MHz in the faster speed grade), filters
 it through a critically sampled 64-branch polyphase filter with 8 taps per
 branch, and sends the 64 branch outputs of every frame to the FFT block over a
 32-bit valid/ready link. Software reaches the block over a byte-wide register
@@ -27,7 +28,7 @@ The top-level ports of ``pfb_top`` are listed in the following table.
 ============================  =====  ==========  ==========================================
 Port                          Dir    Clock       Function
 ============================  =====  ==========  ==========================================
-``clk``                       in                 Core clock, 115 MHz
+``clk``                       in                 Core clock, 115 or 130 MHz
 ``rst_n``                     in     async       Core reset, active low
 ``smp_valid``                 in     clk         Input sample strobe
 ``smp_i[11:0]``               in     clk         Input sample, in-phase, two's complement
@@ -377,7 +378,7 @@ dropped. ``clk`` must run at its rate throughout a ring reset, as
 ``ring_clk`` must throughout a core reset. The core domain takes the ring
 reset through a synchronizer on ``clk``, which clears the register write
 that the core is committing, and it needs 8 ``clk`` edges within the reset.
-The 200 ns minimum gives 23. A register access that is in progress when the ring reset asserts
+The 200 ns minimum gives 23 at 115 MHz and 26 at 130 MHz. A register access that is in progress when the ring reset asserts
 is either done once or not at all, and its response is not sent. A register
 access that is in progress when the core reset asserts completes with status
 1 and is not done, unless the core had already done it, in which case it

@@ -10,7 +10,8 @@ Kendal-PFB plan
 ========
 
 Kendal-PFB is the redundant polyphase channelizer front end of a payload
-processor, built in IHP SG13G2 for a core clock of 115 MHz (8.695 ns). It
+processor, built in IHP SG13G2 for a core clock of 115 MHz (8.695 ns), with
+a faster speed grade at 130 MHz (7.692 ns) on the same layout (section 9.4). It
 takes one complex 12-bit sample every two cycles from the decimator, runs it
 through a critically sampled 64-branch polyphase filter with 8 taps per branch
 and 16-bit real coefficients, and hands the 16-bit I/Q branch outputs to the
@@ -175,7 +176,9 @@ syndrome, or a syndrome that names no position of the word, is uncorrectable.
 ------------
 
 The ``*_DLY`` pins are tied to 1 and the BIST pins are held inactive. The
-access time at the slow corner is 5.15 to 6.56 ns of the 8.695 ns period, and
+access time at the slow corner is 5.15 to 6.56 ns of the 7.692 ns period of
+the faster grade, before the derate and the output load that section 9.4
+adds, and
 each SRAM output is captured in a register beside the macro with no logic
 before it. Each SRAM input comes straight from a register in the wrapper.
 These registers have no reset, and the logic that feeds them stops an access
@@ -596,12 +599,16 @@ tags and does not depend on the latency.
 7.1 Clocks and corners
 ----------------------
 
-The clocks and their periods in the two modes are given below.
+The clocks and their periods in the two modes are given below. The core
+clock's period depends on the speed grade, which the constraints take from
+the variable ``CLK_PERIOD``. One layout, built at the faster grade, is
+signed off at both.
 
 ============  ============  ===============================  ================
 Clock         Port          Functional mode ``func``         Shift mode
 ============  ============  ===============================  ================
-``clk``       ``clk``       8.695 ns                         50 ns
+``clk``       ``clk``       8.695 ns (115 MHz grade),        50 ns
+                            7.692 ns (130 MHz grade)
 ``ring_clk``  ``ring_clk``  50 ns, asynchronous to ``clk``   50 ns
 ============  ============  ===============================  ================
 
@@ -934,9 +941,11 @@ Each lane port but ``rst_n`` is registered within 50 um of its pin on both
 sides of the boundary. ``rst_n`` runs from the top's one reset synchronizer
 to all four lanes, up to about 1.6 mm, and its path to each lane's retiming
 flop is timed like any other within the same half-period budget (2.8 ns of
-recovery slack inside the lane at the slow corner, run 18). The lane constraints split the period into two halves, with lane
-inputs arriving 4.35 ns after the mean clock and lane outputs leaving 4.35 ns
-before it. A boundary path is one clock-to-output delay and less than 100 um
+recovery slack inside the lane at the slow corner at 8.695 ns, run 18, and
+2.47 ns at 7.692 ns, run 52). The lane constraints split the period into two
+halves, with lane inputs arriving half a period, rounded up to 0.05 ns (4.35
+ns at 115 MHz, 3.85 ns at 130 MHz), after the mean clock and lane outputs
+leaving as long before it. A boundary path is one clock-to-output delay and less than 100 um
 of wire, which leaves wide margin in both halves. Flat timing across the
 hierarchy checks the whole path.
 
@@ -957,6 +966,82 @@ Figure                     Goal          Source
 
 The cell limits of 28,000 for the lane and 30,000 for the top's own logic are
 the ceilings of section 2.4.
+
+9.4 Speed grades
+----------------
+
+The 130 MHz grade shortens the core clock to 7.692 ns and changes nothing
+else of the block. Its constraints follow from those of the 115 MHz grade as
+listed below.
+
+=====================================  ================  ================  ==========================================
+Constraint                             115 MHz           130 MHz           Derivation
+=====================================  ================  ================  ==========================================
+``clk`` period, ``func``               8.695 ns          7.692 ns          the grade
+``clk`` and ``ring_clk``, ``shift``    50 ns             50 ns             the tester's shift clock
+``ring_clk``                           50 ns             50 ns             the register ring's own clock
+Uncertainty, setup and hold            0.26, 0.05 ns     0.26, 0.05 ns     unchanged
+Top port budgets (section 9.1)         as listed         same in ns        the neighbours' delays do not scale
+Lane port budgets (section 9.2)        4.35 ns           3.85 ns           half the period, rounded up to 0.05 ns
+Crossings ``ring_clk`` and ``clk``     8.695 ns          7.692 ns          one ``clk`` period, clock latency aside
+``rst_n`` to its synchronizer          8.695 ns          7.692 ns          one ``clk`` period in place of recovery
+``ring_rst_n`` to its synchronizer     50 ns             50 ns             one ``ring_clk`` period
+=====================================  ================  ================  ==========================================
+
+The crossing bound of one ``clk`` period holds at either grade, because the
+core takes a request's payload two ``clk`` edges after the synchronized
+request and the ring takes a response two ``ring_clk`` edges after the
+synchronized acknowledge. In shift mode the crossings keep the grade's
+functional bound, which is tighter than any shift path needs. A ring reset
+and its 8 ``clk`` edges (section 7.2) apply in functional mode, since in
+test mode both resets bypass their synchronizers. The time left inside the top behind each port budget is
+1.003 ns shorter than in section 9.1: 3.932 ns for ``smp_*``, 3.082 ns for
+``fft_ready`` and the FFT outputs, and 2.632 ns for ``alarm_*``.
+
+An SRAM read is captured in a scan flop beside the macro with no logic
+between them, so its budget is the macro's clock-to-output time at the slow
+corner with the 5% derate and its output load, the flop's setup time of
+0.32 ns, the 0.26 ns of setup uncertainty and the skew between the two
+clocks. The wire adds less than 10 ps. The budgets at 7.692 ns are listed
+below (run 52).
+
+=================  ===============  ==============  ===========  ===========
+SRAM type          Use              Clock to        Read path    Left at
+                                    output                       7.692 ns,
+                                                                 before skew
+=================  ===============  ==============  ===========  ===========
+2P 512x32          Delay lines      6.93 ns         7.51 ns      0.18 ns
+1P 512x32          Golden store     6.74 ns         7.32 ns      0.37 ns
+2P 256x32          Reorder buffer   5.56 ns         6.14 ns      1.55 ns
+1P 256x64          Banks            5.47 ns         6.05 ns      1.64 ns
+=================  ===============  ==============  ===========  ===========
+
+The skew between a macro clock and its capture flops, with the
+reconvergence credit, is -0.04 ns at the delay lines, +0.05 ns at the golden
+store, +0.03 ns at the reorder buffer and -0.01 ns at the banks in the
+layout of run 52, so the delay-line read meets 7.692 ns with 0.13 ns. A
+macro clock moved earlier than it arrives now gains that time on the read.
+It loses the same on the setup of the macro's inputs, whose setup times are
+negative, and on the hold of the read data at the fast corner, whose
+clock-to-output time exceeds 1.7 ns. A macro clock moved later loses on the
+read and on the hold of the inputs. The slacks of those paths at the
+present arrivals bound each move as below (run 52).
+
+=================  =================================  =================================
+SRAM type          Earlier by at most                 Later by at most
+                   than now                           than now
+=================  =================================  =================================
+2P 512x32          2.22 ns (hold of the read data)    0.13 ns (read setup)
+1P 512x32          2.13 ns (hold of the read data)    0.34 ns (hold of the inputs)
+2P 256x32          1.76 ns (hold of the read data)    0.17 ns (hold of the inputs)
+1P 256x64          1.78 ns (hold of the read data)    0.06 ns (hold of the inputs)
+=================  =================================  =================================
+
+Every read and every macro input meets its setup and hold at both grades
+with the arrivals that the clock tree builder gives, so the clock-tree
+scripts plan no offset at the macros. The delay lines have the least
+margin. Moving their clocks 0.17 ns earlier would make the lane's MAC pipes
+(+0.31 ns) its worst paths, at the cost of 0.17 ns of the inputs' 5.16 ns.
 
 10 Power
 ========
@@ -998,6 +1083,13 @@ outline and targets. It replaces the 84.5 mW that release 1.2 derived from
 the whole-run average, since the specification sets power at the peak
 workload, and a target on the average mostly rewards savings in the idle
 configuration cycles.
+
+At the 130 MHz grade the testbench runs at 7.692 ns, so the same window
+holds the same cycles in 88.5% of the time. The target there is 146.4 mW,
+129.5 mW scaled by 130/115, which keeps the energy a cycle of the 115 MHz
+target. Leakage does not scale with the clock, so the target is slightly
+looser than the energy a cycle alone would give. IR drop and EM are judged at 1.25 times the faster grade's power,
+which is the higher.
 
 10.2 Breakdown
 --------------
