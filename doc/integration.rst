@@ -31,6 +31,12 @@ pins, placement, clock tree, scan chains, supply taps and lanes. Its
 figures equal release 1.3's within the rounding of this document, except
 where run 48 is named.
 
+Release 2.0 lays both levels out afresh from the RTL with release 1.4's
+fix, at 7.692 ns, and signs off that one layout at two speed grades, 115 MHz
+and 130 MHz (run 54). Outline, pins, pin order, supply taps, lanes and
+function are those of release 1.4, so a chip changes only the clock between
+the grades. Its figures below come from run 54 unless another run is named.
+
 1 Outline and keep-out
 ======================
 
@@ -104,42 +110,44 @@ edge from the west edge of the die, VDD outside on the south edge and VSS
 outside on the north edge. The outer rail's taps are 40 um pins on its bar.
 Each tap of the inner rail is a 20 um finger from its bar to the edge,
 through a cut in the outer bar. The taps are listed below with their
-centres, sizes and currents at the workload's peak window, from the tap
-report of ``make power-reports`` (run 35).
+centres, sizes and currents at the workload's peak window of each grade,
+from the tap reports of ``make power-reports`` and ``make
+power-reports-130`` (run 54).
 
-===  ===  =====  ========  ========  ===========  ============
-Tap  Net  Edge   x (um)    y (um)    Size (um)    Current (mA)
-===  ===  =====  ========  ========  ===========  ============
-1    VDD  South  529.68    10.00     40 x 20      22.5
-2    VDD  South  1,648.56  10.00     40 x 20      21.5
-3    VDD  South  2,767.44  10.00     40 x 20      28.9
-4    VDD  North  555.96    1,655.94  20 x 45.24   12.3
-5    VDD  North  1,601.88  1,655.94  20 x 45.24   7.5
-6    VDD  North  2,646.28  1,655.94  20 x 45.24   12.4
-7    VSS  South  592.68    22.50     20 x 45      26.8
-8    VSS  South  1,708.56  22.50     20 x 45      24.3
-9    VSS  South  2,849.44  22.50     20 x 45      25.7
-10   VSS  North  486.96    1,668.44  40 x 20.24   9.6
-11   VSS  North  1,520.88  1,668.44  40 x 20.24   7.1
-12   VSS  North  2,555.28  1,668.44  40 x 20.24   11.7
-===  ===  =====  ========  ========  ===========  ============
+===  ===  =====  ========  ========  ===========  ============  ============
+Tap  Net  Edge   x (um)    y (um)    Size (um)    115 MHz (mA)  130 MHz (mA)
+===  ===  =====  ========  ========  ===========  ============  ============
+1    VDD  South  529.68    10.00     40 x 20      22.4          25.4
+2    VDD  South  1,648.56  10.00     40 x 20      21.4          24.2
+3    VDD  South  2,767.44  10.00     40 x 20      28.7          32.5
+4    VDD  North  555.96    1,655.94  20 x 45.24   12.6          14.2
+5    VDD  North  1,601.88  1,655.94  20 x 45.24   7.2           8.1
+6    VDD  North  2,646.28  1,655.94  20 x 45.24   12.3          13.9
+7    VSS  South  592.68    22.50     20 x 45      26.7          30.1
+8    VSS  South  1,708.56  22.50     20 x 45      24.2          27.4
+9    VSS  South  2,849.44  22.50     20 x 45      25.6          28.9
+10   VSS  North  486.96    1,668.44  40 x 20.24   10.0          11.3
+11   VSS  North  1,520.88  1,668.44  40 x 20.24   6.7           7.6
+12   VSS  North  2,555.28  1,668.44  40 x 20.24   11.5          13.1
+===  ===  =====  ========  ========  ===========  ============  ============
 
-The currents are estimates. The report comes from the power and IR checks
-of run 35, at the typical corner (1.2 V, 25 C) with the activity of the top's
-workload over its peak window, 28 output frames at the full input rate with
-the scrubber writing, where the top with its lanes draws 126.22 mW. Each
-lane is counted at 26.96 mW, the power of the lane's own workload over the
-matching frames of its replay of lane 0's traffic. Up to release 1.2 these
+The currents are estimates. The reports come from the power and IR checks
+of run 54, at the typical corner (1.2 V, 25 C) with the activity of the
+top's workload over its peak window, 28 output frames at the full input rate
+with the scrubber writing, run at each grade's period, where the top with
+its lanes draws 125.58 mW at 115 MHz and 141.93 mW at 130 MHz. Each lane is
+counted at the power of the lane's own workload over the matching frames of
+its replay of lane 0's traffic at the same grade, 26.81 and 30.31 mW. Up to release 1.2 these
 figures were averages over the whole workload run, most of which is
 register set-up (77.29 mW at release 1.2, run 28). Sign-off fed each rail
 at its taps as ideal supplies, so the drop of the chip's grid up to the taps
 adds to the drop inside the block. That static drop over both levels, at
-1.25 times the window's power, is 1.29% for VDD and 0.99% for VSS against
-the specification's 2% (run 35), against 0.79% and 0.61% over the whole run
-at release 1.2 (run 28). The most loaded supply wire at that current is a
-Metal1 rail at the east end of the spine beside the keep-out at (3114.30,
-1394.82) um, which carries 0.78 of its allowance, and the most loaded tap,
-the east VDD tap of the south edge, 36.1 mA, 0.23 of its allowance. The lanes draw most of the
+1.25 times the window's power, is 1.29% for VDD and 0.98% for VSS at 115
+MHz and 1.46% and 1.11% at 130 MHz, against the specification's 2%. The
+most loaded supply wire at that current is a Metal1 rail at the east end of
+the spine beside the keep-out at (3097.50, 1417.50) um, which carries 0.80
+of its allowance at 115 MHz and 0.90 at 130 MHz, and the most loaded tap is
+the east VDD tap of the south edge, 40.6 mA at 130 MHz. The lanes draw most of the
 current, so the south taps carry 20% to 28% of their rail each and the
 north taps 7% to 12%.
 
@@ -157,31 +165,45 @@ all paths between them are synchronized inside the block. The uncertainty is
 ============  ===========================  ===============
 Clock         Functional mode              Shift mode
 ============  ===========================  ===============
-``clk``       8.695 ns (115 MHz)           50 ns (20 MHz)
+``clk``       8.695 ns (115 MHz grade),    50 ns (20 MHz)
+              7.692 ns (130 MHz grade)
 ``ring_clk``  50 ns (20 MHz)               50 ns (20 MHz)
 ============  ===========================  ===============
+
+The speed grades are listed below. Both run the same layout.
+
+=============================  ======================  ======================
+Figure                         115 MHz grade           130 MHz grade
+=============================  ======================  ======================
+``clk`` period                 8.695 ns                7.692 ns
+Port budgets                   section 6               section 6, same in ns
+Power, top with lanes          125.58 mW               141.93 mW
+IR drop at the workload, top   0.972%                  1.099%
+IR drop, both levels x1.25     1.29% VDD, 0.98% VSS    1.46% VDD, 1.11% VSS
+EM, worst item x1.25, top      0.80 of allowance       0.90 of allowance
+Setup, hold slack (top)        +1.218, +0.118 ns       +0.215, +0.118 ns
+Timing views, constraints      ``LEVEL_115_*``         ``LEVEL_130_*``
+=============================  ======================  ======================
 
 The port budgets of section 6 count from a reference register whose clock
 arrives at the mean arrival of the top's port registers on that clock, not
 from the clock pin. The chip's registers that face the block's ports must be
-clocked against that mean arrival. The arrival and its spread over the
-top's port registers (92 on ``clk``, 18 on ``ring_clk``) are given below,
-from sign-off's clock check of run 35. The lanes' registers are not
-counted. Over all of the top's 4,773 registers the spread of ``clk`` is
-0.314 ns at the slow corner, since 108 clock gates each have a tree of
-their own below them.
+clocked against that mean arrival. The arrival and the largest offset from
+it over the top's port registers (92 on ``clk``, 19 on ``ring_clk``) are
+given below, from sign-off's clock check of run 54, the same at both
+grades. The lanes' registers are not counted.
 
-=============================================  =======  ========  =======
-Figure (ns)                                    Slow     Typical   Fast
-=============================================  =======  ========  =======
-``clk``, mean arrival after the pin            2.547    1.613     1.086
-``clk``, spread over the port registers        0.131    0.102     0.094
-``ring_clk``, mean arrival after the pin       1.213    0.762     0.508
-``ring_clk``, spread over the port registers   0.041    0.041     0.039
-=============================================  =======  ========  =======
+=================================================  =======  ========  =======
+Figure (ns)                                        Slow     Typical   Fast
+=================================================  =======  ========  =======
+``clk``, mean arrival after the pin                2.346    1.496     1.014
+``clk``, largest offset of a port register         0.100    0.070     0.054
+``ring_clk``, mean arrival after the pin           1.207    0.756     0.501
+``ring_clk``, largest offset of a port register    0.010    0.006     0.005
+=================================================  =======  ========  =======
 
-The worst slew at a register's clock pin is 55.1 ps at the typical corner
-(run 35). The Liberty models carry the clock tree path of each clock pin.
+The worst slew at a register's clock pin is 67.0 ps at the typical corner
+(run 54). The Liberty models carry the clock tree path of each clock pin.
 
 ``clk`` enters at the centre of the north edge, where the root buffer is
 placed. A balanced trunk of 10 nets runs from there along the spine to the
@@ -228,27 +250,36 @@ constraints bound them to 25 ns.
 6 Port budgets
 ==============
 
-The block was signed off with the specification's port budgets, listed below.
-Each is the maximum input or output delay from the reference of section 4, the
-minimum delay is 0 ns at all ports, and the slack is that of the worst path
-through each group (run 15).
+The block was signed off with the specification's port budgets, listed below,
+which are the same in ns at both grades. Each is the maximum input or output
+delay from the reference of section 4, and the minimum delay is 0 ns at all
+ports. The slacks are those of the worst path through each functional group
+at each grade (``make path-classes-top`` on the sign-off runs' wires, runs
+52 and 54). Hold does not depend on the grade. The ring and scan ports met
+their budgets in every sign-off run at both grades.
 
-=================================  ============  ======  =======  ==========  ==========
-Ports                              Clock         Dir     Budget   Setup,      Hold,
-                                                         (ns)     slow (ns)   fast (ns)
-=================================  ============  ======  =======  ==========  ==========
-``smp_*``                          ``clk``       In      3.5      +3.516      +0.206
-``fft_ready``                      ``clk``       In      4.35     +1.008      +0.193
-``fft_valid``, ``fft_first``,      ``clk``       Out     4.35     +2.821      +0.214
+=================================  ============  ======  =======  ==========  ==========  ==========
+Ports                              Clock         Dir     Budget   Setup,      Setup,      Hold,
+                                                         (ns)     115 MHz     130 MHz     fast (ns)
+                                                                  (ns)        (ns)
+=================================  ============  ======  =======  ==========  ==========  ==========
+``smp_*``                          ``clk``       In      3.5      +3.591      +2.588      +0.125
+``fft_ready``                      ``clk``       In      4.35     +1.857      +0.854      +0.158
+``fft_valid``, ``fft_first``,      ``clk``       Out     4.35     +2.891      +1.888      +0.202
 ``fft_data``
-``alarm_*``                        ``clk``       Out     4.8      +1.442      +0.339
-``ring_in_*``                      ``ring_clk``  In      22.5     +24.899     +0.109
-``ring_out_*``                     ``ring_clk``  Out     22.5     +23.635     +0.737
-``scan_in``, functional mode       both          In      2.0      +2.106      +0.134
-``scan_out``, functional mode      both          Out     2.0      +1.957      +0.402
-``scan_in``, shift mode            both          In      20.0     +25.411     +0.134
-``scan_out``, shift mode           both          Out     20.0     +25.262     +0.402
-=================================  ============  ======  =======  ==========  ==========
+``alarm_*``                        ``clk``       Out     4.8      +1.694      +0.691      +0.330
+``ring_in_*``                      ``ring_clk``  In      22.5     met         met         met
+``ring_out_*``                     ``ring_clk``  Out     22.5     met         met         met
+``scan_in``, functional mode       both          In      2.0      met         met         met
+``scan_out``, functional mode      both          Out     2.0      met         met         met
+``scan_in``, shift mode            both          In      20.0     met         met         met
+``scan_out``, shift mode           both          Out     20.0     met         met         met
+=================================  ============  ======  =======  ==========  ==========  ==========
+
+At 130 MHz the time left inside the block behind each budget is 1.003 ns
+shorter than at 115 MHz, because the neighbours' delays do not shrink with
+the clock (Kendal-PFB plan, section 9.4). The chip must confirm that its
+decimator, FFT block and alarm receiver meet the same budgets at 7.692 ns.
 
 The inputs are driven by an ``sg13g2_buf_4``, and all ports carry a 15 fF
 load, in both modes. The scan ports of chains 0 to 18 are timed on ``clk`` and
@@ -256,7 +287,7 @@ those of chain 19 on ``ring_clk``. The functional ports keep their budgets in
 shift mode. ``scan_en`` and ``scan_mode`` are constants in each mode's
 constraints (low in the functional mode, high in shift), so no path from them
 is timed, and the chip must hold each steady while the block is clocked.
-``fft_ready`` leaves the least setup margin of all ports.
+The alarm outputs and ``fft_ready`` leave the least setup margin.
 
 7 Scan
 ======
@@ -335,11 +366,13 @@ long after the alarm rises, so it does not measure the specified latency.
 
 ``make views`` writes the views of both levels from the routed databases into
 ``build/views``, one folder a level, and ``make views-commit`` copies the LEF
-and Liberty files under ``views/``. The views described here were written from
-the layouts of release 1.3 (run 35). Release 1.4's top has views of its own,
-which commit 1b1d1f8 holds under ``views/pfb_top_eco`` (run 48). A chip
-that takes release 1.4 uses those and the lane's views of release 1.3. They
-are listed below, with ``LEVEL``
+and Liberty files under ``views/``. One layout serves both speed grades, so
+the GDS, abstract, netlists and parasitics are written once, and the timing
+views and constraints once a grade, with ``GRADE`` standing for ``115`` or
+``130``. The Liberty views of the two grades were written from constraints
+that differ only in the period and differ by one rounding of 1 fs in one
+table. Release 1.4's top has views of its own, which commit 1b1d1f8 holds
+under ``views/pfb_top_eco``. The views are listed below, with ``LEVEL``
 standing for ``pfb_top`` or ``pfb_lane``.
 
 ===========  ============================  ====================  ============================================
@@ -351,16 +384,18 @@ GDS          ``LEVEL.gds``                                       Metal fill, whi
 Abstract     ``LEVEL.lef``                                       All layers in use are blocked over the whole
                                                                  outline apart from the pins. The top's
                                                                  leaves its keep-out free on every layer.
-Liberty      ``LEVEL_slow.lib``,           Slow (1.08 V, 125 C)  Shift mode, the port driving cell, power,
-             ``LEVEL_fast.lib``            and fast (1.32 V,     and path exceptions with ``-through`` or
+Liberty      ``LEVEL_GRADE_slow.lib``,     Slow (1.08 V, 125 C)  Shift mode, the port driving cell, power,
+             ``LEVEL_GRADE_fast.lib``      and fast (1.32 V,     and path exceptions with ``-through`` or
                                            -40 C), functional    ``-to``. ``scan_en`` and ``scan_mode`` have
                                                                  no arcs.
 Netlist      ``LEVEL.v``, ``LEVEL.pg.v``                         Filler cells. Only ``LEVEL.pg.v`` has the
                                                                  supply pins.
 Parasitics   ``LEVEL_slow.spef``,          Slow, fast            The top's stops at the lanes' pins.
              ``LEVEL_fast.spef``
-Constraints  ``LEVEL.func.sdc``,           Functional, shift     Nothing
-             ``LEVEL.shift.sdc``
+Constraints  ``LEVEL_GRADE.func.sdc``,     Functional, shift     Nothing. The grade's period is written in.
+             ``LEVEL_GRADE.shift.sdc``                           Each sources the sign-off command's
+                                                                 ``sdc.tcl`` for the mean clock arrival of
+                                                                 section 4.
 ===========  ============================  ====================  ============================================
 
 Each Liberty model is written in a separate session with one corner loaded,
@@ -402,9 +437,9 @@ reads clear.
 
 The items below are open at hand-off.
 
-- Two of the top's 30 drawn mutants survive (28 caught) at releases 1.3
-  and 1.4 with the renewed testbench, and 1 of the lane's (29 caught),
-  runs 41, 42 and 48. The README lists them with their proofs.
+- Two of the top's 30 drawn mutants survive (28 caught) at releases 1.3,
+  1.4 and 2.0 with the renewed testbench, and 1 of the lane's (29 caught),
+  runs 41, 42, 48 and 54. The README lists them with their proofs.
 - Releases 1.0 to 1.3 have the row-write erratum of section 10, which
   release 1.4 removes.
 - The grid leaves no rows in the channels between lanes, so the 69 south ports
@@ -413,10 +448,15 @@ The items below are open at hand-off.
 - No constraints time capture in test mode (``scan_mode`` high, ``scan_en``
   low). Every clock gate of both levels takes ``scan_en`` as its test enable.
 - The core reset alone does not clear the ring controller after scan (runs
-  24 and 35), so the ring reset must follow scan as well (section 7).
+  24, 35 and 54), so the ring reset must follow scan as well (section 7).
 - The density rules were not run, since no flow step inserts metal fill.
-- The worst EM item of the top carries 0.78 of its allowance at 1.25 times
-  the peak power (runs 35 and 48).
+- The worst EM item of the top carries 0.90 of its allowance at 1.25 times
+  the peak power of the 130 MHz grade, and 0.80 at 115 MHz (run 54). The
+  top's IR drop at the workload of the 130 MHz grade is 1.099% against the
+  specification's 1.2%.
+- The top's testbench fails at some clock ratios other than the grades'
+  because of how it places ring accesses (run 53). The design does not
+  depend on the ratio of the clocks in any case traced.
 
 The synchronized core reset of the top reaches its reset pins through a
 buffer tree built by location (four levels of fan-out 8 or less, 325

@@ -105,6 +105,16 @@ Run  Level           Commit    Stage reached       Slack   TNS    Hold    Overfl
                                                    +0.759         +0.102
 50   lane, top ECO   1b1d1f8   release, PASS       +1.015  0      +0.040  0         0    unchanged            run49_clean_signoff_14.rst
                                                    +0.759         +0.102
+51   top             79d6d2c   bench check, CI     n/a     n/a    n/a     n/a       n/a  unchanged            run52_grade_study.rst
+52   lane, top       72df230   GDS at 7.692 ns,    +0.133  0      +0.059  0         0    unchanged            run52_grade_study.rst
+                               sign-off timing     +0.215         +0.118
+                               at 130 MHz
+53   top bench       79d6d2c   bench at 11         n/a     n/a    n/a     n/a       n/a  n/a                  run53_bench_periods.rst
+                               periods
+54   lane, top       72df230   sign-off at 115     +1.136  0      +0.059  0         0    unchanged            run54_grade_signoff.rst
+                               and 130 MHz, PASS,  +1.218         +0.118
+                               own checks          +0.133
+                                                   +0.215
 ===  ==============  ========  ==================  ======  =====  ======  ========  ===  ===================  =====================
 
 Runs 11 and 12 were made from the working tree between commits c8368d9 and

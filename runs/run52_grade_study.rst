@@ -6,7 +6,14 @@
 Run 52: study of the 130 MHz grade
 ======================================
 
-Both levels were synthesized and laid out at 7.692 ns from the RTL with the
+Run 51 checked the base of release 2.0, commit 79d6d2c, which takes
+release 1.4's row-write fix into the RTL and the renewed locked testbench
+with its ``row_write`` run: the sign-off command's lock, design and bench
+checks of the top passed (16 of 16 bench items), and ``make ci`` passed
+from a fresh clone with an empty build folder and home folder (7 steps, 24
+minutes).
+
+For run 52, both levels were synthesized and laid out at 7.692 ns from the RTL with the
 row-write fix, with release 1.4's floorplan, grid, placement, clock tree and
 routing scripts unchanged. Only the constraints changed: the core clock
 period and the bounds that follow it come from ``CLK_PERIOD`` (plan, section

@@ -118,13 +118,6 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
-# The lane's abstract and timing views, one session a corner
-[[macro]]
-name = "pfb_lane"
-lef = "build/pfb_lane/pfb_lane.lef"
-gds = "build/pfb_lane/6_final.gds"
-lib = { slow = "build/pfb_lane/pfb_lane_slow.lib", typical = "build/pfb_lane/pfb_lane_typ.lib", fast = "build/pfb_lane/pfb_lane_fast.lib" }
-
 [[crossing]]
 scheme = "other"
 from = ["rst_n", "ring_rst_n"]

@@ -15,6 +15,14 @@ name = "shift"
 sdc = ["constraints/pfb_top.shift.sdc"]
 vars = { CLK_PERIOD = "7.692" }
 
+# The lane's abstract and timing views, one session a corner, and the lane's run at this grade, which gives each lane's power
+[[macro]]
+name = "pfb_lane"
+lef = "build/pfb_lane/pfb_lane.lef"
+gds = "build/pfb_lane/6_final.gds"
+lib = { slow = "build/pfb_lane/pfb_lane_slow.lib", typical = "build/pfb_lane/pfb_lane_typ.lib", fast = "build/pfb_lane/pfb_lane_fast.lib" }
+report = "build/signoff/pfb_lane_130/report.json"
+
 # The one layout of both grades
 [files]
 synth = "build/pfb_top/synth.v"
