@@ -1400,6 +1400,16 @@ TOP_PROOFS  := register_commit-proof commit_reset-proof read_done-proof pairing-
                slot_cut-proof fanout_valid-prove
 TOP_TESTS   := register_commit-slack_short commit_reset-ring_early commit_reset-clock_stopped \
                read_done-scan_bypass pairing-gate_shut reorder-words_swapped slot_cut-gate_off fanout_valid-test
+
+# Row writes that the ports cannot reach: the 32-cycle bound with the
+# filter disabled, rewrites at the completion edge (review rows ER-2, ER-3),
+# an uncorrectable golden word and a core reset. The failing checks take
+# release 1.3's lines, a shorter bound or a removed mask or reset.
+ROW_PROOFS := row_write-bound row_write-rewrite row_write-uncorrectable row_write-reset
+ROW_TESTS  := row_write-bound_short row_write-bound_release row_write-rewrite_release \
+              row_write-flag_release row_write-bad_written row_write-go_unreset
+TOP_PROOFS += $(ROW_PROOFS)
+TOP_TESTS  += $(ROW_TESTS)
 LANE_PROOFS := lane_equiv-read_issued lane_equiv-read_issued_any_release lane_equiv-check_active \
                lane_unit-read_issued lane_unit-check_active
 LANE_TESTS  := lane_equiv-read_issued_scan lane_unit-check_stopped lane_unit-free_read lane_unit-free_release
@@ -1430,8 +1440,13 @@ define judge_logs
 	        failed=1; fi; done; exit $$failed
 endef
 
-.PHONY: proof-mutants test-proof-mutants proof-mutants-open ci-proofs mutant-evidence test-mutant-evidence \
+.PHONY: proof-row-write proof-mutants test-proof-mutants proof-mutants-open ci-proofs mutant-evidence test-mutant-evidence \
         check-fanout-cone test-check-fanout-cone formal-energy-taint-windows bound-checks test-bound-checks
+
+proof-row-write:
+	$(MAKE) --no-print-directory -j $(MUTANT_JOBS) $(call formal_logs,$(ROW_PROOFS) $(ROW_TESTS))
+	$(call judge_logs,$(ROW_PROOFS),DONE (PASS, rc=0),closed)
+	$(call judge_logs,$(ROW_TESTS),DONE (FAIL, rc=2),failed)
 
 proof-mutants: check-fanout-cone
 	$(MAKE) --no-print-directory -j $(MUTANT_JOBS) $(call formal_logs,$(LANE_PROOFS) $(TOP_PROOFS))

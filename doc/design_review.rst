@@ -256,15 +256,16 @@ listed below.
 |        | at which GO clears, and the clock must still |          | scrubber's clock running. Served once, GO    | off-eco (run 48)               |
 |        | run there.                                   |          | clears.                                      |                                |
 +--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
-| ER-2   | A ROW_CTRL write with GO done at the edge at | medium   | The write now starts a new row write, as     | none at the ports: the edge is |
-|        | which the row write completes. Releases 1.0  |          | interface section 6.3 states. The erratum    | not visible there (listed)     |
-|        | to 1.3 kept GO set for good, with SCRUB_EN   |          | covers the old behaviour.                    |                                |
-|        | set or clear.                                |          |                                              |                                |
+| ER-2   | A ROW_CTRL write with GO done at the edge at | medium   | The write now starts a new row write, as     | row_write-rewrite proof, with  |
+|        | which the row write completes. Releases 1.0  |          | interface section 6.3 states. The erratum    | failing checks on release      |
+|        | to 1.3 kept GO set for good, with SCRUB_EN   |          | covers the old behaviour.                    | 1.3's lines (make              |
+|        | set or clear.                                |          |                                              | proof-row-write, run 56); none |
+|        |                                              |          |                                              | at the ports                   |
 +--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
-| ER-3   | A ROW_CTRL write without GO done at the edge | medium   | Fixed in the patch: a ROW_CTRL write keeps   | equivalence of the ECO netlist |
-|        | at which the row write completes. With the   |          | GO only if it sets GO, or GO is set and      | to the patched RTL (run 48);   |
-|        | first change alone GO stays set and a second |          | go_done is low.                              | no port test lands the edge    |
-|        | row write is served with the new fields.     |          |                                              | (listed)                       |
+| ER-3   | A ROW_CTRL write without GO done at the edge | medium   | Fixed in the patch: a ROW_CTRL write keeps   | row_write-rewrite proof (make  |
+|        | at which the row write completes. With the   |          | GO only if it sets GO, or GO is set and      | proof-row-write, run 56); no   |
+|        | first change alone GO stays set and a second |          | go_done is low.                              | port test lands the edge       |
+|        | row write is served with the new fields.     |          |                                              |                                |
 +--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
 | ER-4   | If go_request were a registered copy of GO,  | low      | No fault: go_request is GO itself in the RTL | back-to-back counts of the     |
 |        | the cycle after the clear would see a        |          | (read).                                      | row_write run (run 48)         |
@@ -288,12 +289,12 @@ listed below.
 |        | inside a lane's window.                      |          | runs, so its window state sees the same      | assertion (run 48)             |
 |        |                                              |          | edges as in release 1.3.                     |                                |
 +--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
-| ER-8   | Section 6.3 did not cover an uncorrectable   | medium   | Section 6.3 now covers each: GO clears       | documents only; the            |
-|        | row, an enabled filter whose sequencer       |          | without a bank write, row writes wait with   | uncorrectable row is not       |
-|        | waits, a rewrite that changes LANE,          |          | the sequencer, the bound counts from the     | tested (listed)                |
-|        | rewriting with SCRUB_EN low, or ring         |          | last write, the next pass rewrites only with |                                |
-|        | accesses and corrected words during the      |          | SCRUB_EN set, and each event adds a cycle.   |                                |
-|        | wait.                                        |          |                                              |                                |
+| ER-8   | Section 6.3 did not cover an uncorrectable   | medium   | Section 6.3 now covers each: GO clears       | uncorrectable row and the      |
+|        | row, an enabled filter whose sequencer       |          | without a bank write, row writes wait with   | disabled filter's bound proved |
+|        | waits, a rewrite that changes LANE,          |          | the sequencer, the bound counts from the     | (make proof-row-write, run     |
+|        | rewriting with SCRUB_EN low, or ring         |          | last write, the next pass rewrites only with | 56); the enabled filter's      |
+|        | accesses and corrected words during the      |          | SCRUB_EN set, and each event adds a cycle.   | bound at the ports only        |
+|        | wait.                                        |          |                                              | (row_write run)                |
 +--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
 | GR-1   | Section 9.4 said the tree places each macro  | high     | No miss: the skew table gives moves from the | run 52 (path classes, both     |
 |        | clock within 0.14 ns of its capture flops,   |          | present arrivals, whose slacks already hold  | corners); sign-off slack at    |

@@ -115,6 +115,12 @@ Run  Level           Commit    Stage reached       Slack   TNS    Hold    Overfl
                                and 130 MHz, PASS,  +1.218         +0.118
                                own checks          +0.133
                                                    +0.215
+55   lane, top       f168953   release at 115      +1.136  0      +0.059  0         0    unchanged            run55_release_20.rst
+                               and 130 MHz, PASS;  +1.218         +0.118
+                               top extra DRC       +0.133
+                                                   +0.215
+56   top units       working   row-write proofs,   n/a     n/a    n/a     n/a       n/a  n/a                  run56_row_write_proofs.rst
+                     tree      4 of 4 closed
 ===  ==============  ========  ==================  ======  =====  ======  ========  ===  ===================  =====================
 
 Runs 11 and 12 were made from the working tree between commits c8368d9 and
