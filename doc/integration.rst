@@ -35,7 +35,9 @@ Release 2.0 lays both levels out afresh from the RTL with release 1.4's
 fix, at 7.692 ns, and signs off that one layout at two speed grades, 115 MHz
 and 130 MHz (run 54). Outline, pins, pin order, supply taps, lanes and
 function are those of release 1.4, so a chip changes only the clock between
-the grades. Its figures below come from run 54 unless another run is named.
+the grades. Release 2.0 is commit f2bead0, signed off by whole and release
+runs at both grades (runs 54 and 55) and rebuilt from a clean checkout
+(run 57). Its figures below come from run 54 unless another run is named.
 
 1 Outline and keep-out
 ======================

@@ -121,6 +121,10 @@ Run  Level           Commit    Stage reached       Slack   TNS    Hold    Overfl
                                                    +0.215
 56   top units       working   row-write proofs,   n/a     n/a    n/a     n/a       n/a  n/a                  run56_row_write_proofs.rst
                      tree      4 of 4 closed
+57   lane, top       f168953   clean make          +1.136  0      +0.059  0         0    unchanged            run57_clean_signoff_20.rst
+                               signoff, PASS at    +1.218         +0.118
+                               115 and 130 MHz     +0.133
+                                                   +0.215
 ===  ==============  ========  ==================  ======  =====  ======  ========  ===  ===================  =====================
 
 Runs 11 and 12 were made from the working tree between commits c8368d9 and
