@@ -1639,3 +1639,21 @@ $(EVIDENCE_OUT)/bound_forget.fail: $(EVIDENCE_OUT)/design/copy.done FORCE
 
 bound-checks: $(EVIDENCE_OUT)/bound.txt
 test-bound-checks: $(EVIDENCE_OUT)/bound_forget.fail
+
+# -----------------------------------------------------------------------------
+# Top testbench over clock ratios
+# -----------------------------------------------------------------------------
+# Every run of the top's bench at core periods from 7.0 to 9.0 ns and at those
+# of run 53 with ring_clk at 50 ns, and at both grades' periods with ring_clk
+# at 45 and 55 ns. This is not part of make signoff or CI.
+
+SWEEP_OUT     := build/bench_sweep
+SWEEP_JOBS    := 6
+SWEEP_CORE    := 7.0 7.1 7.2 7.3 7.4 7.5 7.6 7.7 7.8 7.9 8.0 8.1 8.2 8.3 8.4 8.5 8.6 8.7 8.8 8.9 9.0 \
+                 8.695 7.692 7.55 7.519 7.45 7.407 7.143
+SWEEP_POINTS  := $(addsuffix :50,$(SWEEP_CORE)) 8.695:45 8.695:55 7.692:45 7.692:55
+
+.PHONY: bench-sweep-top
+
+bench-sweep-top:
+	JOBS=$(SWEEP_JOBS) MODELS='$(MODELS)' tests/bench_sweep.sh $(SWEEP_OUT) $(SWEEP_POINTS)

@@ -70,7 +70,6 @@ module pfb_tb;
   localparam int FIRST_FRAME    = 7;
   localparam int STREAM_SIZE    = 16384;
   localparam int NOISE_SIZE     = 4096;
-  localparam int RING_PERIOD_NS = 50;
   localparam int RESET_CYCLES   = 4;
   localparam int RESET_SYNC     = 2;
   localparam int RESPONSE_LIMIT = 16;
@@ -159,14 +158,16 @@ module pfb_tb;
   bit          run_started;
   bit          run_finished;
   real         clk_period;
+  real         ring_period;
+  longint      clk_half_ps;
+  longint      ring_half_ps;
+  longint      ring_phase_ps;
   int unsigned seed;
   int unsigned random_state;
   int          error_count;
   bit          checks_armed;
   bit          ring_armed;
   longint      cycle;
-  real         cycle_time;
-  real         first_cycle_time;
   longint      ring_cycle;
   int          core_settle;
   int          ring_settle;
@@ -202,6 +203,8 @@ module pfb_tb;
   int          overrun_sent;
   int          strobes_requested;
   longint      frame_sample_cycle [0:255];
+  int          hold_sample;
+  longint      hold_until;
 
   // output checking
   int          ready_mode;
@@ -400,16 +403,16 @@ module pfb_tb;
   // Clocks
   // =========================================================================
 
-  task automatic run_clocks(input real ring_phase);
+  task automatic run_clocks();
     fork
       forever begin
-        #(clk_period / 2.0);
+        #(clk_half_ps / 1000.0);
         clk = ~clk;
       end
       begin
-        #(ring_phase);
+        #(ring_phase_ps / 1000.0);
         forever begin
-          #(RING_PERIOD_NS / 2.0);
+          #(ring_half_ps / 1000.0);
           ring_clk = ~ring_clk;
         end
       end
@@ -436,12 +439,14 @@ module pfb_tb;
       smp_valid <= 1'b1;
       overrun_request = 1'b0;
       overrun_sent++;
-    end else if (sample_credit > 0 && !smp_valid && random_below(100) >= gap_percent) begin
+    end else if (sample_credit > 0 && !smp_valid && !sample_held() && random_below(100) >= gap_percent) begin
       if (record_samples) begin
         if (epoch_samples >= STREAM_SIZE) begin
           fail("sample stream longer than the bench holds");
           sample_credit = 0;
         end else begin
+          if (epoch_samples == hold_sample)
+            hold_sample = -1;
           value = sample_value(epoch_samples);
           if (epoch_samples % BRANCHES == 0 && epoch_samples / BRANCHES <= 255)
             frame_sample_cycle[epoch_samples / BRANCHES] = cycle;
@@ -460,6 +465,12 @@ module pfb_tb;
       smp_valid <= 1'b0;
     end
   end
+
+  // The first sample of a frame can wait for a chosen cycle, so that the
+  // frame starts there.
+  function automatic bit sample_held();
+    return record_samples && epoch_samples == hold_sample && cycle < hold_until;
+  endfunction
 
   // =========================================================================
   // FFT ready driver
@@ -533,9 +544,6 @@ module pfb_tb;
   always @(posedge clk) begin
     logic [6:0] alarms;
     cycle++;
-    cycle_time = $realtime;
-    if (cycle == 1)
-      first_cycle_time = cycle_time;
     alarms = {alarm_lane, alarm_ecc, alarm_energy, alarm_mismatch};
 
     // The core stays in reset up to the second edge after rst_n rises.
@@ -725,11 +733,13 @@ module pfb_tb;
     ring_in_data = 8'h00;
   endtask
 
+  // Steps to just after each edge, where the monitor has counted a
+  // response that ended at that edge, whatever the simulator's order.
   task automatic ring_await(input int seen, input int limit, output bit arrived);
     int waited;
     waited = 0;
     while (response_count == seen && waited < limit) begin
-      @(posedge ring_clk);
+      ring_edge();
       waited++;
     end
     arrived = (response_count != seen);
@@ -960,6 +970,7 @@ module pfb_tb;
     corrupt_frames = 0;
     corrupt_words = 0;
     corrupt_last_frame = -1;
+    hold_sample = -1;
     epoch_open = 1'b1;
     record_samples = 1'b1;
   endtask
@@ -1050,19 +1061,23 @@ module pfb_tb;
     frames_since_reset = 0;
   endtask
 
-  // Shifts a reset edge off the clock edges, so the order of events in
-  // the simulator never decides a result.
+  // Shifts a reset edge 0.3 ns or more off the edges of both clocks, so
+  // the order of events in the simulator never decides a result.
   function automatic real off_edge(input real at);
-    real ring_position;
-    real clk_position;
+    longint moment;
+    longint clk_position;
+    longint ring_position;
+    moment = to_ps(at);
     for (int i = 0; i < 8; i++) begin
-      ring_position = at - $floor(at / 25.0) * 25.0;
-      clk_position = at - $floor(at / (clk_period / 2.0)) * (clk_period / 2.0);
-      if (ring_position > 0.3 && ring_position < 24.7 && clk_position > 0.3 && clk_position < clk_period / 2.0 - 0.3)
-        return at;
-      at = at + 0.37;
+      clk_position = moment % clk_half_ps;
+      ring_position = ((moment - ring_phase_ps) % ring_half_ps + ring_half_ps) % ring_half_ps;
+      if (clk_position >= 300 && clk_position <= clk_half_ps - 300 &&
+          ring_position >= 300 && ring_position <= ring_half_ps - 300)
+        return moment / 1000.0;
+      moment += 370;
     end
-    return at;
+    fail($sformatf("no reset edge clear of both clocks near %0.3f ns", at));
+    return moment / 1000.0;
   endfunction
 
   task automatic wait_until(input real at);
@@ -1074,39 +1089,36 @@ module pfb_tb;
   // Timed register reads
   // =========================================================================
 
-  // Mean clk period as simulated, which can differ from clk_period by the
-  // rounding of each half period to the time precision.
-  function automatic real measured_period();
-    if (cycle < 100)
-      return clk_period;
-    return (cycle_time - first_cycle_time) / real'(cycle - 1);
+  // Edge times, exact in picoseconds
+  function automatic longint to_ps(input real at);
+    return longint'(at * 1000.0);
   endfunction
 
   // Latest clk edge at or before the time given, counted as cycle counts them.
   function automatic longint edge_at(input real at);
-    return cycle + longint'($floor((at - cycle_time) / measured_period()));
+    return (to_ps(at) + clk_half_ps) / (2 * clk_half_ps);
   endfunction
 
-  // A request edge within 0.2 ns of a clk edge leaves the synchronizer's
-  // order to the simulator, so no read is placed there.
+  function automatic real edge_time(input longint index);
+    return (2 * index - 1) * clk_half_ps / 1000.0;
+  endfunction
+
+  // ring_clk edge as ring_cycle counts them
+  function automatic real ring_edge_time(input longint index);
+    return (ring_phase_ps + (2 * index - 1) * ring_half_ps) / 1000.0;
+  endfunction
+
+  // The ring_clk phase keeps every ring_clk edge off the clk edges, which
+  // access_now checks for each request.
   function automatic bit edge_clear(input real at);
-    real position;
-    real period;
-    period = measured_period();
-    position = (at - cycle_time) / period;
-    position = (position - $floor(position)) * period;
-    return position > 0.2 && position < period - 0.2;
+    return (to_ps(at) + clk_half_ps) % (2 * clk_half_ps) != 0;
   endfunction
 
   // Request edge of a packet whose first byte goes out just after the
   // ring_clk edge at ring_at. Its last byte is sampled `length` edges later
   // and the request rises two edges after that.
   function automatic real request_time(input real ring_at, input int length);
-    return ring_at + (length + REQUEST_EDGES) * RING_PERIOD_NS;
-  endfunction
-
-  function automatic real edge_time(input longint index);
-    return cycle_time + real'(index - cycle) * measured_period();
+    return ring_at + (length + REQUEST_EDGES) * ring_period;
   endfunction
 
   // Sends a request with the first byte going out at once, just after a
@@ -1117,9 +1129,10 @@ module pfb_tb;
     logic [1:0] status;
     at = request_time($realtime - DRIVE_SKEW, write ? 6 : 2);
     taken = edge_at(at) + ACCESS_EDGES;
+    check(edge_clear(at), $sformatf("%s: request edge at %0.3f ns meets a clk edge", what, at));
     fork
       begin
-        wait_until(at + 0.05);
+        wait_until(at);
         if (cycle + ACCESS_EDGES != taken)
           fail($sformatf("%s: read predicted at edge %0d, request met edge %0d", what, taken, cycle + ACCESS_EDGES));
       end
@@ -1127,32 +1140,60 @@ module pfb_tb;
     access(write, address, value, 1'b1, 1'b1, 32'd0, 32'd0, what, data, status);
   endtask
 
+  // Just after a ring_clk edge that took no byte, so a packet sent at once
+  // cannot run on from the one before
+  function automatic bit just_after_ring_edge();
+    return to_ps($realtime) == to_ps(ring_edge_time(ring_cycle) + DRIVE_SKEW) && last_in_edge < ring_cycle;
+  endfunction
+
+  // Waits for the ring_clk edge from which a request of `length` bytes
+  // reaches the core edge nearest to target: the first edge at or after it
+  // when late is set, else the last edge at or before it. A caller that
+  // stands just after an edge, as an access leaves it, can send from that
+  // edge. A read then takes 17 ring_clk cycles to the next, and a read every
+  // frame fits down to a clk period of 17/128 ring_clk periods.
+  task automatic request_edge(input int length, input longint target, input bit late, input string what,
+                              output bit placed);
+    real ring_at;
+    longint now_edge;
+    longint next_edge;
+    if (!just_after_ring_edge())
+      ring_edge();
+    forever begin
+      ring_at = $realtime - DRIVE_SKEW;
+      now_edge = edge_at(request_time(ring_at, length)) + ACCESS_EDGES;
+      next_edge = edge_at(request_time(ring_at + ring_period, length)) + ACCESS_EDGES;
+      if (!late && now_edge > target) begin
+        fail($sformatf("%s: %s for edge %0d set up too late", what, pick(length == 2, "read", "write"), target));
+        placed = 1'b0;
+        return;
+      end
+      if (late ? now_edge >= target : next_edge > target)
+        break;
+      ring_edge();
+    end
+    placed = 1'b1;
+  endtask
+
   // Reads a register at the core edge nearest to target: the first edge at
   // or after it when late is set, else the last edge at or before it.
   task automatic timed_read(input logic [7:0] address, input longint target, input bit late,
                             input string what, output logic [31:0] data, output longint taken);
-    real ring_at;
-    longint now_edge;
-    longint next_edge;
     bit placed;
-    placed = 1'b0;
     taken = -1;
     data = 'x;
-    while (!placed) begin
-      ring_edge();
-      ring_at = $realtime - DRIVE_SKEW;
-      now_edge = edge_at(request_time(ring_at, 2)) + ACCESS_EDGES;
-      next_edge = edge_at(request_time(ring_at + RING_PERIOD_NS, 2)) + ACCESS_EDGES;
-      if (!late && now_edge > target) begin
-        fail($sformatf("%s: read for edge %0d set up too late", what, target));
-        return;
-      end
-      // an early read whose best edge is unclear goes one ring cycle sooner
-      if (!late && !edge_clear(request_time(ring_at + RING_PERIOD_NS, 2)))
-        next_edge = edge_at(request_time(ring_at + 2 * RING_PERIOD_NS, 2)) + ACCESS_EDGES;
-      placed = edge_clear(request_time(ring_at, 2)) && (late ? now_edge >= target : next_edge > target);
-    end
-    access_now(1'b0, address, 32'd0, what, data, taken);
+    request_edge(2, target, late, what, placed);
+    if (placed)
+      access_now(1'b0, address, 32'd0, what, data, taken);
+  endtask
+
+  // Writes a register at the first core edge at or after target
+  task automatic timed_write(input logic [7:0] address, input logic [31:0] value, input longint target,
+                             input string what, output longint taken);
+    logic [31:0] data;
+    bit placed;
+    request_edge(6, target, 1'b1, what, placed);
+    access_now(1'b1, address, value, what, data, taken);
   endtask
 
   // =========================================================================
@@ -1689,10 +1730,11 @@ module pfb_tb;
     wait_until(assert_at);
     response_expected = (response_count != seen) || assembly_length != 0;
     ring_rst_n = 1'b0;
-    release_at = off_edge($realtime + RESET_CYCLES * RING_PERIOD_NS);
+    release_at = off_edge($realtime + RESET_CYCLES * ring_period);
 
-    // first byte of the next request arrives on the third edge after the pin
-    while ($realtime + RING_PERIOD_NS < release_at)
+    // Waits up to the last ring_clk edge before the pin rises. The first
+    // byte of the next request then arrives on the third edge after it.
+    while ($realtime - DRIVE_SKEW + ring_period < release_at)
       ring_edge();
     fork
       begin
@@ -1750,13 +1792,13 @@ module pfb_tb;
     seen = response_count;
     response_expected = 1'b1;
 
-    assert_at = off_edge($realtime + (6 + offset) * RING_PERIOD_NS + random_below(50));
+    assert_at = off_edge($realtime + (6 + offset) * ring_period + random_below(int'(ring_period)));
     reset_done = 1'b0;
     fork
       begin
         wait_until(assert_at);
         core_reset_now();
-        #(RESET_CYCLES * RING_PERIOD_NS);
+        #(RESET_CYCLES * ring_period);
         rst_n = 1'b1;
         released_at = $realtime;
         reset_done = 1'b1;
@@ -1818,7 +1860,7 @@ module pfb_tb;
     repeat (RESET_CYCLES + 2)
       ring_edge();
     ring_at = $realtime - DRIVE_SKEW;
-    release_at = off_edge(ring_at + (length - (first ? 1 : 0)) * RING_PERIOD_NS + RING_PERIOD_NS / 2.0);
+    release_at = off_edge(ring_at + (length - (first ? 1 : 0)) * ring_period + ring_period / 2.0);
     fork
       begin
         wait_until(release_at);
@@ -1891,7 +1933,7 @@ module pfb_tb;
     wait_cycles(random_below(128));
     wait_until(off_edge($realtime + 0.5));
     core_reset_now();
-    #(RESET_CYCLES * RING_PERIOD_NS);
+    #(RESET_CYCLES * ring_period);
     rst_n = 1'b1;
     wait_cycles(2);
 
@@ -1950,7 +1992,7 @@ module pfb_tb;
     wait_started(1, 14, "traffic before the ring reset sweep");
     reg_read(REG_INJ_MASK, mask_value);
     reg_read(REG_GOLD_ADDR, gold_address);
-    span = int'((response_worst + 1) * RING_PERIOD_NS / clk_period);
+    span = int'((response_worst + 1) * ring_period / clk_period);
     note($sformatf("ring reset sweep over %0d clk cycles after the last byte", span));
     for (int offset = 0; offset <= span; offset++)
       ring_reset_during_access(offset, offset % 2 == 0, mask_value, gold_address);
@@ -1991,11 +2033,9 @@ module pfb_tb;
     core_reset_now();
     repeat (RESET_CYCLES + 2)
       ring_edge();
-    send_at = $realtime - DRIVE_SKEW + $ceil((lead + 8) * measured_period() / RING_PERIOD_NS) * RING_PERIOD_NS;
-    while (!edge_clear(request_time(send_at, length)))
-      send_at += RING_PERIOD_NS;
+    send_at = $realtime - DRIVE_SKEW + $ceil((lead + 8) * clk_period / ring_period) * ring_period;
     reset_end = edge_at(request_time(send_at, length)) + ACCESS_EDGES - lead;
-    wait_until(off_edge(edge_time(reset_end - RESET_SYNC) + measured_period() / 4.0));
+    wait_until(off_edge(edge_time(reset_end - RESET_SYNC) + clk_period / 4.0));
     rst_n = 1'b1;
     core_reset_end = cycle + RESET_SYNC;
     check(core_reset_end == reset_end, $sformatf("rst_n released for edge %0d, the reset ends at %0d",
@@ -2141,9 +2181,12 @@ module pfb_tb;
     longint row_edge;
     longint cut_edge;
     string what;
+    longint taken;
     what = $sformatf("core reset %0d edges after row %0d of an idle pass", offset, ROW);
 
-    // Faults after one pass wrote the row
+    // Faults after one pass wrote the row. The first row write is timed to
+    // land just after the row, so that the four accesses fit in one pass
+    // also where a pass is only 72 ring_clk cycles (7.0 ns at 50 ns).
     ring_edge();
     core_reset_now();
     repeat (RESET_CYCLES)
@@ -2153,12 +2196,10 @@ module pfb_tb;
     core_reset_end = cycle + RESET_SYNC;
     row_edge = core_reset_end + SCRUB_FIRST_PASS - 2 * (255 - ROW);
     cut_edge = row_edge + SCRUB_IDLE_PASS + offset;
-    while (cycle < row_edge - 120)
+    while (cycle < row_edge - 240)
       @(posedge clk);
     reg_write(REG_ROW_MASK_LO, 32'h0000_0020);
-    while (cycle < row_edge + 4)
-      @(posedge clk);
-    reg_write(REG_ROW_CTRL, {16'd0, 8'(ROW), 5'd0, 2'd0, 1'b1});
+    timed_write(REG_ROW_CTRL, {16'd0, 8'(ROW), 5'd0, 2'd0, 1'b1}, row_edge + 4, what, taken);
     reg_write(REG_ROW_MASK_LO, 32'h0000_0003);
     for (int poll = 0; poll < poll_count; poll++) begin
       reg_read(REG_ROW_CTRL, data);
@@ -2175,7 +2216,7 @@ module pfb_tb;
       @(posedge clk);
     wait_until(off_edge($realtime + clk_period / 2.0));
     core_reset_now();
-    #(RESET_CYCLES * RING_PERIOD_NS);
+    #(RESET_CYCLES * ring_period);
     rst_n = 1'b1;
     wait_cycles(RESET_SYNC);
     enable_filter(CTRL_RUN);
@@ -2240,24 +2281,48 @@ module pfb_tb;
   // Run: scrub, row writes around the scrub window
   // =========================================================================
 
-  // Writes a register at the core edge target or the one after. Returns
-  // taken -1 when no ring_clk edge leads to either before they have passed.
-  task automatic exact_write(input logic [7:0] address, input logic [31:0] value, input longint target,
-                             input string what, output longint taken);
-    real ring_at;
-    longint edge_index;
+  // Writes a register at core edge `offset` of frame `frame`, the frame
+  // after the one coming in. A ring_clk edge lands the write only on some
+  // offsets of a frame, and at some clock ratios the same ones for many
+  // frames. The frame's first sample is therefore held back for less than a
+  // ring_clk cycle, so that the frame starts where the write lands on the
+  // offset. Returns taken -1 when the frame did not start there.
+  task automatic frame_write(input logic [7:0] address, input logic [31:0] value, input int frame,
+                             input int offset, input string what, output longint taken);
     logic [31:0] data;
+    longint start;
+    longint index;
+    while (epoch_samples <= BRANCHES * (frame - 1))
+      @(posedge clk);
     taken = -1;
-    forever begin
-      ring_edge();
-      ring_at = $realtime - DRIVE_SKEW;
-      edge_index = edge_at(request_time(ring_at, 6)) + ACCESS_EDGES;
-      if (edge_index > target + 1)
-        return;
-      if (edge_index >= target && edge_clear(request_time(ring_at, 6)))
-        break;
+    if (epoch_samples > BRANCHES * frame) begin
+      fail($sformatf("%s: frame %0d started before its write was placed", what, frame));
+      return;
     end
+
+    // First ring_clk edge whose write lands at or after the offset of a
+    // frame that starts at the full rate
+    index = ring_cycle;
+    do begin
+      index++;
+      start = edge_at(request_time(ring_edge_time(index), 6)) + ACCESS_EDGES - offset;
+    end while (start < frame_sample_cycle[frame - 1] + 2 * BRANCHES || start <= cycle);
+    hold_sample = BRANCHES * frame;
+    hold_until = start;
+
+    while (ring_cycle < index)
+      ring_edge();
+    check(to_ps($realtime - DRIVE_SKEW) == to_ps(ring_edge_time(index)),
+          $sformatf("%s: ring_clk edge %0d came at %0.3f ns, expected at %0.3f ns", what, index,
+                    $realtime - DRIVE_SKEW, ring_edge_time(index)));
     access_now(1'b1, address, value, what, data, taken);
+    while (epoch_samples <= BRANCHES * frame)
+      @(posedge clk);
+    if (frame_sample_cycle[frame] != start) begin
+      fail($sformatf("%s: frame %0d started at edge %0d, held for edge %0d", what, frame,
+                     frame_sample_cycle[frame], start));
+      taken = -1;
+    end
   endtask
 
   // Sum of ECC_COUNT.corrected over one frame, read between the bank reads
@@ -2282,9 +2347,7 @@ module pfb_tb;
   // ahead of the row write, and every write after the first sets GO again
   // with scrubbing off. The corrected count of the next whole frame must
   // then show the row's new state, as lane 0 reads rows 0 to 3 once a frame
-  // for its primary of branch 0. The ring_clk phase moves by about 1.5 clk
-  // cycles a frame, so a few frames give a ring_clk edge that lands the
-  // write on the chosen core edge or the next.
+  // for its primary of branch 0.
   task automatic timed_row_write(input int row, input bit fault, input int offset, input int mask_bit);
     logic [31:0] data;
     longint taken;
@@ -2294,17 +2357,10 @@ module pfb_tb;
     what = $sformatf("ROW_CTRL write for edge %0d of a frame, %s row %0d of lane 0", offset,
                      pick(fault, "a fault in", "clearing"), row);
     reg_write(REG_ROW_MASK_LO, fault ? 32'h1 << mask_bit : 32'd0);
-    taken = -1;
-    for (int attempt = 0; attempt < 8 && taken < 0; attempt++) begin
-      frame = epoch_samples / BRANCHES + 1;
-      while (epoch_samples <= BRANCHES * frame)
-        @(posedge clk);
-      exact_write(REG_ROW_CTRL, {16'd0, 8'(row), 5'd0, 2'd0, 1'b1}, frame_sample_cycle[frame] + offset, what, taken);
-    end
-    if (taken < 0) begin
-      fail({what, ": no ring_clk edge placed the write in 8 frames"});
+    frame = epoch_samples / BRANCHES + 1;
+    frame_write(REG_ROW_CTRL, {16'd0, 8'(row), 5'd0, 2'd0, 1'b1}, frame, offset, what, taken);
+    if (taken < 0)
       return;
-    end
     for (int poll = 0; poll < poll_count; poll++) begin
       reg_read(REG_ROW_CTRL, data);
       if (data[0] === 1'b0)
@@ -2413,8 +2469,6 @@ module pfb_tb;
                                   output longint taken);
     logic [31:0] data;
     ring_edge();
-    while (!edge_clear(request_time($realtime - DRIVE_SKEW, 6)))
-      ring_edge();
     access_now(1'b1, address, value, what, data, taken);
   endtask
 
@@ -2527,38 +2581,22 @@ module pfb_tb;
   endtask
 
   // Lands a ROW_CTRL write on the first edge from SWEEP_FIRST to SWEEP_LAST
-  // of a frame that the ring reaches and no earlier write of the pass took,
-  // starting with the frame whose samples are coming in
+  // of a frame that no earlier write of the pass took, in the frame after
+  // the one whose samples are coming in
   task automatic sweep_write(input logic [31:0] value, inout logic [63:0] swept, output longint taken,
                              output int offset);
-    logic [31:0] data;
-    real ring_at;
-    int frame;
     taken = -1;
-    frame = (epoch_samples - 1) / BRANCHES;
-    for (int attempt = 0; attempt < 16 && taken < 0; attempt++) begin
-      while (epoch_samples <= BRANCHES * frame)
-        @(posedge clk);
-      forever begin
-        ring_edge();
-        ring_at = $realtime - DRIVE_SKEW;
-        offset = int'(edge_at(request_time(ring_at, 6)) + ACCESS_EDGES - frame_sample_cycle[frame]);
-        if (offset > SWEEP_LAST)
-          break;
-        if (offset >= SWEEP_FIRST && !swept[offset - SWEEP_FIRST] && edge_clear(request_time(ring_at, 6))) begin
-          access_now(1'b1, REG_ROW_CTRL, value, $sformatf("ROW_CTRL write at edge %0d of a frame", offset),
-                     data, taken);
-          offset = int'(taken - frame_sample_cycle[frame]);
-          if (offset >= SWEEP_FIRST && offset <= SWEEP_LAST)
-            swept[offset - SWEEP_FIRST] = 1'b1;
-          break;
-        end
-      end
-      frame++;
+    offset = SWEEP_FIRST;
+    while (offset <= SWEEP_LAST && swept[offset - SWEEP_FIRST])
+      offset++;
+    if (offset > SWEEP_LAST) begin
+      fail($sformatf("row write sweep: every edge from %0d to %0d of a frame already taken", SWEEP_FIRST, SWEEP_LAST));
+      return;
     end
-    if (taken < 0)
-      fail($sformatf("row write sweep: no ring_clk edge in 16 frames reached a free edge from %0d to %0d of a frame",
-                     SWEEP_FIRST, SWEEP_LAST));
+    frame_write(REG_ROW_CTRL, value, (epoch_samples - 1) / BRANCHES + 1, offset,
+                $sformatf("ROW_CTRL write at edge %0d of a frame", offset), taken);
+    if (taken >= 0)
+      swept[offset - SWEEP_FIRST] = 1'b1;
   endtask
 
   // Row writes from the scrub window to edge 43 of the next frame, in two
@@ -2708,9 +2746,7 @@ module pfb_tb;
     core_reset_now();
     repeat (RESET_CYCLES + 1)
       ring_edge();
-    while (!edge_clear(request_time($realtime - DRIVE_SKEW, 6)))
-      ring_edge();
-    release_at = off_edge($realtime - DRIVE_SKEW + 5.5 * RING_PERIOD_NS);
+    release_at = off_edge($realtime - DRIVE_SKEW + 5.5 * ring_period);
     fork
       begin
         wait_until(release_at);
@@ -2882,6 +2918,7 @@ module pfb_tb;
     bit reached;
     int frames_taken;
     bit seen;
+    longint taken;
 
     configure();
     extreme_inputs = 1'b1;
@@ -2910,11 +2947,16 @@ module pfb_tb;
     end
     sample_credit = STREAM_SIZE - 64 - epoch_samples;
 
+    // The alarm can rise before the write's response has come back, so it
+    // is allowed from the start and its rise checked against the write's edge.
     phase("a second forced lane raises its alarm but keeps the map");
-    reg_write(REG_LANE_FORCE, 32'h6);
     alarm_allowed[ALARM_LANE + 1] = 1'b1;
+    clear_edge_write(REG_LANE_FORCE, 32'h6, "LANE_FORCE of a second lane", taken);
     wait_alarm(ALARM_LANE + 1, 128 * 4, seen);
     check(seen, "forcing a second lane raised no alarm_lane[1]");
+    check(!seen || alarm_rise_cycle[ALARM_LANE + 1] > taken,
+          $sformatf("alarm_lane[1] rose at edge %0d, before the LANE_FORCE write at edge %0d",
+                    alarm_rise_cycle[ALARM_LANE + 1], taken));
     wait_started(frames_started + 2, 4, "frames with a second forced lane");
     reg_expect(REG_STATUS, 32'hF, 32'h4, "LANE_OUT after a second forced lane");
 
@@ -3043,6 +3085,7 @@ module pfb_tb;
     reg_expect(REG_INJ_CTRL, 32'h1, 32'h1, "INJ_CTRL.ENABLE with an empty mask");
     reg_write(REG_INJ_CTRL, 32'd0);
     arbitration_every_tag();
+    late_pair_arbitration();
 
     stop_samples();
     drain("mismatch");
@@ -3091,6 +3134,44 @@ module pfb_tb;
     corrupt_allowed = 1'b0;
     wait_status_bit(STATUS_FROZEN, 1'b0, 8, reached, frames_taken);
     check(reached, "map still frozen after the fault on branch 11 ended");
+    reg_write(REG_COMMAND, COMMAND_CLEAR_COUNTS);
+    reg_write(REG_VOTE_LIMIT, 32'd4);
+    clear_alarms();
+    alarm_allowed = '0;
+  endtask
+
+  // Lane 1 computes the duplicate of branch 48, whose pair is compared after
+  // the next frame has begun. The freeze then steps the map back one
+  // rotation, so that branch 48 keeps both its lanes and lane 1 loses a vote
+  // in every frame of the arbitration. Kendal-PFB plan, section 4.5.
+  task automatic late_pair_arbitration();
+    logic [31:0] data;
+    bit seen;
+    bit reached;
+    int frames_taken;
+
+    phase("persistent fault on the duplicate of branch 48, compared after the next frame began: only lane 1 loses votes");
+    reg_write(REG_VOTE_LIMIT, 32'd255);
+    reg_write(REG_COMMAND, COMMAND_CLEAR_COUNTS);
+    alarm_allowed[ALARM_MISMATCH] = 1'b1;
+    set_injection(1, TARGET_BEFORE_CHECKSUM, 1'b0, 48, 32'h0001_0000);
+    wait_alarm(ALARM_MISMATCH, 128 * 6, seen);
+    check(seen, "persistent fault on the duplicate of branch 48 raised no alarm_mismatch");
+    wait_started(frames_started + 8, 10, "frames of arbitration on branch 48");
+    reg_read(REG_FAULT_COUNT, data);
+    note($sformatf("FAULT_COUNT %08h after eight frames of arbitration on branch 48", data));
+    check(lane_faults(data, 0) == 0 && lane_faults(data, 2) == 0 && lane_faults(data, 3) == 0,
+          $sformatf("late pair of branch 48: FAULT_COUNT %08h charges a lane other than 1", data));
+    check(lane_faults(data, 1) >= 6,
+          $sformatf("late pair of branch 48: FAULT_COUNT %08h, lane 1 lost %0d votes in eight frames of arbitration",
+                    data, lane_faults(data, 1)));
+    reg_expect(REG_STATUS, 32'h1F, 32'h10, "STATUS during arbitration on branch 48");
+
+    // Clean frames release the map
+    reg_write(REG_INJ_CTRL, 32'd0);
+    wait_started(frames_started + 2, 4, "frames after the arbitration on branch 48");
+    wait_status_bit(STATUS_FROZEN, 1'b0, 8, reached, frames_taken);
+    check(reached, "map still frozen after the fault on branch 48 ended");
     reg_write(REG_COMMAND, COMMAND_CLEAR_COUNTS);
     reg_write(REG_VOTE_LIMIT, 32'd4);
     clear_alarms();
@@ -3476,8 +3557,6 @@ module pfb_tb;
   end
 
   initial begin
-    real ring_phase;
-
     // bench state starts defined, whatever the simulator fills in
     error_count = 0;
     run_started = 1'b0;
@@ -3502,8 +3581,8 @@ module pfb_tb;
     overrun_request = 1'b0;
     overrun_sent = 0;
     strobes_requested = 0;
-    cycle_time = 0.0;
-    first_cycle_time = 0.0;
+    hold_sample = -1;
+    hold_until = 0;
     core_reset_end = 0;
     held_data = '0;
     held_first = 1'b0;
@@ -3552,6 +3631,9 @@ module pfb_tb;
     clk_period = 8.695;
     if ($value$plusargs("period_ns=%f", clk_period))
       ;
+    ring_period = 50.0;
+    if ($value$plusargs("ring_period_ns=%f", ring_period))
+      ;
     seed = 1;
     if ($value$plusargs("seed=%d", seed))
       ;
@@ -3583,10 +3665,20 @@ module pfb_tb;
     // ENERGY_GAIN: mean branch power gain, sum of c^2 / 2^28 / 64, in 16.16
     energy_gain = (energy_gain + (64'sd1 <<< 17)) >>> 18;
 
-    ring_phase = 3.0 + random_below(4400) / 100.0;
-    run_clocks(ring_phase);
-    $display("NOTE  test %s, seed %0d, clk period %0.3f ns, ring_clk phase %0.2f ns",
-             test_name, seed, clk_period, ring_phase);
+    // Half periods in whole picoseconds, the time precision, so the bench
+    // knows every edge exactly. Both periods are then even, and with rising
+    // edges an odd number of picoseconds apart no ring_clk edge ever meets a
+    // clk edge, where the synchronizers' order would be the simulator's.
+    clk_half_ps = longint'(clk_period * 500.0);
+    ring_half_ps = longint'(ring_period * 500.0);
+    ring_phase_ps = 3000 + 10 * random_below(4400);
+    if ((ring_phase_ps + ring_half_ps - clk_half_ps) % 2 == 0)
+      ring_phase_ps++;
+    clk_period = 2 * clk_half_ps / 1000.0;
+    ring_period = 2 * ring_half_ps / 1000.0;
+    run_clocks();
+    $display("NOTE  test %s, seed %0d, clk period %0.3f ns, ring_clk period %0.3f ns, ring_clk phase %0.3f ns",
+             test_name, seed, clk_period, ring_period, ring_phase_ps / 1000.0);
 
     // extreme coefficients on three branches for the saturation cases
     if (test_name == "rollover") begin
