@@ -843,7 +843,7 @@ FLAT_TIMING = sta -threads $(THREADS) -no_init -no_splash -exit flow/common/flat
 define flat_timing
 	@mkdir -p $(7)
 	@failed=0; \
-	for mode in func shift; do \
+	for mode in func shift capture; do \
 	    for corner in slow fast; do \
 	        log=$(7)/$${mode}_$${corner}.log; \
 	        CLK_PERIOD=$(6) LEVEL=$(1) LEVEL_OUT=$(2) SDC=constraints/$(1).$$mode.sdc MODE=$$mode CORNER=$$corner \

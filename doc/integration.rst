@@ -295,13 +295,14 @@ The alarm outputs and ``fft_ready`` leave the least setup margin.
 ======
 
 The block is full scan with muxed scan flops, stitched into 20 chains in
-layout. ``scan_mode`` high puts the block in test mode, in which the reset
-synchronizers are bypassed and the clock gates are held open, and ``scan_en``
-high selects shift. Shift runs at 20 MHz on both clocks and is timed by the
-shift-mode constraints. Capture in test mode (``scan_mode`` high, ``scan_en``
-low) is timed by neither mode's constraints. No chain crosses a clock domain
-or ends on the first stage of a synchronizer. The chains are listed below with
-their lengths from the scan stitching of release 1.3 (run 32).
+layout. ``scan_mode`` high puts the block in test mode, in which both resets
+bypass their synchronizers and come straight from their pins. ``scan_en``
+high selects shift and holds every clock gate open, and with ``scan_en`` low
+the gates take their functional enables. Shift and capture run on one tester
+cycle of 50 ns (20 MHz) on both clocks, and each level is timed in both by
+its shift and capture constraints. No chain crosses a clock domain or ends on
+the first stage of a synchronizer. The chains are listed below with their
+lengths from the scan stitching of release 1.3 (run 32).
 
 =========  ============  ======================================  ===============
 Chains     Clock         Flops                                   Pins, channel
@@ -318,6 +319,57 @@ Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. The RTL ties the scan
 outputs to 0, so only the layout netlists hold the chains. The shift test of
 ``make signoff`` passes through all 20 chains of the routed top netlist of the
 views, with the lanes' routed netlists in place (release 1.3, run 35).
+
+A pattern is loaded by shift, captured at one clock edge and unloaded by the
+shift that loads the next pattern (Kendal-PFB plan, section 7.4). In every
+cycle the tester changes its inputs in a window from 5 to 20 ns after the
+rising clock edge and compares the outputs 35 ns after it. The capture
+constraints assume that pattern generation keeps to these rules:
+
+- A capture cycle pulses either ``clk`` or ``ring_clk``, once, and never
+  both. The two clock trees are not balanced against each other, so the
+  paths between the domains are timed in capture only for setup, over the
+  whole cycle from the last shift edge. Patterns need one capture procedure
+  for each clock.
+- ``scan_en`` is high at every shift edge and low at the capture edge. It
+  falls in the input window of the capture cycle and rises in the window
+  after the capture edge.
+- ``scan_mode`` is high from the cycle before the first shift edge until
+  after the last unload edge.
+- ``rst_n`` and ``ring_rst_n`` are high at every shift edge. A pattern may
+  take either low in the input window of a capture cycle, and raises it
+  again in the window after the capture edge.
+- Every other input changes only in the input window, and the outputs are
+  compared at the strobe.
+
+The tester's timing is listed below, from the rising edge of the clocks at
+the block's pins. The last column gives the delays that the capture
+constraints take, counted from the mean clock arrival of section 4. Every
+register's clock, the lanes' included, arrives within 2.7 ns of the pin at
+the slow corner and sooner at the others, so the constraints are on the
+safe side of the tester's timing.
+
+==============================  ==================================  ====================================
+Signals                         Tester, in the 50 ns cycle          Capture constraints
+==============================  ==================================  ====================================
+``clk``, ``ring_clk``           Rise at 0 ns, fall at 25 ns, one    50 ns period, paths between them
+                                of them alone at the capture edge   bounded to 45 ns, no hold check
+``scan_en``                     Changes 5 to 20 ns after the edge   Input 0 to 20 ns against both clocks
+``scan_mode``                   High through the test               Input 0 to 20 ns against both clocks
+``rst_n``, ``ring_rst_n``       High at every shift edge, change    Input 0 to 20 ns against both
+                                5 to 20 ns after the edge           clocks, recovery and removal at
+                                                                    every flop
+``smp_*``, ``fft_ready``,       Change 5 to 20 ns after the edge    Input 0 to 20 ns against the port's
+``ring_in_*``, ``scan_in``                                          clock
+Every output                    Compared 35 ns after the edge       Output 20 ns against the port's clock
+==============================  ==================================  ====================================
+
+The capture constraints are met at both grades on release 2.0's layouts at
+every corner (run 60). The least setup or recovery slack is +7.04 ns inside
+the lane and +12.85 ns at the top. The least hold slack is +0.028 ns inside
+the lane, from ``scan_en``, and the least removal slack +0.031 ns at the top,
+from ``rst_n``, both at the fast corner, where the constraints let the input
+change at the clock edge rather than 5 ns after it.
 
 After scan, the test program must assert both ``rst_n`` and ``ring_rst_n``
 for at least 200 ns once ``scan_mode`` has fallen, and then load the golden

@@ -671,6 +671,87 @@ report. In the top, from release 1.2 on, they gate the register groups of
 every spine unit that load only on an event (section 10.4). Each gate's test enable is ``scan_en``, so every gated flop
 shifts in shift mode and takes its functional enable in capture.
 
+7.4 Capture in test mode
+------------------------
+
+A scan pattern is loaded by shift, captured in one cycle with ``scan_en``
+low, and unloaded by the shift that loads the next pattern. Capture runs on
+the tester cycle of shift, 50 ns (20 MHz), because the patterns test stuck-at
+faults and gain nothing from a faster edge. The cycle begins at the rising
+edge of the clocks at the block's pins, and the clocks fall 25 ns later. In
+every cycle the tester changes its inputs between 5 and 20 ns after the
+rising edge and compares the outputs at 35 ns, 15 ns before the next edge.
+The events of one capture are listed below, timed from the capture edge.
+
+==============================================  ===========================
+Event                                           Time from the capture edge
+==============================================  ===========================
+Last shift edge, both clocks                    -50 ns
+``scan_en`` falls, pattern inputs applied       -45 to -30 ns
+Outputs compared                                -15 ns
+Capture edge, ``clk`` or ``ring_clk`` alone     0 ns
+Inputs held until                               +5 ns
+``scan_en`` rises, next ``scan_in`` bits        +5 to +20 ns
+First unload edge, both clocks                  +50 ns
+==============================================  ===========================
+
+Each capture cycle pulses either ``clk`` or ``ring_clk`` once, and the other
+stays low. The two clock trees are built apart and are not balanced against
+each other, with mean arrivals of 2.346 and 1.207 ns at the slow corner and
+1.014 and 0.501 ns at the fast one, and the paths between the domains had no
+hold repair, since in functional mode they end on synchronizers. With one
+clock a cycle, a path between the domains is launched at the last shift edge
+and captured a whole cycle later while its launching domain holds, so it
+has the cycle for setup and cannot fail hold. Both clocks pulse together
+only at shift edges, where every flop takes its scan input and no chain
+crosses a domain. Pattern generation therefore uses one capture procedure
+for each clock.
+
+``scan_en`` falls in the input window of the capture cycle and rises in the
+window after the capture edge, so it is low at the capture edge and high at
+every shift edge, and changes at least 30 ns before either. The clock gates
+take their functional enables at the capture edge. ``scan_mode`` rises in the
+input window of the cycle before the first shift edge and stays high until
+after the last unload edge. Both resets come straight from their pins in
+test mode and are high at every shift edge. A pattern may take either reset
+low in the input window of the capture cycle and must raise it again in the
+window after the capture edge.
+
+Port delays count from the mean clock arrival at the registers. Every
+register's clock, the lanes' included, arrives within 2.7 ns of the pin at
+the slow corner, so the input window gives input delays of 0 to 20 ns and
+the strobe an output delay of 20 ns, both on the safe side. The lane's ports
+take half the cycle on each side of its boundary, as in shift, except for
+``rst_n``, ``scan_en`` and ``scan_mode``, which the top's trees bring from
+the tester's pins. ``scan_en`` reaches the farthest lane 9.5 ns after its pin
+at the slow corner, so these three are given 35 ns at the lane's pins, which
+leaves the lane 15 ns. Nothing in capture depends on the speed grade. The constraints of the
+mode ``capture`` are listed below.
+
+=======================================  =============  ==========================================
+Constraint                               Value          Derivation
+=======================================  =============  ==========================================
+``clk`` and ``ring_clk`` period          50 ns          the tester cycle, as in shift
+Uncertainty, setup and hold              0.26, 0.05 ns  as in the other modes
+Top inputs, every port                   0 to 20 ns     the input window
+Top outputs, every port                  20 ns          the strobe, 15 ns before the next edge
+Lane ports                               25 ns          half the cycle on each side
+Lane ``rst_n``, ``scan_en``,             35 ns          20 ns at the tester, up to 15 ns in the
+``scan_mode``                                           top's trees
+Crossings ``clk`` and ``ring_clk``       45 ns          the cycle less 5 ns, clock latency aside,
+                                                        no hold check
+Case analysis                            none           ``scan_en`` and ``scan_mode`` timed from
+                                                        their ports
+=======================================  =============  ==========================================
+
+The 5 ns kept from the crossing bound covers the offset between the two
+trees, under 2 ns, and the setup time. ``rst_n``, ``ring_rst_n``,
+``scan_en`` and ``scan_mode`` reach registers of both domains at the top, so
+each is timed against both clocks, and its recovery, removal, setup and hold
+are checked at every flop and clock gate against the clock of that flop.
+``scan_mode`` is static, but timing it with the other tester inputs checks
+its paths through the reset bypass once.
+
 8 Floorplan and clocking
 ========================
 

@@ -15,6 +15,12 @@ name = "shift"
 sdc = ["constraints/pfb_lane.shift.sdc"]
 vars = { CLK_PERIOD = "8.695" }
 
+# Capture in test mode, on the tester's cycle (clock and port entries in the
+# common file)
+[[mode]]
+name = "capture"
+sdc = ["constraints/pfb_lane.capture.sdc"]
+
 # Port budgets: half the period on each side of the lane's boundary, rounded
 # up to 0.05 ns
 [[timing.port]]

@@ -105,6 +105,105 @@ output_ns = [0.0, 22.5]
 driver = "sg13g2_buf_4"
 load_ff = 15
 
+# Capture in test mode, on the tester's cycle. Every port takes the tester's
+# timing: inputs change up to 20 ns after the clock edge and outputs are
+# strobed 15 ns before the next.
+[[timing.clock]]
+name = "clk"
+modes = ["capture"]
+period_ns = 50.0
+uncertainty_ns = [0.05, 0.26]
+
+[[timing.clock]]
+name = "ring_clk"
+modes = ["capture"]
+period_ns = 50.0
+uncertainty_ns = [0.05, 0.26]
+
+[[timing.port]]
+name = "smp_*"
+modes = ["capture"]
+input_ns = [0.0, 20.0]
+driver = "sg13g2_buf_4"
+load_ff = 15
+
+[[timing.port]]
+name = "fft_ready"
+modes = ["capture"]
+input_ns = [0.0, 20.0]
+driver = "sg13g2_buf_4"
+load_ff = 15
+
+[[timing.port]]
+name = "fft_*"
+modes = ["capture"]
+output_ns = [0.0, 20.0]
+driver = "sg13g2_buf_4"
+load_ff = 15
+
+[[timing.port]]
+name = "alarm_*"
+modes = ["capture"]
+output_ns = [0.0, 20.0]
+driver = "sg13g2_buf_4"
+load_ff = 15
+
+[[timing.port]]
+name = "ring_in_*"
+modes = ["capture"]
+input_ns = [0.0, 20.0]
+driver = "sg13g2_buf_4"
+load_ff = 15
+
+[[timing.port]]
+name = "ring_out_*"
+modes = ["capture"]
+output_ns = [0.0, 20.0]
+driver = "sg13g2_buf_4"
+load_ff = 15
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["capture"]
+input_ns = [0.0, 20.0]
+driver = "sg13g2_buf_4"
+load_ff = 15
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["capture"]
+output_ns = [0.0, 20.0]
+driver = "sg13g2_buf_4"
+load_ff = 15
+
+[[timing.port]]
+name = "rst_n"
+modes = ["capture"]
+input_ns = [0.0, 20.0]
+driver = "sg13g2_buf_4"
+load_ff = 15
+
+[[timing.port]]
+name = "ring_rst_n"
+modes = ["capture"]
+input_ns = [0.0, 20.0]
+driver = "sg13g2_buf_4"
+load_ff = 15
+
+[[timing.port]]
+name = "scan_en"
+modes = ["capture"]
+input_ns = [0.0, 20.0]
+driver = "sg13g2_buf_4"
+load_ff = 15
+
+[[timing.port]]
+name = "scan_mode"
+modes = ["capture"]
+input_ns = [0.0, 20.0]
+driver = "sg13g2_buf_4"
+load_ff = 15
+
 # The lane's memories, which the top simulates and times inside each lane
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
@@ -123,6 +222,12 @@ scheme = "other"
 from = ["rst_n", "ring_rst_n"]
 modes = ["shift"]
 reason = "in test mode both resets bypass their synchronizers through the scan_mode mux; the tester moves them with the clocks stopped"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ring_rst_n"]
+modes = ["capture"]
+reason = "in test mode both resets bypass their synchronizers through the scan_mode mux; in capture the tester moves them as inputs of both clocks, timed against each"
 
 [[crossing]]
 scheme = "reset"

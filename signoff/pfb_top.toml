@@ -15,6 +15,12 @@ name = "shift"
 sdc = ["constraints/pfb_top.shift.sdc"]
 vars = { CLK_PERIOD = "8.695" }
 
+# Capture in test mode, on the tester's cycle (clock and port entries in the
+# common file)
+[[mode]]
+name = "capture"
+sdc = ["constraints/pfb_top.capture.sdc"]
+
 # The lane's abstract and timing views, one session a corner, and the lane's run at this grade, which gives each lane's power
 [[macro]]
 name = "pfb_lane"
