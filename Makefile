@@ -952,7 +952,7 @@ SIGNOFF_STEPS := signoff-build check-lane-window signoff-run-lane signoff-run-to
                  check-floorplan-top check-clock-trunk-lane check-clock-trunk-top \
                  scan-shift-lane scan-shift scan-exit reset-skew xcheck em-lane em-top \
                  ir-total flat-timing power-reports signoff-run-lane-130 signoff-run-top-130 em-lane-130 \
-                 em-top-130 ir-total-130 flat-timing-130 power-reports-130 check-antenna-lane check-antenna-top \
+                 em-top-130 ir-total-130 flat-timing-130 power-reports-130 check-views test-check-views check-antenna-lane check-antenna-top \
                  proof-mutants test-proof-mutants mutant-evidence test-mutant-evidence
 
 .PHONY: signoff $(SIGNOFF_STEPS) drc-extra-top check-pin-grid-top test-check-pin-grid
@@ -1085,8 +1085,9 @@ VIEWS_OUT       := build/views
 VIEWS_WORK      := $(VIEWS_OUT)/work
 LANE_VIEWS_OUT  := $(VIEWS_OUT)/pfb_lane
 TOP_VIEWS_OUT   := $(VIEWS_OUT)/pfb_top
-HANDOFF_CORNERS := slow fast
+HANDOFF_CORNERS := slow typ fast
 HANDOFF_GRADES  := 115 130
+HANDOFF_MODES   := func shift capture
 PERIOD_115      := 8.695
 PERIOD_130      := 7.692
 HANDOFF_FLOW    := flow/common/handoff.tcl
@@ -1106,6 +1107,14 @@ define views_run
 	! grep -E $(LOG_FAULTS) $(VIEWS_WORK)/$(2).log
 endef
 
+# Hand-off parasitics from the final DEF, read with the technology LEF as
+# sign-off reads it: settings, LEFs, DEF, log
+EXTRACT_VIEWS = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/common/extract_views.tcl
+define extract_run
+	VIEWS_OUT=$(@D) LEVEL_SETTINGS=$(1) VIEWS_LEFS='$(2)' VIEWS_DEF=$(3) $(EXTRACT_VIEWS) 2>&1 | tee $(VIEWS_WORK)/$(4).log
+	! grep -E $(LOG_FAULTS) $(VIEWS_WORK)/$(4).log
+endef
+
 # The merged GDS must be the one that its stage made from the final DEF.
 define copy_gds
 	@mkdir -p $(@D)
@@ -1117,15 +1126,29 @@ endef
 # One layout serves both speed grades, so only the timing views and the SDC
 # come once a grade.
 handoff_views = $(addprefix $(VIEWS_OUT)/$(1)/$(1),.gds .lef .v .pg.v $(foreach corner,$(HANDOFF_CORNERS),_$(corner).spef) \
-                $(foreach grade,$(HANDOFF_GRADES),_$(grade).func.sdc _$(grade).shift.sdc \
-                    $(foreach corner,$(HANDOFF_CORNERS),_$(grade)_$(corner).lib)))
+                $(foreach grade,$(HANDOFF_GRADES),$(foreach corner,$(HANDOFF_CORNERS),_$(grade)_$(corner).lib \
+                    $(foreach mode,$(HANDOFF_MODES),_$(grade)_$(corner).$(mode).sdc))))
 
-# The grade's period is written into the SDC in place of the environment
-# variable that the flow and sign-off set.
-define grade_sdc
-	@mkdir -p $(@D)
-	sed 's/\$$::env(CLK_PERIOD)/$(PERIOD_$(1))/' $< > $@
-	! grep -n '::env' $@
+# A hand-off SDC sources no file. The grade's period and the clock arrivals
+# that the port budgets count from take the place of the environment variable
+# and of the sign-off command's sdc.tcl, which the flow and sign-off use. Each
+# clock's arrivals are those of the register nearest its mean arrival, late
+# and early, measured on the hand-off netlist and parasitics of the corner.
+ARRIVAL_SESSION = $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/common/clock_arrival.tcl
+HANDOFF_SDC     = python3 scripts/handoff_sdc.py
+SDC_FLOW        = flow/common/clock_arrival.tcl flow/common/libraries.tcl scripts/handoff_sdc.py
+
+# Level, grade, mode, corner, and the session's environment
+define handoff_sdc
+$(VIEWS_OUT)/$(1)/$(1)_$(2)_$(4).$(3).sdc: $(VIEWS_WORK)/$(1)/sdc_$(2)_$(4)_$(3).hash
+	$(5) LEVEL=$(1) CORNER=$(4) CLK_PERIOD=$(PERIOD_$(2)) SDC=constraints/$(1).$(3).sdc \
+	    NETLIST=$(VIEWS_OUT)/$(1)/$(1).v SPEF=$(VIEWS_OUT)/$(1)/$(1)_$(4).spef \
+	    ARRIVALS=$(VIEWS_WORK)/$(1)/arrival_$(2)_$(4)_$(3).txt $(ARRIVAL_SESSION) \
+	    2>&1 | tee $(VIEWS_WORK)/$(1)/arrival_$(2)_$(4)_$(3).log
+	! grep -E $(LOG_FAULTS) $(VIEWS_WORK)/$(1)/arrival_$(2)_$(4)_$(3).log
+	$(HANDOFF_SDC) --sdc constraints/$(1).$(3).sdc --period $(PERIOD_$(2)) \
+	    --arrivals $(VIEWS_WORK)/$(1)/arrival_$(2)_$(4)_$(3).txt --note '$(VIEW_HEADER)' \
+	    --note '$(2) MHz grade, $(4) corner' --out $$@
 endef
 
 # The lane's flow already has a target views-lane, for its own views in its
@@ -1144,7 +1167,7 @@ LANE_HANDOFF_FLOW := $(COMMON_FLOW) $(HANDOFF_FLOW)
 
 $(eval $(call views_hash,pfb_lane/gds,,$(BUILD)/6_final.gds $(BUILD)/6_final.def,))
 $(eval $(call views_hash,pfb_lane/abstract,flow/lane/abstract.tcl $(LANE_HANDOFF_FLOW),$(BUILD)/6_final.odb,$(LAYOUT_KEY)))
-$(eval $(call views_hash,pfb_lane/extract,flow/lane/extract.tcl $(LANE_HANDOFF_FLOW),$(BUILD)/6_final.odb,$(LAYOUT_KEY)))
+$(eval $(call views_hash,pfb_lane/extract,flow/common/extract_views.tcl flow/lane/settings.tcl $(HANDOFF_FLOW),$(BUILD)/6_final.def $(LAYOUT_LEFS),$(OPENROAD)))
 $(foreach grade,$(HANDOFF_GRADES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call views_hash,pfb_lane/views_$(grade)_$(corner),\
     $(LANE_VIEWS_OUT)/pfb_lane_$(corner).spef $(SDC_FUNC) flow/lane/views.tcl $(LANE_HANDOFF_FLOW),$(BUILD)/6_final.odb,\
     $(LAYOUT_KEY) $(PERIOD_$(grade))))))
@@ -1158,9 +1181,10 @@ $(LANE_VIEWS_OUT)/pfb_lane.lef: $(VIEWS_WORK)/pfb_lane/abstract.hash
 $(LANE_VIEWS_OUT)/pfb_lane.v $(LANE_VIEWS_OUT)/pfb_lane.pg.v: $(LANE_VIEWS_OUT)/pfb_lane.lef ;
 
 $(LANE_VIEWS_OUT)/pfb_lane_slow.spef: $(VIEWS_WORK)/pfb_lane/extract.hash
-	SPEF_NOMINAL=$(VIEWS_WORK)/pfb_lane/nominal.spef $(call views_run,flow/lane/extract.tcl,pfb_lane/extract)
+	SPEF_NOMINAL=$(VIEWS_WORK)/pfb_lane/nominal.spef \
+	    $(call extract_run,flow/lane/settings.tcl,$(LAYOUT_LEFS),$(BUILD)/6_final.def,pfb_lane/extract)
 
-$(LANE_VIEWS_OUT)/pfb_lane_fast.spef: $(LANE_VIEWS_OUT)/pfb_lane_slow.spef ;
+$(LANE_VIEWS_OUT)/pfb_lane_typ.spef $(LANE_VIEWS_OUT)/pfb_lane_fast.spef: $(LANE_VIEWS_OUT)/pfb_lane_slow.spef ;
 
 $(VIEWS_WORK)/pfb_lane/views.sdc: $(SDC_FUNC)
 	@mkdir -p $(@D)
@@ -1170,12 +1194,14 @@ define lane_grade_views
 $(LANE_VIEWS_OUT)/pfb_lane_$(1)_%.lib: $(VIEWS_WORK)/pfb_lane/views_$(1)_%.hash $(VIEWS_WORK)/pfb_lane/views.sdc
 	CLK_PERIOD=$(PERIOD_$(1)) VIEW_NAME=pfb_lane_$(1)_$$* CORNER=$$* SDC_VIEWS=$(VIEWS_WORK)/pfb_lane/views.sdc \
 	    VIEWS_SPEF=$(LANE_VIEWS_OUT)/pfb_lane_$$*.spef $$(call views_run,flow/lane/views.tcl,pfb_lane/views_$(1)_$$*)
-
-$(LANE_VIEWS_OUT)/pfb_lane_$(1).%.sdc: constraints/pfb_lane.%.sdc
-	$$(call grade_sdc,$(1))
 endef
 
 $(foreach grade,$(HANDOFF_GRADES),$(eval $(call lane_grade_views,$(grade))))
+
+$(foreach grade,$(HANDOFF_GRADES),$(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),\
+    $(eval $(call views_hash,pfb_lane/sdc_$(grade)_$(corner)_$(mode),$(LANE_VIEWS_OUT)/pfb_lane.v \
+        $(LANE_VIEWS_OUT)/pfb_lane_$(corner).spef constraints/pfb_lane.$(mode).sdc $(SDC_FLOW),,$(OPENROAD) $(PERIOD_$(grade)))) \
+    $(eval $(call handoff_sdc,pfb_lane,$(grade),$(mode),$(corner),)))))
 
 # -----------------------------------------------------------------------------
 # Top views
@@ -1188,7 +1214,7 @@ TOP_DATABASE     := $(TOP_BUILD)/6_final.odb $(LANE_LEF)
 
 $(eval $(call views_hash,pfb_top/gds,,$(TOP_BUILD)/6_final.gds $(TOP_BUILD)/6_final.def,))
 $(eval $(call views_hash,pfb_top/abstract,flow/top/abstract.tcl $(TOP_HANDOFF_FLOW),$(TOP_DATABASE),$(TOP_KEY)))
-$(eval $(call views_hash,pfb_top/extract,flow/top/extract.tcl $(TOP_HANDOFF_FLOW),$(TOP_DATABASE),$(TOP_KEY)))
+$(eval $(call views_hash,pfb_top/extract,flow/common/extract_views.tcl flow/top/settings.tcl $(HANDOFF_FLOW),$(TOP_BUILD)/6_final.def $(TOP_LAYOUT_LEFS),$(OPENROAD)))
 $(foreach grade,$(HANDOFF_GRADES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call views_hash,pfb_top/views_$(grade)_$(corner),\
     $(TOP_VIEWS_OUT)/pfb_top_$(corner).spef $(LANE_VIEWS_OUT)/pfb_lane_$(grade)_$(corner).lib $(TOP_SDC_FUNC) flow/top/views.tcl \
     $(TOP_HANDOFF_FLOW),$(TOP_DATABASE),$(TOP_KEY) $(PERIOD_$(grade))))))
@@ -1202,9 +1228,10 @@ $(TOP_VIEWS_OUT)/pfb_top.lef: $(VIEWS_WORK)/pfb_top/abstract.hash
 $(TOP_VIEWS_OUT)/pfb_top.v $(TOP_VIEWS_OUT)/pfb_top.pg.v: $(TOP_VIEWS_OUT)/pfb_top.lef ;
 
 $(TOP_VIEWS_OUT)/pfb_top_slow.spef: $(VIEWS_WORK)/pfb_top/extract.hash
-	$(TOP_ENV) SPEF_NOMINAL=$(VIEWS_WORK)/pfb_top/nominal.spef $(call views_run,flow/top/extract.tcl,pfb_top/extract)
+	$(TOP_ENV) SPEF_NOMINAL=$(VIEWS_WORK)/pfb_top/nominal.spef \
+	    $(call extract_run,flow/top/settings.tcl,$(TOP_LAYOUT_LEFS),$(TOP_BUILD)/6_final.def,pfb_top/extract)
 
-$(TOP_VIEWS_OUT)/pfb_top_fast.spef: $(TOP_VIEWS_OUT)/pfb_top_slow.spef ;
+$(TOP_VIEWS_OUT)/pfb_top_typ.spef $(TOP_VIEWS_OUT)/pfb_top_fast.spef: $(TOP_VIEWS_OUT)/pfb_top_slow.spef ;
 
 $(VIEWS_WORK)/pfb_top/views.sdc: $(TOP_SDC_FUNC)
 	@mkdir -p $(@D)
@@ -1215,12 +1242,17 @@ $(TOP_VIEWS_OUT)/pfb_top_$(1)_%.lib: $(VIEWS_WORK)/pfb_top/views_$(1)_%.hash $(V
 	$(TOP_ENV) CLK_PERIOD=$(PERIOD_$(1)) LANE_LIB=$(LANE_VIEWS_OUT)/pfb_lane_$(1)_slow.lib VIEW_NAME=pfb_top_$(1)_$$* \
 	    CORNER=$$* SDC_VIEWS=$(VIEWS_WORK)/pfb_top/views.sdc VIEWS_SPEF=$(TOP_VIEWS_OUT)/pfb_top_$$*.spef \
 	    $$(call views_run,flow/top/views.tcl,pfb_top/views_$(1)_$$*)
-
-$(TOP_VIEWS_OUT)/pfb_top_$(1).%.sdc: constraints/pfb_top.%.sdc
-	$$(call grade_sdc,$(1))
 endef
 
 $(foreach grade,$(HANDOFF_GRADES),$(eval $(call top_grade_views,$(grade))))
+
+# The top's arrivals are measured with the lanes' hand-off views in place.
+$(foreach grade,$(HANDOFF_GRADES),$(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),\
+    $(eval $(call views_hash,pfb_top/sdc_$(grade)_$(corner)_$(mode),$(TOP_VIEWS_OUT)/pfb_top.v \
+        $(TOP_VIEWS_OUT)/pfb_top_$(corner).spef $(LANE_VIEWS_OUT)/pfb_lane.lef $(LANE_VIEWS_OUT)/pfb_lane_$(grade)_$(corner).lib \
+        constraints/pfb_top.$(mode).sdc flow/top/lane_views.tcl $(SDC_FLOW),,$(OPENROAD) $(PERIOD_$(grade)))) \
+    $(eval $(call handoff_sdc,pfb_top,$(grade),$(mode),$(corner),$(TOP_ENV) LANE_LEF=$(LANE_VIEWS_OUT)/pfb_lane.lef \
+        LANE_LIB=$(LANE_VIEWS_OUT)/pfb_lane_$(grade)_slow.lib)))))
 
 # -----------------------------------------------------------------------------
 # Committed views
@@ -1373,6 +1405,86 @@ test-handoff:
 	grep 'lacks the header' $(BAD_REPORTS)/no_header.log
 	printf '%s\n' '# $(VIEW_HEADER)' 'VERSION 5.8 ;' 'END LIBRARY' > $(BAD_REPORTS)/header.lef
 	$(call check_header,$(BAD_REPORTS)/header.lef)
+
+# -----------------------------------------------------------------------------
+# View check
+# -----------------------------------------------------------------------------
+# Each level, grade, mode and corner is timed in a plain timer session that
+# reads the hand-off views alone: netlist, parasitics, SDC, the lane's timing
+# view at the top, and the platform's and kit's Liberty. Its worst setup and
+# hold slack must lie within 5 ps of sign-off's run of the same grade. Every
+# session runs, and the comparison fails where one gave no figure.
+
+VIEWS_CHECK_OUT := build/views_check
+VIEWS_CHECK      = sta -no_init -no_splash -threads $(THREADS) -exit flow/common/views_check.tcl
+VIEWS_COMPARE    = python3 scripts/views_compare.py --tolerance-ps 5 --corners $(HANDOFF_CORNERS)
+VIEWS_CHECKED   := $(foreach level,pfb_lane pfb_top,$(foreach grade,$(HANDOFF_GRADES),$(level)_$(grade)))
+
+SIGNOFF_RUN_pfb_lane_115 ?= build/signoff/pfb_lane
+SIGNOFF_RUN_pfb_lane_130 ?= build/signoff/pfb_lane_130
+SIGNOFF_RUN_pfb_top_115  ?= build/signoff/pfb_top
+SIGNOFF_RUN_pfb_top_130  ?= build/signoff/pfb_top_130
+
+# Level, grade, mode, corner, and the environment of a session
+view_check_env = LEVEL=$(1) MODE=$(3) CORNER=$(4) NETLIST=$(VIEWS_OUT)/$(1)/$(1).v \
+                 SPEF=$(VIEWS_OUT)/$(1)/$(1)_$(4).spef SDC=$(VIEWS_OUT)/$(1)/$(1)_$(2)_$(4).$(3).sdc \
+                 $(if $(filter pfb_top,$(1)),MACROS='$(TOP_MACROS)' BLOCK_LIBS=$(LANE_VIEWS_OUT)/pfb_lane_$(2)_$(4).lib,MACROS='$(MACROS)')
+
+define view_check
+$(VIEWS_CHECK_OUT)/$(1)_$(2)/$(3)_$(4).txt: $(VIEWS_OUT)/$(1)/$(1).v $(VIEWS_OUT)/$(1)/$(1)_$(4).spef \
+        $(VIEWS_OUT)/$(1)/$(1)_$(2)_$(4).$(3).sdc $(if $(filter pfb_top,$(1)),$(LANE_VIEWS_OUT)/pfb_lane_$(2)_$(4).lib) FORCE
+	@mkdir -p $$(@D)
+	@rm -f $$@
+	$(call view_check_env,$(1),$(2),$(3),$(4)) RESULT=$$@ $(VIEWS_CHECK) > $$(basename $$@).log 2>&1 || \
+	    echo "views check: session failed, see $$(basename $$@).log"
+	@grep -E '^(views check|Error)' $$(basename $$@).log || true
+endef
+
+$(foreach level,pfb_lane pfb_top,$(foreach grade,$(HANDOFF_GRADES),$(foreach mode,$(HANDOFF_MODES),\
+    $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call view_check,$(level),$(grade),$(mode),$(corner)))))))
+
+.PHONY: check-views test-check-views
+
+check-views: $(foreach checked,$(VIEWS_CHECKED),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+                 $(VIEWS_CHECK_OUT)/$(checked)/$(mode)_$(corner).txt)))
+	@failed=0; \
+	for checked in $(VIEWS_CHECKED); do \
+	    case $$checked in \
+	        pfb_lane_115) run=$(SIGNOFF_RUN_pfb_lane_115) ;; pfb_lane_130) run=$(SIGNOFF_RUN_pfb_lane_130) ;; \
+	        pfb_top_115)  run=$(SIGNOFF_RUN_pfb_top_115)  ;; pfb_top_130)  run=$(SIGNOFF_RUN_pfb_top_130)  ;; \
+	    esac; \
+	    $(VIEWS_COMPARE) --modes $(HANDOFF_MODES) --run $$run --results $(VIEWS_CHECK_OUT)/$$checked \
+	        --label $$checked --out $(VIEWS_CHECK_OUT)/$$checked/compare.txt || failed=1; \
+	done; \
+	exit $$failed
+
+# The check must fail on a hand-off SDC that sources a file, here one that is
+# missing, and the comparison on a result that lacks a figure. The SDC writer
+# must refuse constraints that source any other file than sign-off's sdc.tcl.
+VIEWS_CHECK_TEST := $(VIEWS_CHECK_OUT)/test
+BAD_SDC          := $(VIEWS_CHECK_TEST)/pfb_lane_115_slow.func.sdc
+
+test-check-views: $(LANE_VIEWS_OUT)/pfb_lane.v $(LANE_VIEWS_OUT)/pfb_lane_slow.spef $(LANE_VIEWS_OUT)/pfb_lane_115_slow.func.sdc
+	rm -rf $(VIEWS_CHECK_TEST)
+	mkdir -p $(VIEWS_CHECK_TEST)/pfb_lane_115
+	sed '0,/^set clk_arrival_late /s|^set clk_arrival_late |source $(VIEWS_CHECK_TEST)/missing/arrival.tcl\n&|' \
+	    $(LANE_VIEWS_OUT)/pfb_lane_115_slow.func.sdc > $(BAD_SDC)
+	grep -n '^source ' $(BAD_SDC)
+	! $(call view_check_env,pfb_lane,115,func,slow) SDC=$(BAD_SDC) RESULT=$(VIEWS_CHECK_TEST)/pfb_lane_115/func_slow.txt \
+	    $(VIEWS_CHECK) > $(VIEWS_CHECK_TEST)/pfb_lane_115/func_slow.log 2>&1
+	grep 'pfb_lane_115_slow.func.sdc:[0-9]* sources a file: source .*/missing/arrival.tcl' \
+	    $(VIEWS_CHECK_TEST)/pfb_lane_115/func_slow.log
+	! $(VIEWS_COMPARE) --modes func --run $(SIGNOFF_RUN_pfb_lane_115) --results $(VIEWS_CHECK_TEST)/pfb_lane_115 \
+	    --label pfb_lane_115 > $(VIEWS_CHECK_TEST)/compare.log
+	grep 'func slow setup: no hand-off figure' $(VIEWS_CHECK_TEST)/compare.log
+	grep 'views_compare: FAIL' $(VIEWS_CHECK_TEST)/compare.log
+	sed 's|^source /opt/signoff/sdc.tcl$$|&\nsource constraints/pfb_lane.shift.sdc|' constraints/pfb_lane.func.sdc \
+	    > $(VIEWS_CHECK_TEST)/sources_other.sdc
+	! $(HANDOFF_SDC) --sdc $(VIEWS_CHECK_TEST)/sources_other.sdc --period $(PERIOD_115) \
+	    --arrivals $(VIEWS_WORK)/pfb_lane/arrival_115_slow_func.txt --out $(VIEWS_CHECK_TEST)/pfb_lane_115_slow.other.sdc \
+	    2> $(VIEWS_CHECK_TEST)/sources_other.log
+	grep "output still holds 'source'" $(VIEWS_CHECK_TEST)/sources_other.log
+	! test -e $(VIEWS_CHECK_TEST)/pfb_lane_115_slow.other.sdc
 
 # -----------------------------------------------------------------------------
 # Mutant proofs

@@ -421,48 +421,145 @@ long after the alarm rises, so it does not measure the specified latency.
 ``make views`` writes the views of both levels from the routed databases into
 ``build/views``, one folder a level, and ``make views-commit`` copies the LEF
 and Liberty files under ``views/``. One layout serves both speed grades, so
-the GDS, abstract, netlists and parasitics are written once, and the timing
-views and constraints once a grade, with ``GRADE`` standing for ``115`` or
-``130``. The Liberty views of the two grades were written from constraints
-that differ only in the period and differ by one rounding of 1 fs in one
-table. Release 1.4's top has views of its own, which commit 1b1d1f8 holds
-under ``views/pfb_top_eco``. The views are listed below, with ``LEVEL``
-standing for ``pfb_top`` or ``pfb_lane``.
+the GDS, abstract, netlists and parasitics are written once, the Liberty
+views once a grade and corner, and the constraints once a grade, corner and
+mode. In the file names ``LEVEL`` stands for ``pfb_top`` or ``pfb_lane``,
+``GRADE`` for ``115`` or ``130``, ``CORNER`` for ``slow``, ``typ`` or ``fast`` and
+``MODE`` for ``func``, ``shift`` or ``capture``. The Liberty views of the two
+grades were written from constraints that differ only in the period and
+differ by one rounding of 1 fs in one table. Release 1.4's top has views of
+its own, which commit 1b1d1f8 holds under ``views/pfb_top_eco``. The views
+are listed below.
 
-===========  ============================  ====================  ============================================
-View         Files                         Corners, modes        Left out
-===========  ============================  ====================  ============================================
-GDS          ``LEVEL.gds``                                       Metal fill, which no flow step inserts. The
-                                                                 top's holds the lanes' GDS and the kit's
-                                                                 cells and SRAMs.
-Abstract     ``LEVEL.lef``                                       All layers in use are blocked over the whole
-                                                                 outline apart from the pins. The top's
-                                                                 leaves its keep-out free on every layer.
-Liberty      ``LEVEL_GRADE_slow.lib``,     Slow (1.08 V, 125 C)  Shift mode, the port driving cell, power,
-             ``LEVEL_GRADE_fast.lib``      and fast (1.32 V,     and path exceptions with ``-through`` or
-                                           -40 C), functional    ``-to``. ``scan_en`` and ``scan_mode`` have
-                                                                 no arcs.
-Netlist      ``LEVEL.v``, ``LEVEL.pg.v``                         Filler cells. Only ``LEVEL.pg.v`` has the
-                                                                 supply pins.
-Parasitics   ``LEVEL_slow.spef``,          Slow, fast            The top's stops at the lanes' pins.
-             ``LEVEL_fast.spef``
-Constraints  ``LEVEL_GRADE.func.sdc``,     Functional, shift     Nothing. The grade's period is written in.
-             ``LEVEL_GRADE.shift.sdc``                           Each sources the sign-off command's
-                                                                 ``sdc.tcl`` for the mean clock arrival of
-                                                                 section 4.
-===========  ============================  ====================  ============================================
+===========  ==================================  ====================  ============================================
+View         Files                               Corners, modes        Left out
+===========  ==================================  ====================  ============================================
+GDS          ``LEVEL.gds``                                             Metal fill, which no flow step inserts. The
+                                                                       top's holds the lanes' GDS and the kit's
+                                                                       cells and SRAMs.
+Abstract     ``LEVEL.lef``                                             All layers in use are blocked over the whole
+                                                                       outline apart from the pins. The top's
+                                                                       leaves its keep-out free on every layer.
+Liberty      ``LEVEL_GRADE_CORNER.lib``          Slow (1.08 V, 125 C), Shift and capture modes, the port driving
+                                                 typical (1.20 V,      cell, power, and path exceptions with
+                                                 25 C) and fast        ``-through`` or ``-to``. ``scan_en`` and
+                                                 (1.32 V, -40 C),      ``scan_mode`` have no arcs.
+                                                 functional
+Netlist      ``LEVEL.v``, ``LEVEL.pg.v``                               Filler cells. Only ``LEVEL.pg.v`` has the
+                                                                       supply pins.
+Parasitics   ``LEVEL_CORNER.spef``               Slow, typical, fast   The top's stops at the lanes' pins.
+Constraints  ``LEVEL_GRADE_CORNER.MODE.sdc``     Every corner;         Nothing. Each file stands alone, with the
+                                                 functional, shift,    grade's period and the corner's clock
+                                                 capture               arrivals written in.
+===========  ==================================  ====================  ============================================
 
 Each Liberty model is written in a separate session with one corner loaded,
 from the functional constraints without the port driving cell, which the model
 would otherwise count into each arc. The model leaves out the path exceptions
 named above, so it may be tighter than sign-off. The top's model times each
 lane by the lane's model of the same corner. The SRAMs are timed by the kit's
-Liberty, whose fast corner is 1.32 V at -55 C. Each corner's SPEF is one
-nominal extraction with all capacitances scaled by 1.12 (slow) or 0.88 (fast),
-as sign-off reads it, and with the resistance unscaled. No view is written at
-the typical corner. The figures of this document at the typical corner are
-estimates, and the SRAMs' power in the tap currents comes from the kit's
-typical Liberty.
+Liberty, whose fast corner is 1.32 V at -55 C. The SPEF is extracted from
+the final DEF read with the technology LEF, whose cut resistances (20 ohm on
+Via1 to Via4, 4 and 2.2 ohm on the top vias) are the kit's, as sign-off reads
+the layout. Each corner's SPEF is that nominal extraction with all
+capacitances scaled by 1.12 (slow), 1.0 (typical) or 0.88 (fast), with the
+resistance unscaled. Sign-off's run of the top reads the lane's Liberty views
+of this section at each corner and grade. The SRAMs' power in the tap
+currents comes from the kit's typical Liberty.
+
+9.1 Constraints
+---------------
+
+Each constraint file is the level's constraints of one mode, as the layout
+and sign-off read them, with the changes listed below. It sources no file and
+reads no environment variable. The comments of the level's constraints are
+kept, and every exception keeps its written reason.
+
+=====================  =====================================  =================================================
+Item                   Layout and sign-off                    Hand-off file
+=====================  =====================================  =================================================
+``clk`` period         From the environment (``CLK_PERIOD``)  The grade's period, 8.695 or 7.692 ns
+Port budgets           From the clock arrival at a            From ``-clock CLOCK``, with the reference
+                       reference register                     register's arrival added to each input delay and
+                       (``-reference_pin``), which the        taken from each output delay: ``CLOCK_arrival_late``
+                       sign-off command's ``sdc.tcl``         in ``-max`` delays and ``CLOCK_arrival_early`` in
+                       picks in the timer's session           ``-min`` delays
+Clocks and analysis    Set by the flow or the sign-off        ``set_propagated_clock [all_clocks]`` and
+                       command                                on-chip variation, at the end of the file
+=====================  =====================================  =================================================
+
+The reference register of a clock is the one whose arrival is nearest the mean
+arrival of the level's registers on that clock at the corner, as section 4
+describes, and it is chosen as sign-off chooses it. Its late arrival serves
+the maximum delays and its early arrival the minimum delays, because sign-off
+derates the reference's clock path like any other, by the constraints' 5%. A
+delay that the level's constraints give for both sides becomes two commands.
+With the mean arrival alone in place of the two, every port path would be
+timed up to 5% of the arrival away from sign-off, for example 78 ps of
+recovery slack on the lane's ``rst_n`` in shift mode at the slow corner
+(run 61).
+
+``make views`` measures the arrivals in a timer session of each level, grade,
+mode and corner that reads the hand-off netlist and the corner's SPEF, with
+the lanes' abstract and timing views in place at the top, and writes them into
+the file. They are listed below in ns for the slow and fast corners. They are
+the same at both grades and in all three modes (run 62).
+
+=========  ============  ======  ======  ======  ======  ==================================================
+Level      Clock         Corner  Late    Early   Mean    Reference register
+=========  ============  ======  ======  ======  ======  ==================================================
+pfb_lane   ``clk``       Slow    1.627   1.472   1.549   ``u_bank.captured[30]$_DFF_P_``
+pfb_lane   ``clk``       Fast    0.704   0.637   0.672   ``g_pipe[0].u_line.write_data_held[25]$_DFF_P_``
+pfb_top    ``clk``       Slow    2.463   2.229   2.346   ``u_check.centre_chk_data[9]$_DFF_P_``
+pfb_top    ``clk``       Fast    1.065   0.964   1.014   ``u_check.centre_res_valid$_DFF_PP0_``
+pfb_top    ``ring_clk``  Slow    1.267   1.146   1.207   ``u_ring.read_data[25]$_DFFE_PP0P_``
+pfb_top    ``ring_clk``  Fast    0.526   0.476   0.501   ``u_ring.in_data[2]$_DFF_P_``
+=========  ============  ======  ======  ======  ======  ==================================================
+
+The means equal those of section 4, which sign-off measured.
+
+9.2 Reading the views
+---------------------
+
+A level is timed as sign-off times it in one timer session a corner, which
+reads the following in order:
+
+- The cells' Liberty of the layout flow's IHP SG13G2 platform
+  (``sg13g2_stdcell_slow_1p08V_125C.lib``,
+  ``sg13g2_stdcell_typ_1p20V_25C.lib`` or
+  ``sg13g2_stdcell_fast_1p32V_m40C.lib``), which the layout and sign-off
+  read and which differs from the kit's own release. The SRAMs' Liberty of
+  the kit, at 1.32 V and -55 C for the fast corner. At the top, the lane's
+  ``pfb_lane_GRADE_CORNER.lib``.
+- ``LEVEL.v``, linked with ``LEVEL`` as the top.
+- ``LEVEL_GRADE_CORNER.MODE.sdc`` and ``LEVEL_CORNER.spef``.
+
+Recovery, removal and clock gating checks must be enabled, because sign-off
+counts them in its setup and hold slack (in OpenSTA
+``sta_recovery_removal_checks_enabled`` and
+``sta_gated_clock_checks_enabled``). The constraint files use Tcl 8.6
+(variables, ``expr``, ``lmap`` and ``{*}``), as the level's own constraints
+do. For flat timing at the top, ``pfb_lane.v`` is read beside the top's
+netlist and ``pfb_lane_CORNER.spef`` once for each of ``u_lane0`` to
+``u_lane3`` (``read_spef -path``). Every loaded net is then annotated, and the
+lanes' internal paths count as well (run 61).
+
+9.3 Check of the views
+----------------------
+
+``make check-views`` times every level, grade, mode and corner in OpenSTA as
+section 9.2 describes, from the hand-off files alone, and compares the worst
+setup and hold slack with sign-off's run of the same grade at all three
+corners. It fails on a difference over 5 ps and on a missing figure, and
+``make test-check-views`` shows it failing on a constraint file that sources a
+file. ``make signoff`` runs it after the whole runs.
+
+A first version of the views took the router's own extraction of its
+database, whose cut resistances are the platform's 2 ohm, a tenth of the
+kit's. Its worst slack differed from sign-off's by up to 134 ps (run 61). With
+the SPEF extracted from the DEF as this section describes, every figure lies
+within 0.4 ps of sign-off's (run 62), and the check passes at release 2.1
+(run 63).
 
 10 Errata
 =========

@@ -21,12 +21,13 @@ vars = { CLK_PERIOD = "8.695" }
 name = "capture"
 sdc = ["constraints/pfb_top.capture.sdc"]
 
-# The lane's abstract and timing views, one session a corner, and the lane's run at this grade, which gives each lane's power
+# The lane's abstract, its hand-off timing views of this grade, one session a
+# corner, and the lane's run at this grade, which gives each lane's power
 [[macro]]
 name = "pfb_lane"
 lef = "build/pfb_lane/pfb_lane.lef"
 gds = "build/pfb_lane/6_final.gds"
-lib = { slow = "build/pfb_lane/pfb_lane_slow.lib", typical = "build/pfb_lane/pfb_lane_typ.lib", fast = "build/pfb_lane/pfb_lane_fast.lib" }
+lib = { slow = "build/views/pfb_lane/pfb_lane_115_slow.lib", typical = "build/views/pfb_lane/pfb_lane_115_typ.lib", fast = "build/views/pfb_lane/pfb_lane_115_fast.lib" }
 report = "build/signoff/pfb_lane/report.json"
 
 [files]
