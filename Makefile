@@ -69,7 +69,8 @@ $(eval $(call stage_hash,cts,$(BUILD)/3_place.odb flow/lane/cts.tcl $(TIMING_FLO
 $(eval $(call stage_hash,groute,$(BUILD)/4_cts.odb flow/lane/route_global.tcl $(TIMING_FLOW),$(LAYOUT_KEY)))
 $(eval $(call stage_hash,route,$(BUILD)/5_1_groute.odb flow/lane/route_detail.tcl $(TIMING_FLOW),$(LAYOUT_KEY)))
 $(eval $(call stage_hash,final,$(BUILD)/5_2_route.odb flow/lane/final.tcl $(TIMING_FLOW),$(LAYOUT_KEY)))
-$(eval $(call stage_hash,gds,$(BUILD)/6_final.def flow/common/merge_gds.py $(LAYOUT_LEFS) $(CELL_GDS),$(KLAYOUT_PYTHON)))
+$(eval $(call stage_hash,merge,$(BUILD)/6_final.def flow/common/merge_gds.py $(LAYOUT_LEFS) $(CELL_GDS),$(KLAYOUT_PYTHON)))
+$(eval $(call stage_hash,gds,$(BUILD)/6_merged.gds $(BUILD)/6_final.def flow/common/fill.py flow/lane/settings.tcl $(LAYOUT_LEFS),$(KLAYOUT_PYTHON) $(MACROS)))
 $(eval $(call stage_hash,abstract,$(BUILD)/6_final.odb flow/lane/abstract.tcl $(COMMON_FLOW),$(LAYOUT_KEY)))
 $(eval $(call stage_hash,extract,$(BUILD)/6_final.odb flow/lane/extract.tcl flow/common/handoff.tcl $(COMMON_FLOW),$(LAYOUT_KEY)))
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call stage_hash,views_$(corner),$(BUILD)/6_final.odb $(BUILD)/6_final.spef \
@@ -154,9 +155,16 @@ $(BUILD)/6_final.odb: $(BUILD)/final.hash
 
 $(BUILD)/6_final.def $(BUILD)/6_final.spef: $(BUILD)/6_final.odb ;
 
-$(BUILD)/6_final.gds: $(BUILD)/gds.hash
+$(BUILD)/6_merged.gds: $(BUILD)/merge.hash
 	$(KLAYOUT_PYTHON) flow/common/merge_gds.py --def $(BUILD)/6_final.def --top $(DESIGN) \
 	    --lef $(LAYOUT_LEFS) --gds $(CELL_GDS) --map $(PLATFORM_DIR)/sg13g2.map --out $@ \
+	    2>&1 | tee $(BUILD)/6_merged_gds.log
+
+# Dummy fill for the kit's density rules goes into the GDS alone, since the
+# extraction of sign-off reads no fill from the DEF. The SRAMs take none.
+$(BUILD)/6_final.gds: $(BUILD)/gds.hash
+	$(KLAYOUT_PYTHON) flow/common/fill.py --gds $(BUILD)/6_merged.gds --def $(BUILD)/6_final.def \
+	    --lef $(LAYOUT_LEFS) --top $(DESIGN) --settings flow/lane/settings.tcl --avoid $(MACROS) --out $@ \
 	    2>&1 | tee $(BUILD)/6_final_gds.log
 
 # -----------------------------------------------------------------------------
@@ -337,13 +345,14 @@ $(eval $(call top_stage_hash,groute,$(TOP_BUILD)/4_cts.odb flow/top/route_global
 $(eval $(call top_stage_hash,route,$(TOP_BUILD)/5_1_groute.odb flow/top/route_detail.tcl $(TOP_TIMING_FLOW),$(LANE_VIEWS),$(TOP_KEY)))
 $(eval $(call top_stage_hash,eco,$(TOP_BUILD)/5_2_route.odb flow/top/eco.tcl flow/common/handoff.tcl $(TOP_TIMING_FLOW),$(LANE_VIEWS),$(TOP_KEY)))
 $(eval $(call top_stage_hash,final,$(TOP_BUILD)/5_3_eco.odb flow/top/final.tcl $(TOP_TIMING_FLOW),$(LANE_VIEWS),$(TOP_KEY)))
-$(eval $(call top_stage_hash,gds,$(TOP_BUILD)/6_final.def flow/common/merge_gds.py $(TOP_LAYOUT_LEFS) $(TOP_CELL_GDS),$(LANE_GDS),$(KLAYOUT_PYTHON)))
+$(eval $(call top_stage_hash,merge,$(TOP_BUILD)/6_final.def flow/common/merge_gds.py $(TOP_LAYOUT_LEFS) $(TOP_CELL_GDS),$(LANE_GDS),$(KLAYOUT_PYTHON)))
+$(eval $(call top_stage_hash,gds,$(TOP_BUILD)/6_merged.gds $(TOP_BUILD)/6_final.def flow/common/fill.py flow/top/settings.tcl $(TOP_LAYOUT_LEFS),,$(KLAYOUT_PYTHON) $(TOP_MACROS) $(DESIGN)))
 
 # Every top stage reads the lane's abstract or timing views, which only
 # views-lane brings up to date with the lane's routed database. Once that
 # database exists, each top stage first makes sure of it, so that a top is
 # never built against the views of an earlier lane layout.
-TOP_STAGES := synth floorplan pdn place cts groute route eco final gds
+TOP_STAGES := synth floorplan pdn place cts groute route eco final merge gds
 
 $(addprefix $(TOP_BUILD)/,$(addsuffix .hash,$(TOP_STAGES))): | lane-views-current
 
@@ -434,20 +443,29 @@ $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.spef: $(TOP_BUILD)/6_final.odb ;
 
 # The reader takes a relative path from the DEF's folder, so the lane's files
 # are given by full path.
-$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/gds.hash
+$(TOP_BUILD)/6_merged.gds: $(TOP_BUILD)/merge.hash
 	$(KLAYOUT_PYTHON) flow/common/merge_gds.py --def $(TOP_BUILD)/6_final.def --top $(TOP_DESIGN) \
 	    --lef $(abspath $(TOP_LAYOUT_LEFS)) --gds $(TOP_CELL_GDS) $(abspath $(LANE_GDS)) \
-	    --map $(PLATFORM_DIR)/sg13g2.map --out $@ 2>&1 | tee $(TOP_BUILD)/6_final_gds.log
+	    --map $(PLATFORM_DIR)/sg13g2.map --out $@ 2>&1 | tee $(TOP_BUILD)/6_merged_gds.log
 
-CHECK_TOP = python3 scripts/check_floorplan.py --level top --settings flow/top/settings.tcl \
+# The lanes come filled, so the top's fill keeps off their footprints as well
+# as off its SRAMs and the keep-out with its halo.
+$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/gds.hash
+	$(KLAYOUT_PYTHON) flow/common/fill.py --gds $(TOP_BUILD)/6_merged.gds --def $(TOP_BUILD)/6_final.def \
+	    --lef $(abspath $(TOP_LAYOUT_LEFS)) --top $(TOP_DESIGN) --settings flow/top/settings.tcl \
+	    --avoid $(TOP_MACROS) $(DESIGN) --out $@ 2>&1 | tee $(TOP_BUILD)/6_final_gds.log
+
+CHECK_TOP = $(KLAYOUT_PYTHON) scripts/check_floorplan.py --level top --settings flow/top/settings.tcl \
             --lane-lef $(LANE_LEF) --lane-def $(LANE_DEF) --lane-settings flow/lane/settings.tcl
 
-check-floorplan-top: $(TOP_BUILD)/3_place.def
-	$(CHECK_TOP) --supply-taps 3 --def $<
+# The keep-out must also be empty in the final GDS, fill included.
+check-floorplan-top: $(TOP_BUILD)/3_place.def $(TOP_BUILD)/6_final.gds
+	$(CHECK_TOP) --supply-taps 3 --def $< --gds $(TOP_BUILD)/6_final.gds
 
-# The check must fail on a cell moved into the keep-out, on a DEF cut short
-# and on one that is missing.
-test-check-floorplan-top: $(TOP_BUILD)/3_place.def
+# The check must fail on a cell moved into the keep-out, on one Metal3 box
+# added to the keep-out of the final GDS, on a DEF cut short and on one that
+# is missing, and must exit with code 2 on a GDS that is missing.
+test-check-floorplan-top: $(TOP_BUILD)/3_place.def $(TOP_BUILD)/6_final.gds
 	awk '/^DIEAREA/ { x = $$7 - 100000; y = $$8 - 100000 } \
 	     !moved && /\+ PLACED \(/ { sub(/\+ PLACED \( -?[0-9]+ -?[0-9]+ \)/, "+ PLACED ( " x " " y " )"); moved = 1 } \
 	     { print }' $< > $(TOP_BUILD)/cell_in_keepout.def
@@ -457,6 +475,15 @@ test-check-floorplan-top: $(TOP_BUILD)/3_place.def
 	! $(CHECK_TOP) --def $(TOP_BUILD)/cut_short.def
 	rm -f $(TOP_BUILD)/missing.def
 	! $(CHECK_TOP) --def $(TOP_BUILD)/missing.def
+	$(KLAYOUT_PYTHON) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
+	    box = db.DBox(3232, 1553, 3233, 1554).to_itype(layout.dbu); \
+	    layout.top_cell().shapes(layout.layer(30, 0)).insert(box); layout.write(sys.argv[2])' \
+	    $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/shape_in_keepout.gds
+	! $(CHECK_TOP) --def $< --gds $(TOP_BUILD)/shape_in_keepout.gds > $(TOP_BUILD)/shape_in_keepout.log
+	grep -F 'FAIL  keep-out in GDS        250 x 250 um, shapes inside: 1 on 1 layers, such as one on 30/0 at (3232.50, 1553.50)' \
+	    $(TOP_BUILD)/shape_in_keepout.log
+	rm -f $(TOP_BUILD)/missing.gds
+	status=0; $(CHECK_TOP) --def $< --gds $(TOP_BUILD)/missing.gds || status=$$?; test $$status -eq 2
 
 # At the top the trunk ends at the lanes' clock pins, and the spine's own tree
 # below it keeps the default rule. The check must fail with the rule taken off

@@ -434,8 +434,9 @@ are listed below.
 ===========  ==================================  ====================  ============================================
 View         Files                               Corners, modes        Left out
 ===========  ==================================  ====================  ============================================
-GDS          ``LEVEL.gds``                                             Metal fill, which no flow step inserts. The
-                                                                       top's holds the lanes' GDS and the kit's
+GDS          ``LEVEL.gds``                                             Nothing. It holds the metal and front-end
+                                                                       fill (plan, section 8.10), and the top's
+                                                                       holds the lanes' filled GDS and the kit's
                                                                        cells and SRAMs.
 Abstract     ``LEVEL.lef``                                             All layers in use are blocked over the whole
                                                                        outline apart from the pins. The top's

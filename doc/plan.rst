@@ -993,6 +993,167 @@ The cuts split each outer bar into four pieces, each joined to the grid by
 the TopVia2 arrays to the TopMetal1 straps below it. The keep-out is left
 free, since the easternmost north tap ends more than 440 um west of it.
 
+8.10 Metal fill and density
+---------------------------
+
+Each level's final GDS must meet the kit's density rules, the top with its
+lanes inside. A fill stage of each level's flow adds dummy shapes to the
+merged GDS, in the design's top cell on datatype 22 of each layer, before
+sign-off reads it. The rules and their limits are listed below. Each window
+is 800 x 800 um and steps by 400 um.
+
+========================  ==========================  ===================================
+Rule                      Layer                       Limit
+========================  ==========================  ===================================
+AFil.g, AFil.g1           Activ, fill included        35% to 55% of the die
+AFil.g2, AFil.g3          Activ, fill included        25% to 65% of every window
+GFil.g                    GatPoly, fill included      15% of the die or more
+M1.j, M1.k, Mn.j, Mn.k    Metal1 to Metal5            35% to 60% of the die
+MnFil.h, MnFil.k          Metal1 to Metal5            25% to 75% of every window
+TM1.c, TM1.d              TopMetal1                   25% to 70% of the die
+TM2.c, TM2.d              TopMetal2                   25% to 70% of the die
+========================  ==========================  ===================================
+
+The fill shapes and their distances in um follow from the kit's filler
+rules, as listed below. Shapes are placed largest first and either way
+round, each size in what the larger ones left, on the kit's 5 nm grid. The
+gap is the least distance between fill shapes. Supply wires are the special
+wires of the final DEF and the cell metal joined to them, and all other
+metal of the layer counts as signal. Signal pins are the level's own pins,
+on which the parent's wires land, and fill keeps clear of them on every
+layer.
+
+=================  =======================  ======  =======  =======  =======  ====================
+Layer              Shapes (um)              Gap     Signal   Supply   Pins     Kit rules
+=================  =======================  ======  =======  =======  =======  ====================
+Activ              5 x 5, 5 x 3, 3 x 3,     1.0     see      see      see      AFil.a, a1, b, c,
+                   5 x 1.5, 1.5 x 1.5               below    below    below    c1, d, e, i
+Metal1, 3 and 4    5 x 5, 5 x 2, 2 x 2      0.6     1.0      0.42     2.0      MFil.a1, a2, b, c
+Metal2 and 5       5 x 5, 5 x 2, 2 x 2      0.6     0.6      0.42     2.0      MFil.a1, a2, b, c
+TopMetal1          10 x 10, 10 x 5, 5 x 5   3.0     4.9      3.0      4.9      TM1Fil.a, a1, b, c
+=================  =======================  ======  =======  =======  =======  ====================
+
+Signal wires get the kit's 1.0 um from fill to other metal on Metal1,
+Metal3 and Metal4. At 1.0 um, Metal2 and Metal5 came within 1.5% of Mn.j
+in the top, so they take 0.6 um, and every distance stays at or above
+MFil.c (0.42 um). Activ fill never lies over a cell, since sign-off admits
+no device layer of fill over one. It keeps 0.42 um from the cells' Activ,
+1.1 um from their GatPoly and Cont, 1.0 um from NWell, nBuLay and TRANS, and
+1.5 um from PWell:block, the SRAMs and the lanes. Metal fill keeps 1.0 um
+and TopMetal1 fill 4.9 um from the die edge and from a lane's outline, so
+fill on either side of a lane's edge stays apart.
+
+No fill is placed over the SRAMs on any layer, in the keep-out and its
+5 um halo on any layer, or in the top over the lanes, which bring their own
+fill. GatPoly takes no fill, since cells and SRAMs give 24.2% in the lane
+and 22.8% in the top. TopMetal2 takes none either. In the top its straps
+give 49.4% alone, and over the lanes the layer belongs to the top's grid,
+whose straps cover half of each lane.
+
+The fill goes into the GDS alone. The router's own fill (its density fill
+command with the platform's fill rules) placed 79,021 metal shapes in the
+lane's database in under a second, and the router's extraction counted them
+as grounded metal, adding 2.8% to the lane's wire capacitance. Sign-off,
+however, extracts the DEF with OpenROAD, and OpenROAD's extraction of the
+lane's DEF gave every net the same capacitance with those 79,021 shapes as
+without them (131.370 pF in all). The router's fill would also have covered
+TopMetal2 under the top's straps and no front-end layer. Sign-off therefore
+times the wires without fill, and the fill's cost is derived below.
+
+The densities before and after fill, from the kit's deck on each level's
+GDS (run 59), are listed below.
+
+===========  ===========  ===========  ===========  ===========
+Layer        Lane before  Lane after   Top before   Top after
+===========  ===========  ===========  ===========  ===========
+Activ        33.20%       35.63%       32.26%       35.82%
+GatPoly      24.22%       24.22%       22.82%       22.82%
+Metal1       25.50%       46.36%       25.22%       45.71%
+Metal2       18.21%       41.71%       16.67%       38.80%
+Metal3       21.71%       41.23%       21.34%       38.72%
+Metal4       21.14%       44.03%       19.69%       40.98%
+Metal5       16.85%       38.64%       17.74%       37.43%
+TopMetal1    8.42%        27.04%       13.64%       32.03%
+TopMetal2    0.00%        0.00%        49.39%       49.39%
+===========  ===========  ===========  ===========  ===========
+
+The top passes every density rule with no marker, with its filled lanes in
+place (run 63).
+
+The lane alone passes every density rule but TM2.c, where it has 0.00%
+against 25% (run 59). The lane has no TopMetal2, and fill there would have
+to clear the top's straps by 3 um. Between the strap pairs, 15 um apart on
+a 40 um pitch, that leaves 9 um bands, 22.5% of the lane's area, and with
+fill shapes of at most 10 um and 3 um gaps about 17%. The lane meets
+TopMetal2 density only inside the top. A lane whose own DRC fails is not
+taken as a checked block by the top's sign-off, so the lane's configurations
+leave the density rules off, the top's run judges them over the lanes in
+place, and the lane alone is listed as an open item in ``signoff/pending``.
+
+Fill is floating, and the timing of both levels was signed off on wires
+without it. Its cost was estimated as follows. The router's extraction, with
+each level's fill inserted into a copy of its final database, counts fill as
+grounded metal, which gives more capacitance than floating fill adds. Each
+net's added capacitance was spread over the net's ground capacitances in
+sign-off's own slow and fast SPEF, and the path classes were timed on the
+result at 130 MHz. Fill adds 5.1% to the lane's wire capacitance and 2.2% to
+the top's, at most 35 fF on one lane net and 107 fF on one top net. The
+worst setup path of each class at the slow corner is listed below with the
+capacitance that fill adds to its data path.
+
+====================  ===================================  ========  ========  ========  ========
+Class                 Worst path with fill                 Worst     Added     Worst     Change
+                                                           slack     (fF)      slack     (ns)
+                                                           (ns)                with
+                                                                               fill
+====================  ===================================  ========  ========  ========  ========
+Lane: all paths       ``u_mac.result[23]`` of pipe 1 to    +0.132    +7.9      +0.082    -0.050
+                      ``u_check.square_i[30]``
+Lane: SRAM reads      delay line 0 ``B_DOUT[12]`` to       +0.132    +0.4      +0.143    +0.011
+                      ``captured[12]``
+Lane: MAC pipes       ``u_slot.stage_tap[9]`` to           +0.306    +2.3      +0.277    -0.029
+                      ``u_mac.product_i[24]``
+Lane: SRAM inputs     ``u_bank.memory_enable`` to bank     +4.093    +33.0     +3.986    -0.107
+                      ``A_MEN``
+Lane: gate enables    ``slot_valid[1]`` to start gate      +2.236    +0.2      +2.226    -0.009
+Lane: inputs          ``slot_valid[1]`` to ``start[1]``    +2.145    +0.2      +2.142    -0.003
+Lane: outputs         ``u_check.chk_data[22]`` to port     +2.357    +0.7      +2.360    +0.003
+Lane: resets          ``rst_n`` to ``u_reset.retimed``     +2.469    +0.3      +2.465    -0.004
+Top: all paths        ``u_map.rotation[2]`` to lane 1's    +0.214    +4.3      +0.178    -0.037
+                      ``centre_branch[6]``
+Top: SRAM reads       golden store to ``captured[18]``     +0.426    +0.1      +0.427    +0.001
+Top: SRAM inputs      ``u_golden.write_enable`` to         +4.332    +2.2      +4.311    -0.021
+                      the golden store's ``A_WEN``
+Top to lane           ``u_scrubber.cw_valid[3]`` to lane   +1.733    +11.2     +1.678    -0.055
+                      3's ``cw_valid``
+Lane to top           lane 0 ``res_valid[1]`` to           +1.414    +5.1      +1.396    -0.018
+                      ``lane_res_data[16]`` of spine 0
+``fft_ready``         ``fft_ready`` to                     +0.854    +2.8      +0.842    -0.012
+                      ``u_reorder.queue_count[2]``
+``fft_*`` outputs     ``u_reorder.fft_data[7]`` to its     +1.888    +3.3      +1.862    -0.026
+                      port
+``alarm_*``           ``u_registers.alarm_mismatch`` to    +0.691    +39.8     +0.582    -0.109
+                      its port
+``smp_*``             ``smp_valid`` to the sample clock    +2.588    +3.8      +2.562    -0.026
+                      gate
+Top: gate enables     ``u_check.spine_res_valid[0]`` to    +0.750    +7.4      +0.694    -0.056
+                      the centre data gate
+Top: resets           to ``u_core_down.second``            +4.146    +4.5      +4.121    -0.024
+====================  ===================================  ========  ========  ========  ========
+
+The first slack column is the class's worst in sign-off at 130 MHz, the
+second its worst with fill, which may be another path. The delay-line reads
+gain 0.011 ns, because fill delays the capture flops' clock (47 ps) more
+than the macro's (38 ps). The lane's worst path becomes a MAC result into
+the energy check, which loses 0.058 ns from +0.140 ns, mostly on its launch
+flop's 0.21 pF output net. Every class keeps positive setup slack, the lane
+with +0.082 ns and the top with +0.178 ns. Hold at the fast corner moves
+from +0.059 to +0.085 ns in the lane and from +0.118 to +0.115 ns in the
+top. The estimate adds capacitance to clock nets as well, which can delay a
+capture clock and so hide part of a path's loss, so the figures are
+estimates, not bounds. The lane's timing views leave out its fill, so the
+top's paths into and out of the lanes count only the top's side of it.
+
 9 Budgets
 =========
 

@@ -56,6 +56,25 @@ def read_lef(paths):
     return sizes, classes, grid
 
 
+def read_gds(path, top_name):
+    """The layout's top cell, read with KLayout's module."""
+    try:
+        import klayout.db as db
+    except ImportError:
+        raise Unreadable("this Python has no klayout module to read the GDS")
+    if not Path(path).is_file():
+        raise Unreadable(f"{path} is missing")
+    layout = db.Layout()
+    try:
+        layout.read(str(path))
+    except RuntimeError as fault:
+        raise Unreadable(f"{path}: {fault}")
+    top = layout.cell(top_name)
+    if top is None:
+        raise Unreadable(f"{path} holds no cell {top_name}")
+    return db, layout, top
+
+
 def section(text, name):
     found = re.search(rf"^{name}\s+\d+\s*;(.*?)^END\s+{name}", text, re.M | re.S)
     return found.group(1) if found else ""
@@ -65,10 +84,11 @@ def read_def(path):
     text = Path(path).read_text()
     units = re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text)
     die = re.search(r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
-    if not units or not die or "END DESIGN" not in text:
+    design = re.search(r"^DESIGN\s+(\S+)\s*;", text, re.M)
+    if not units or not die or not design or "END DESIGN" not in text:
         raise Unreadable(f"{path} is no complete DEF")
     scale = float(units.group(1))
-    layout = {"scale": scale, "die": tuple(int(v) / scale for v in die.groups())}
+    layout = {"scale": scale, "die": tuple(int(v) / scale for v in die.groups()), "design": design.group(1)}
 
     layout["rows"] = []
     for x, y, count, step in re.findall(
@@ -718,6 +738,31 @@ def check_keepout(layout, settings, sizes, classes, outline, report):
                   + (f", such as {(cells + pins)[0]}" if cells or pins else ""))
 
 
+def check_keepout_gds(gds, die, outline, report):
+    """Every shape of the GDS on any layer, fill included, stays out of the keep-out."""
+    db, layout, top = gds
+    zone = db.DBox(*outline["keepout"]).to_itype(layout.dbu)
+    die_box = db.DBox(*die).to_itype(layout.dbu)
+    inside = []
+    for index in layout.layer_indexes():
+        shapes = db.Region(top.begin_shapes_rec_overlapping(index, zone))
+        # The die's own outline on the boundary layer covers the keep-out too
+        if (layout.get_info(index).layer, layout.get_info(index).datatype) == (189, 4):
+            shapes = db.Region([p for p in shapes.each() if not (p.is_box() and p.bbox() == die_box)])
+        hits = shapes & db.Region(zone)
+        texts = [t for t in db.Texts(top.begin_shapes_rec_overlapping(index, zone)).each()
+                 if zone.left < t.position().x < zone.right and zone.bottom < t.position().y < zone.top]
+        if not hits.is_empty() or texts:
+            where = hits.bbox().center() if not hits.is_empty() else texts[0].position()
+            inside.append((str(layout.get_info(index)), hits.count() + len(texts), where.to_dtype(layout.dbu)))
+    detail = (f"{zone.width() * layout.dbu:.0f} x {zone.height() * layout.dbu:.0f} um, shapes inside: "
+              f"{sum(n for _, n, _ in inside)} on {len(inside)} layers")
+    if inside:
+        layer, _, where = inside[0]
+        detail += f", such as one on {layer} at ({where.x:.2f}, {where.y:.2f})"
+    report.result("keep-out in GDS", not inside, detail)
+
+
 def check_top_pins(layout, settings, outline, report):
     die = layout["die"]
     keepout_y = outline["keepout"][1]
@@ -929,6 +974,7 @@ def check_top(arguments):
             unknown = {c[0] for c in source["components"].values()} - set(sizes)
             if unknown:
                 raise Unreadable(f"no LEF size for {' '.join(sorted(unknown))}")
+        gds = read_gds(arguments.gds, layout["design"]) if arguments.gds else None
     except (OSError, KeyError, ValueError, Unreadable) as fault:
         print(f"FAIL  input                  {fault}")
         return 2
@@ -939,6 +985,8 @@ def check_top(arguments):
     outline = check_top_outline(layout, settings, lanes, boxes, report)
     check_top_utilization(layout, lane_layout, settings, lane_settings, sizes, classes, lanes, outline, report)
     check_keepout(layout, settings, sizes, classes, outline, report)
+    if gds:
+        check_keepout_gds(gds, layout["die"], outline, report)
     check_top_pins(layout, settings, outline, report)
     check_top_layers(layout, settings, report)
     if arguments.supply_taps is not None:
@@ -1019,6 +1067,7 @@ def main():
     parser.add_argument("--at-freeze", action="store_true", help="a utilization miss ends with exit status 3")
     parser.add_argument("--before-placement", action="store_true",
                         help="a DEF of the floorplan, whose cells are neither placed nor stitched")
+    parser.add_argument("--gds", help="top only: the final GDS, which must hold no shape in the keep-out")
     parser.add_argument("--supply-taps", type=int, metavar="N",
                         help="top only: each supply net has exactly N TopMetal2 taps at the south die edge and N "
                              "at the north, no other net's TopMetal2 between a tap and its edge, and the north "
@@ -1029,6 +1078,8 @@ def main():
             parser.error("--supply-taps needs --level top")
         if arguments.supply_taps < 1:
             parser.error("--supply-taps needs at least one tap per edge")
+    if arguments.gds and arguments.level != "top":
+        parser.error("--gds needs --level top")
     if arguments.level == "top":
         if not (arguments.lane_lef and arguments.lane_def and arguments.lane_settings):
             parser.error("--level top needs --lane-lef, --lane-def and --lane-settings")

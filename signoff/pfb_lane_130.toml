@@ -36,6 +36,13 @@ load_ff = 15
 figure = "period_ns"
 max = 7.692
 
+# The kit's density rules are judged at the top, over the filled lanes in
+# place. Above a lane, TopMetal2 belongs to the top's supply straps, so the
+# lane alone cannot reach TM2.c's 25% (plan section 8.10), and a lane whose
+# DRC fails is not taken as a checked block at the top.
+[decks]
+density = false
+
 # Power window: written by scripts/lane_window.py from tests/cases/lane_workload.hex
 # (cycles 1692 to 3100, frames 9 to 19)
 [power]

@@ -47,6 +47,7 @@ to_ns = "workload_end_ns"
 # at a release; the extra rules ran on each lane's GDS with the lane's own run.
 [decks]
 extra_rules = false
+density = true
 
 # The project's own power target: 15% below release 1.1's 152.40 mW for the
 # top with its four lanes over the workload's peak window (plan, section 10.1)

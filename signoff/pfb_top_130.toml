@@ -44,6 +44,7 @@ to_ns = "workload_end_ns"
 
 [decks]
 extra_rules = false
+density = true
 
 # The grade's clock
 [[goal]]
