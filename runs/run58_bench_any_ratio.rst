@@ -214,3 +214,27 @@ Verilator). Nor were the lane's testbench, seeds other than the runs' own,
 ``ring_clk`` periods other than 45, 50 and 55 ns, and core periods below
 7.0 ns, where a read every frame no longer fits the ring below 6.64 ns. The
 README still lists run 53's weakness under Open.
+
+Workload window
+===============
+
+The first whole run of the 130 MHz top with this testbench (run 63) failed
+the specification's goal of 56 duplicates a frame with 55.96. The workload
+run read ``DUP_COUNT`` by an untimed access after ``FRAME_COUNT``, and the
+new access timing moved that read within its frame. The core's comparisons
+end on almost every edge of a frame, so a read that lands a few edges later
+at one end of the 28-frame window than at the other counts one or two
+comparisons more or fewer. A trace of the comparisons at 7.692 ns shows no
+comparison ending on edges 98 to 107 of any frame. The workload run now
+reads ``DUP_COUNT`` by a timed read aimed at edge 98 of the frame three
+frames on, at both ends, and notes the edge that each read took. Over the
+whole sweep the reads took edges 98 to 104, and every workload run gave
+56.00. The sweep passed 384 of 384 runs again (3 min 19 s, 12 jobs), and
+the check of 55.5 to 56.5 is unchanged.
+
+==========================  ==========================  =========================
+Read of ``DUP_COUNT``       Figures over the sweep      Runs
+==========================  ==========================  =========================
+After ``FRAME_COUNT``       55.93 to 56.07              32 workload runs
+Timed, edge 98 of a frame   56.00                       32 workload runs
+==========================  ==========================  =========================

@@ -85,6 +85,7 @@ module pfb_tb;
   localparam int WINDOW_READ_DELAY = 201;
   localparam int ENABLE_DELAY      = 500;
   localparam int ROW_READ_DELAY    = 90;
+  localparam int DUP_READ_DELAY    = 482;
   localparam int GO_IDLE_BOUND     = 32;
   localparam int GO_RUNNING_BOUND  = 272;
   localparam int READ_SPACING      = 112;
@@ -1380,6 +1381,7 @@ module pfb_tb;
     real duplicates;
     real start_ns;
     real end_ns;
+    longint taken;
     int window;
     window = 28;
 
@@ -1394,11 +1396,18 @@ module pfb_tb;
     wait_started(3, 14, "workload warm-up");
     start_ns = $realtime;
     reg_read(REG_FRAME_COUNT, frame_start);
-    reg_read(REG_DUP_COUNT, dup_start);
+    // DUP_COUNT is read three frames on, in the edges 98 to 107 of a frame,
+    // where no comparison ends. A read lands up to 8 edges after its target,
+    // so both ends see the same share of their frames' comparisons whatever
+    // the ratio of the clocks.
+    timed_read(REG_DUP_COUNT, frame_start_cycle[2] + DUP_READ_DELAY, 1'b1, "workload DUP_COUNT", dup_start, taken);
+    note($sformatf("DUP_COUNT %0d read at edge %0d after frame 2", dup_start, taken - frame_start_cycle[2]));
     wait_started(3 + window, window + 4, "workload window");
     end_ns = $realtime;
     reg_read(REG_FRAME_COUNT, frame_end);
-    reg_read(REG_DUP_COUNT, dup_end);
+    timed_read(REG_DUP_COUNT, frame_start_cycle[2 + window] + DUP_READ_DELAY, 1'b1, "workload DUP_COUNT", dup_end,
+               taken);
+    note($sformatf("DUP_COUNT %0d read at edge %0d after frame %0d", dup_end, taken - frame_start_cycle[2 + window], 2 + window));
 
     frame_cycles = real'(frame_start_cycle[2 + window] - frame_start_cycle[2]) / window;
     duplicates = real'(dup_end - dup_start) / real'(frame_end - frame_start);
