@@ -21,7 +21,11 @@ row-write fix, made from the requirements, the plan, interface section 6.3
 and the RTL patch alone (rows ER-1 to ER-8). A seventh set comes from a
 review of the 130 MHz speed grade of release 2.0, made from the
 requirements, the plan's changed sections, the RTL diff and the constraints
-diff alone (rows GR-1 to GR-10). Each of the first three sets held for the
+diff alone (rows GR-1 to GR-10). An eighth set comes from a review of
+release 2.1's fill, capture mode, hand-off constraints and testbench, made
+from the requirements, the plan's changed sections, the constraints diff and
+the testbench diff, which found no testbench check weakened (rows FR-1 to
+FR-12). Each of the first three sets held for the
 plan as it then stood, and the plan was fixed. The cases of the fourth,
 fifth and sixth sets were then checked against the RTL, and those of the
 seventh against the layouts of run 52. Sections refer to Kendal-PFB plan unless another document is named,
@@ -362,4 +366,59 @@ listed below.
 |        | a 200 ns ring reset spans only 4 clk edges   |          | 9.4 states that the ring reset's 8 clk edges |                                |
 |        | at 50 ns.                                    |          | apply in functional mode, since both resets  |                                |
 |        |                                              |          | bypass their synchronizers in test mode.     |                                |
++--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| FR-1   | No configuration ran the kit's density       | high     | The top's configurations at both grades run  | top density in the whole runs  |
+|        | rules, so make signoff could pass with Activ |          | the density rules over the filled lanes in   | (run 63); lane alone (run 59)  |
+|        | under 35% (the fill leaves 0.6 to 0.8        |          | place. The lane alone cannot meet TM2.c, so  |                                |
+|        | points).                                     |          | its configurations leave them off with the   |                                |
+|        |                                              |          | reason written there and in signoff/pending. |                                |
++--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| FR-2   | A signal pin under a supply wire of another  | medium   | A pin is a supply pin only where it touches  | run 59, second round           |
+|        | layer counted as a supply pin, so the top    |          | a supply wire of its own layer. The stage    |                                |
+|        | kept 12 of 131 signal pins and 57 fill       |          | prints the count, 331 in the lane and 131 in |                                |
+|        | shapes lay within 2.0 um of one.             |          | the top.                                     |                                |
++--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| FR-3   | Flat timing in capture passes removal on     | medium   | Accepted as it stands. The procedure holds   | flat timing in capture at both |
+|        | rst_n into the core reset synchronizer by 1  |          | the inputs 5 ns after the edge, so the       | grades (run 64)                |
+|        | ps at the fast corner, because every tester  |          | minimum delay of 0 is on the safe side by    |                                |
+|        | input has a minimum delay of 0.              |          | about 2.3 ns, and sign-off gives +0.031 ns   |                                |
+|        |                                              |          | for the same path.                           |                                |
++--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| FR-4   | The integration notes claimed the views      | medium   | The check compares once the whole runs of    | make check-views (run 64)      |
+|        | check passes before any whole run held the   |          | run 63 exist, and the notes name that run.   |                                |
+|        | capture mode.                                |          |                                              |                                |
++--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| FR-5   | The lane's GDS held an unused fill pattern   | medium   | The stage deletes every pattern cell and     | run 59, second round           |
+|        | cell as a second top cell.                   |          | fails unless the level is the only top cell. |                                |
++--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| FR-6   | The fill stage went on where a master to be  | low      | The stage fails on a master that is not      | test-check-floorplan-top (run  |
+|        | kept free matched nothing, and at the top a  |          | placed. The keep-out setting is read from    | 59)                            |
+|        | missing keep-out setting would let fill into |          | the top's settings, and the floorplan check  |                                |
+|        | the halo.                                    |          | fails on any shape in the keep-out itself,   |                                |
+|        |                                              |          | not in its halo.                             |                                |
++--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| FR-7   | The fill's timing cost was called a bound,   | low      | Plan section 8.10 and run 59 call the        | documents only                 |
+|        | but the added capacitance also delays        |          | figures estimates and say why.               |                                |
+|        | capture clocks.                              |          |                                              |                                |
++--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| FR-8   | The top's DRC with fill had not ended, and a | medium   | The lanes' whole runs on the filled GDS come | whole runs (run 63)            |
+|        | scratch run read the lanes flat with 4096    |          | first, so the top takes them as checked      |                                |
+|        | markers on the SRAMs' own pins.              |          | blocks, as in every release.                 |                                |
++--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| FR-9   | The views table did not say that the SPEF    | low      | The integration notes say so for both.       | documents only                 |
+|        | and Liberty leave out the fill.              |          |                                              |                                |
++--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| FR-10  | The shift constraints' comments say          | low      | Not changed: the shift constraints are       | documents only (listed)        |
+|        | scan_mode holds the gates open and the       |          | inputs of every layout stage, and a comment  |                                |
+|        | tester moves resets with the clocks stopped, |          | edit would lay both levels out again. The    |                                |
+|        | which the capture procedure no longer        |          | plan's section 7.4 and the integration notes |                                |
+|        | assumes.                                     |          | give the procedure.                          |                                |
++--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| FR-11  | The views check compares only the worst      | low      | Listed. With sign-off's parasitics the hand- | run 61                         |
+|        | setup and hold slack, so a wrong port delay  |          | off constraints gave every figure within 1   |                                |
+|        | can hide behind an internal path.            |          | fs, port paths included (run 61).            |                                |
++--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+
+| FR-12  | The testbench now keeps requests off clk     | low      | Listed. Sign-off's bench and gate-level runs | bench sweep (run 58)           |
+|        | edges by exact edge times, which holds only  |          | are zero-delay.                              |                                |
+|        | in zero-delay simulation.                    |          |                                              |                                |
 +--------+----------------------------------------------+----------+----------------------------------------------+--------------------------------+

@@ -66,6 +66,16 @@ The keep-out at the north-east corner is left for the payload's process and
 temperature monitor. The floorplan check found no cell, wire, pin or supply
 strap of the block inside it on the routed layout (run 15).
 
+The final GDS of each level holds Activ and metal fill (plan, section 8.10).
+Fill keeps out of the keep-out and a 5 um halo around it on every layer, and
+the floorplan check reads the filled GDS and finds no shape of any layer
+inside the keep-out (run 59). The top passes the kit's density rules with
+the keep-out empty, every 800 um window that holds it included (run 63), so
+the monitor's layout need bring no density to the block's windows and is
+held only to the rules of its own area. A lane passes the density rules only
+under the top's TopMetal2 straps, which cover half of it. A chip that places
+the lane on its own must give it TopMetal2 of 25% or more.
+
 Signals are routed on Metal1 to Metal5, and the supply grid has straps on
 every layer from Metal1 to TopMetal2, so the block uses all seven metal layers
 of the kit. Nothing may be routed over the block outside the keep-out. The
@@ -284,11 +294,12 @@ the clock (Kendal-PFB plan, section 9.4). The chip must confirm that its
 decimator, FFT block and alarm receiver meet the same budgets at 7.692 ns.
 
 The inputs are driven by an ``sg13g2_buf_4``, and all ports carry a 15 fF
-load, in both modes. The scan ports of chains 0 to 18 are timed on ``clk`` and
+load, in every mode. The scan ports of chains 0 to 18 are timed on ``clk`` and
 those of chain 19 on ``ring_clk``. The functional ports keep their budgets in
-shift mode. ``scan_en`` and ``scan_mode`` are constants in each mode's
-constraints (low in the functional mode, high in shift), so no path from them
-is timed, and the chip must hold each steady while the block is clocked.
+shift mode. ``scan_en`` and ``scan_mode`` are constants in the functional and
+shift constraints (low in the functional mode, high in shift). In capture
+they are timed from their ports, with every other port, against the
+tester's timing of section 7.
 The alarm outputs and ``fft_ready`` leave the least setup margin.
 
 7 Scan
@@ -441,14 +452,16 @@ GDS          ``LEVEL.gds``                                             Nothing. 
 Abstract     ``LEVEL.lef``                                             All layers in use are blocked over the whole
                                                                        outline apart from the pins. The top's
                                                                        leaves its keep-out free on every layer.
-Liberty      ``LEVEL_GRADE_CORNER.lib``          Slow (1.08 V, 125 C), Shift and capture modes, the port driving
-                                                 typical (1.20 V,      cell, power, and path exceptions with
-                                                 25 C) and fast        ``-through`` or ``-to``. ``scan_en`` and
-                                                 (1.32 V, -40 C),      ``scan_mode`` have no arcs.
-                                                 functional
+Liberty      ``LEVEL_GRADE_CORNER.lib``          Slow (1.08 V,         Shift and capture modes, the port driving
+                                                 125 C), typical       cell, power, and path exceptions with
+                                                 (1.20 V, 25 C) and    ``-through`` or ``-to``. ``scan_en`` and
+                                                 fast (1.32 V,         ``scan_mode`` have no arcs. Fill, as in
+                                                 -40 C), functional    the SPEF.
 Netlist      ``LEVEL.v``, ``LEVEL.pg.v``                               Filler cells. Only ``LEVEL.pg.v`` has the
                                                                        supply pins.
-Parasitics   ``LEVEL_CORNER.spef``               Slow, typical, fast   The top's stops at the lanes' pins.
+Parasitics   ``LEVEL_CORNER.spef``               Slow, typical, fast   Fill, which lies in the GDS alone (plan,
+                                                                       section 8.10). The top's stops at the
+                                                                       lanes' pins.
 Constraints  ``LEVEL_GRADE_CORNER.MODE.sdc``     Every corner;         Nothing. Each file stands alone, with the
                                                  functional, shift,    grade's period and the corner's clock
                                                  capture               arrivals written in.
@@ -559,8 +572,9 @@ A first version of the views took the router's own extraction of its
 database, whose cut resistances are the platform's 2 ohm, a tenth of the
 kit's. Its worst slack differed from sign-off's by up to 134 ps (run 61). With
 the SPEF extracted from the DEF as this section describes, every figure lies
-within 0.4 ps of sign-off's (run 62), and the check passes at release 2.1
-(run 63).
+within 0.4 ps of sign-off's (run 62). With the top's sign-off reading the
+lane's hand-off Liberty, the check passes at release 2.1 with every figure
+of every level, grade, mode and corner within 0.05 ps (run 64).
 
 10 Errata
 =========
@@ -589,26 +603,26 @@ reads clear.
 
 The items below are open at hand-off.
 
-- Two of the top's 30 drawn mutants survive (28 caught) at releases 1.3,
-  1.4 and 2.0 with the renewed testbench, and 1 of the lane's (29 caught),
-  runs 41, 42, 48 and 54. The README lists them with their proofs.
+- Two of the top's 30 drawn mutants survive (28 caught) at releases 1.3 to
+  2.1, and 1 of the lane's (29 caught), runs 41, 42, 48, 54 and 63. The
+  README lists them with their proofs.
 - Releases 1.0 to 1.3 have the row-write erratum of section 10, which
   release 1.4 removes.
 - The grid leaves no rows in the channels between lanes, so the 69 south ports
   reach the spine unbuffered, and their buffers sit at the top of each
   channel.
-- No constraints time capture in test mode (``scan_mode`` high, ``scan_en``
-  low). Every clock gate of both levels takes ``scan_en`` as its test enable.
+- Capture is timed for a procedure that pulses one clock a cycle (section
+  7). Pattern generation must keep to it, and no patterns were generated or
+  simulated.
 - The core reset alone does not clear the ring controller after scan (runs
   24, 35 and 54), so the ring reset must follow scan as well (section 7).
-- The density rules were not run, since no flow step inserts metal fill.
+- The lane alone misses the kit's TopMetal2 density rule, which it meets
+  only under the top's straps (section 1).
 - The worst EM item of the top carries 0.90 of its allowance at 1.25 times
-  the peak power of the 130 MHz grade, and 0.80 at 115 MHz (run 54). The
-  top's IR drop at the workload of the 130 MHz grade is 1.099% against the
-  specification's 1.2%.
-- The top's testbench fails at some clock ratios other than the grades'
-  because of how it places ring accesses (run 53). The design does not
-  depend on the ratio of the clocks in any case traced.
+  the peak power of the 130 MHz grade, and 0.80 at 115 MHz (runs 54 and
+  63). The top's IR drop at the workload of the 130 MHz grade is 1.099%
+  against the specification's 1.2%. Both are judged on wires without the
+  fill, which lies in the GDS alone.
 
 The synchronized core reset of the top reaches its reset pins through a
 buffer tree built by location (four levels of fan-out 8 or less, 325

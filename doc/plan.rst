@@ -599,22 +599,22 @@ tags and does not depend on the latency.
 7.1 Clocks and corners
 ----------------------
 
-The clocks and their periods in the two modes are given below. The core
+The clocks and their periods in the three modes are given below. The core
 clock's period depends on the speed grade, which the constraints take from
 the variable ``CLK_PERIOD``. One layout, built at the faster grade, is
 signed off at both.
 
-============  ============  ===============================  ================
-Clock         Port          Functional mode ``func``         Shift mode
-============  ============  ===============================  ================
-``clk``       ``clk``       8.695 ns (115 MHz grade),        50 ns
+============  ============  ===============================  ==========  ===========================
+Clock         Port          Functional mode ``func``         ``shift``   ``capture`` (section 7.4)
+============  ============  ===============================  ==========  ===========================
+``clk``       ``clk``       8.695 ns (115 MHz grade),        50 ns       50 ns
                             7.692 ns (130 MHz grade)
-``ring_clk``  ``ring_clk``  50 ns, asynchronous to ``clk``   50 ns
-============  ============  ===============================  ================
+``ring_clk``  ``ring_clk``  50 ns, asynchronous to ``clk``   50 ns       50 ns, one clock a cycle
+============  ============  ===============================  ==========  ===========================
 
-Setup uncertainty is 260 ps and hold uncertainty 50 ps in both modes. Timing
-is signed off at slow_1p08V_125C with maximum RC and at fast_1p32V_m40C with
-minimum RC, and reported at the typical corner.
+Setup uncertainty is 260 ps and hold uncertainty 50 ps in every mode. Timing
+is signed off at slow_1p08V_125C with maximum RC, at fast_1p32V_m40C with
+minimum RC and at the typical corner.
 
 7.2 Resets
 ----------
@@ -720,7 +720,10 @@ window after the capture edge.
 Port delays count from the mean clock arrival at the registers. Every
 register's clock, the lanes' included, arrives within 2.7 ns of the pin at
 the slow corner, so the input window gives input delays of 0 to 20 ns and
-the strobe an output delay of 20 ns, both on the safe side. The lane's ports
+the strobe an output delay of 20 ns, both on the safe side. The tester's
+5 ns hold less the 2.7 ns would allow a minimum input delay of 2.3 ns. The
+constraints keep 0 ns, which the thinnest removal check, ``rst_n`` into the
+core reset synchronizer, still meets. The lane's ports
 take half the cycle on each side of its boundary, as in shift, except for
 ``rst_n``, ``scan_en`` and ``scan_mode``, which the top's trees bring from
 the tester's pins. ``scan_en`` reaches the farthest lane 9.5 ns after its pin
@@ -1034,9 +1037,9 @@ TopMetal1          10 x 10, 10 x 5, 5 x 5   3.0     4.9      3.0      4.9      T
 =================  =======================  ======  =======  =======  =======  ====================
 
 Signal wires get the kit's 1.0 um from fill to other metal on Metal1,
-Metal3 and Metal4. At 1.0 um, Metal2 and Metal5 came within 1.5% of Mn.j
-in the top, so they take 0.6 um, and every distance stays at or above
-MFil.c (0.42 um). Activ fill never lies over a cell, since sign-off admits
+Metal3 and Metal4. At 1.0 um the top reached only 36.5% on Metal2 and 35.5%
+on Metal5 against Mn.j's 35%, so those two layers take 0.6 um, and every
+distance stays at or above MFil.c (0.42 um). Activ fill never lies over a cell, since sign-off admits
 no device layer of fill over one. It keeps 0.42 um from the cells' Activ,
 1.1 um from their GatPoly and Cont, 1.0 um from NWell, nBuLay and TRANS, and
 1.5 um from PWell:block, the SRAMs and the lanes. Metal fill keeps 1.0 um
@@ -1068,7 +1071,7 @@ Layer        Lane before  Lane after   Top before   Top after
 ===========  ===========  ===========  ===========  ===========
 Activ        33.20%       35.63%       32.26%       35.82%
 GatPoly      24.22%       24.22%       22.82%       22.82%
-Metal1       25.50%       46.36%       25.22%       45.71%
+Metal1       25.50%       46.36%       25.22%       45.70%
 Metal2       18.21%       41.71%       16.67%       38.80%
 Metal3       21.71%       41.23%       21.34%       38.72%
 Metal4       21.14%       44.03%       19.69%       40.98%
@@ -1115,11 +1118,11 @@ Lane: MAC pipes       ``u_slot.stage_tap[9]`` to           +0.306    +2.3      +
                       ``u_mac.product_i[24]``
 Lane: SRAM inputs     ``u_bank.memory_enable`` to bank     +4.093    +33.0     +3.986    -0.107
                       ``A_MEN``
-Lane: gate enables    ``slot_valid[1]`` to start gate      +2.236    +0.2      +2.226    -0.009
+Lane: gate enables    ``slot_valid[1]`` to start gate      +2.236    +0.2      +2.226    -0.010
 Lane: inputs          ``slot_valid[1]`` to ``start[1]``    +2.145    +0.2      +2.142    -0.003
 Lane: outputs         ``u_check.chk_data[22]`` to port     +2.357    +0.7      +2.360    +0.003
 Lane: resets          ``rst_n`` to ``u_reset.retimed``     +2.469    +0.3      +2.465    -0.004
-Top: all paths        ``u_map.rotation[2]`` to lane 1's    +0.214    +4.3      +0.178    -0.037
+Top: all paths        ``u_map.rotation[2]`` to lane 1's    +0.214    +4.3      +0.178    -0.036
                       ``centre_branch[6]``
 Top: SRAM reads       golden store to ``captured[18]``     +0.426    +0.1      +0.427    +0.001
 Top: SRAM inputs      ``u_golden.write_enable`` to         +4.332    +2.2      +4.311    -0.021
@@ -1138,7 +1141,7 @@ Lane to top           lane 0 ``res_valid[1]`` to           +1.414    +5.1      +
                       gate
 Top: gate enables     ``u_check.spine_res_valid[0]`` to    +0.750    +7.4      +0.694    -0.056
                       the centre data gate
-Top: resets           to ``u_core_down.second``            +4.146    +4.5      +4.121    -0.024
+Top: resets           ``rst_n`` to ``u_core_down.second``  +4.146    +4.5      +4.121    -0.025
 ====================  ===================================  ========  ========  ========  ========
 
 The first slack column is the class's worst in sign-off at 130 MHz, the

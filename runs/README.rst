@@ -125,6 +125,24 @@ Run  Level           Commit    Stage reached       Slack   TNS    Hold    Overfl
                                signoff, PASS at    +1.218         +0.118
                                115 and 130 MHz     +0.133
                                                    +0.215
+58   top bench       a8bc5f3   testbench at 32     n/a     n/a    n/a     n/a       n/a  unchanged            run58_bench_any_ratio.rst
+                               pairs of periods
+59   lane, top       738744f   fill, density       +0.082  0      +0.085  0         0    unchanged            run59_fill.rst
+                               (fill estimate)     +0.178         +0.115
+60   lane, top       fbdae51   capture mode,       +7.044  0      +0.028  0         0    unchanged            run60_capture.rst
+                               sign-off timing     +12.85         +0.031
+61   lane, top       a1fe148   hand-off views      n/a     n/a    n/a     n/a       n/a  unchanged            run61_views.rst
+                               check, FAIL
+62   lane, top       a1fe148   hand-off views      n/a     n/a    n/a     n/a       n/a  unchanged            run62_views_extraction.rst
+                               from the DEF
+63   lane, top       1a0772f   whole sign-off,     +1.136  0      +0.028  0         0    unchanged            run63_signoff_21.rst
+                               PASS at 115 and     +1.218         +0.031
+                               130 MHz             +0.133
+                                                   +0.215
+64   lane, top       1a0772f   release, own        +1.136  0      +0.028  0         0    unchanged            run64_release_21.rst
+                               checks              +1.218         +0.031
+                                                   +0.133
+                                                   +0.215
 ===  ==============  ========  ==================  ======  =====  ======  ========  ===  ===================  =====================
 
 Runs 11 and 12 were made from the working tree between commits c8368d9 and

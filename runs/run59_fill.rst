@@ -36,41 +36,45 @@ fill went into the GDS alone.
 Fill and its run time
 =====================
 
-The fill stage's own report of the final runs is below. Its densities are
+The fill stage's own report of the builds now in ``build/pfb_lane`` and
+``build/pfb_top`` (second round, below) is as follows. Its densities are
 reckoned over the die and agree with the deck's.
 
 .. code-block:: text
 
+   fill: 331 signal pin shapes
    fill: pfb_lane, die 806.40 x 1338.12 um
    Layer        Shapes  Dropped   Before    After  Limits       Time
-   Activ          1329        0   33.20%   35.63%  35..55%      42 s
+   Activ          1329        0   33.20%   35.63%  35..55%      46 s
    Metal1        21826        0   25.50%   46.36%  35..60%      13 s
-   Metal2        15696        1   18.21%   41.71%  35..60%      20 s
-   Metal3        12686        4   21.71%   41.23%  35..60%      9 s
-   Metal4        14538        2   21.14%   44.03%  35..60%      6 s
-   Metal5        15399        0   16.85%   38.64%  35..60%      5 s
-   TopMetal1      2041        0    8.42%   27.04%  25..70%      1 s
-   fill: build/pfb_lane/6_final.gds written in 121 s
+   Metal2        15696        1   18.21%   41.71%  35..60%      11 s
+   Metal3        12686        4   21.71%   41.23%  35..60%      4 s
+   Metal4        14538        2   21.14%   44.03%  35..60%      3 s
+   Metal5        15399        0   16.85%   38.64%  35..60%      3 s
+   TopMetal1      2041        0    8.42%   27.04%  25..70%      0 s
+   fill: build/pfb_lane/6_final.gds written in 103 s
 
+   fill: 131 signal pin shapes
    fill: pfb_top, die 3357.12 x 1678.56 um
    Activ          5750        0   34.15%   35.84%  35..55%      119 s
-   Metal1        22624        0   41.21%   45.74%  35..60%      64 s
-   Metal2        20269       16   34.69%   38.83%  35..60%      54 s
-   Metal3         7776        0   36.30%   38.75%  35..60%      11 s
-   Metal4        14811        4   37.23%   41.01%  35..60%      10 s
-   Metal5        10528        9   34.44%   37.46%  35..60%      5 s
+   Metal1        22629        0   41.21%   45.74%  35..60%      49 s
+   Metal2        20262       16   34.69%   38.83%  35..60%      47 s
+   Metal3         7788        0   36.30%   38.75%  35..60%      12 s
+   Metal4        14809        4   37.23%   41.01%  35..60%      11 s
+   Metal5        10518        9   34.44%   37.46%  35..60%      5 s
    TopMetal1      3091        0   27.92%   32.06%  25..70%      1 s
-   fill: build/pfb_top/6_final.gds written in 325 s
+   fill: build/pfb_top/6_final.gds written in 317 s
 
 The top's "before" holds the filled lanes. A shape is dropped where two
 pieces of fill area meet at a corner and their patterns come closer than the
-gap. The run times and peak memory of the two make calls are listed below.
+gap. The run times are listed below, with the peak memory of the make call
+of each level.
 
 ==========  ===========  ===========  ===========
 Level       Merge        Fill         Peak memory
 ==========  ===========  ===========  ===========
-Lane        5 s          121 s        0.73 GB
-Top         15 s         325 s        2.07 GB
+Lane        5 s          103 s        0.73 GB
+Top         15 s         317 s        2.07 GB
 ==========  ===========  ===========  ===========
 
 Density and DRC
@@ -98,7 +102,9 @@ unfilled lane GDS, so sign-off did not take the filled lanes as checked
 blocks and read them flat. Every marker lies on the Metal1 pins inside the
 kit's SRAMs of the lanes, which are black boxes in the lane's own run, and
 no density rule gave a marker. The top's density is judged in the whole runs
-of run 63, after the lane's runs on the filled GDS.
+of run 63, after the lane's runs on the filled GDS. The kit's density deck,
+run directly on the top's GDS now in place (two threads, 936 s), gave no
+marker either.
 
 The lane passes every main and extra rule with its fill, and every density
 rule but TM2.c. The lane has no TopMetal2, and over it the layer belongs to
@@ -109,14 +115,14 @@ leave the density rules off, with the reason written there and in
 ``signoff/pending``, since a lane whose DRC fails is not taken as a checked
 block at the top.
 
-The densities from the deck are listed below.
+The densities from the deck on the builds now in place are listed below.
 
 ===========  ===========  ===========  ===========  ===========
 Layer        Lane before  Lane after   Top before   Top after
 ===========  ===========  ===========  ===========  ===========
 Activ        33.20%       35.63%       32.26%       35.82%
 GatPoly      24.22%       24.22%       22.82%       22.82%
-Metal1       25.50%       46.36%       25.22%       45.71%
+Metal1       25.50%       46.36%       25.22%       45.70%
 Metal2       18.21%       41.71%       16.67%       38.80%
 Metal3       21.71%       41.23%       21.34%       38.72%
 Metal4       21.14%       44.03%       19.69%       40.98%
@@ -163,8 +169,11 @@ stage prints the count: 331 signal pin shapes in the lane, 131 in the top.
 The lane's GDS also held an unused pattern cell as a second top cell. The
 stage now deletes every pattern cell, fails unless the level is the only top
 cell, and fails where a master to be kept free of fill is not placed. Both
-GDS files were made again (lane 103 s, top 317 s). The densities are as in
-the table below to 0.01 point.
+GDS files were made again (lane 103 s, top 317 s). The lane's fill is the
+same shape for shape, and about 6,800 of the top's 79,097 metal fill shapes
+moved with the pieces of fill area around the pins. The scratch sign-off runs
+above judged the first round's GDS files. The densities are as in the table
+below to 0.01 point.
 
 Cost of the fill
 ================
@@ -173,11 +182,13 @@ Each level's fill was inserted as fill shapes into a copy of its final
 database, and the router's extraction, which counts fill as grounded metal,
 ran with and without it: the lane's wire capacitance rose from 134.857 to
 141.788 pF (+5.1%, at most +34.8 fF on one net) and the top's from 508.473
-to 519.824 pF (+2.2%, at most +107 fF). Each net's increase was spread over
-its ground capacitances in sign-off's slow and fast SPEF of the 130 MHz
-runs, and ``make path-classes-lane`` and ``path-classes-top`` timed the
-result in their own output folders. Plan section 8.10 lists every class.
-The main figures are below.
+to 519.820 pF (+2.2%, at most +107 fF), both with the builds now in place.
+Each net's increase was spread over its ground capacitances in sign-off's
+slow and fast SPEF of the 130 MHz runs, and ``make path-classes-lane`` and
+``path-classes-top`` timed the result, each with an output folder of its
+own in ``build/fill_work`` and a scratch wrapper that also wrote each worst
+path's capacitances. Plan section 8.10 lists every class. The main figures
+are below.
 
 =============================  ==========  ==========
 Figure (130 MHz)               Lane        Top

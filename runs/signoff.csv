@@ -5,12 +5,12 @@ pfb_lane,core_area_um2,967017
 pfb_lane,die_area_um2,1.07906e+06
 pfb_lane,excepted_endpoints,0
 pfb_lane,exceptions,4
-pfb_lane,hold_slack_ns,0.059057
+pfb_lane,hold_slack_ns,0.027518
 pfb_lane,period_ns,8.695
 pfb_lane,power_mw,26.812
 pfb_lane,setup_slack_ns,1.13557
 pfb_lane,synth_cells,8142
-pfb_lane,timed_endpoints,5820
+pfb_lane,timed_endpoints,9971
 pfb_lane,wire_length_um,847416
 pfb_lane_130,bench_cycles,3379
 pfb_lane_130,cell_area_um2,180758
@@ -18,46 +18,46 @@ pfb_lane_130,core_area_um2,967017
 pfb_lane_130,die_area_um2,1.07906e+06
 pfb_lane_130,excepted_endpoints,0
 pfb_lane_130,exceptions,4
-pfb_lane_130,hold_slack_ns,0.059057
+pfb_lane_130,hold_slack_ns,0.027518
 pfb_lane_130,period_ns,7.692
 pfb_lane_130,power_mw,30.3112
 pfb_lane_130,setup_slack_ns,0.132571
 pfb_lane_130,synth_cells,8142
-pfb_lane_130,timed_endpoints,5820
+pfb_lane_130,timed_endpoints,9971
 pfb_lane_130,wire_length_um,847416
-pfb_top,bench_cycles,64306
+pfb_top,bench_cycles,61264
 pfb_top,bench_duplicates_per_frame,56
 pfb_top,bench_frame_cycles,128
-pfb_top,bench_workload_end_ns,541609
-pfb_top,bench_workload_start_ns,510442
+pfb_top,bench_workload_end_ns,515503
+pfb_top,bench_workload_start_ns,484337
 pfb_top,cell_area_um2,503037
 pfb_top,core_area_um2,5.63432e+06
 pfb_top,die_area_um2,5.63513e+06
-pfb_top,excepted_endpoints,5272
-pfb_top,exceptions,20
-pfb_top,hold_slack_ns,0.117829
-pfb_top,max_delays_ns,83.695
+pfb_top,excepted_endpoints,20018
+pfb_top,exceptions,24
+pfb_top,hold_slack_ns,0.031214
+pfb_top,max_delays_ns,128.695
 pfb_top,period_ns,8.695
-pfb_top,power_mw,125.583
+pfb_top,power_mw,125.572
 pfb_top,setup_slack_ns,1.21761
 pfb_top,synth_cells,16443
-pfb_top,timed_endpoints,25618
+pfb_top,timed_endpoints,43304
 pfb_top,wire_length_um,2.72768e+06
-pfb_top_130,bench_cycles,71826
+pfb_top_130,bench_cycles,68387
 pfb_top_130,bench_duplicates_per_frame,56
 pfb_top_130,bench_frame_cycles,128
-pfb_top_130,bench_workload_end_ns,536275
-pfb_top_130,bench_workload_start_ns,508707
+pfb_top_130,bench_workload_end_ns,510176
+pfb_top_130,bench_workload_start_ns,482608
 pfb_top_130,cell_area_um2,503037
 pfb_top_130,core_area_um2,5.63432e+06
 pfb_top_130,die_area_um2,5.63513e+06
-pfb_top_130,excepted_endpoints,5272
-pfb_top_130,exceptions,20
-pfb_top_130,hold_slack_ns,0.117829
-pfb_top_130,max_delays_ns,82.692
+pfb_top_130,excepted_endpoints,20018
+pfb_top_130,exceptions,24
+pfb_top_130,hold_slack_ns,0.031214
+pfb_top_130,max_delays_ns,127.692
 pfb_top_130,period_ns,7.692
-pfb_top_130,power_mw,141.931
+pfb_top_130,power_mw,141.936
 pfb_top_130,setup_slack_ns,0.214608
 pfb_top_130,synth_cells,16443
-pfb_top_130,timed_endpoints,25618
+pfb_top_130,timed_endpoints,43304
 pfb_top_130,wire_length_um,2.72768e+06
