@@ -110,13 +110,13 @@ transferred. Frames leave in input order. While ``fft_valid`` is low,
 ``fft_first`` and ``fft_data`` keep the last word transferred, and they are 0
 from a core reset until the first word is presented.
 
-The output reorder buffer holds four frames. A frame is given a buffer before
-its first result is written, and a buffer is freed when word 63 of its frame
-has been transferred. If no buffer is free when a frame needs one, the whole
-frame is dropped, ``DROP_COUNT`` is incremented and ``STATUS.DROPPED`` is set.
-A frame is never overwritten before it has been sent, and frames are never
-mixed. While ``fft_ready`` stays high, one frame leaves every 128 cycles at
-full input rate.
+The output reorder buffer holds four frames. A frame is given a buffer when
+the first slot that computes it starts, and a buffer is freed when word 63 of
+its frame has been transferred. If no buffer is free when a frame needs one,
+the whole frame is dropped, ``DROP_COUNT`` is incremented and
+``STATUS.DROPPED`` is set. A frame is never overwritten before it has been
+sent, and frames are never mixed. While ``fft_ready`` stays high, one frame
+leaves every 128 cycles at full input rate.
 
 If the filter is disabled, frames whose samples have all been accepted are
 still computed and sent. A frame that was incomplete when the filter was
@@ -145,7 +145,9 @@ alarm_lane[L]     Lane L is voted failed, or is forced out while another lane
 ``alarm_mismatch`` rises at most 6 ``clk`` cycles after the later of the two
 differing checksums leaves its lane, and the lane map is frozen in the same
 cycle. Checks and alarms are off until output frame 7 after the enable, and
-while ``CTRL.CHECK_EN`` is low.
+while ``CTRL.CHECK_EN`` is low. An uncorrectable golden word sets
+``GOLD_ERROR`` and ``STATUS.GOLD_BAD`` at every scrubber read of it, with
+checks on or off, and raises ``alarm_ecc`` only at a read while checks are on.
 
 6 Register ring
 ===============
@@ -173,9 +175,10 @@ its response 2. A read response with an error status carries zero data.
 
 Each block on the ring takes a request whose ``HOP`` is 0 as its own. It
 forwards a request with a non-zero ``HOP`` with ``HOP`` decremented, and
-forwards every response unchanged. A forwarded byte leaves on ``ring_out``
-two ``ring_clk`` cycles after it arrived. The response to an own request
-leaves within 16 ``ring_clk`` cycles of the request's last byte.
+forwards every response unchanged. A forwarded byte is launched on
+``ring_out`` at the ``ring_clk`` edge after the edge that samples it. The last
+byte of the response to an own request is launched within 16 ``ring_clk``
+edges of the edge that samples the request's last byte.
 
 An own request reaches the core at the second ``ring_clk`` edge after the edge
 that samples its last byte. The core does the access at the third rising edge
@@ -208,25 +211,33 @@ Address  Name            Type  Reset        Fields
 0x00     ID              RO    0x4B504642   Block identifier
 0x01     CTRL            RW    0x00000006   [0] ENABLE, [1] SCRUB_EN, [2] CHECK_EN
 0x02     COMMAND         WO    0            [0] UNFREEZE, [1] CLEAR_ALARMS, [2] CLEAR_COUNTS,
-                                            [7:4] RESTORE (one bit a lane)
+                                            [7:4] RESTORE (one bit a lane). A RESTORE that
+                                            takes effect also clears that lane's FAULT_COUNT.
 0x03     STATUS          RO    0            [3:0] LANE_OUT, [4] FROZEN, [5] SCRUB_DONE,
                                             [6] DROPPED, [7] OVERRUN, [8] GOLD_BAD,
                                             [9] RUNNING
 0x04     ALARM           RO    0            [0] MISMATCH, [1] ENERGY, [2] ECC, [7:4] LANE
-0x05     LANE_FORCE      RW    0            [3:0] force lane out
+0x05     LANE_FORCE      RW    0            [3:0] force lane out. Once its bit is cleared, a
+                                            lane returns unless it was voted failed (section 8).
 0x06     VOTE_LIMIT      RW    4            [7:0] lost votes that fail a lane (0 acts as 1)
-0x07     CLEAN_FRAMES    RW    16           [7:0] clean frames that unfreeze the map
+0x07     CLEAN_FRAMES    RW    16           [7:0] clean frames that unfreeze the map (0
+                                            unfreezes at the next frame boundary)
 0x08     FAULT_COUNT     RO    0            [8L+7:8L] lost votes and ECC reports of lane L
+                                            (saturating)
 0x09     MISMATCHES      RO    0            [15:0] checksum mismatches seen (saturating)
 0x0A     DUP_COUNT       RO    0            [31:0] duplicate comparisons completed (wraps)
 0x0B     FRAME_COUNT     RO    0            [31:0] output frames sent (wraps)
 0x0C     DROP_COUNT      RO    0            [15:0] output frames dropped (saturating)
-0x0D     ECC_COUNT       RO    0            [15:0] corrected, [31:16] uncorrectable (saturating)
+0x0D     ECC_COUNT       RO    0            [15:0] corrected, [31:16] uncorrectable (saturating),
+                                            one count for each such read in the lanes or the
+                                            scrubber, where the two delay lines of a lane count
+                                            once in a cycle
 0x0E     ENERGY_CTRL     RW    0x00001046   [2:0] window, 2^n frames; [6:4] group delay in
                                             frames; [15:8] tolerance in 1/64
 0x0F     ENERGY_GAIN     RW    0x00010000   [23:0] gain, unsigned, 16 fraction bits
-0x10     ENERGY_STATUS   RO    0            [3:0] lanes out of tolerance in the last window,
-                                            [8] a window has been judged
+0x10     ENERGY_STATUS   RO    0            [3:0] lanes out of tolerance in the last window (a
+                                            lane out of the map reads 0), [8] a window has been
+                                            judged
 0x11     INJ_CTRL        RW    0            [0] ENABLE, [2:1] LANE, [4:3] TARGET, [5] ONESHOT,
                                             [11:6] BRANCH
 0x12     INJ_MASK        RW    0            [31:0] bits to flip
@@ -246,24 +257,26 @@ nothing. ``COMMAND`` reads as 0. ``DUP_COUNT`` grows by 56 a frame on average
 with four lanes in the map and by 26 with three.
 
 A read or write of ``GOLD_DATA`` accesses the golden store at ``GOLD_ADDR``
-and then increments ``GOLD_ADDR`` (511 wraps to 0). A write stores the
-coefficient with a new check code and clears ``STATUS.GOLD_BAD`` and
-``GOLD_ERROR.valid`` if it rewrites the word that ``GOLD_ERROR`` names.
+and then increments ``GOLD_ADDR`` (511 wraps to 0). A read returns the
+coefficient corrected by its code, or, for an uncorrectable word, its stored
+data bits. A write stores the coefficient with a new check code and clears
+``STATUS.GOLD_BAD`` and ``GOLD_ERROR.valid`` if it rewrites the word that
+``GOLD_ERROR`` names.
 
 ``GOLD_FLIP`` is XORed into the 22-bit code word that the next write of
 ``GOLD_DATA`` stores, and clears itself when that write is done. One set bit
 plants a correctable error in that golden word and two set bits an
 uncorrectable one. The scrubber writes a corrected word back, and it never
 writes a bank row from an uncorrectable word. It then sets ``GOLD_ERROR`` and
-``STATUS.GOLD_BAD`` and raises ``alarm_ecc``, and the banks keep the row they
-hold until software rewrites the word.
+``STATUS.GOLD_BAD`` and raises ``alarm_ecc`` as section 5 gives, and the banks
+keep the row they hold until software rewrites the word.
 
 ``CLEAR_COUNTS`` clears ``FAULT_COUNT``, ``MISMATCHES``, ``DROP_COUNT``,
 ``ECC_COUNT``, ``STATUS.DROPPED`` and ``STATUS.OVERRUN``.
 
-``STATUS.RUNNING`` is set while the filter is enabled and output frame 7 has
-been reached. ``STATUS.SCRUB_DONE`` is set once a complete scrub pass has
-written every bank row of every lane since the last core reset.
+``STATUS.RUNNING`` is set from the start of the computation of output frame 7
+while the filter is enabled. ``STATUS.SCRUB_DONE`` is set once a complete
+scrub pass has written every bank row of every lane since the last core reset.
 
 Software sets ``CTRL.ENABLE`` only once ``STATUS.SCRUB_DONE`` is set, and,
 where ``GOLD_DATA`` was written since the last core reset, once
@@ -271,11 +284,12 @@ where ``GOLD_DATA`` was written since the last core reset, once
 rows after power-up until a pass has written them, and a golden word reaches
 the banks in the pass that follows its write, or in the next.
 
-A scrub pass is counted when its last row has been issued to the lanes, and
-``SCRUB_COUNT`` and ``STATUS.SCRUB_DONE`` change at that ``clk`` edge. The
-edge follows from the scrub windows of Kendal-PFB plan, section 4.6, as listed
-below. The figures for a disabled filter hold while no ring access reaches the
-golden store.
+Scrub passes run only while ``CTRL.SCRUB_EN`` is set, with the filter enabled
+or disabled. A scrub pass is counted when its last row has been issued to the
+lanes, and ``SCRUB_COUNT`` and ``STATUS.SCRUB_DONE`` change at that ``clk``
+edge. The edge follows from the scrub windows of Kendal-PFB plan, section 4.6,
+as listed below. The figures for a disabled filter hold while no ring access
+reaches the golden store.
 
 ========  ======================================================================
 Filter    Pass counted at
@@ -375,9 +389,11 @@ lanes only. The next pass rewrites it before ``STATUS.SCRUB_DONE`` is set.
 
 While the ring is in reset, ``ring_out_valid`` is low and ring input is
 dropped. ``clk`` must run at its rate throughout a ring reset, as
-``ring_clk`` must throughout a core reset. The core domain takes the ring
-reset through a synchronizer on ``clk``, which clears the register write
-that the core is committing, and it needs 8 ``clk`` edges within the reset.
+``ring_clk`` must throughout a core reset. ``ring_clk`` may stop while no
+register access is in progress and the core is out of reset. The core domain
+takes the ring reset through a synchronizer on ``clk``, which clears the
+register write that the core is committing, and it needs 8 ``clk`` edges
+within the reset.
 The 200 ns minimum gives 23 at 115 MHz and 26 at 130 MHz. A register access that is in progress when the ring reset asserts
 is either done once or not at all, and its response is not sent. A register
 access that is in progress when the core reset asserts completes with status
@@ -409,10 +425,16 @@ Ring and scrubber on the golden store         The ring access goes first and the
 Scrub write and a pipe's bank read            Cannot meet. Bank writes use only the cycles that
                                               the schedule leaves free.
 Alarm event and CLEAR_ALARMS in one cycle     The alarm stays set.
-Vote and LANE_FORCE or RESTORE in one frame   The lane map changes only at frame boundaries. A
-                                              vote wins over RESTORE for the same lane.
+Vote and LANE_FORCE or RESTORE in one frame   Each changes the lane map at the next frame
+                                              boundary, the first start of slot time 0 after it,
+                                              or within 2 cycles before the first enable after a
+                                              core reset. A vote wins over RESTORE for the same
+                                              lane. A forced lane also leaves a frozen map, which
+                                              then unfreezes.
 Second lane failed or forced                  The alarm is raised, but the map keeps the first
-                                              lane out and three lanes in.
+                                              lane out and three lanes in. Where no lane stays
+                                              out, the lowest-numbered failed or forced lane
+                                              leaves.
 Reorder buffer full                           The whole frame is dropped and counted.
 Sample in two consecutive cycles              The second sample is dropped, STATUS.OVERRUN is set.
 Register access while the core is in reset    Completes with status 1, nothing is done.

@@ -284,8 +284,8 @@ and ``4 m + 3`` on both its pipes, and the two other lanes compute one primary
 each and have one free pipe. The free pipes compute the duplicates of one of
 two pairs:
 
-* Pair 0 is branches ``4 m`` and ``4 m + 3``, duplicated one on each of the
-  other two lanes.
+* Pair 0 is branches ``4 m`` and ``4 m + 3``, duplicated on lanes
+  ``a((m + 1) mod 3)`` and ``a((m + 2) mod 3)`` in that order.
 * Pair 1 is branches ``4 m + 1`` and ``4 m + 2``, each duplicated on the lane
   of the other.
 
@@ -312,7 +312,8 @@ and its second primary moves to pipe 1 of the primary lane of ``b``, in place
 of that lane's duplicate. While this lasts, one branch's energy is counted on
 another lane, about 5% of a lane's share, which the energy tolerance absorbs.
 Only one branch is arbitrated at a time, the one of the latest mismatch. The
-two mismatching checksums are held until the third arrives.
+vote compares the three checksums of one later frame, so a pair that
+mismatches only once costs no vote.
 
 While the map is frozen, the schedule keeps the rotation of the sequencer
 frame that computed the mismatching pair. A pair from the last slot times of a
@@ -340,9 +341,10 @@ pass takes 512 cycles.
 
 A row needs two golden-store reads, and each golden word read is decoded. A
 corrected word is written back to the golden store during the pass. An
-uncorrectable word is not written to any bank, and it raises ``alarm_ecc``,
-``STATUS.GOLD_BAD`` and ``GOLD_ERROR`` until the word is rewritten over the
-ring. A ``ROW_CTRL`` write uses the next free cycle of that lane's bank.
+uncorrectable word is not written to any bank, and each read of it is
+reported as Kendal-PFB interface, section 5, gives, until the word is
+rewritten over the ring. A ``ROW_CTRL`` write uses the next free cycle of that
+lane's bank.
 
 4.7 Worked figures
 ------------------
@@ -374,10 +376,13 @@ value 0xFFFF, no reflection, no final XOR) over the 32 bits of the result word
 ``{yI, yQ}``, bit 31 first. The word ``0x12345678`` gives ``0x30EC`` and
 ``0x00000000`` gives ``0x84C0``. The CRC is taken from the rounded result
 register that drives the result port, and a fault in rounding, in that
-register or on the way to the top is caught. The top recomputes the CRC of
-each primary result it receives and compares it with the lane's checksum,
-which arrives one cycle after the result. A difference is a lost vote for that
-lane, sets ``alarm_mismatch`` and freezes the map.
+register or on the way to the top is caught unless the bits it flips, read as
+a polynomial, are a multiple of the CRC polynomial (``INJ_MASK`` 0x00011021,
+for example). Every change of odd weight, of two bits or within 16 adjacent
+bits is caught. The top recomputes the CRC of each primary result it receives
+and compares it with the lane's checksum, which arrives one cycle after the
+result. A difference is a lost vote for that lane, sets ``alarm_mismatch`` and
+freezes the map.
 
 5.2 Pairing and alarm latency
 -----------------------------
@@ -406,12 +411,15 @@ leaves 2 cycles of margin on the 6 cycles that Kendal-PFB interface, section
 ----------------------------------------
 
 Lost votes and uncorrectable ECC reports of a lane add to its ``FAULT_COUNT``.
-A lane whose count reaches ``VOTE_LIMIT`` is voted failed and raises its
-``alarm_lane`` bit. It is mapped out at the next sequencer frame boundary,
-where the three-lane schedule starts and the map unfreezes. Without a failure
-the map unfreezes after ``CLEAN_FRAMES`` clean frames in a row, or on
-``COMMAND.UNFREEZE``. A second failed lane raises its alarm and leaves the map
-unchanged.
+A lane whose count reaches ``VOTE_LIMIT``, or stands above it when
+``VOTE_LIMIT`` is lowered, is voted failed and raises its ``alarm_lane`` bit.
+It is mapped out at the next sequencer frame boundary, where the three-lane
+schedule starts and the map unfreezes. A pair that the old map computed and
+that is compared after that boundary freezes the map, as any mismatch does.
+Without a failure the map unfreezes at the first frame boundary at which the
+clean frames in a row reach ``CLEAN_FRAMES`` or more, or on
+``COMMAND.UNFREEZE``. A disable keeps a freeze and its arbitration into the
+next run. A second failed lane raises its alarm and leaves the map unchanged.
 
 5.4 Energy check
 ----------------
@@ -431,7 +439,9 @@ whose primary is on L. The expected value is ``(Ein(L) * GAIN) >> 16``, and
 lane L is out of tolerance when ``|E(L) - expected| > (expected * TOL) >> 6``.
 With the reset value of ``ENERGY_CTRL`` the window is 64 frames, the group
 delay 4 frames and the tolerance 25%. Windows follow one another, and the
-first starts at output frame 7. A window in which the lane map changes is not
+first starts at output frame 7. ``ENERGY_STATUS`` takes a window's verdict 92
+cycles after lane 3, the last to report, raises ``nrg_valid`` for the
+window's last output frame. A window in which the lane map changes is not
 judged, because its input sums were split by the old map. The outcomes of a
 window are listed below.
 
@@ -447,9 +457,9 @@ Any other set                          ``ENERGY_STATUS`` only
 5.5 Start of checking
 ---------------------
 
-Checks, alarms and outputs are off until output frame 7 after the enable, and
-while ``CTRL.CHECK_EN`` is low, because the delay lines hold unknown data
-before. The coefficient banks are filled by the scrubber (section 4.6).
+Checks and alarms are off until output frame 7 after the enable, because the
+delay lines hold unknown data before, and while ``CTRL.CHECK_EN`` is low.
+The coefficient banks are filled by the scrubber (section 4.6).
 
 6 Lane partition interface
 ==========================
