@@ -14,7 +14,7 @@ module pfb_golden_store (
   input  logic [21:0] ring_flip,
   output logic        ring_done,
   output logic [15:0] ring_read_data,
-  output logic        ring_write_seen,
+  output logic        ring_writing,
   input  logic        scrub_request,
   input  logic        scrub_write,
   input  logic [8:0]  scrub_address,
@@ -70,6 +70,7 @@ module pfb_golden_store (
 
   // The ring goes first and the scrubber waits
   assign select_ring = ring_request;
+  assign ring_writing = ring_request & ring_write;
   assign scrub_grant = scrub_request & !ring_request;
   assign access = ring_request | scrub_request;
   assign access_write = select_ring ? ring_write : scrub_write;
@@ -178,10 +179,8 @@ module pfb_golden_store (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ring_done <= 1'b0;
-      ring_write_seen <= 1'b0;
     end else begin
       ring_done <= stage_valid[2] & stage_ring[2];
-      ring_write_seen <= ring_request & ring_write;
     end
   end
 

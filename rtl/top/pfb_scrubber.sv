@@ -24,7 +24,7 @@ module pfb_scrubber (
   input  logic [8:0]   scrub_response_address,
   input  logic         scrub_response_tag,
   input  logic [21:0]  scrub_response_code,
-  input  logic         ring_write_seen,
+  input  logic         ring_writing,
   output logic [3:0]   cw_valid,
   output logic [31:0]  cw_addr,
   output logic [155:0] cw_data,
@@ -236,12 +236,14 @@ module pfb_scrubber (
     .uncorrectable (response_uncorrectable)
   );
 
-  // A ring write cancels write-backs that would overwrite it with the old word
+  // A ring write takes the port in its cycle and stores at the next edge, so
+  // it clears every pending fix in that cycle. Reads granted before it still
+  // return the old word in the next two cycles, and their fixes are dropped.
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       suppress <= '0;
-    end else if (ring_write_seen) begin
-      suppress <= 3'd4;
+    end else if (ring_writing) begin
+      suppress <= 3'd2;
     end else if (suppress != 3'd0) begin
       suppress <= suppress - 3'd1;
     end
@@ -259,16 +261,23 @@ module pfb_scrubber (
 
   always_ff @(posedge hold_clk) begin
     hold_low <= response_data;
-    hold_fix <= response_corrected & (suppress == 3'd0) & !ring_write_seen;
     hold_bad <= response_uncorrectable;
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (hold_enable) begin
+      hold_fix <= response_corrected & (suppress == 3'd0) & !ring_writing;
+    end else if (ring_writing) begin
+      hold_fix <= 1'b0;
+    end
   end
 
   assign push = scrub_response & scrub_response_address[0];
   assign push_entry = '{
     row: scrub_response_address[8:1],
     taps: {response_data, hold_low},
-    fix_even: hold_fix & !ring_write_seen,
-    fix_odd: response_corrected & (suppress == 3'd0) & !ring_write_seen,
+    fix_even: hold_fix & !ring_writing,
+    fix_odd: response_corrected & (suppress == 3'd0) & !ring_writing,
     bad: hold_bad | response_uncorrectable,
     go: scrub_response_tag,
     last: !scrub_response_tag & (scrub_response_address[8:1] == 8'd255)
@@ -389,7 +398,7 @@ module pfb_scrubber (
 
   // Row buffer
   assign push_slot = head + count[1:0];
-  assign fix_clear = (write_back & scrub_grant) | ring_write_seen;
+  assign fix_clear = (write_back & scrub_grant) | ring_writing;
 
   // A ring write clears the fix flags only while the unit clock runs
   for (genvar slot = 0; slot < 4; slot++) begin : g_slot
@@ -418,7 +427,7 @@ module pfb_scrubber (
             stored.fix_even <= 1'b0;
           end
         end
-        if (ring_write_seen) begin
+        if (ring_writing) begin
           stored.fix_even <= 1'b0;
           stored.fix_odd <= 1'b0;
         end

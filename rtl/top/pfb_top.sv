@@ -131,7 +131,7 @@ module pfb_top (
   logic [8:0]  scrub_response_address;
   logic        scrub_response_tag;
   logic [21:0] scrub_response_code;
-  logic        ring_write_seen;
+  logic        ring_writing;
   logic        go_done;
   logic        scrub_pass;
   logic        scrub_pass_clean;
@@ -525,7 +525,7 @@ module pfb_top (
     .scrub_response_address (scrub_response_address),
     .scrub_response_tag     (scrub_response_tag),
     .scrub_response_code    (scrub_response_code),
-    .ring_write_seen        (ring_write_seen),
+    .ring_writing           (ring_writing),
     .cw_valid               (cw_valid),
     .cw_addr                (cw_addr),
     .cw_data                (cw_data),
@@ -549,7 +549,7 @@ module pfb_top (
     .ring_flip              (gold_flip),
     .ring_done              (gold_done),
     .ring_read_data         (gold_read_data),
-    .ring_write_seen        (ring_write_seen),
+    .ring_writing           (ring_writing),
     .scrub_request          (scrub_request),
     .scrub_write            (scrub_write),
     .scrub_address          (scrub_address),
