@@ -73,6 +73,8 @@ module pfb_scrubber (
   logic       west_enable;
   logic       east_clk;
   logic       east_enable;
+  logic       take_clk;
+  logic       take_enable;
   logic [3:0] lane_clk;
   logic [3:0] lane_enable;
 
@@ -134,6 +136,11 @@ module pfb_scrubber (
   logic [31:0]  bus_taps;
   logic [38:0]  bus_code;
   logic [3:0]   bus_lanes;
+  logic         repeat_issue;
+  logic [1:0]   taken_lane;
+  logic [38:0]  taken_mask;
+  logic [1:0]   issue_lane;
+  logic [38:0]  issue_mask;
   logic [3:0]   source_valid;
   logic [7:0]   source_row;
   logic [38:0]  source_code;
@@ -264,6 +271,7 @@ module pfb_scrubber (
     hold_bad <= response_uncorrectable;
   end
 
+  // Fix of the even word, dropped by a ring write
   always_ff @(posedge gated_clk) begin
     if (hold_enable) begin
       hold_fix <= response_corrected & (suppress == 3'd0) & !ring_writing;
@@ -363,6 +371,28 @@ module pfb_scrubber (
     .code (bus_code)
   );
 
+  // A row write takes LANE and the mask at its first issue, at window
+  // position 0 to 3, and keeps them for its second issue four positions
+  // later, so that a ROW_CTRL write in between cannot give it two lanes or none
+  assign repeat_issue = window_active & window_position[2];
+  assign take_enable = window_load & !window_position[2] & ({1'b0, window_position[1:0]} < window_rows)
+                     & entry[head + window_position[1:0]].go;
+
+  pfb_clock_gate u_take_gate (
+    .clk         (clk),
+    .enable      (take_enable),
+    .test_enable (test_enable),
+    .gated_clk   (take_clk)
+  );
+
+  always_ff @(posedge take_clk) begin
+    taken_lane <= go_lane;
+    taken_mask <= go_mask;
+  end
+
+  assign issue_lane = repeat_issue ? taken_lane : go_lane;
+  assign issue_mask = repeat_issue ? taken_mask : go_mask;
+
   // Lane L writes rows at window positions L to L+3, so every lane sees each row once
   always_comb begin
     bus_lanes = '0;
@@ -370,7 +400,7 @@ module pfb_scrubber (
       logic in_window;
       in_window = (window_position >= 3'(lane)) & (window_position <= 3'(lane + 3)) & ({1'b0, window_position[1:0]} < window_rows);
       bus_lanes[lane] = fast_issue | (window_load & in_window);
-      if (bus_entry.bad | (bus_entry.go & (go_lane != 2'(lane)))) begin
+      if (bus_entry.bad | (bus_entry.go & (issue_lane != 2'(lane)))) begin
         bus_lanes[lane] = 1'b0;
       end
     end
@@ -535,7 +565,7 @@ module pfb_scrubber (
 
   always_ff @(posedge source_clk) begin
     source_row <= bus_entry.row;
-    source_code <= bus_code ^ (bus_entry.go ? go_mask : 39'd0);
+    source_code <= bus_code ^ (bus_entry.go ? issue_mask : 39'd0);
   end
 
   pfb_clock_gate u_west_gate (

@@ -28,8 +28,8 @@ CHANGES = {
                   "end else if (!go_request) begin\n        go_fetched <= 1'b0;"),
     # an uncorrectable row goes to the lanes
     "bad_written": ("pfb_scrubber.sv",
-                    "if (bus_entry.bad | (bus_entry.go & (go_lane != 2'(lane)))) begin",
-                    "if (bus_entry.go & (go_lane != 2'(lane))) begin"),
+                    "if (bus_entry.bad | (bus_entry.go & (issue_lane != 2'(lane)))) begin",
+                    "if (bus_entry.go & (issue_lane != 2'(lane))) begin"),
     # GO is kept through a core reset
     "go_unreset": ("pfb_register_file.sv",
                    "      go_bit <= 1'b0;\n      command_unfreeze <= 1'b0;\n",
