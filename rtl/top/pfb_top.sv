@@ -209,12 +209,15 @@ module pfb_top (
     .reset_active ()
   );
 
-  pfb_reset_sync u_core_down (
-    .clk          (ring_clk),
-    .rst_n_in     (rst_n),
-    .scan_mode    (scan_mode),
-    .rst_n_out    (core_up),
-    .reset_active ()
+  // The ring controller takes the core reset as data, so both its edges pass
+  // two ring_clk flops and every ring flop sees one value at an edge
+  pfb_sync #(
+    .WIDTH (1)
+  ) u_core_down (
+    .clk      (ring_clk),
+    .rst_n    (ring_domain_rst_n),
+    .async_in (rst_n),
+    .sync_out (core_up)
   );
 
   // Top chains are stitched in layout

@@ -87,12 +87,13 @@ module ring_access_unit #(
     );
   end
 
-  pfb_reset_sync u_core_down (
-    .clk          (ring_clk),
-    .rst_n_in     (rst_n),
-    .scan_mode    (scan_mode),
-    .rst_n_out    (core_up),
-    .reset_active ()
+  pfb_sync #(
+    .WIDTH (1)
+  ) u_core_down (
+    .clk      (ring_clk),
+    .rst_n    (ring_domain_rst_n),
+    .async_in (rst_n),
+    .sync_out (core_up)
   );
 
   // Ring controller and crossing
