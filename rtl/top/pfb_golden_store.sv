@@ -15,6 +15,7 @@ module pfb_golden_store (
   output logic        ring_done,
   output logic [15:0] ring_read_data,
   output logic        ring_writing,
+  output logic        ring_stored,
   input  logic        scrub_request,
   input  logic        scrub_write,
   input  logic [8:0]  scrub_address,
@@ -45,6 +46,8 @@ module pfb_golden_store (
   // Macro inputs, registered without reset
   logic        memory_enable;
   logic        write_enable;
+  logic        ring_write_enable;
+  logic        scrub_write_enable;
   logic        read_enable;
   logic [8:0]  address_held;
   logic [21:0] data_held;
@@ -105,10 +108,16 @@ module pfb_golden_store (
 
   // Enables stay on the free clock so they fall at the first edge after reset
   always_ff @(posedge clk) begin
-    memory_enable <= access;
-    write_enable <= access & access_write;
+    ring_write_enable <= ring_writing;
+    scrub_write_enable <= scrub_grant & scrub_write;
     read_enable <= access & !access_write;
   end
+
+  // The ring's write enable also gives the write's commit, so that the store
+  // and the status flag take one sample of a request that a core reset cuts
+  assign write_enable = ring_write_enable | scrub_write_enable;
+  assign memory_enable = write_enable | read_enable;
+  assign ring_stored = ring_write_enable;
 
   // Address and data stay still while idle
   always_ff @(posedge pipeline_clk) begin

@@ -20,6 +20,7 @@ module pfb_register_file (
   output logic [8:0]   gold_address,
   output logic [15:0]  gold_data,
   output logic [21:0]  gold_flip,
+  input  logic         gold_stored,
   input  logic         gold_done,
   input  logic [15:0]  gold_read_data,
   output logic         enable,
@@ -333,15 +334,13 @@ module pfb_register_file (
     inj_mask <= {4{inject_mask}};
   end
 
-  // Golden store through GOLD_DATA, address steps after every access
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      gold_request <= 1'b0;
-      gold_write <= 1'b0;
-    end else begin
-      gold_request <= access_valid & (access_address == ADDRESS_GOLD_DATA);
-      gold_write <= access_write;
-    end
+  // Golden store through GOLD_DATA, address steps after every access. The
+  // request has no reset: a core reset that asserts while it is high would
+  // clear it in mid-cycle, and the golden store's registers could then take
+  // the ring's access in part. It falls at the first edge of the reset.
+  always_ff @(posedge clk) begin
+    gold_request <= access_valid & (access_address == ADDRESS_GOLD_DATA);
+    gold_write <= access_write;
   end
 
   always_ff @(posedge access_clk or negedge rst_n) begin
@@ -557,8 +556,8 @@ module pfb_register_file (
   end
 
   // A write counts as done at the edge that stores it, which for the golden
-  // store is the edge that loads the macro's write enable
-  assign write_commit = (write_strobe & listed & (access_address != ADDRESS_GOLD_DATA)) | (gold_request & gold_write);
+  // store is the macro's write edge, flagged by its write enable register
+  assign write_commit = (write_strobe & listed & (access_address != ADDRESS_GOLD_DATA)) | gold_stored;
 
   // Completion after one cycle, or when the golden store answers
   always_ff @(posedge access_clk or negedge rst_n) begin

@@ -143,6 +143,7 @@ module pfb_top (
   logic [8:0]  gold_address;
   logic [15:0] gold_data;
   logic [21:0] gold_flip;
+  logic        gold_stored;
   logic        gold_done;
   logic [15:0] gold_read_data;
 
@@ -553,6 +554,7 @@ module pfb_top (
     .ring_done              (gold_done),
     .ring_read_data         (gold_read_data),
     .ring_writing           (ring_writing),
+    .ring_stored            (gold_stored),
     .scrub_request          (scrub_request),
     .scrub_write            (scrub_write),
     .scrub_address          (scrub_address),
@@ -649,6 +651,7 @@ module pfb_top (
     .gold_address           (gold_address),
     .gold_data              (gold_data),
     .gold_flip              (gold_flip),
+    .gold_stored            (gold_stored),
     .gold_done              (gold_done),
     .gold_read_data         (gold_read_data),
     .enable                 (enable),
