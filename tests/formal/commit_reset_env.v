@@ -24,7 +24,7 @@ module commit_reset_env #(
   reg       clk_last = 1'b0;
   reg       ring_rst_last = 1'b1;
   reg [4:0] edges_in_reset = 5'd0;
-  reg [1:0] edges_since_access = 2'd3;
+  reg [2:0] edges_since_access = 3'd7;
 
   always @($global_clock) begin
     clk_last <= clk;
@@ -38,9 +38,9 @@ module commit_reset_env #(
 
     // Rising clk edges since access_valid was last high
     if (access_valid)
-      edges_since_access <= 2'd0;
-    else if (clk && !clk_last && edges_since_access != 2'd3)
-      edges_since_access <= edges_since_access + 2'd1;
+      edges_since_access <= 3'd0;
+    else if (clk && !clk_last && edges_since_access != 3'd7)
+      edges_since_access <= edges_since_access + 3'd1;
   end
 
   always @* begin
@@ -48,10 +48,10 @@ module commit_reset_env #(
     if (ring_rst_n && !ring_rst_last)
       assume (edges_in_reset >= MIN_EDGES);
 
-    // The register file commits a write only with access_valid or at the
-    // edge after it (register_commit.sby), taken here with one edge to spare
+    // The register file commits a write only with access_valid or up to two
+    // edges after it (register_commit.sby), taken here with one edge to spare
     if (write_commit)
-      assume (access_valid || edges_since_access <= 2'd2);
+      assume (access_valid || edges_since_access <= 3'd3);
 
     assert (outputs_equal);
   end

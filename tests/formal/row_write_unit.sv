@@ -57,6 +57,7 @@ module row_write_unit (
   logic [8:0]   gold_address;
   logic [15:0]  gold_data;
   logic [21:0]  gold_flip;
+  logic         gold_stored;
   logic         gold_done;
   logic [15:0]  gold_read_data;
   logic [3:0]   cw_valid;
@@ -123,6 +124,7 @@ module row_write_unit (
     .ring_done              (gold_done),
     .ring_read_data         (gold_read_data),
     .ring_writing           (ring_writing),
+    .ring_stored            (gold_stored),
     .scrub_request          (scrub_request),
     .scrub_write            (scrub_write),
     .scrub_address          (scrub_address),
@@ -150,6 +152,7 @@ module row_write_unit (
     .gold_address       (gold_address),
     .gold_data          (gold_data),
     .gold_flip          (gold_flip),
+    .gold_stored        (gold_stored),
     .gold_done          (gold_done),
     .gold_read_data     (gold_read_data),
     .scrub_en           (scrub_en),
@@ -207,12 +210,14 @@ module row_write_unit (
 
   // Bookkeeping: rows begun and not yet buffered, room in the row buffer,
   // rows of an open scrub window, one place for the row write while the flag
-  // is set, one place for a pending ring access, and no fourth fetch state
+  // is set, one place for a pending ring access, and no fourth fetch state.
+  // The golden store's request has no reset, so it can outlast the pending
+  // flag by the first cycle of a core reset.
   assign bookkeeping[0] = u_scrubber.rows_in_flight == {2'd0, u_scrubber.fetch_state != 2'd0} + odd_reads;
   assign bookkeeping[1] = {1'b0, u_scrubber.count} + {1'b0, u_scrubber.rows_in_flight} <= 4'd4;
   assign bookkeeping[2] = !u_scrubber.window_active | (u_scrubber.window_rows <= u_scrubber.count);
   assign bookkeeping[3] = go_places == {2'd0, u_scrubber.go_fetched};
-  assign bookkeeping[4] = ring_places == {2'd0, ring_pending};
+  assign bookkeeping[4] = ring_places == {2'd0, ring_pending} + {2'd0, gold_request & !core_rst_n};
   assign bookkeeping[5] = u_scrubber.fetch_state != 2'd3;
 
 endmodule
