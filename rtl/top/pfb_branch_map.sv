@@ -115,6 +115,7 @@ module pfb_branch_map (
   logic [3:0] next_pivot;
   logic [4:0] next_offset;
   logic       next_skip;
+  logic [7:0] counted;
   logic [7:0] need;
   logic [7:0] headroom;
   logic       available;
@@ -292,7 +293,12 @@ module pfb_branch_map (
   assign next_offset = (next_slot < next_pivot) ? {1'b0, next_slot} - 5'd2 : {1'b0, next_slot} - 5'd1;
   assign next_skip = (next_slot == 4'd15) | (next_first_frame & next_offset[4]);
   assign need = {next_frame_number, 4'd0} + {{3{next_offset[4]}}, next_offset};
-  assign headroom = group_count - need - 8'd1;
+
+  // While disabled only whole frames count. The fanout sees the disable two
+  // cycles later, and until its rollback arrives here the count can still
+  // hold groups of the frame that the disable cuts.
+  assign counted = {group_count[7:4], group_count[3:0] & {4{enable}}};
+  assign headroom = counted - need - 8'd1;
   assign available = next_skip | !headroom[7];
   assign start_slot = active & !restart_pending & !run_start & slot_end & available;
   assign update_map = (start_slot & boundary) | !active;

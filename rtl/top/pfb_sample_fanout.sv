@@ -172,9 +172,8 @@ module pfb_sample_fanout (
   assign accept = sample_valid & !sample_valid_previous & enable_local;
   assign position_base = rising ? 10'd0 : position;
 
-  // Position and local count move at a sample or an enable edge. The cycle
-  // after an abort also loads, because the count then returns to the position.
-  assign position_load = accept | rising | falling | abort_local | reset_active;
+  // Position and local count move at a sample or an enable edge
+  assign position_load = accept | rising | falling | reset_active;
 
   pfb_clock_gate u_position_gate (
     .clk         (clk),
@@ -290,8 +289,8 @@ module pfb_sample_fanout (
     wr_data <= {stage2_data, stage2_data, lane1_delay_data, lane0_delay2_data};
   end
 
-  // Group count and run events. A partial frame at disable is rolled back,
-  // so the sequencer never starts it.
+  // Group count and run events. A disable that cuts a frame rolls the count
+  // back to the start of that frame, where it stays until the next enable.
   always_ff @(posedge position_clk or negedge rst_n) begin
     if (!rst_n) begin
       count_local <= '0;
