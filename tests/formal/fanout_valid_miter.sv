@@ -155,4 +155,24 @@ module fanout_valid_miter;
     end
   end
 
+  // =========================================================================
+  // Rollback of a cut frame. From its abort until the next run starts, the
+  // design's group count stays at the start of a frame.
+  // =========================================================================
+
+  reg cut = 1'b0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      cut <= 1'b0;
+    else if (run_start_design)
+      cut <= 1'b0;
+    else if (run_abort_design)
+      cut <= 1'b1;
+  end
+
+  always @(posedge clk)
+    if (reset_seen && (cut || run_abort_design))
+      assert (group_count_design[3:0] == 4'd0);
+
 endmodule
