@@ -781,6 +781,68 @@ test-xcheck:
 	    > $(XCHECK_BAD).log 2>&1
 	grep -m 3 'xcheck: alarm_mismatch, alarm_energy, alarm_ecc, alarm_lane unknown' $(XCHECK_BAD).log
 
+# The core reset falls at every 10 ps step from 3 ns ahead of each ring_clk
+# edge of a ring access to 0.3 ns after it, and over two clk cycles ahead of
+# the edge that loads the golden store's write enable, in the top's netlist
+# timed at the slow corner. Each access must answer status 1 and stay undone,
+# or answer status 0 and be done, and the ring must answer the accesses that
+# follow. A run is an access (a GOLD_DATA write or an ID read), the core clock
+# period of one grade and the seed that places each flop's sampling instant
+# in its setup window. The timer gives each reset net a buffer tree of 8
+# loads a buffer and leaves the clocks ideal, and the lanes are an idle stub.
+RESET_RACE_OUT   := $(OWN_OUT)/reset_race
+RESET_RACE_BENCH := tests/reset_race/lane_stub.v tests/reset_race/reset_race_tb.sv
+RESET_RACE_RUNS  := write:7.692:1 read:7.692:1 write:8.695:2 read:8.695:2
+RESET_RACE_SEEDS := $(sort $(foreach run,$(RESET_RACE_RUNS),$(word 3,$(subst :, ,$(run)))))
+RESET_RACE_LOGS  := $(foreach run,$(RESET_RACE_RUNS),$(word 1,$(subst :, ,$(run)))_$(word 2,$(subst :, ,$(run))).log)
+RESET_RACE_JOBS  := $(if $(filter 1 2 3,$(THREADS)),$(THREADS),4)
+RESET_RACE_TIME  := sta -no_init -no_splash -exit tests/reset_race/write_sdf.tcl
+
+.PHONY: reset-race test-reset-race
+
+# netlist, output folder
+define reset_race_runs
+	rm -rf $(2)
+	mkdir -p $(2)
+	NETLIST=$(1) NETLIST_OUT=$(2)/timed.v SDF_OUT=$(2)/timed SDF_SEEDS='$(RESET_RACE_SEEDS)' \
+	    $(RESET_RACE_TIME) > $(2)/timing.log 2>&1
+	grep '^reset tree: ' $(2)/timing.log
+	printf '%s\n' $(RESET_RACE_RUNS) | xargs -P $(RESET_RACE_JOBS) -I '{}' bash -c 'IFS=: read access period seed <<< {}; \
+	    $(call simulate_timed,reset_race_tb,FUNCTIONAL,$(MODELS) $(2)/timed.v $(RESET_RACE_BENCH)) \
+	    +sdf=$(2)/timed_$$seed.sdf +access=$$access +clk_period_ns=$$period +verbose \
+	    > $(2)/$${access}_$$period.log 2>&1 || true'
+	grep -h '^reset race: ' $(addprefix $(2)/,$(RESET_RACE_LOGS)) | grep -v '^reset race: trial '
+	! grep -H '$(SDF_UNAPPLIED)' $(2)/*.log
+endef
+
+reset-race: $(TOP_NETLIST)
+	$(call reset_race_runs,$(TOP_NETLIST),$(RESET_RACE_OUT)/design)
+	for log in $(RESET_RACE_LOGS); do \
+	    grep -q '^reset race: [0-9]* [a-z]* trials passed' $(RESET_RACE_OUT)/design/$$log \
+	        || { echo "reset race: $$log failed"; exit 1; }; \
+	done
+	@echo 'reset race: every run passed'
+
+# The check must fail on a copy of the RTL with release 2.1's lines for the
+# core reset in the ring domain and for the GOLD_DATA commit flag put back:
+# the ring hangs in an unused state, and a write's status disagrees with the
+# golden store after a reset at its commit edge.
+RESET_RACE_BAD   := $(RESET_RACE_OUT)/release_21_lines
+RESET_RACE_PATCH := tests/cases/reset_race_release_21.patch
+
+test-reset-race:
+	rm -rf $(RESET_RACE_BAD)
+	for file in $(TOP_RTL); do mkdir -p $(RESET_RACE_BAD)/$$(dirname $$file); cp $$file $(RESET_RACE_BAD)/$$file; done
+	patch -d $(RESET_RACE_BAD) -p1 --forward --no-backup-if-mismatch < $(RESET_RACE_PATCH)
+	mkdir -p $(RESET_RACE_BAD)/synth
+	SYNTH_TOP=$(TOP_DESIGN) SYNTH_RTL='$(addprefix $(RESET_RACE_BAD)/,$(TOP_RTL))' SYNTH_SDC=$(TOP_SDC_FUNC) \
+	SYNTH_OUT=$(RESET_RACE_BAD)/synth SYNTH_MACROS='$(TOP_MACROS)' SYNTH_BLACKBOXES=pfb_lane \
+	SYNTH_BOX_LIBS='$(LANE_LIB)' SYNTH_RESETS='rst_n ring_rst_n' $(SYNTHESIZE) > $(RESET_RACE_BAD)/synth.log 2>&1
+	$(call reset_race_runs,$(RESET_RACE_BAD)/synth/synth.v,$(RESET_RACE_BAD)/runs)
+	! grep -H '^reset race: [0-9]* [a-z]* trials passed' $(RESET_RACE_BAD)/runs/*.log
+	grep -h -m 3 '^reset race: trial write, ring edge .*access_state 11' $(RESET_RACE_BAD)/runs/write_*.log
+	grep -h -m 3 '^reset race: trial write, commit edge, .*status [01] for a word' $(RESET_RACE_BAD)/runs/write_*.log
+
 # -----------------------------------------------------------------------------
 # Power and hierarchy checks
 # -----------------------------------------------------------------------------
