@@ -49,21 +49,35 @@ module pfb_energy_check (
   // Input windows
   logic [3:0][35:0] input_sum;
   logic [35:0]      input_total;
-  logic [2:0]       input_frame;
+  logic             input_begun;
   logic             input_started;
-  logic [6:0]       input_window_count;
+  logic [6:0]       input_count;
+  logic [6:0]       input_end;
   logic [6:0]       window_last;
   logic             input_taint;
-  logic [1:0]       input_window;
   logic             frame_end;
   logic             input_close;
 
-  // Closed input windows, two held by window parity until their output windows are judged
-  logic [1:0][3:0][35:0] snapshot;
-  logic [1:0]            snapshot_valid;
-  logic [1:0]            snapshot_taint;
-  logic [1:0][1:0]       snapshot_window;
-  logic                  judge_slot;
+  // Setting the windows follow
+  logic [5:0]       setting;
+  logic             setting_change;
+
+  // Closed input windows, newest in slot 0, each tagged with the output
+  // frame count that its own output window ends on
+  localparam int SLOTS = 9;
+
+  logic [SLOTS-1:0][3:0][35:0] snapshot;
+  logic [SLOTS-1:0]            snapshot_valid;
+  logic [SLOTS-1:0]            snapshot_taint;
+  logic [SLOTS-1:0][6:0]       snapshot_end;
+  logic [SLOTS-1:0]            snapshot_match;
+  logic [SLOTS-1:0]            valid_kept;
+  logic [3:0]                  match_slot;
+  logic                        snapshot_found;
+  logic                        snapshot_tainted;
+  logic [3:0]                  judge_slot;
+  logic [3:0]                  judge_base;
+  logic [3:0][35:0]            judge_snapshot;
 
   // Takes and reports
   logic [12:0]      take_shift;
@@ -84,8 +98,7 @@ module pfb_energy_check (
   logic [42:0]      output_total;
   logic [1:0]       sum_lane;
   logic [42:0]      sum_read;
-  logic [6:0]       output_window_count;
-  logic [1:0]       output_window;
+  logic [6:0]       output_count;
   logic             output_taint;
 
   // Judge, gain then tolerance multiply for one lane at a time
@@ -105,6 +118,7 @@ module pfb_energy_check (
   logic             judge_over;
   logic [3:0]       judged_lanes;
   logic [3:0]       final_out;
+  logic             judge_start;
   logic             judge_done;
 
   // Gated clocks. A gate of a group with reset also opens in reset, so the
@@ -129,10 +143,13 @@ module pfb_energy_check (
   assign residue = 2'(energy_branch % 6'd3);
   assign sample_lane = three_lane ? active_lane[residue] : energy_branch[1:0];
 
-  // Input energy per lane, windows starting the group delay before output frame 7
+  // Input energy per lane, windows starting the group delay before output frame 7.
+  // Windows follow from the frame count, so a new setting applies at once.
   assign window_last = 7'((8'd1 << window_log) - 8'd1);
   assign frame_end = energy_valid & (energy_branch == 6'd63);
-  assign input_close = frame_end & input_started & (input_window_count == window_last);
+  assign input_started = input_begun | ({1'b0, input_count[2:0]} + {1'b0, group_delay} >= 4'd7);
+  assign input_end = input_count + {4'd0, group_delay} - 7'd6;
+  assign input_close = frame_end & input_started & ((input_end & window_last) == 7'd0);
   assign input_total = input_sum[sample_lane] + {12'd0, energy_value};
 
   // Input sum of each lane, clocked when it adds a sample or clears
@@ -163,8 +180,9 @@ module pfb_energy_check (
     assign input_sum[lane] = lane_sum;
   end
 
-  // Input window counts and the snapshot flags, clocked at a frame end or an event
-  assign input_enable = frame_end | run_start | map_change | judge_done | reset_active;
+  // Input window counts, the setting and the snapshot flags, clocked at a frame end or an event
+  assign setting_change = {window_log, group_delay} != setting;
+  assign input_enable = frame_end | run_start | map_change | report_last | setting_change | reset_active;
 
   pfb_clock_gate u_input_gate (
     .clk         (clk),
@@ -175,34 +193,29 @@ module pfb_energy_check (
 
   always_ff @(posedge input_clk or negedge rst_n) begin
     if (!rst_n) begin
-      input_frame <= '0;
-      input_started <= 1'b0;
-      input_window_count <= '0;
+      input_begun <= 1'b0;
+      input_count <= '0;
       input_taint <= 1'b0;
-      input_window <= '0;
+      setting <= '0;
     end else if (run_start) begin
-      input_frame <= '0;
-      input_started <= group_delay == 3'd7;
-      input_window_count <= '0;
+      input_begun <= 1'b0;
+      input_count <= '0;
       input_taint <= 1'b0;
-      input_window <= '0;
+      setting <= {window_log, group_delay};
     end else begin
-      if (frame_end & (input_frame != 3'd7)) begin
-        input_frame <= input_frame + 3'd1;
-        if (input_frame + 3'd1 >= 3'd7 - group_delay) begin
-          input_started <= 1'b1;
+      setting <= {window_log, group_delay};
+      if (frame_end) begin
+        input_count <= input_count + 7'd1;
+        if (input_started) begin
+          input_begun <= 1'b1;
         end
-      end
-      if (frame_end & input_started) begin
-        input_window_count <= input_close ? 7'd0 : input_window_count + 7'd1;
-      end
-      if (input_close) begin
-        input_window <= input_window + 2'd1;
       end
       if (map_change) begin
         input_taint <= 1'b1;
       end else if (input_close) begin
         input_taint <= 1'b0;
+      end else if (setting_change & input_started) begin
+        input_taint <= 1'b1;
       end
     end
   end
@@ -215,34 +228,52 @@ module pfb_energy_check (
     .gated_clk   (snapshot_clk)
   );
 
+  // Snapshots shift one slot at every close. A window of one frame with a
+  // group delay of 7 needs all nine slots: the judgement of output frame f
+  // reads its snapshot until about 160 cycles after input frame f ends, and
+  // by then the windows of input frames f - 6 to f + 1 have closed behind it.
   always_ff @(posedge snapshot_clk) begin
     for (int lane = 0; lane < 4; lane++) begin
-      snapshot[input_window[0]][lane] <= (2'(lane) == sample_lane) ? input_total : input_sum[lane];
+      snapshot[0][lane] <= (2'(lane) == sample_lane) ? input_total : input_sum[lane];
+    end
+    for (int slot = 1; slot < SLOTS; slot++) begin
+      snapshot[slot] <= snapshot[slot - 1];
     end
   end
 
-  // A window that closes two windows after one not yet judged takes its place
+  // Snapshot of the output window that ends, newest first
+  always_comb begin
+    match_slot = '0;
+    snapshot_tainted = 1'b0;
+    for (int slot = SLOTS - 1; slot >= 0; slot--) begin
+      snapshot_match[slot] = snapshot_valid[slot] & (snapshot_end[slot] == output_count);
+      if (snapshot_match[slot]) begin
+        match_slot = 4'(slot);
+        snapshot_tainted = snapshot_taint[slot];
+      end
+    end
+  end
+
+  assign snapshot_found = snapshot_match != '0;
+  assign valid_kept = snapshot_valid & ~(report_last ? snapshot_match : '0);
+
+  // An output window end uses up its snapshot, judged or not. A new setting
+  // drops every snapshot, because the windows of the old one no longer pair.
   always_ff @(posedge input_clk or negedge rst_n) begin
     if (!rst_n) begin
       snapshot_valid <= '0;
       snapshot_taint <= '0;
-      snapshot_window <= '0;
-    end else if (run_start) begin
+      snapshot_end <= '0;
+    end else if (run_start | setting_change) begin
       snapshot_valid <= '0;
+    end else if (input_close) begin
+      snapshot_valid <= {valid_kept[SLOTS-2:0], 1'b1};
+      snapshot_taint <= {snapshot_taint[SLOTS-2:0] | {(SLOTS - 1){map_change}}, input_taint | map_change};
+      snapshot_end <= {snapshot_end[SLOTS-2:0], input_end};
     end else begin
-      for (int slot = 0; slot < 2; slot++) begin
-        if (input_close & (input_window[0] == slot[0])) begin
-          snapshot_valid[slot] <= 1'b1;
-          snapshot_taint[slot] <= input_taint | map_change;
-          snapshot_window[slot] <= input_window;
-        end else begin
-          if (judge_done & (judge_slot == slot[0])) begin
-            snapshot_valid[slot] <= 1'b0;
-          end
-          if (map_change) begin
-            snapshot_taint[slot] <= 1'b1;
-          end
-        end
+      snapshot_valid <= valid_kept;
+      if (map_change) begin
+        snapshot_taint <= '1;
       end
     end
   end
@@ -359,7 +390,7 @@ module pfb_energy_check (
     assign output_sum[lane] = lane_sum;
   end
 
-  // Output windows from output frame 7
+  // Output windows from output frame 7, counted in frames
   assign output_enable = run_start | energy_take | report_last | map_change | reset_active;
 
   pfb_clock_gate u_output_gate (
@@ -371,27 +402,22 @@ module pfb_energy_check (
 
   always_ff @(posedge output_clk or negedge rst_n) begin
     if (!rst_n) begin
-      output_window_count <= '0;
-      output_window <= '0;
+      output_count <= '0;
       output_taint <= 1'b0;
       frame_first <= 1'b0;
       frame_last <= 1'b0;
     end else if (run_start) begin
-      output_window_count <= '0;
-      output_window <= '0;
+      output_count <= '0;
       output_taint <= 1'b0;
     end else begin
       if (energy_take & !take_discard) begin
-        frame_first <= output_window_count == 7'd0;
-        frame_last <= output_window_count == window_last;
-        output_window_count <= (output_window_count == window_last) ? 7'd0 : output_window_count + 7'd1;
-      end
-      if (report_last) begin
-        output_window <= output_window + 2'd1;
+        frame_first <= (output_count & window_last) == 7'd0;
+        frame_last <= (output_count & window_last) == window_last;
+        output_count <= output_count + 7'd1;
       end
       if (map_change) begin
         output_taint <= 1'b1;
-      end else if (energy_take & !take_discard & (output_window_count == 7'd0)) begin
+      end else if (energy_take & !take_discard & ((output_count & window_last) == 7'd0)) begin
         output_taint <= 1'b0;
       end
     end
@@ -399,9 +425,18 @@ module pfb_energy_check (
 
   // Lane out when |E - X| * 64 > X * tolerance, with X = input * gain >> 16
   // Two gain bits a step, so every lane reads its own output sum before the next window writes it
+  always_comb begin
+    judge_snapshot = '0;
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      if (judge_slot == 4'(slot)) begin
+        judge_snapshot = snapshot[slot];
+      end
+    end
+  end
+
   assign product_sum = {2'b00, product_high}
-                     + (product_low[0] ? {2'b00, snapshot[judge_slot][judge_lane]} : 38'd0)
-                     + (product_low[1] ? {1'b0, snapshot[judge_slot][judge_lane], 1'b0} : 38'd0);
+                     + (product_low[0] ? {2'b00, judge_snapshot[judge_lane]} : 38'd0)
+                     + (product_low[1] ? {1'b0, judge_snapshot[judge_lane], 1'b0} : 38'd0);
   assign expected = {product_high, product_low[23:16]};
   assign signed_difference = {2'b00, sum_read} - {1'b0, expected};
   assign limit_next = {judge_limit[50:0], 1'b0} + (tolerance[judge_step_count[2:0]] ? {8'd0, expected} : 52'd0);
@@ -409,14 +444,9 @@ module pfb_energy_check (
   assign judge_over = {2'b00, judge_magnitude, 6'd0} > limit_next;
   assign judged_lanes = ~lane_out;
 
-  // Slot of the window a judgement starts on
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      judge_slot <= 1'b0;
-    end else if (judge_state == JUDGE_IDLE) begin
-      judge_slot <= output_window[0];
-    end
-  end
+  // Judge start, and the slot it reads, which moves on with every close
+  assign judge_start = (judge_state == JUDGE_IDLE) & report_last & snapshot_found & !snapshot_tainted & !output_taint;
+  assign judge_base = (judge_state == JUDGE_IDLE) ? match_slot : judge_slot;
 
   // Judge and verdict clock, from the last report of a window until the verdict clears
   assign judge_enable = (judge_state != JUDGE_IDLE) | report_last | judge_done | energy_alarm | (energy_vote != 4'd0) | reset_active;
@@ -431,6 +461,7 @@ module pfb_energy_check (
   always_ff @(posedge judge_clk or negedge rst_n) begin
     if (!rst_n) begin
       judge_state <= JUDGE_IDLE;
+      judge_slot <= '0;
       judge_lane <= '0;
       judge_step_count <= '0;
       product_high <= '0;
@@ -441,11 +472,13 @@ module pfb_energy_check (
       judge_done <= 1'b0;
     end else begin
       judge_done <= 1'b0;
+
+      judge_slot <= (input_close & (judge_base != 4'(SLOTS - 1))) ? judge_base + 4'd1 : judge_base;
+
       case (judge_state)
         JUDGE_IDLE: begin
           judge_lane <= '0;
-          if (report_last & snapshot_valid[output_window[0]] & !snapshot_taint[output_window[0]] & !output_taint
-              & (snapshot_window[output_window[0]] == output_window)) begin
+          if (judge_start) begin
             judge_state <= JUDGE_GAIN_LOAD;
           end
         end
@@ -507,7 +540,10 @@ module pfb_energy_check (
     end
   end
 
-  // Reports of the four lanes never meet at the merge
+  // Reports of the four lanes never meet at the merge, and a judged
+  // snapshot stays in its slots until the judgement ends
   reports_apart : assert property (@(posedge clk) disable iff (!rst_n) $countones(spine_valid) <= 1);
+  snapshot_held : assert property (@(posedge clk) disable iff (!rst_n)
+                                   !(input_close & (judge_base == 4'(SLOTS - 1)) & (judge_start | (judge_state != JUDGE_IDLE))));
 
 endmodule
