@@ -106,10 +106,13 @@ module pfb_golden_store (
     .gated_clk   (read_data_clk)
   );
 
-  // Enables stay on the free clock so they fall at the first edge after reset
+  // Enables stay on the free clock so they fall at the first edge after reset.
+  // No write-back is taken at an edge in reset, because the scrubber's row
+  // buffer can hold a mix of old and cleared bits after the edge at which the
+  // core reset asserts.
   always_ff @(posedge clk) begin
     ring_write_enable <= ring_writing;
-    scrub_write_enable <= scrub_grant & scrub_write;
+    scrub_write_enable <= scrub_grant & scrub_write & !reset_active;
     read_enable <= access & !access_write;
   end
 

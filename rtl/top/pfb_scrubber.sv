@@ -430,11 +430,12 @@ module pfb_scrubber (
   assign push_slot = head + count[1:0];
   assign fix_clear = (write_back & scrub_grant) | ring_writing;
 
-  // A ring write clears the fix flags only while the unit clock runs
+  // The entries have no reset, as count marks which of them hold a row. A
+  // ring write clears the fix flags only while the unit clock runs.
   for (genvar slot = 0; slot < 4; slot++) begin : g_slot
     entry_t stored;
 
-    assign entry_enable[slot] = reset_active | (clock_enable & ((push & (push_slot == 2'(slot))) | fix_clear));
+    assign entry_enable[slot] = clock_enable & ((push & (push_slot == 2'(slot))) | fix_clear);
 
     pfb_clock_gate u_entry_gate (
       .clk         (clk),
@@ -443,38 +444,44 @@ module pfb_scrubber (
       .gated_clk   (entry_clk[slot])
     );
 
-    always_ff @(posedge entry_clk[slot] or negedge rst_n) begin
-      if (!rst_n) begin
-        stored <= '0;
-      end else begin
-        if (push & (push_slot == 2'(slot))) begin
-          stored <= push_entry;
-        end
-        if (write_back & scrub_grant & (write_back_index == 2'(slot))) begin
-          if (write_back_odd) begin
-            stored.fix_odd <= 1'b0;
-          end else begin
-            stored.fix_even <= 1'b0;
-          end
-        end
-        if (ring_writing) begin
-          stored.fix_even <= 1'b0;
+    always_ff @(posedge entry_clk[slot]) begin
+      if (push & (push_slot == 2'(slot))) begin
+        stored <= push_entry;
+      end
+      if (write_back & scrub_grant & (write_back_index == 2'(slot))) begin
+        if (write_back_odd) begin
           stored.fix_odd <= 1'b0;
+        end else begin
+          stored.fix_even <= 1'b0;
         end
+      end
+      if (ring_writing) begin
+        stored.fix_even <= 1'b0;
+        stored.fix_odd <= 1'b0;
       end
     end
 
     assign entry[slot] = stored;
   end
 
-  always_ff @(posedge gated_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // The write-back's row, word and enable come from the entries, head and
+  // count. Head and count hold still as the core reset asserts and clear at
+  // the edges in reset, so that a write-back at that edge stores one whole
+  // entry or nothing.
+  always_ff @(posedge gated_clk) begin
+    if (reset_active) begin
       head <= '0;
       count <= '0;
-      rows_in_flight <= '0;
     end else begin
       head <= head + pop_count[1:0];
       count <= count + {2'd0, push} - pop_count;
+    end
+  end
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rows_in_flight <= '0;
+    end else begin
       rows_in_flight <= rows_in_flight + {2'd0, begin_row} - {2'd0, push};
     end
   end
