@@ -107,11 +107,11 @@ module pfb_golden_store (
   );
 
   // Enables stay on the free clock so they fall at the first edge after reset.
-  // No write-back is taken at an edge in reset, because the scrubber's row
-  // buffer can hold a mix of old and cleared bits after the edge at which the
-  // core reset asserts.
+  // No write is taken at an edge in reset, because after the edge at which
+  // the core reset asserts the flip pattern and the scrubber's row buffer can
+  // hold a mix of old and cleared bits.
   always_ff @(posedge clk) begin
-    ring_write_enable <= ring_writing;
+    ring_write_enable <= ring_writing & !reset_active;
     scrub_write_enable <= scrub_grant & scrub_write & !reset_active;
     read_enable <= access & !access_write;
   end

@@ -350,19 +350,12 @@ module pfb_register_file (
       gold_pointer <= '0;
       gold_error_valid <= 1'b0;
       gold_error_held <= '0;
-      gold_flip <= '0;
     end else begin
       if (access_valid & (access_address == ADDRESS_GOLD_DATA)) begin
         gold_pending <= 1'b1;
         gold_pending_write <= access_write;
       end else if (gold_done) begin
         gold_pending <= 1'b0;
-      end
-
-      if (write_strobe & (access_address == ADDRESS_GOLD_FLIP)) begin
-        gold_flip <= access_data[21:0];
-      end else if (gold_pending & gold_done & gold_pending_write) begin
-        gold_flip <= '0;
       end
 
       if (write_strobe & (access_address == ADDRESS_GOLD_ADDR)) begin
@@ -377,6 +370,19 @@ module pfb_register_file (
       end else if (gold_pending & gold_done & gold_pending_write & (gold_pointer == gold_error_held)) begin
         gold_error_valid <= 1'b0;
       end
+    end
+  end
+
+  // The flip pattern goes into the golden store's data register at the write
+  // edge, so it holds still as a core reset asserts and clears at the edges
+  // in reset
+  always_ff @(posedge access_clk) begin
+    if (reset_active) begin
+      gold_flip <= '0;
+    end else if (write_strobe & (access_address == ADDRESS_GOLD_FLIP)) begin
+      gold_flip <= access_data[21:0];
+    end else if (gold_pending & gold_done & gold_pending_write) begin
+      gold_flip <= '0;
     end
   end
 
