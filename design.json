@@ -74,7 +74,8 @@
       "+test=ring",
       "+test=rollover",
       "+test=scrub +seed=4",
-      "+test=row_write"
+      "+test=row_write",
+      "+test=golden_race"
     ]
   },
   "spec": "doc/plan.rst",

@@ -2811,6 +2811,84 @@ module pfb_tb;
   endtask
 
   // =========================================================================
+  // Run: golden_race
+  // =========================================================================
+
+  // Edges from the scrubber's read of the odd word of a row to the issue
+  // of that row in an idle pass
+  localparam int GOLD_READ_LEAD = 7;
+
+  // Edge of the first idle pass after a core reset that reads golden word w
+  function automatic int gold_read_lead(input int word);
+    return SCRUB_FIRST_PASS - 2 * (255 - word / 2) - GOLD_READ_LEAD - (1 - word % 2);
+  endfunction
+
+  // A word with one flipped code bit is planted with scrubbing stopped, so
+  // the first idle pass after the core reset reads it and queues the
+  // corrected old word for its write-back. The ring writes a new word at a
+  // chosen edge around that read, and the store must keep the ring's word.
+  // Kendal-PFB interface, sections 6.2 and 8.
+  task automatic gold_write_race(input int word, input int offset, input logic [15:0] new_word);
+    logic [31:0] data;
+    real send_at;
+    longint taken;
+    string what;
+    what = $sformatf("GOLD_DATA write %0d edges after the scrub read of word %0d with a corrected error",
+                     offset, word);
+
+    reg_write(REG_CTRL, CTRL_CHECK_EN);
+    wait_cycles(8);
+    plant_gold(word, 22'h00_0008);
+
+    // The pass starts at the reset's end and reads no ring word before the write
+    core_reset_before(gold_read_lead(word) + offset, 6, send_at);
+    reg_write(REG_GOLD_ADDR, word);
+    while ($realtime - DRIVE_SKEW < send_at - 1.0)
+      ring_edge();
+    access_now(1'b1, REG_GOLD_DATA, {16'd0, new_word}, what, data, taken);
+    check(taken == core_reset_end + gold_read_lead(word) + offset,
+          $sformatf("%s: write landed at edge %0d after the reset, expected %0d", what, taken - core_reset_end,
+                    gold_read_lead(word) + offset));
+
+    // Read back once the old word's write-back would have been done
+    wait_cycles(40);
+    reg_write(REG_GOLD_ADDR, word);
+    reg_read(REG_GOLD_DATA, data);
+    check(data[15:0] === new_word, $sformatf("%s: word %0d reads %04h after the write of %04h, old word %04h",
+                                             what, word, data[15:0], new_word, coef[word]));
+    coef[word] = new_word;
+  endtask
+
+  // Each offset is taken by an odd and an even word, whose write-backs
+  // leave a cycle apart
+  task automatic run_golden_race();
+    localparam int FIRST_OFFSET = -1;
+    localparam int LAST_OFFSET = 7;
+    int word;
+
+    phase("GOLD_DATA writes swept over the scrub read of a word with a corrected error");
+    for (int index = 0; index < 2 * (LAST_OFFSET - FIRST_OFFSET + 1); index++) begin
+      word = 301 + 11 * index;
+      gold_write_race(word, FIRST_OFFSET + index / 2, coef[word] ^ 16'h2A55);
+    end
+
+    // Every bank must hold the ring's words after two passes
+    phase("frames over the rewritten words");
+    reset_aligned(1'b1, 1'b0);
+    wait_scrub_done();
+    wait_scrub_passes();
+    configure();
+    sample_source = SOURCE_RANDOM;
+    gap_percent = 0;
+    ready_mode = READY_ON;
+    enable_filter(CTRL_RUN);
+    send_frames(FIRST_FRAME + 3);
+    disable_filter(CTRL_RUN);
+    drain("frames over the rewritten words");
+    check_counts_quiet("frames over the rewritten words");
+  endtask
+
+  // =========================================================================
   // Run: pause
   // =========================================================================
 
@@ -3701,7 +3779,7 @@ module pfb_tb;
 
     case (test_name)
       "workload", "resets", "mismatch", "vote", "energy", "pause", "backpressure", "ring", "rollover", "scrub",
-      "row_write":
+      "row_write", "golden_race":
         run_started = 1'b1;
       default: begin
         fail($sformatf("no test named %s", test_name));
@@ -3806,6 +3884,14 @@ module pfb_tb;
     wait (run_started);
     if (test_name == "row_write") begin
       run_row_write();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "golden_race") begin
+      run_golden_race();
       run_finished = 1'b1;
     end
   end
