@@ -75,7 +75,8 @@
       "+test=rollover",
       "+test=scrub +seed=4",
       "+test=row_write",
-      "+test=golden_race"
+      "+test=golden_race",
+      "+test=disable_cut"
     ]
   },
   "spec": "doc/plan.rst",

@@ -2889,6 +2889,88 @@ module pfb_tb;
   endtask
 
   // =========================================================================
+  // Run: disable_cut
+  // =========================================================================
+
+  // Frame edge at which the pins take branch 3, the sample that completes
+  // group 0, at the full rate
+  localparam int GROUP0_EDGE = 7;
+
+  // A CTRL write clears ENABLE at a chosen edge around the sample that
+  // completes group 0 of frame cut_frame, with the samples stopped after
+  // that sample or running on into the frame. The run must send exactly its
+  // complete frames, in order and unmixed, and so must the run after it.
+  // Kendal-PFB interface, sections 3 and 4.
+  task automatic disable_cut(input int cut_frame, input int offset, input bit run_on, input string previous_cut,
+                             output string what);
+    longint taken;
+    string run;
+    what = $sformatf("disable %0d edges from the sample completing group 0 of frame %0d, samples %s", offset,
+                     cut_frame, pick(run_on, "running on", "stopped after it"));
+    run = {"run after the ", previous_cut};
+    note({run, ", ending with the ", what});
+    sample_credit = BRANCHES * cut_frame + (run_on ? 40 : 4) - epoch_samples;
+    frame_write(REG_CTRL, CTRL_RUN & ~CTRL_ENABLE, cut_frame, GROUP0_EDGE + offset, what, taken);
+    filter_enabled = 1'b0;
+    wait_samples_sent();
+    record_samples = 1'b0;
+    drain(run);
+    check(frames_received == cut_frame - FIRST_FRAME,
+          $sformatf("%s: %0d frames sent, expected %0d", run, frames_received, cut_frame - FIRST_FRAME));
+  endtask
+
+  task automatic run_disable_cut();
+    localparam int FIRST_OFFSET = -4;
+    localparam int LAST_OFFSET = 6;
+    string previous_cut;
+    string what;
+    int offset;
+    int errors;
+    bit repeated;
+    configure();
+    sample_source = SOURCE_RANDOM;
+    gap_percent = 0;
+    ready_mode = READY_ON;
+
+    // Each run is checked by the enable after it, and the frames of the tag
+    // that a cut leaves behind are complete in every other run. A failed run
+    // is followed by a core reset, and its own cut is then repeated once so
+    // that the run after it starts clean.
+    phase("disables swept over the sample that completes group 0 of a frame");
+    previous_cut = "start-up";
+    offset = FIRST_OFFSET;
+    repeated = 1'b0;
+    while (offset <= LAST_OFFSET) begin
+      errors = error_count;
+      enable_filter(CTRL_RUN);
+      disable_cut(10 - (offset - FIRST_OFFSET) % 2, offset, (offset - FIRST_OFFSET) % 4 >= 2, previous_cut, what);
+      if (error_count == errors) begin
+        previous_cut = what;
+        repeated = 1'b0;
+        offset++;
+        continue;
+      end
+      note($sformatf("run after the %s: %0d errors", previous_cut, error_count - errors));
+      reset_aligned(1'b1, 1'b0);
+      wait_scrub_done();
+      configure();
+      previous_cut = "core reset";
+      if (repeated)
+        offset++;
+      repeated = !repeated;
+    end
+
+    phase("ten frames after the last cut");
+    enable_filter(CTRL_RUN);
+    note({"run after the ", previous_cut, ", ten frames"});
+    send_frames(10);
+    disable_filter(CTRL_RUN);
+    drain({"run after the ", previous_cut});
+    check(frames_received == 3, $sformatf("run after the %s: %0d frames sent, expected 3", previous_cut, frames_received));
+    check_counts_quiet("disable_cut");
+  endtask
+
+  // =========================================================================
   // Run: pause
   // =========================================================================
 
@@ -3779,7 +3861,7 @@ module pfb_tb;
 
     case (test_name)
       "workload", "resets", "mismatch", "vote", "energy", "pause", "backpressure", "ring", "rollover", "scrub",
-      "row_write", "golden_race":
+      "row_write", "golden_race", "disable_cut":
         run_started = 1'b1;
       default: begin
         fail($sformatf("no test named %s", test_name));
@@ -3892,6 +3974,14 @@ module pfb_tb;
     wait (run_started);
     if (test_name == "golden_race") begin
       run_golden_race();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "disable_cut") begin
+      run_disable_cut();
       run_finished = 1'b1;
     end
   end
