@@ -76,7 +76,8 @@
       "+test=scrub +seed=4",
       "+test=row_write",
       "+test=golden_race",
-      "+test=disable_cut"
+      "+test=disable_cut",
+      "+test=disable_force"
     ]
   },
   "spec": "doc/plan.rst",

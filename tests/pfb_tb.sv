@@ -2971,6 +2971,81 @@ module pfb_tb;
   endtask
 
   // =========================================================================
+  // Run: disable_force
+  // =========================================================================
+
+  // The double slot of sequencer frame 21 comes first and needs groups 14
+  // and 15 of frame 20. The input stops after group 14 of frame 20 and the
+  // filter is disabled while the sequencer waits for group 15, so frame 20
+  // is discarded. A LANE_FORCE write after the output drained must start no
+  // slot of it: no duplicate comparison, ECC report or frame follows, and
+  // the next run is sent whole. Kendal-PFB interface, sections 3, 4 and 8.
+  task automatic disable_force(input int lane);
+    localparam int CUT_FRAME = 21 - 1;
+    logic [31:0] dup_count;
+    logic [31:0] frame_count;
+    logic [31:0] ecc_count;
+    bit reached;
+    int frames_taken;
+    string what;
+    what = $sformatf("LANE_FORCE of lane %0d after frame %0d was cut", lane, CUT_FRAME);
+    phase(what);
+
+    enable_filter(CTRL_RUN);
+    sample_credit = BRANCHES * CUT_FRAME + 60;
+    wait_samples_sent();
+    wait_cycles(300);
+    disable_filter(CTRL_RUN);
+    drain(what);
+    check(frames_received == CUT_FRAME - FIRST_FRAME,
+          $sformatf("%s: %0d frames sent before the force, expected %0d", what, frames_received, CUT_FRAME - FIRST_FRAME));
+
+    // Counts stand still from the drain on
+    reg_read(REG_DUP_COUNT, dup_count);
+    reg_read(REG_FRAME_COUNT, frame_count);
+    reg_read(REG_ECC_COUNT, ecc_count);
+    reg_write(REG_LANE_FORCE, 32'd1 << lane);
+    wait_cycles(600);
+    reg_expect(REG_DUP_COUNT, 32'hFFFF_FFFF, dup_count, {what, ": DUP_COUNT"});
+    reg_expect(REG_FRAME_COUNT, 32'hFFFF_FFFF, frame_count, {what, ": FRAME_COUNT"});
+    reg_expect(REG_ECC_COUNT, 32'hFFFF_FFFF, ecc_count, {what, ": ECC_COUNT"});
+    reg_expect(REG_MISMATCHES, 32'hFFFF_FFFF, 32'd0, {what, ": MISMATCHES"});
+    reg_expect(REG_FAULT_COUNT, 32'hFFFF_FFFF, 32'd0, {what, ": FAULT_COUNT"});
+    reg_expect(REG_ALARM, 32'hFFFF_FFFF, 32'd0, {what, ": ALARM"});
+
+    // Three lanes from the next enable on
+    enable_filter(CTRL_RUN);
+    sample_credit = BRANCHES * 12;
+    wait_status_bit(lane, 1'b1, 8, reached, frames_taken);
+    check(reached, $sformatf("%s: STATUS.LANE_OUT[%0d] not set in the next run", what, lane));
+    wait_samples_sent();
+    disable_filter(CTRL_RUN);
+    drain({what, ", next run"});
+    check(frames_received == 12 - FIRST_FRAME,
+          $sformatf("%s: %0d frames sent in the next run, expected %0d", what, frames_received, 12 - FIRST_FRAME));
+    reg_expect(REG_FRAME_COUNT, 32'hFFFF_FFFF, frames_since_reset, {what, ", next run: FRAME_COUNT"});
+    reg_expect(REG_DROP_COUNT, 32'hFFFF_FFFF, 32'd0, {what, ", next run: DROP_COUNT"});
+    reg_expect(REG_MISMATCHES, 32'hFFFF_FFFF, 32'd0, {what, ", next run: MISMATCHES"});
+    reg_expect(REG_ECC_COUNT, 32'hFFFF_FFFF, 32'd0, {what, ", next run: ECC_COUNT"});
+    reg_expect(REG_ALARM, 32'hFFFF_FFFF, 32'd0, {what, ", next run: ALARM"});
+    reg_expect(REG_STATUS, 32'h1DF, 32'd1 << lane, {what, ", next run: STATUS"});
+    reg_write(REG_LANE_FORCE, 32'd0);
+  endtask
+
+  task automatic run_disable_force();
+    configure();
+    sample_source = SOURCE_RANDOM;
+    gap_percent = 0;
+    ready_mode = READY_ON;
+    for (int lane = 1; lane < 4; lane++) begin
+      disable_force(lane);
+      reset_aligned(1'b1, 1'b0);
+      wait_scrub_done();
+      configure();
+    end
+  endtask
+
+  // =========================================================================
   // Run: pause
   // =========================================================================
 
@@ -3861,7 +3936,7 @@ module pfb_tb;
 
     case (test_name)
       "workload", "resets", "mismatch", "vote", "energy", "pause", "backpressure", "ring", "rollover", "scrub",
-      "row_write", "golden_race", "disable_cut":
+      "row_write", "golden_race", "disable_cut", "disable_force":
         run_started = 1'b1;
       default: begin
         fail($sformatf("no test named %s", test_name));
@@ -3982,6 +4057,14 @@ module pfb_tb;
     wait (run_started);
     if (test_name == "disable_cut") begin
       run_disable_cut();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "disable_force") begin
+      run_disable_force();
       run_finished = 1'b1;
     end
   end
