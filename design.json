@@ -77,7 +77,8 @@
       "+test=row_write",
       "+test=golden_race",
       "+test=disable_cut",
-      "+test=disable_force"
+      "+test=disable_force",
+      "+test=row_lane"
     ]
   },
   "spec": "doc/plan.rst",

@@ -3046,6 +3046,161 @@ module pfb_tb;
   endtask
 
   // =========================================================================
+  // Run: row_lane
+  // =========================================================================
+
+  // Edge of a frame at which its sequencer frame's slot time 15 starts at
+  // the full rate, 120 cycles after branch 0 reaches the lanes' write
+  // ports five edges after the pins
+  localparam int SLOT15_EDGE = 125;
+  localparam int SLOT_POSITIONS = 14;
+
+  // Lane that computes the duplicate of branch b in sequencer frame F of
+  // the four-lane schedule with the map never frozen, or -1 in the double
+  // slot. Kendal-PFB plan, section 4.2.
+  function automatic int duplicate_lane(input int frame, input int branch);
+    int rotation;
+    int position;
+    int group;
+    rotation = frame - FIRST_FRAME;
+    position = rotation % SLOT_POSITIONS;
+    position = position == 0 ? 0 : position + 1;
+    group = branch / 4;
+    if (group >= 14 || (position >= 2 && (group == position - 2 || group == position - 1)))
+      return -1;
+    return (branch % 4 + 1 + rotation % 3) % 4;
+  endfunction
+
+  // Reads of one bank row by one lane over frames first to first + frames - 1,
+  // for a row of branch b = 4 g, g = 0 to 3, whose primary is on lane 0
+  function automatic int row_reads(input int lane, input int row, input int first, input int frames);
+    int reads;
+    reads = 0;
+    for (int frame = first; frame < first + frames; frame++) begin
+      if (lane == 0 || duplicate_lane(frame, row / 4) == lane)
+        reads++;
+    end
+    return reads;
+  endfunction
+
+  // ECC_COUNT rises over whole frames, read ROW_READ_DELAY after branch 0
+  // of the first and of the last frame. The first frame is the earliest
+  // one given whose read can still be placed.
+  task automatic ecc_rises(inout int first, input int frames, input string what, output int corrected,
+                           output int uncorrectable);
+    logic [31:0] first_count;
+    logic [31:0] last_count;
+    longint taken;
+    if ((epoch_samples - 1) / BRANCHES > first)
+      first = (epoch_samples - 1) / BRANCHES;
+    if (epoch_samples > BRANCHES * first && cycle + 40 > frame_sample_cycle[first] + ROW_READ_DELAY)
+      first++;
+    while (epoch_samples <= BRANCHES * first)
+      @(posedge clk);
+    timed_read(REG_ECC_COUNT, frame_sample_cycle[first] + ROW_READ_DELAY, 1'b1, what, first_count, taken);
+    while (epoch_samples <= BRANCHES * (first + frames))
+      @(posedge clk);
+    timed_read(REG_ECC_COUNT, frame_sample_cycle[first + frames] + ROW_READ_DELAY, 1'b1, what, last_count, taken);
+    corrected = int'(last_count[15:0]) - int'(first_count[15:0]);
+    uncorrectable = int'(last_count[31:16]) - int'(first_count[31:16]);
+  endtask
+
+  task automatic wait_go_clear(input string what);
+    logic [31:0] data;
+    for (int poll = 0; poll < poll_count; poll++) begin
+      reg_read(REG_ROW_CTRL, data);
+      if (data[0] === 1'b0)
+        return;
+    end
+    fail({what, ": ROW_CTRL.GO never cleared"});
+  endtask
+
+  // A row write with GO waits in a pause of the input, with LANE first and
+  // its mask. A second ROW_CTRL write without GO, at a chosen edge around
+  // the start of slot time 15 of the first frame after the pause, names the
+  // other lane and mask. Lane 0 takes a correctable mask and reads the row
+  // for its primary in every frame, and the other lane takes an
+  // uncorrectable one and reads it only for duplicates, so the outputs stay
+  // exact. ECC_COUNT must then show the row in exactly one of the lanes,
+  // with its own mask. Kendal-PFB interface, section 6.3.
+  task automatic row_lane_change(input int row, input int first_lane, input int second_lane, input int offset);
+    localparam int FRAMES = 6;
+    logic [31:0] data;
+    logic [31:0] first_mask;
+    logic [31:0] second_mask;
+    longint taken;
+    int frame;
+    int corrected;
+    int uncorrectable;
+    int duplicates;
+    string what;
+    what = $sformatf("ROW_CTRL lane %0d with GO, then lane %0d at edge %0d of slot time 15, row %0d", first_lane,
+                     second_lane, offset, row);
+    first_mask = first_lane == 0 ? 32'h0000_0010 : 32'h0000_0011;
+    second_mask = second_lane == 0 ? 32'h0000_0010 : 32'h0000_0011;
+
+    // Pause at a frame boundary, where no scrub window comes
+    sample_credit = (BRANCHES - epoch_samples % BRANCHES) % BRANCHES;
+    wait_samples_sent();
+    wait_cycles(300);
+    frame = epoch_samples / BRANCHES;
+    hold_sample = BRANCHES * frame;
+    hold_until = cycle + 1_000_000;
+    reg_write(REG_ROW_MASK_LO, first_mask);
+    reg_write(REG_ROW_CTRL, row_go(row, first_lane));
+    reg_read(REG_ROW_CTRL, data);
+    check(data[0] === 1'b1, $sformatf("%s: ROW_CTRL %08h with the input paused, expected GO set", what, data));
+    reg_write(REG_ROW_MASK_LO, second_mask);
+
+    // Second write as the input resumes
+    sample_credit = STREAM_SIZE - 64 - epoch_samples;
+    frame_write(REG_ROW_CTRL, row_go(row, second_lane) & ~32'd1, frame, SLOT15_EDGE + offset, what, taken);
+    wait_go_clear(what);
+    frame++;
+    ecc_rises(frame, FRAMES, what, corrected, uncorrectable);
+    duplicates = row_reads(first_lane == 0 ? second_lane : first_lane, row, frame + 1, FRAMES);
+    note($sformatf("%s: ECC_COUNT rose by %0d corrected and %0d uncorrectable over %0d frames", what, corrected,
+                   uncorrectable, FRAMES));
+    check((corrected == FRAMES && uncorrectable == 0) || (corrected == 0 && uncorrectable == duplicates),
+          $sformatf("%s: %0d corrected and %0d uncorrectable reads in %0d frames, expected %0d and 0 from lane 0 %s",
+                    what, corrected, uncorrectable, FRAMES, FRAMES,
+                    $sformatf("or 0 and %0d from lane %0d", duplicates, first_lane == 0 ? second_lane : first_lane)));
+
+    // Both lanes clean again
+    reg_write(REG_ROW_MASK_LO, 32'd0);
+    reg_write(REG_ROW_CTRL, row_go(row, first_lane));
+    wait_go_clear({what, ", clearing"});
+    reg_write(REG_ROW_CTRL, row_go(row, second_lane));
+    wait_go_clear({what, ", clearing"});
+  endtask
+
+  task automatic run_row_lane();
+    localparam int FIRST_OFFSET = -4;
+    localparam int LAST_OFFSET = 8;
+    int other;
+    configure();
+    sample_source = SOURCE_RANDOM;
+    gap_percent = 0;
+    ready_mode = READY_ON;
+    reg_write(REG_ROW_MASK_HI, 32'd0);
+    enable_filter(CTRL_ENABLE);
+    sample_credit = STREAM_SIZE - 64;
+    wait_started(2, 14, "row_lane warm-up");
+
+    phase("ROW_CTRL writes that change LANE swept over slot time 15, SCRUB_EN and CHECK_EN low");
+    for (int offset = FIRST_OFFSET; offset <= LAST_OFFSET; offset++) begin
+      renew_stream(CTRL_ENABLE, "row_lane, new stream");
+      other = 1 + (offset - FIRST_OFFSET) % 3;
+      if ((offset - FIRST_OFFSET) % 2 == 0)
+        row_lane_change(primary_row(0, offset - FIRST_OFFSET), 0, other, offset);
+      else
+        row_lane_change(primary_row(0, offset - FIRST_OFFSET), other, 0, offset);
+    end
+    stop_samples();
+    drain("row_lane");
+  endtask
+
+  // =========================================================================
   // Run: pause
   // =========================================================================
 
@@ -3936,7 +4091,7 @@ module pfb_tb;
 
     case (test_name)
       "workload", "resets", "mismatch", "vote", "energy", "pause", "backpressure", "ring", "rollover", "scrub",
-      "row_write", "golden_race", "disable_cut", "disable_force":
+      "row_write", "golden_race", "disable_cut", "disable_force", "row_lane":
         run_started = 1'b1;
       default: begin
         fail($sformatf("no test named %s", test_name));
@@ -4065,6 +4220,14 @@ module pfb_tb;
     wait (run_started);
     if (test_name == "disable_force") begin
       run_disable_force();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "row_lane") begin
+      run_row_lane();
       run_finished = 1'b1;
     end
   end
