@@ -78,7 +78,8 @@
       "+test=golden_race",
       "+test=disable_cut",
       "+test=disable_force",
-      "+test=row_lane"
+      "+test=row_lane",
+      "+test=energy_delay"
     ]
   },
   "spec": "doc/plan.rst",

@@ -3201,6 +3201,146 @@ module pfb_tb;
   endtask
 
   // =========================================================================
+  // Run: energy_delay
+  // =========================================================================
+
+  // Edge after branch 0 of the second frame after the last output frame of
+  // a window at which the bench reads that window's verdict, midway between
+  // judgements for windows of one frame
+  localparam int VERDICT_EDGE = 111;
+
+  // Lanes out of tolerance in window k by the rule of Kendal-PFB plan,
+  // section 5.4, in integers
+  function automatic logic [3:0] energy_outcome(input int window_frames, input int delay, input int tolerance,
+                                                input int window);
+    longint output_energy;
+    longint input_energy;
+    longint expected;
+    longint difference;
+    logic [3:0] outcome;
+    int frame;
+    outcome = 4'd0;
+    for (int lane = 0; lane < lane_count; lane++) begin
+      output_energy = 0;
+      input_energy = 0;
+      for (int f = 0; f < window_frames; f++) begin
+        frame = FIRST_FRAME + window * window_frames + f;
+        for (int branch = lane; branch < BRANCHES; branch += lane_count) begin
+          output_energy += word_energy(expected_word(frame, branch));
+          input_energy += sample_energy(BRANCHES * (frame - delay) + branch);
+        end
+      end
+      expected = (input_energy * energy_gain) >>> 16;
+      difference = output_energy - expected;
+      if (difference < 0)
+        difference = -difference;
+      outcome[lane] = difference > ((expected * tolerance) >>> 6);
+    end
+    return outcome;
+  endfunction
+
+  // One enable whose input stops one frame after the last output frame of
+  // window windows - 1. ENERGY_STATUS is read once a window, and reads that
+  // cannot be placed in time are left to a repeat of the same stream. Every
+  // verdict, the lost votes and alarm_energy must follow the sums of each
+  // window. With windows of one frame the window after the last ends with
+  // the input, and its votes and alarm may or may not be counted.
+  task automatic energy_verdicts(input int window_code, input int delay, input int tolerance, input int windows);
+    logic [31:0] data;
+    logic [31:0] verdict [0:15];
+    logic [3:0] outcome [0:15];
+    logic [3:0] trailing;
+    logic [15:0] read_done;
+    longint target;
+    longint taken;
+    int window_frames;
+    int last_frame;
+    int votes [0:3];
+    int kinds;
+    int agreed;
+    bit all_out;
+    string what;
+    window_frames = 1 << window_code;
+    what = $sformatf("windows of %0d frames, group delay %0d, tolerance %0d", window_frames, delay, tolerance);
+    phase(what);
+    reg_write(REG_ENERGY_CTRL, {16'd0, tolerance[7:0], 1'b0, delay[2:0], 1'b0, window_code[2:0]});
+    read_done = '0;
+
+    for (int pass = 0; pass < 3 && read_done != 16'((1 << windows) - 1); pass++) begin
+      reg_write(REG_COMMAND, COMMAND_CLEAR_COUNTS);
+      clear_alarms();
+      alarm_allowed[ALARM_ENERGY] = 1'b1;
+      enable_filter(CTRL_RUN);
+      last_frame = FIRST_FRAME + windows * window_frames - 1;
+      sample_credit = BRANCHES * (last_frame + 2);
+      for (int window = 0; window < windows; window++) begin
+        if (read_done[window])
+          continue;
+        while (epoch_samples <= BRANCHES * (FIRST_FRAME + (window + 1) * window_frames - 1))
+          @(posedge clk);
+        target = frame_sample_cycle[FIRST_FRAME + (window + 1) * window_frames - 1] + 2 * 2 * BRANCHES + VERDICT_EDGE;
+        timed_read(REG_ENERGY_STATUS, target, 1'b1, {what, ": ENERGY_STATUS"}, verdict[window], taken);
+        if (taken >= target && taken < target + 32)
+          read_done[window] = 1'b1;
+      end
+      wait_samples_sent();
+      drain(what);
+      reg_read(REG_FAULT_COUNT, data);
+    end
+
+    // Verdicts from the sums of the last pass, the same stream as the others
+    kinds = 0;
+    agreed = 0;
+    all_out = 1'b0;
+    for (int lane = 0; lane < 4; lane++)
+      votes[lane] = 0;
+    trailing = window_frames == 1 ? energy_outcome(window_frames, delay, tolerance, windows) : 4'd0;
+    for (int window = 0; window < windows; window++) begin
+      outcome[window] = energy_outcome(window_frames, delay, tolerance, window);
+      if (window > 0 && outcome[window] != outcome[0])
+        kinds++;
+      if (outcome[window] == 4'hF)
+        all_out = 1'b1;
+      for (int lane = 0; lane < 4; lane++)
+        if (outcome[window] == 4'd1 << lane)
+          votes[lane]++;
+      if (!read_done[window])
+        fail($sformatf("%s: ENERGY_STATUS of window %0d could not be read between judgements", what, window));
+      else if (verdict[window] === {23'd0, 1'b1, 4'd0, outcome[window]})
+        agreed++;
+      else
+        fail($sformatf("%s: window %0d, ENERGY_STATUS %03h, the sums give %03h", what, window,
+                       verdict[window], {1'b1, 4'd0, outcome[window]}));
+    end
+    note($sformatf("%s: %0d of %0d verdicts agree with the sums", what, agreed, windows));
+    check(kinds > 0, $sformatf("%s: stimulus gives every window the verdict %b", what, outcome[0]));
+    for (int lane = 0; lane < 4; lane++)
+      check(lane_faults(data, lane) == votes[lane] || lane_faults(data, lane) == votes[lane] + (trailing == 4'd1 << lane),
+            $sformatf("%s: FAULT_COUNT %08h, the sums give lane %0d %0d lost votes", what, data, lane, votes[lane]));
+    check(alarm_seen[ALARM_ENERGY] == all_out || (alarm_seen[ALARM_ENERGY] && trailing == 4'hF),
+          $sformatf("%s: alarm_energy %0d, the sums give %0d", what, alarm_seen[ALARM_ENERGY], all_out));
+  endtask
+
+  task automatic run_energy_delay();
+    configure();
+    reg_write(REG_VOTE_LIMIT, 32'd255);
+    sample_source = SOURCE_NOISE;
+    noise_offset = 0;
+    noise_shift = 0;
+    step_frame = 12;
+    gap_percent = 0;
+    ready_mode = READY_ON;
+    energy_verdicts(0, 2, 16, 12);
+    energy_verdicts(0, 3, 16, 12);
+    energy_verdicts(0, 6, 16, 12);
+    energy_verdicts(1, 4, 16, 8);
+    energy_verdicts(1, 7, 16, 8);
+    energy_verdicts(2, 7, 8, 6);
+    clear_alarms();
+    alarm_allowed[ALARM_ENERGY] = 1'b0;
+  endtask
+
+  // =========================================================================
   // Run: pause
   // =========================================================================
 
@@ -4091,7 +4231,7 @@ module pfb_tb;
 
     case (test_name)
       "workload", "resets", "mismatch", "vote", "energy", "pause", "backpressure", "ring", "rollover", "scrub",
-      "row_write", "golden_race", "disable_cut", "disable_force", "row_lane":
+      "row_write", "golden_race", "disable_cut", "disable_force", "row_lane", "energy_delay":
         run_started = 1'b1;
       default: begin
         fail($sformatf("no test named %s", test_name));
@@ -4228,6 +4368,14 @@ module pfb_tb;
     wait (run_started);
     if (test_name == "row_lane") begin
       run_row_lane();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "energy_delay") begin
+      run_energy_delay();
       run_finished = 1'b1;
     end
   end
