@@ -79,7 +79,8 @@
       "+test=disable_cut",
       "+test=disable_force",
       "+test=row_lane",
-      "+test=energy_delay"
+      "+test=energy_delay",
+      "+test=energy_shorten"
     ]
   },
   "spec": "doc/plan.rst",

@@ -3341,6 +3341,84 @@ module pfb_tb;
   endtask
 
   // =========================================================================
+  // Run: energy_shorten
+  // =========================================================================
+
+  // Windows of eight frames are shortened to four while the filter runs, at
+  // a chosen frame of the first window, and ENERGY_GAIN is raised sixteen
+  // times at once, so that every window judged after the writes puts every
+  // lane out, however far a lane of a short window strays. The
+  // window in progress may be left unjudged, but the first whole window of
+  // the new length must be judged, and the windows after it must follow
+  // every four frames. Kendal-PFB plan, section 5.4, and Kendal-PFB
+  // interface, section 6.2.
+  task automatic energy_shorten(input int delay, input int write_frame);
+    localparam int OLD_CODE = 3;
+    localparam int NEW_CODE = 2;
+    localparam int TOLERANCE = 24;
+    localparam int NEW_FRAMES = 1 << NEW_CODE;
+    logic [31:0] data;
+    longint taken;
+    longint second_rise;
+    bit seen;
+    string what;
+    what = $sformatf("ENERGY_CTRL from 8 to 4 frames at input frame %0d, group delay %0d", write_frame, delay);
+    phase(what);
+
+    configure();
+    reg_write(REG_ENERGY_CTRL, {16'd0, 8'(TOLERANCE), 1'b0, delay[2:0], 1'b0, 3'(OLD_CODE)});
+    alarm_allowed[ALARM_ENERGY] = 1'b1;
+    alarm_seen[ALARM_ENERGY] = 1'b0;
+    enable_filter(CTRL_RUN);
+    sample_credit = STREAM_SIZE - 64;
+    frame_write(REG_ENERGY_CTRL, {16'd0, 8'(TOLERANCE), 1'b0, delay[2:0], 1'b0, 3'(NEW_CODE)}, write_frame,
+                BRANCHES, what, taken);
+    reg_write(REG_ENERGY_GAIN, 32'(energy_gain <<< 4));
+    check(!alarm_seen[ALARM_ENERGY] || alarm_rise_cycle[ALARM_ENERGY] > taken,
+          {what, ": alarm_energy before the write of ENERGY_CTRL"});
+
+    // First whole window of the new length, its input sums included
+    wait_alarm(ALARM_ENERGY, BRANCHES * 2 * (delay + 2 * NEW_FRAMES + 3), seen);
+    check(seen, $sformatf("%s: alarm_energy not raised within %0d frames of the write, no window judged", what,
+                          delay + 2 * NEW_FRAMES + 3));
+    if (seen) begin
+      note($sformatf("%s: alarm_energy %0d cycles after the write", what, alarm_rise_cycle[ALARM_ENERGY] - taken));
+      reg_expect(REG_ENERGY_STATUS, 32'h1FF, 32'h10F, {what, ": ENERGY_STATUS"});
+
+      // The next windows follow every four frames
+      clear_alarms();
+      wait_alarm(ALARM_ENERGY, BRANCHES * 2 * (NEW_FRAMES + 1), seen);
+      check(seen, $sformatf("%s: alarm_energy not raised again within %0d frames", what, NEW_FRAMES + 1));
+      second_rise = alarm_rise_cycle[ALARM_ENERGY];
+      clear_alarms();
+      wait_alarm(ALARM_ENERGY, BRANCHES * 2 * (NEW_FRAMES + 1), seen);
+      check(!seen || alarm_rise_cycle[ALARM_ENERGY] - second_rise == BRANCHES * 2 * NEW_FRAMES,
+            $sformatf("%s: alarm_energy rose %0d cycles after the one before, expected %0d", what,
+                      alarm_rise_cycle[ALARM_ENERGY] - second_rise, BRANCHES * 2 * NEW_FRAMES));
+      check(seen, $sformatf("%s: alarm_energy raised once only after the first judged window", what));
+    end
+
+    stop_samples();
+    drain(what);
+    clear_alarms();
+    alarm_allowed[ALARM_ENERGY] = 1'b0;
+  endtask
+
+  task automatic run_energy_shorten();
+    sample_source = SOURCE_NOISE;
+    noise_offset = 0;
+    noise_shift = 0;
+    step_frame = 0;
+    gap_percent = 0;
+    ready_mode = READY_ON;
+    energy_shorten(4, FIRST_FRAME + 2);
+    energy_shorten(4, FIRST_FRAME + 6);
+    energy_shorten(2, FIRST_FRAME + 1);
+    energy_shorten(7, FIRST_FRAME + 4);
+    configure();
+  endtask
+
+  // =========================================================================
   // Run: pause
   // =========================================================================
 
@@ -4231,7 +4309,7 @@ module pfb_tb;
 
     case (test_name)
       "workload", "resets", "mismatch", "vote", "energy", "pause", "backpressure", "ring", "rollover", "scrub",
-      "row_write", "golden_race", "disable_cut", "disable_force", "row_lane", "energy_delay":
+      "row_write", "golden_race", "disable_cut", "disable_force", "row_lane", "energy_delay", "energy_shorten":
         run_started = 1'b1;
       default: begin
         fail($sformatf("no test named %s", test_name));
@@ -4376,6 +4454,14 @@ module pfb_tb;
     wait (run_started);
     if (test_name == "energy_delay") begin
       run_energy_delay();
+      run_finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "energy_shorten") begin
+      run_energy_shorten();
       run_finished = 1'b1;
     end
   end
