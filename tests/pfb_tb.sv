@@ -2985,6 +2985,7 @@ module pfb_tb;
     logic [31:0] dup_count;
     logic [31:0] frame_count;
     logic [31:0] ecc_count;
+    longint taken;
     bit reached;
     int frames_taken;
     string what;
@@ -3004,7 +3005,7 @@ module pfb_tb;
     reg_read(REG_DUP_COUNT, dup_count);
     reg_read(REG_FRAME_COUNT, frame_count);
     reg_read(REG_ECC_COUNT, ecc_count);
-    reg_write(REG_LANE_FORCE, 32'd1 << lane);
+    parity_write(REG_LANE_FORCE, 32'd1 << lane, frame_sample_cycle[CUT_FRAME], lane % 2, what, taken);
     wait_cycles(600);
     reg_expect(REG_DUP_COUNT, 32'hFFFF_FFFF, dup_count, {what, ": DUP_COUNT"});
     reg_expect(REG_FRAME_COUNT, 32'hFFFF_FFFF, frame_count, {what, ": FRAME_COUNT"});
@@ -3030,6 +3031,25 @@ module pfb_tb;
     reg_expect(REG_ALARM, 32'hFFFF_FFFF, 32'd0, {what, ", next run: ALARM"});
     reg_expect(REG_STATUS, 32'h1DF, 32'd1 << lane, {what, ", next run: STATUS"});
     reg_write(REG_LANE_FORCE, 32'd0);
+  endtask
+
+  // Writes a register at the first core edge that the ring allows whose
+  // distance from edge reference has the parity given. The idle scrubber
+  // writes the banks every other cycle, so the two parities meet its writes
+  // differently.
+  task automatic parity_write(input logic [7:0] address, input logic [31:0] value, input longint reference,
+                              input int parity, input string what, output longint taken);
+    logic [31:0] data;
+    longint landing;
+    if (!just_after_ring_edge())
+      ring_edge();
+    forever begin
+      landing = edge_at(request_time($realtime - DRIVE_SKEW, 6)) + ACCESS_EDGES;
+      if ((landing - reference) % 2 == parity)
+        break;
+      ring_edge();
+    end
+    access_now(1'b1, address, value, what, data, taken);
   endtask
 
   task automatic run_disable_force();
