@@ -2818,7 +2818,8 @@ module pfb_tb;
   // of that row in an idle pass
   localparam int GOLD_READ_LEAD = 7;
 
-  // Edge of the first idle pass after a core reset that reads golden word w
+  // Edges from the end of a core reset to the read of golden word w in the
+  // first idle pass
   function automatic int gold_read_lead(input int word);
     return SCRUB_FIRST_PASS - 2 * (255 - word / 2) - GOLD_READ_LEAD - (1 - word % 2);
   endfunction
@@ -2974,14 +2975,14 @@ module pfb_tb;
   // Run: disable_force
   // =========================================================================
 
-  // The double slot of sequencer frame 21 comes first and needs groups 14
-  // and 15 of frame 20. The input stops after group 14 of frame 20 and the
+  // The double slot of sequencer frame 21, 14 frames after the first,
+  // comes first and needs groups 14 and 15 of frame 20. The input stops after group 14 of frame 20 and the
   // filter is disabled while the sequencer waits for group 15, so frame 20
   // is discarded. A LANE_FORCE write after the output drained must start no
   // slot of it: no duplicate comparison, ECC report or frame follows, and
   // the next run is sent whole. Kendal-PFB interface, sections 3, 4 and 8.
   task automatic disable_force(input int lane);
-    localparam int CUT_FRAME = 21 - 1;
+    localparam int CUT_FRAME = 20;
     logic [31:0] dup_count;
     logic [31:0] frame_count;
     logic [31:0] ecc_count;
@@ -3181,7 +3182,7 @@ module pfb_tb;
     duplicates = row_reads(first_lane == 0 ? second_lane : first_lane, row, frame + 1, FRAMES);
     note($sformatf("%s: ECC_COUNT rose by %0d corrected and %0d uncorrectable over %0d frames", what, corrected,
                    uncorrectable, FRAMES));
-    check((corrected == FRAMES && uncorrectable == 0) || (corrected == 0 && uncorrectable == duplicates),
+    check((corrected == FRAMES && uncorrectable == 0) || (corrected == 0 && uncorrectable == duplicates && duplicates > 0),
           $sformatf("%s: %0d corrected and %0d uncorrectable reads in %0d frames, expected %0d and 0 from lane 0 %s",
                     what, corrected, uncorrectable, FRAMES, FRAMES,
                     $sformatf("or 0 and %0d from lane %0d", duplicates, first_lane == 0 ? second_lane : first_lane)));
@@ -3393,7 +3394,7 @@ module pfb_tb;
     sample_credit = STREAM_SIZE - 64;
     frame_write(REG_ENERGY_CTRL, {16'd0, 8'(TOLERANCE), 1'b0, delay[2:0], 1'b0, 3'(NEW_CODE)}, write_frame,
                 BRANCHES, what, taken);
-    reg_write(REG_ENERGY_GAIN, 32'(energy_gain <<< 4));
+    reg_write(REG_ENERGY_GAIN, (energy_gain <<< 4) > 64'h00FF_FFFF ? 32'h00FF_FFFF : 32'(energy_gain <<< 4));
     check(!alarm_seen[ALARM_ENERGY] || alarm_rise_cycle[ALARM_ENERGY] > taken,
           {what, ": alarm_energy before the write of ENERGY_CTRL"});
 
@@ -3415,7 +3416,7 @@ module pfb_tb;
       check(!seen || alarm_rise_cycle[ALARM_ENERGY] - second_rise == BRANCHES * 2 * NEW_FRAMES,
             $sformatf("%s: alarm_energy rose %0d cycles after the one before, expected %0d", what,
                       alarm_rise_cycle[ALARM_ENERGY] - second_rise, BRANCHES * 2 * NEW_FRAMES));
-      check(seen, $sformatf("%s: alarm_energy raised once only after the first judged window", what));
+      check(seen, $sformatf("%s: alarm_energy not raised a third time within %0d frames", what, NEW_FRAMES + 1));
     end
 
     stop_samples();
