@@ -74,13 +74,7 @@
       "+test=ring",
       "+test=rollover",
       "+test=scrub +seed=4",
-      "+test=row_write",
-      "+test=golden_race",
-      "+test=disable_cut",
-      "+test=disable_force",
-      "+test=row_lane",
-      "+test=energy_delay",
-      "+test=energy_shorten"
+      "+test=row_write"
     ]
   },
   "spec": "doc/plan.rst",

@@ -156,6 +156,9 @@ module pfb_tb;
   // =========================================================================
 
   string       test_name;
+  string       case_name;
+  int          case_starts;
+  int          case_ends;
   bit          run_started;
   bit          run_finished;
   real         clk_period;
@@ -166,6 +169,7 @@ module pfb_tb;
   int unsigned seed;
   int unsigned random_state;
   int          error_count;
+  int          errors_printed;
   bit          checks_armed;
   bit          ring_armed;
   longint      cycle;
@@ -268,9 +272,10 @@ module pfb_tb;
 
   function automatic void fail(input string message);
     error_count++;
-    if (error_count <= 40)
+    errors_printed++;
+    if (errors_printed <= 40)
       $display("ERROR %0.3f ns: %s", $realtime, message);
-    else if (error_count == 41)
+    else if (errors_printed == 41)
       $display("ERROR further errors are counted but not printed");
   endfunction
 
@@ -3365,58 +3370,61 @@ module pfb_tb;
   // Run: energy_shorten
   // =========================================================================
 
-  // Windows of eight frames are shortened to four while the filter runs, at
-  // a chosen frame of the first window, and ENERGY_GAIN is raised sixteen
-  // times at once, so that every window judged after the writes puts every
-  // lane out, however far a lane of a short window strays. The
-  // window in progress may be left unjudged, but the first whole window of
-  // the new length must be judged, and the windows after it must follow
-  // every four frames. Kendal-PFB plan, section 5.4, and Kendal-PFB
-  // interface, section 6.2.
-  task automatic energy_shorten(input int delay, input int write_frame);
-    localparam int OLD_CODE = 3;
-    localparam int NEW_CODE = 2;
+  // Windows are shortened while the filter runs, at a chosen frame of the
+  // first window, and ENERGY_GAIN is raised sixteen times at once, so that
+  // every window judged after the writes puts every lane out, however far a
+  // lane of a short window strays. The window in progress may be left
+  // unjudged, but the first whole window of the new length must be judged,
+  // and with follow set the two windows after it must follow at the new
+  // length. Kendal-PFB plan, section 5.4, and Kendal-PFB interface,
+  // section 6.2.
+  task automatic energy_shorten(input int old_code, input int new_code, input int delay, input int write_frame,
+                                input bit follow);
     localparam int TOLERANCE = 24;
-    localparam int NEW_FRAMES = 1 << NEW_CODE;
+    int new_frames;
     logic [31:0] data;
     longint taken;
     longint second_rise;
     bit seen;
     string what;
-    what = $sformatf("ENERGY_CTRL from 8 to 4 frames at input frame %0d, group delay %0d", write_frame, delay);
+    new_frames = 1 << new_code;
+    what = $sformatf("ENERGY_CTRL from %0d to %0d frames at input frame %0d, group delay %0d", 1 << old_code,
+                     new_frames, write_frame, delay);
     phase(what);
 
     configure();
-    reg_write(REG_ENERGY_CTRL, {16'd0, 8'(TOLERANCE), 1'b0, delay[2:0], 1'b0, 3'(OLD_CODE)});
+    reg_write(REG_ENERGY_CTRL, {16'd0, 8'(TOLERANCE), 1'b0, delay[2:0], 1'b0, old_code[2:0]});
     alarm_allowed[ALARM_ENERGY] = 1'b1;
     alarm_seen[ALARM_ENERGY] = 1'b0;
     enable_filter(CTRL_RUN);
     sample_credit = STREAM_SIZE - 64;
-    frame_write(REG_ENERGY_CTRL, {16'd0, 8'(TOLERANCE), 1'b0, delay[2:0], 1'b0, 3'(NEW_CODE)}, write_frame,
+    frame_write(REG_ENERGY_CTRL, {16'd0, 8'(TOLERANCE), 1'b0, delay[2:0], 1'b0, new_code[2:0]}, write_frame,
                 BRANCHES, what, taken);
     reg_write(REG_ENERGY_GAIN, (energy_gain <<< 4) > 64'h00FF_FFFF ? 32'h00FF_FFFF : 32'(energy_gain <<< 4));
     check(!alarm_seen[ALARM_ENERGY] || alarm_rise_cycle[ALARM_ENERGY] > taken,
           {what, ": alarm_energy before the write of ENERGY_CTRL"});
 
     // First whole window of the new length, its input sums included
-    wait_alarm(ALARM_ENERGY, BRANCHES * 2 * (delay + 2 * NEW_FRAMES + 3), seen);
+    wait_alarm(ALARM_ENERGY, BRANCHES * 2 * (delay + 2 * new_frames + 3), seen);
     check(seen, $sformatf("%s: alarm_energy not raised within %0d frames of the write, no window judged", what,
-                          delay + 2 * NEW_FRAMES + 3));
+                          delay + 2 * new_frames + 3));
     if (seen) begin
       note($sformatf("%s: alarm_energy %0d cycles after the write", what, alarm_rise_cycle[ALARM_ENERGY] - taken));
       reg_expect(REG_ENERGY_STATUS, 32'h1FF, 32'h10F, {what, ": ENERGY_STATUS"});
+    end
 
-      // The next windows follow every four frames
+    // The next windows follow at the new length
+    if (seen && follow) begin
       clear_alarms();
-      wait_alarm(ALARM_ENERGY, BRANCHES * 2 * (NEW_FRAMES + 1), seen);
-      check(seen, $sformatf("%s: alarm_energy not raised again within %0d frames", what, NEW_FRAMES + 1));
+      wait_alarm(ALARM_ENERGY, BRANCHES * 2 * (new_frames + 1), seen);
+      check(seen, $sformatf("%s: alarm_energy not raised again within %0d frames", what, new_frames + 1));
       second_rise = alarm_rise_cycle[ALARM_ENERGY];
       clear_alarms();
-      wait_alarm(ALARM_ENERGY, BRANCHES * 2 * (NEW_FRAMES + 1), seen);
-      check(!seen || alarm_rise_cycle[ALARM_ENERGY] - second_rise == BRANCHES * 2 * NEW_FRAMES,
+      wait_alarm(ALARM_ENERGY, BRANCHES * 2 * (new_frames + 1), seen);
+      check(!seen || alarm_rise_cycle[ALARM_ENERGY] - second_rise == BRANCHES * 2 * new_frames,
             $sformatf("%s: alarm_energy rose %0d cycles after the one before, expected %0d", what,
-                      alarm_rise_cycle[ALARM_ENERGY] - second_rise, BRANCHES * 2 * NEW_FRAMES));
-      check(seen, $sformatf("%s: alarm_energy not raised a third time within %0d frames", what, NEW_FRAMES + 1));
+                      alarm_rise_cycle[ALARM_ENERGY] - second_rise, BRANCHES * 2 * new_frames));
+      check(seen, $sformatf("%s: alarm_energy not raised a third time within %0d frames", what, new_frames + 1));
     end
 
     stop_samples();
@@ -3432,10 +3440,16 @@ module pfb_tb;
     step_frame = 0;
     gap_percent = 0;
     ready_mode = READY_ON;
-    energy_shorten(4, FIRST_FRAME + 2);
-    energy_shorten(4, FIRST_FRAME + 6);
-    energy_shorten(2, FIRST_FRAME + 1);
-    energy_shorten(7, FIRST_FRAME + 4);
+    energy_shorten(3, 2, 4, FIRST_FRAME + 2, 1'b1);
+    energy_shorten(3, 2, 4, FIRST_FRAME + 6, 1'b1);
+    energy_shorten(3, 2, 2, FIRST_FRAME + 1, 1'b1);
+    energy_shorten(3, 2, 7, FIRST_FRAME + 4, 1'b1);
+
+    // Windows of 128 frames cut to 64 near the middle of the first. The
+    // first whole window of 64 ends near the end of the stream, so no
+    // window after it is waited for.
+    for (int write_frame = 68; write_frame <= 71; write_frame++)
+      energy_shorten(7, 6, 4, write_frame, 1'b0);
     configure();
   endtask
 
@@ -4179,6 +4193,40 @@ module pfb_tb;
   endtask
 
   // =========================================================================
+  // Fault cases
+  // =========================================================================
+
+  // Starts the fault case named in its own process and waits for its end
+  task automatic run_case(input string name);
+    case_name = name;
+    case_starts++;
+    wait (case_ends == case_starts);
+  endtask
+
+  task automatic wait_case(input string name);
+    wait (run_started);
+    while (case_name != name)
+      @(case_starts);
+  endtask
+
+  // A fault case after the content of its subject's run starts where
+  // start_up leaves a run: the core just reset, no alarm seen and the banks
+  // filled by the first scrub pass. Its errors are printed afresh, so they
+  // show after those of the run before it.
+  task automatic run_after(input string name);
+    note($sformatf("%0d errors before %s", error_count, name));
+    errors_printed = 0;
+    phase({name, ": core reset and scrub pass"});
+    stop_samples();
+    reset_aligned(1'b1, 1'b0);
+    alarm_allowed = '0;
+    alarm_seen = '0;
+    alarm_reported = '0;
+    wait_scrub_done();
+    run_case(name);
+  endtask
+
+  // =========================================================================
   // Watchdog and main
   // =========================================================================
 
@@ -4197,6 +4245,10 @@ module pfb_tb;
   initial begin
     // bench state starts defined, whatever the simulator fills in
     error_count = 0;
+    errors_printed = 0;
+    case_name = "";
+    case_starts = 0;
+    case_ends = 0;
     run_started = 1'b0;
     run_finished = 1'b0;
     checks_armed = 1'b0;
@@ -4387,6 +4439,8 @@ module pfb_tb;
     wait (run_started);
     if (test_name == "energy") begin
       run_energy();
+      run_after("energy_delay");
+      run_after("energy_shorten");
       run_finished = 1'b1;
     end
   end
@@ -4395,6 +4449,8 @@ module pfb_tb;
     wait (run_started);
     if (test_name == "pause") begin
       run_pause();
+      run_after("disable_cut");
+      run_after("disable_force");
       run_finished = 1'b1;
     end
   end
@@ -4427,6 +4483,7 @@ module pfb_tb;
     wait (run_started);
     if (test_name == "scrub") begin
       run_scrub();
+      run_after("golden_race");
       run_finished = 1'b1;
     end
   end
@@ -4435,56 +4492,55 @@ module pfb_tb;
     wait (run_started);
     if (test_name == "row_write") begin
       run_row_write();
+      run_after("row_lane");
+      run_finished = 1'b1;
+    end
+  end
+
+  // A fault case runs alone or after its subject's run
+  initial begin
+    wait (run_started);
+    if (test_name == "golden_race" || test_name == "disable_cut" || test_name == "disable_force" ||
+        test_name == "row_lane" || test_name == "energy_delay" || test_name == "energy_shorten") begin
+      run_case(test_name);
       run_finished = 1'b1;
     end
   end
 
   initial begin
-    wait (run_started);
-    if (test_name == "golden_race") begin
-      run_golden_race();
-      run_finished = 1'b1;
-    end
+    wait_case("golden_race");
+    run_golden_race();
+    case_ends++;
   end
 
   initial begin
-    wait (run_started);
-    if (test_name == "disable_cut") begin
-      run_disable_cut();
-      run_finished = 1'b1;
-    end
+    wait_case("disable_cut");
+    run_disable_cut();
+    case_ends++;
   end
 
   initial begin
-    wait (run_started);
-    if (test_name == "disable_force") begin
-      run_disable_force();
-      run_finished = 1'b1;
-    end
+    wait_case("disable_force");
+    run_disable_force();
+    case_ends++;
   end
 
   initial begin
-    wait (run_started);
-    if (test_name == "row_lane") begin
-      run_row_lane();
-      run_finished = 1'b1;
-    end
+    wait_case("row_lane");
+    run_row_lane();
+    case_ends++;
   end
 
   initial begin
-    wait (run_started);
-    if (test_name == "energy_delay") begin
-      run_energy_delay();
-      run_finished = 1'b1;
-    end
+    wait_case("energy_delay");
+    run_energy_delay();
+    case_ends++;
   end
 
   initial begin
-    wait (run_started);
-    if (test_name == "energy_shorten") begin
-      run_energy_shorten();
-      run_finished = 1'b1;
-    end
+    wait_case("energy_shorten");
+    run_energy_shorten();
+    case_ends++;
   end
 
 endmodule
