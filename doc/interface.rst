@@ -120,7 +120,7 @@ leaves every 128 cycles at full input rate.
 
 If the filter is disabled, frames whose samples have all been accepted are
 still computed and sent. A frame that was incomplete when the filter was
-disabled is discarded.
+disabled is discarded, and no computation of it starts after the disable.
 
 5 Alarms
 ========
@@ -261,7 +261,8 @@ and then increments ``GOLD_ADDR`` (511 wraps to 0). A read returns the
 coefficient corrected by its code, or, for an uncorrectable word, its stored
 data bits. A write stores the coefficient with a new check code and clears
 ``STATUS.GOLD_BAD`` and ``GOLD_ERROR.valid`` if it rewrites the word that
-``GOLD_ERROR`` names.
+``GOLD_ERROR`` names. A scrubber write-back of that word still pending is
+dropped, so the word holds the written coefficient whatever the order.
 
 ``GOLD_FLIP`` is XORed into the 22-bit code word that the next write of
 ``GOLD_DATA`` stores, and clears itself when that write is done. One set bit
@@ -332,7 +333,8 @@ and ``GO`` clears all the same.
 ``ROW_MASK`` is sampled when ``ROW_CTRL`` is written, so the masks of the next
 fault can be written while a row is still waiting for its window. The
 scrubber takes ``ROW`` when it starts to read the row from the golden store,
-and ``LANE`` and the mask when it issues the row. A write of ``ROW_CTRL``
+and ``LANE`` and the mask once, when it first issues the row to the banks, so
+the row is written to one lane with one mask. A write of ``ROW_CTRL``
 while ``GO`` is still set changes the fields that the waiting row write has
 not yet taken, starts no second row write, and leaves ``GO`` set until that
 row write is done. The one exception is a write that sets ``GO`` and is done

@@ -649,19 +649,30 @@ ring controller holds the request payload in registers without reset, stable
 while the request is high. The core captures the payload when it sees the
 synchronized request rise, and the ring controller waits for the synchronized
 acknowledge to fall before it raises a new request. The core reset reaches the
-ring domain through a second reset synchronizer on ``ring_clk``
-(``core_down``). An access that finds ``core_down`` completes with status 1
-and drops its request.
+ring domain through a two-flop synchronizer on ``ring_clk`` (``core_down``)
+that samples ``rst_n`` as data and is cleared only by the ring reset, so every
+flop of the ring controller sees the core reset at an edge of its own clock.
+An access that finds ``core_down`` completes with status 1 and drops its
+request. The status of a ``GOLD_DATA`` write and the golden store's write are
+taken from one register, the write enable that drives the SRAM, which has no
+reset. A write whose enable is loaded as the core reset asserts is stored and
+answered with status 0, and one whose enable is not loaded is neither. The
+registers that feed the golden store's SRAM inputs (request, flip pattern and
+the scrubber's write-back) hold through the edge at which the core reset
+asserts and are cleared at the first edge in reset, so a write at that edge is
+stored whole or not at all.
 
 Both resets must be held low for at least 4 ``ring_clk`` cycles (200 ns). The
 ring controller must see the core reset at one ``ring_clk`` edge at least and
 drop an open request before the core leaves reset, because a request still
 high then would pass the core's request synchronizer as a new access. A reset
-that begins just after an edge is sampled at the next edge (1 cycle), a second
-edge is allowed for a metastable sample (1 cycle), the request register falls
-at the edge after (1 cycle), and one cycle is kept for the low request to
-reach the core's synchronizer. This gives 4 ``ring_clk`` cycles, and the
-release of the core's reset synchronizer, two ``clk`` cycles later, is margin.
+that begins just after an edge is taken by the first stage of ``core_down`` at
+the next edge (1 cycle) and by the second at the edge after (1 cycle), a third
+edge is allowed for a metastable first sample (1 cycle), and the request
+register falls at the edge after (1 cycle). This gives 4 ``ring_clk`` cycles.
+The low request then reaches the core while the core leaves reset, since the
+core's request synchronizer first samples at the third ``clk`` edge after
+``rst_n`` rises, at least two ``clk`` cycles after the request falls.
 A ring reset of the same length lets the core see the dropped request and
 lower its acknowledge, which takes a few ``clk`` cycles.
 
