@@ -168,16 +168,22 @@ module row_write_unit (
     .gold_error_address (gold_error_address)
   );
 
-  // Row leaving the buffer with the row write's tag, and the lanes it goes to
-  assign bus_go = (u_scrubber.fast_issue | u_scrubber.window_load) & u_scrubber.bus_entry.go;
+  // Row leaving the buffer with the row write's tag, and the lanes it goes to.
+  // A window position past the buffered rows issues nothing.
+  assign bus_go = (u_scrubber.fast_issue
+                   | (u_scrubber.window_load & ({1'b0, u_scrubber.window_position[1:0]} < u_scrubber.window_rows)))
+                & u_scrubber.bus_entry.go;
   assign bus_go_lanes = bus_go ? u_scrubber.bus_lanes : 4'd0;
 
   // A golden word of the row write read as uncorrectable
   assign go_read_bad = scrub_response & scrub_response_tag & u_scrubber.response_uncorrectable;
 
-  // Rows in the buffer, and the row write among them
+  // Rows in the buffer, and the row write among them. The buffer's head and
+  // count clear at the edges in reset and its entries have no reset, so in
+  // reset it holds no row.
   for (genvar index = 0; index < 4; index++) begin : g_buffered
-    assign buffered_go[index] = (3'(index) < u_scrubber.count) & u_scrubber.entry[u_scrubber.head + 2'(index)].go;
+    assign buffered_go[index] = core_rst_n & (3'(index) < u_scrubber.count)
+                              & u_scrubber.entry[u_scrubber.head + 2'(index)].go;
     assign buffered_good[index] = buffered_go[index] & !u_scrubber.entry[u_scrubber.head + 2'(index)].bad;
   end
 
@@ -212,9 +218,10 @@ module row_write_unit (
   // rows of an open scrub window, one place for the row write while the flag
   // is set, one place for a pending ring access, and no fourth fetch state.
   // The golden store's request has no reset, so it can outlast the pending
-  // flag by the first cycle of a core reset.
+  // flag by the first cycle of a core reset, and the buffer's count is only
+  // bounded out of reset.
   assign bookkeeping[0] = u_scrubber.rows_in_flight == {2'd0, u_scrubber.fetch_state != 2'd0} + odd_reads;
-  assign bookkeeping[1] = {1'b0, u_scrubber.count} + {1'b0, u_scrubber.rows_in_flight} <= 4'd4;
+  assign bookkeeping[1] = !core_rst_n | ({1'b0, u_scrubber.count} + {1'b0, u_scrubber.rows_in_flight} <= 4'd4);
   assign bookkeeping[2] = !u_scrubber.window_active | (u_scrubber.window_rows <= u_scrubber.count);
   assign bookkeeping[3] = go_places == {2'd0, u_scrubber.go_fetched};
   assign bookkeeping[4] = ring_places == {2'd0, ring_pending} + {2'd0, gold_request & !core_rst_n};
