@@ -3,15 +3,13 @@
 // ---------------------------------------------------------------------------
 
 module energy_taint_check (
-  input logic             clk,
-  input logic             rst_n,
-  input logic [2:0]       judge_state,
-  input logic             report_last,
-  input logic [1:0]       snapshot_valid,
-  input logic [1:0]       snapshot_taint,
-  input logic [1:0][1:0]  snapshot_window,
-  input logic [1:0]       output_window,
-  input logic             output_taint
+  input logic       clk,
+  input logic       rst_n,
+  input logic [2:0] judge_state,
+  input logic       report_last,
+  input logic       snapshot_found,
+  input logic       snapshot_tainted,
+  input logic       output_taint
 );
 
   logic start_allowed;
@@ -19,8 +17,7 @@ module energy_taint_check (
   int   judged;
 
   // The judge start condition without output_taint
-  assign start_allowed = (judge_state == 3'd0) & report_last & snapshot_valid[output_window[0]]
-                       & !snapshot_taint[output_window[0]] & (snapshot_window[output_window[0]] == output_window);
+  assign start_allowed = (judge_state == 3'd0) & report_last & snapshot_found & !snapshot_tainted;
 
   always_ff @(posedge clk) begin
     if (rst_n && report_last && output_taint)
@@ -42,13 +39,11 @@ module energy_taint_check (
 endmodule
 
 bind pfb_energy_check energy_taint_check u_taint_check (
-  .clk             (clk),
-  .rst_n           (rst_n),
-  .judge_state     (judge_state),
-  .report_last     (report_last),
-  .snapshot_valid  (snapshot_valid),
-  .snapshot_taint  (snapshot_taint),
-  .snapshot_window (snapshot_window),
-  .output_window   (output_window),
-  .output_taint    (output_taint)
+  .clk              (clk),
+  .rst_n            (rst_n),
+  .judge_state      (judge_state),
+  .report_last      (report_last),
+  .snapshot_found   (snapshot_found),
+  .snapshot_tainted (snapshot_tainted),
+  .output_taint     (output_taint)
 );

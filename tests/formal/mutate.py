@@ -98,9 +98,9 @@ CHANGES = {
     # bit 32 of lane 3's input energy snapshot stuck at 0
     "energy_snapshot_bit32": {
         "rtl/top/pfb_energy_check.sv": [
-            ("      snapshot[input_window[0]][lane] <= (2'(lane) == sample_lane) ? input_total : input_sum[lane];\n",
-             "      snapshot[input_window[0]][lane] <= ((2'(lane) == sample_lane) ? input_total : input_sum[lane])\n"
-             "                                         & ((lane == 3) ? ~36'h1_0000_0000 : ~36'h0);\n")],
+            ("      snapshot[0][lane] <= (2'(lane) == sample_lane) ? input_total : input_sum[lane];\n",
+             "      snapshot[0][lane] <= ((2'(lane) == sample_lane) ? input_total : input_sum[lane])\n"
+             "                           & ((lane == 3) ? ~36'h1_0000_0000 : ~36'h0);\n")],
     },
     # output_taint never set, so it stays at its reset value 0
     "energy_output_taint": {
@@ -116,14 +116,13 @@ CHANGES = {
              "  output logic         energy_judged,\n  output logic         judge_start_tainted\n);\n"),
             ("\nendmodule",
              "\n  assign judge_start_tainted = (judge_state == JUDGE_IDLE) & report_last\n"
-             "    & snapshot_valid[output_window[0]] & !snapshot_taint[output_window[0]]\n"
-             "    & (snapshot_window[output_window[0]] == output_window) & output_taint;\n\nendmodule")],
+             "    & snapshot_found & !snapshot_tainted & output_taint;\n\nendmodule")],
     },
     # closing input windows never tainted
     "energy_snapshot_untainted": {
         "rtl/top/pfb_energy_check.sv": [
-            ("          snapshot_taint[slot] <= input_taint | map_change;\n",
-             "          snapshot_taint[slot] <= 1'b0;\n")],
+            ("      snapshot_taint <= {snapshot_taint[SLOTS-2:0] | {(SLOTS - 1){map_change}}, input_taint | map_change};\n",
+             "      snapshot_taint <= {snapshot_taint[SLOTS-2:0] | {(SLOTS - 1){map_change}}, 1'b0};\n")],
     },
     # ready count 1 instead of 0 when entry 0 is not ready
     "scrubber_ready_run": {
