@@ -107,13 +107,13 @@ module pfb_golden_store (
   );
 
   // Enables stay on the free clock so they fall at the first edge after reset.
-  // No write is taken at an edge in reset, because after the edge at which
+  // No access is taken at an edge in reset, because after the edge at which
   // the core reset asserts the flip pattern and the scrubber's row buffer can
-  // hold a mix of old and cleared bits.
+  // hold a mix of old and cleared bits, and a reset starts no SRAM access.
   always_ff @(posedge clk) begin
     ring_write_enable <= ring_writing & !reset_active;
     scrub_write_enable <= scrub_grant & scrub_write & !reset_active;
-    read_enable <= access & !access_write;
+    read_enable <= access & !access_write & !reset_active;
   end
 
   // The ring's write enable also gives the write's commit, so that the store
