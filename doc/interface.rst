@@ -256,6 +256,14 @@ A write to a read-only register completes with status 0 and changes
 nothing. ``COMMAND`` reads as 0. ``DUP_COUNT`` grows by 56 a frame on average
 with four lanes in the map and by 26 with three.
 
+Energy windows are counted in frames from the enable, so that a window of
+2^n frames ends where the frame count is a multiple of 2^n. A write of
+``ENERGY_CTRL`` that changes the window or the group delay applies at once.
+Windows whose input sum began before the write are not judged, a judgement
+already started completes, and windows are judged again from the first whose
+input sum starts after the write. A write that changes only the tolerance
+leaves the windows as they are.
+
 A read or write of ``GOLD_DATA`` accesses the golden store at ``GOLD_ADDR``
 and then increments ``GOLD_ADDR`` (511 wraps to 0). A read returns the
 coefficient corrected by its code, or, for an uncorrectable word, its stored

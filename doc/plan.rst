@@ -439,7 +439,11 @@ whose primary is on L. The expected value is ``(Ein(L) * GAIN) >> 16``, and
 lane L is out of tolerance when ``|E(L) - expected| > (expected * TOL) >> 6``.
 With the reset value of ``ENERGY_CTRL`` the window is 64 frames, the group
 delay 4 frames and the tolerance 25%. Windows follow one another, and the
-first starts at output frame 7. ``ENERGY_STATUS`` takes a window's verdict 92
+first starts at output frame 7. The input sums of closed windows wait in nine
+snapshots, each tagged with the output frame that ends its window, until that
+window is judged. A window of one frame with a group delay of 7 needs all
+nine, since eight later windows close while one waits for its output window
+and its judgement. ``ENERGY_STATUS`` takes a window's verdict 92
 cycles after lane 3, the last to report, raises ``nrg_valid`` for the
 window's last output frame. A window in which the lane map changes is not
 judged, because its input sums were split by the old map. The outcomes of a
