@@ -143,6 +143,9 @@ Run  Level           Commit    Stage reached       Slack   TNS    Hold    Overfl
                                checks              +1.218         +0.031
                                                    +0.133
                                                    +0.215
+65   top netlist     e6e6856   reset race, timed   n/a     n/a    n/a     n/a       n/a  n/a                  run65_reset_race.rst
+                               gate level
+66   top bench       e6e6856   fault cases         n/a     n/a    n/a     n/a       n/a  unchanged            run66_fault_tests.rst
 ===  ==============  ========  ==================  ======  =====  ======  ========  ===  ===================  =====================
 
 Runs 11 and 12 were made from the working tree between commits c8368d9 and

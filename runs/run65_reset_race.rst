@@ -32,7 +32,7 @@ finds it stored after a reset two clk cycles ahead of that edge.
 Results
 =======
 
-On release 2.1 (this branch at 621eb13, RTL of 730c016) every run failed.
+On release 2.1 (RTL of commit 730c016) every run failed.
 Writes left the controller in ``access_state`` 110 or 111 with no response,
 or with ``request`` still high, and a reset just ahead of ring edge 2
 answered status 0 for a write that was never made. The commit edge gave
@@ -46,8 +46,9 @@ status 0 for a word not stored 2.06 to 2.11 ns ahead at 130 MHz.
    reset race: write, commit edge: 6 failed trials between 2.114 and 2.064 ns ahead
    FATAL: tests/reset_race/reset_race_tb.sv:551: reset race: 262 of 4598 write trials failed
 
-The mend (RTL of the golden store branch at b6d04b2 with this check, run
-from a copy of the tree outside the repository) passed every run:
+The mends passed every run, first those of the ring controller and the
+commit flag alone (commit db05bc1's RTL) and again on the final RTL of
+release 2.2 (commit e6e6856), with the same counts:
 
 .. code-block:: text
 
@@ -57,10 +58,11 @@ from a copy of the tree outside the repository) passed every run:
    reset race: 2648 read trials passed, status and store agreed and the ring answered every later access
    reset race: every run passed
 
-``make test-reset-race`` on the same copy put release 2.1's lines back from
-``tests/cases/reset_race_release_21.patch`` and passed, because the check
-then failed with both a hang and a commit edge disagreement in both
-directions.
+``make test-reset-race`` puts release 2.1's lines back from
+``tests/cases/reset_race_release_21.patch`` and passes, because the check
+then fails with both a hang and a commit edge disagreement in both
+directions. On the mends of the ring controller and the commit flag alone it
+gave:
 
 .. code-block:: text
 
@@ -68,7 +70,18 @@ directions.
    reset race: trial write, commit edge, rst_n 2.394 ns ahead: status 0, not stored: status 0 for a word not stored (word 0 still 1ba4, not 20ea) [access_state 000, request 0]
    reset race: trial write, commit edge, rst_n 2.250 ns ahead: status 1, stored: status 1 for a word stored (word 0 now 21c1) [access_state 000, request 0]
 
-The failed trials of each run are given in the table below.
+On the final RTL (commit e6e6856, with the failing input made again on its
+golden store) ``make reset-race`` passed every run with the counts above, and
+``make test-reset-race`` passed, the restored lines failing 141 of 4598 and
+201 of 4799 writes and 226 and 184 of 2648 reads, with both kinds of fault:
+
+.. code-block:: text
+
+   reset race: trial write, ring edge 2, rst_n 1.290 ns ahead: status x, not stored: no response to the GOLD_DATA write [access_state 110, request 1]
+   reset race: trial write, commit edge, rst_n 2.654 ns ahead: status 1, stored: status 1 for a word stored (word 0 now 20d0) [access_state 000, request 0]
+
+The failed trials of each run on the mends of the ring controller and the
+commit flag alone are given in the table below.
 
 =============  ============  ====================  =============  ================
 Access         Core clock    Release 2.1           Mend           2.1 lines on
