@@ -188,9 +188,13 @@ set droute_end_iter        64
 # so the margins only cover the difference between the two extractions. On
 # one long single-load net sign-off read 4% more load than a margin of 10%
 # left room for (run 32), so load has twice that margin.
+# The stage routes again the nets that its repair touched, and the new wires
+# can be heavier: on the register read path of release 2.2 one rerouted net
+# gained 10 fF and the path lost 0.11 ns, from +0.09 ns at repair to -0.02 ns
+# at sign-off (run 67), so setup has a margin of 0.2 ns here.
 set eco_slew_margin        10
 set eco_cap_margin         20
-set eco_setup_margin       0.05
+set eco_setup_margin       0.2
 set eco_hold_margin        0.05
 
 # -----------------------------------------------------------------------------
