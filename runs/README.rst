@@ -146,6 +146,8 @@ Run  Level           Commit    Stage reached       Slack   TNS    Hold    Overfl
 65   top netlist     e6e6856   reset race, timed   n/a     n/a    n/a     n/a       n/a  n/a                  run65_reset_race.rst
                                gate level
 66   top bench       e6e6856   fault cases         n/a     n/a    n/a     n/a       n/a  unchanged            run66_fault_tests.rst
+67   top             01789f7   GDS, sign-off       +0.168  0      +0.053  0         0    unchanged            run67_top_layout_22.rst
+                               slack at 130 MHz
 ===  ==============  ========  ==================  ======  =====  ======  ========  ===  ===================  =====================
 
 Runs 11 and 12 were made from the working tree between commits c8368d9 and
