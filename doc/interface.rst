@@ -284,7 +284,8 @@ keep the row they hold until software rewrites the word.
 ``ECC_COUNT``, ``STATUS.DROPPED`` and ``STATUS.OVERRUN``.
 
 ``STATUS.RUNNING`` is set from the start of the computation of output frame 7
-while the filter is enabled. ``STATUS.SCRUB_DONE`` is set once a complete
+while the filter is enabled. After a re-enable it also reads 1 for the first
+7 cycles, until the new run's start clears the state of the last run. ``STATUS.SCRUB_DONE`` is set once a complete
 scrub pass has written every bank row of every lane since the last core reset.
 
 Software sets ``CTRL.ENABLE`` only once ``STATUS.SCRUB_DONE`` is set, and,
