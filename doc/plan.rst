@@ -791,7 +791,10 @@ from 52% utilization in the lane and in the top, measured by the project's
 floorplan script. Lane utilization is the lane's cells and macros over its
 core. Top utilization is the top's own cells and macros over the top's
 placement area, which is the die core less the lane footprints, the channels
-between lanes and the keep-out.
+between lanes and the keep-out. After placement the floorplan check allows the
+lane 60% and the top 62%. The top's ceiling was 60% until release 2.1, and
+release 2.2's energy check, with nine input snapshots, placed it at 61.7%,
+which routed with no violation (run 67).
 
 8.2 Size estimate
 -----------------

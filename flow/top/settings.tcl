@@ -20,7 +20,11 @@ set south_margin           7.56
 set aspect_ratio           2.0
 set site                   CoreSite
 set utilization            0.52
-set utilization_max        0.60
+# Ceiling of the floorplan check after placement. Release 2.2's energy check
+# holds nine input snapshots, 1,083 flops more, and the top placed at 61.7%
+# then routed with no violation (run 67), so the ceiling was raised from 60%
+# to the next whole percent above that layout.
+set utilization_max        0.62
 set cell_area              413974
 
 # Keep-out for the payload's process and temperature monitor, north-east corner
