@@ -1598,9 +1598,10 @@ LANE_MITER    := tests/formal/lane_miter.sh tests/formal/clock_gate_cell.v tests
 
 # Closed proofs and their failing checks
 TOP_PROOFS  := register_commit-proof commit_reset-proof read_done-proof pairing-proof reorder-proof \
-               slot_cut-proof fanout_valid-prove
+               slot_cut-proof fanout_valid-prove fanout_report-proof energy_words-proof
 TOP_TESTS   := register_commit-slack_short commit_reset-ring_early commit_reset-clock_stopped \
-               read_done-scan_bypass pairing-gate_shut reorder-words_swapped slot_cut-gate_off fanout_valid-test
+               read_done-scan_bypass pairing-gate_shut reorder-words_swapped slot_cut-gate_off fanout_valid-test \
+               fanout_report-reset_one_edge fanout_report-gate_shut energy_words-words_always
 
 # Row writes that the ports cannot reach: the 32-cycle bound with the
 # filter disabled, rewrites at the completion edge (review rows ER-2, ER-3),
@@ -1688,7 +1689,7 @@ $(FORMAL_OUT)/%.log: FORCE
 # Changed copies
 # Renamed units for the top proofs, and copies of rtl/ for the others
 UNIT_CHANGES := commit_first_high read_done_unreset primary_gate_open primary_gate_shut slot_active_late \
-                slot_active_off line_cut mac_cut
+                slot_active_off line_cut mac_cut report_middle_open report_middle_shut
 COPY_fanout_valid       := fanout_lane0_valid
 COPY_fanout_test        := fanout_abort_falling
 COPY_energy_probe       := energy_taint_probe
@@ -1707,7 +1708,8 @@ $(FORMAL_OUT)/%/copy.done: $(MUTANT_RTL)
 
 $(call formal_logs,register_commit-proof register_commit-slack_short commit_reset-proof commit_reset-ring_early \
     commit_reset-clock_stopped read_done-proof read_done-scan_bypass pairing-proof pairing-gate_shut \
-    reorder-proof reorder-words_swapped slot_cut-proof slot_cut-gate_off): $(FORMAL_COPIES)/done
+    reorder-proof reorder-words_swapped slot_cut-proof slot_cut-gate_off fanout_report-proof \
+    fanout_report-reset_one_edge fanout_report-gate_shut): $(FORMAL_COPIES)/done
 $(FORMAL_OUT)/fanout_valid-prove.log: $(FORMAL_OUT)/fanout_valid/copy.done
 $(FORMAL_OUT)/fanout_valid-test.log: $(FORMAL_OUT)/fanout_test/copy.done
 $(FORMAL_OUT)/energy_taint_property-test.log: $(FORMAL_OUT)/energy_probe_test/copy.done

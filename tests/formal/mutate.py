@@ -89,6 +89,17 @@ CHANGES = {
              "      lane0_delay2_valid_q <= lane0_delay1_valid;\n"),
             ("      lane0_delay2_valid <= 1'b0;\n", "      lane0_delay2_valid_q <= 1'b0;\n")],
     },
+    # clock gate of the middle energy report copy always open
+    "report_middle_open": {
+        "rtl/top/pfb_sample_fanout.sv": [
+            ("  assign report_middle_load = energy_local_valid | reset_active;\n",
+             "  assign report_middle_load = 1'b1 | reset_active;\n")],
+    },
+    "report_middle_shut": {
+        "rtl/top/pfb_sample_fanout.sv": [
+            ("  assign report_middle_load = energy_local_valid | reset_active;\n",
+             "  assign report_middle_load = 1'b0 | reset_active;\n")],
+    },
     # falling stuck at 1 in the abort
     "fanout_abort_falling": {
         "rtl/top/pfb_sample_fanout.sv": [
