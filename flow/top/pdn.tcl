@@ -91,6 +91,25 @@ set tm1_offset [expr {$first_channel_centre - ($tm1_width + $tm1_spacing) / 2}]
 spine_pairs $tm1_offset
 spine_pairs [expr {$tm1_offset + (ceil(($keepout_x - $hot_spot_span - $tm1_offset) / $tm1_pitch) - 0.5) * $tm1_pitch}]
 
+# Both ends of the spine carry more current than its pairs were spaced for.
+# West of the first spine pair only the side margin's narrow pair feeds the
+# rails, 83 um away, and below the keep-out the rails feed the doubled pairs
+# at 52 um. With the sample fanout's input logic at the west end and the
+# check and reorder logic under the keep-out, Metal1 there carried up to 1.84
+# times its EM allowance (run 68). Narrow pairs close the west gap at a third
+# of the pitch and halve the spacing below the keep-out.
+set spine_first [expr {$tm1_offset + ceil(($side + $tm1_width / 2 - $tm1_offset) / $tm1_pitch) * $tm1_pitch}]
+foreach third {1 2} {
+    add_pdn_stripe -grid core -layer TopMetal1 -width $tm1_margin_width -spacing $tm1_margin_spacing \
+        -pitch $tm1_pitch -offset [expr {$spine_first - $third * $tm1_pitch / 3.0}] -number_of_straps 1
+}
+set hot_first [expr {$tm1_offset + (ceil(($keepout_x - $hot_spot_span - $tm1_offset) / $tm1_pitch) - 0.5) * $tm1_pitch}]
+set half_pitch [expr {$tm1_pitch / 2.0}]
+set east_first [expr {$hot_first + (ceil(($keepout_x - $east_span - $hot_first) / $half_pitch) + 0.5) * $half_pitch}]
+set east_last  [expr {$width - $side - 1.5 * $tm1_width - $tm1_spacing}]
+add_pdn_stripe -grid core -layer TopMetal1 -width $tm1_margin_width -spacing $tm1_margin_spacing \
+    -pitch $half_pitch -offset $east_first -number_of_straps [expr {int(($east_last - $east_first) / $half_pitch) + 1}]
+
 set margin_pair [expr {2 * $tm1_margin_width + $tm1_margin_spacing}]
 add_pdn_stripe -grid core -layer TopMetal1 -width $tm1_margin_width -spacing $tm1_margin_spacing \
     -pitch [expr {$width - $side}] -offset [expr {($side - $margin_pair + $tm1_margin_width) / 2}] \

@@ -75,6 +75,9 @@ set tm1_margin_spacing     1.64
 # Span west of the keep-out where the spine's TopMetal1 pairs double
 set hot_spot_span          600.0
 
+# Span west of the keep-out where narrow pairs lie between the doubled pairs
+set east_span              160.0
+
 # Edge bars and taps
 set bar_width              20.0
 set bar_spacing            5.0
