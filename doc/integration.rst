@@ -37,7 +37,20 @@ and 130 MHz (run 54). Outline, pins, pin order, supply taps, lanes and
 function are those of release 1.4, so a chip changes only the clock between
 the grades. Release 2.0 is commit f2bead0, signed off by whole and release
 runs at both grades (runs 54 and 55) and rebuilt from a clean checkout
-(run 57). Its figures below come from run 54 unless another run is named.
+(run 57). Release 2.1 keeps release 2.0's layouts and adds the fill of
+section 1, the capture mode of section 7 and the hand-off views of section 9
+(runs 63 and 64).
+
+Release 2.2 keeps release 2.1's lane and lays the top out again from its
+mended RTL, on the same outline, floorplan, pin regions and supply taps
+(run 67). The mends change the reset behaviour of section 5. The pin placer
+put the sample input pins and ``scan_out`` bits 19 to 16 at other positions
+within their regions (section 2). The fuller spine overloaded the supply
+rails at both of its ends, and the layout of release 2.2 adds narrow
+TopMetal1 strap pairs there, which lower but do not close the overload
+(run 68, section 3). Its figures below come from run 68 unless another run
+is named. A figure marked as release 2.1's was measured on the old layout
+of the top and on no layout of release 2.2.
 
 1 Outline and keep-out
 ======================
@@ -45,7 +58,8 @@ runs at both grades (runs 54 and 55) and rebuilt from a clean checkout
 The block is a rectangle with its origin at the south-west corner. The four
 lanes are placed in a row along the south edge in orientation N, with their
 pins facing north, and the spine above them holds the top-level logic and its
-SRAMs. The regions are listed below (run 15).
+SRAMs. The regions are listed below (run 15). The lanes and SRAMs sit at the
+same places in the layout of run 68.
 
 ==============================  =======================  =====================
 Region                          Lower-left corner (um)   Size (um)
@@ -63,18 +77,19 @@ Keep-out                        3,107.12, 1,428.56       250 x 250
 ==============================  =======================  =====================
 
 The keep-out at the north-east corner is left for the payload's process and
-temperature monitor. The floorplan check found no cell, wire, pin or supply
-strap of the block inside it on the routed layout (run 15).
+temperature monitor. The floorplan check finds no cell, wire, pin or supply
+strap of the block inside it on the layout of run 68.
 
 The final GDS of each level holds Activ and metal fill (plan, section 8.10).
 Fill keeps out of the keep-out and a 5 um halo around it on every layer, and
 the floorplan check reads the filled GDS and finds no shape of any layer
-inside the keep-out (run 59). The top passes the kit's density rules with
-the keep-out empty, every 800 um window that holds it included (run 63), so
-the monitor's layout need bring no density to the block's windows and is
-held only to the rules of its own area. A lane passes the density rules only
-under the top's TopMetal2 straps, which cover half of it. A chip that places
-the lane on its own must give it TopMetal2 of 25% or more.
+inside the keep-out (run 59, and again on the layout of run 68). The top
+passes the kit's density rules with the keep-out empty, every 800 um window
+that holds it included (run 63, and the whole run at 115 MHz on the layout of
+run 68), so the monitor's layout need bring no density to the block's windows
+and is held only to the rules of its own area. A lane passes the density rules
+only under the top's TopMetal2 straps, which cover half of it. A chip that
+places the lane on its own must give it TopMetal2 of 25% or more.
 
 Signals are routed on Metal1 to Metal5, and the supply grid has straps on
 every layer from Metal1 to TopMetal2, so the block uses all seven metal layers
@@ -88,13 +103,14 @@ There are 131 signal pins. Each is a 0.20 x 0.72 um rectangle on the die edge,
 with its long side normal to the edge. The north and south edges use Metal2
 and Metal4, the east and west edges Metal3 and Metal5, and two pins on
 different layers may share a position. The groups are listed below with the
-span of their pin centres along the edge (run 15).
+span of their pin centres along the edge in the abstract of release 2.2,
+which the layouts of runs 67 and 68 share.
 
 =========================================  =====  ==============  ==========================  ====
 Ports                                      Edge   Layers          Span along the edge (um)    Pins
 =========================================  =====  ==============  ==========================  ====
-``smp_valid``, ``smp_i``, ``smp_q``        West   Metal3, Metal5  y 1,430.52 to 1,504.44      25
-``fft_valid``, ``fft_first``,              East   Metal3, Metal5  y 1,377.60 to 1,423.80      35
+``smp_valid``, ``smp_i``, ``smp_q``        West   Metal3, Metal5  y 1,433.88 to 1,486.80      25
+``fft_valid``, ``fft_first``,              East   Metal3, Metal5  y 1,409.52 to 1,423.80      35
 ``fft_data``, ``fft_ready``
 ``clk``, ``rst_n``                         North  Metal4          x 1,673.76 to 1,678.56      2
 ``alarm_*``                                South  Metal2, Metal4  x 1,668.48 to 1,671.36      7
@@ -108,7 +124,11 @@ Ports                                      Edge   Layers          Span along the
 The ``fft_*`` pins lie in the band between the east lane and the keep-out, and
 the south pins in the three channels between lanes. ``clk`` is at the centre
 of the north edge. Bus bits are not in order along an edge, so each pin's
-position must be taken from the LEF.
+position must be taken from the LEF. The pin placer places the pins of each
+region from the netlist, and at release 2.2 it moved every ``smp_*`` pin and
+swapped ``scan_out`` bits 19 to 16 among their four positions. Every other
+pin keeps release 2.1's position and layer, and a chip built for release 2.1
+must route the changed pins again.
 
 3 Power taps
 ============
@@ -122,9 +142,11 @@ edge from the west edge of the die, VDD outside on the south edge and VSS
 outside on the north edge. The outer rail's taps are 40 um pins on its bar.
 Each tap of the inner rail is a 20 um finger from its bar to the edge,
 through a cut in the outer bar. The taps are listed below with their
-centres, sizes and currents at the workload's peak window of each grade,
-from the tap reports of ``make power-reports`` and ``make
-power-reports-130`` (run 54).
+centres and sizes, which the floorplan check finds unchanged on the layout
+of run 68, and with their currents at the workload's peak window of each
+grade, from the tap reports of ``make power-reports`` and ``make
+power-reports-130``. The currents are release 2.1's figures of the old
+layout (run 54), since the tap reports were not run on release 2.2.
 
 ===  ===  =====  ========  ========  ===========  ============  ============
 Tap  Net  Edge   x (um)    y (um)    Size (um)    115 MHz (mA)  130 MHz (mA)
@@ -147,21 +169,31 @@ The currents are estimates. The reports come from the power and IR checks
 of run 54, at the typical corner (1.2 V, 25 C) with the activity of the
 top's workload over its peak window, 28 output frames at the full input rate
 with the scrubber writing, run at each grade's period, where the top with
-its lanes draws 125.58 mW at 115 MHz and 141.93 mW at 130 MHz. Each lane is
+its lanes drew 125.58 mW at 115 MHz and 141.93 mW at 130 MHz. Release 2.2
+draws 125.91 mW and 142.31 mW over the same window (run 68). Each lane is
 counted at the power of the lane's own workload over the matching frames of
 its replay of lane 0's traffic at the same grade, 26.81 and 30.31 mW. Up to release 1.2 these
 figures were averages over the whole workload run, most of which is
 register set-up (77.29 mW at release 1.2, run 28). Sign-off fed each rail
 at its taps as ideal supplies, so the drop of the chip's grid up to the taps
 adds to the drop inside the block. That static drop over both levels, at
-1.25 times the window's power, is 1.29% for VDD and 0.98% for VSS at 115
-MHz and 1.46% and 1.11% at 130 MHz, against the specification's 2%. The
-most loaded supply wire at that current is a Metal1 rail at the east end of
-the spine beside the keep-out at (3097.50, 1417.50) um, which carries 0.80
-of its allowance at 115 MHz and 0.90 at 130 MHz, and the most loaded tap is
-the east VDD tap of the south edge, 40.6 mA at 130 MHz. The lanes draw most of the
-current, so the south taps carry 20% to 28% of their rail each and the
-north taps 7% to 12%.
+1.25 times the window's power, was 1.29% for VDD and 0.98% for VSS at 115
+MHz and 1.46% and 1.11% at 130 MHz at release 2.1, against the
+specification's 2%, and was not measured on release 2.2. The most loaded
+tap was the east VDD tap of the south edge, 40.6 mA at 130 MHz. The lanes
+draw most of the current, so the south taps carried 20% to 28% of their
+rail each and the north taps 7% to 12%.
+
+The supply wires of release 2.2 exceed the EM allowance, which holds the
+current at 1.25 times the window's power to 50% of the technology LEF's DC
+limits. The Metal1 rails of the bottom rows of the spine, just above the
+lanes, carry current between the supply straps at both ends of the spine,
+where the fuller spine placed more logic. Narrow TopMetal1 strap pairs at
+both ends lower the worst item but do not close it. The worst item below
+the keep-out, a VDD rail at (3252.61, 1371.77) um, carries 1.44 of its
+allowance at 115 MHz and 1.63 at 130 MHz, and the worst item at the west
+end 1.18 and 1.33 (run 68). Release 2.1's worst item was 0.80 and 0.90, at
+(3097.50, 1417.50) um.
 
 Release 1.0's taps had the same sites, each rail's three taps on an edge at
 one x, with the inner rail's taps on its bar behind the outer bar. Its views
@@ -182,18 +214,21 @@ Clock         Functional mode              Shift mode
 ``ring_clk``  50 ns (20 MHz)               50 ns (20 MHz)
 ============  ===========================  ===============
 
-The speed grades are listed below. Both run the same layout.
+The speed grades are listed below, from run 68 where its layout was
+measured and otherwise from release 2.1 (runs 54 and 63). Both run the same
+layout.
 
 =============================  ======================  ======================
 Figure                         115 MHz grade           130 MHz grade
 =============================  ======================  ======================
 ``clk`` period                 8.695 ns                7.692 ns
 Port budgets                   section 6               section 6, same in ns
-Power, top with lanes          125.58 mW               141.93 mW
-IR drop at the workload, top   0.972%                  1.099%
-IR drop, both levels x1.25     1.29% VDD, 0.98% VSS    1.46% VDD, 1.11% VSS
-EM, worst item x1.25, top      0.80 of allowance       0.90 of allowance
-Setup, hold slack (top)        +1.218, +0.118 ns       +0.215, +0.118 ns
+Power, top with lanes          125.91 mW               142.31 mW
+IR drop at the workload, top   0.968%                  1.099%, release 2.1
+IR drop, both levels x1.25     1.29% VDD, 0.98% VSS,   1.46% VDD, 1.11% VSS,
+                               release 2.1             release 2.1
+EM, worst item x1.25, top      1.44 of allowance       1.63 of allowance
+Setup, hold slack (top)        +1.282, +0.063 ns       +0.279, +0.063 ns
 Timing views, constraints      ``LEVEL_115_*``         ``LEVEL_130_*``
 =============================  ======================  ======================
 
@@ -202,27 +237,31 @@ arrives at the mean arrival of the top's port registers on that clock, not
 from the clock pin. The chip's registers that face the block's ports must be
 clocked against that mean arrival. The arrival and the largest offset from
 it over the top's port registers (92 on ``clk``, 19 on ``ring_clk``) are
-given below, from sign-off's clock check of run 54, the same at both
-grades. The lanes' registers are not counted.
+given below, from sign-off's clock check in the whole run at 115 MHz on the
+layout of run 68. The arrivals do not depend on the period, and the views
+of section 9.1 give the same means at both grades. The lanes' registers are
+not counted.
 
 =================================================  =======  ========  =======
 Figure (ns)                                        Slow     Typical   Fast
 =================================================  =======  ========  =======
-``clk``, mean arrival after the pin                2.346    1.496     1.014
-``clk``, largest offset of a port register         0.100    0.070     0.054
-``ring_clk``, mean arrival after the pin           1.207    0.756     0.501
-``ring_clk``, largest offset of a port register    0.010    0.006     0.005
+``clk``, mean arrival after the pin                2.491    1.570     1.055
+``clk``, largest offset of a port register         0.084    0.050     0.052
+``ring_clk``, mean arrival after the pin           1.473    0.965     0.666
+``ring_clk``, largest offset of a port register    0.058    0.057     0.052
 =================================================  =======  ========  =======
 
-The worst slew at a register's clock pin is 67.0 ps at the typical corner
-(run 54). The Liberty models carry the clock tree path of each clock pin.
+The worst slew at a register's clock pin is 66.4 ps at the typical corner (run
+68's layout, 67.0 ps at release 2.1). The Liberty models carry the clock tree
+path of each clock pin.
 
 ``clk`` enters at the centre of the north edge, where the root buffer is
 placed. A balanced trunk of 10 nets runs from there along the spine to the
 clock pin of each lane. It is routed at 0.40 um, twice the minimum width of
-Metal2 to Metal5, with twice the minimum spacing. Only 34.3 um of it, all pin
-access, is at the default width (clock trunk check, run 15). The lanes carry
-the same rule through their upper tree levels (Kendal-PFB plan, section 8.6).
+Metal2 to Metal5, with twice the minimum spacing. Only 35.5 um of it, all pin
+access, is at the default width (clock trunk check on the layout of run 68,
+against 34.3 um in run 15). The lanes carry the same rule through their upper
+tree levels (Kendal-PFB plan, section 8.6).
 
 5 Resets
 ========
@@ -248,16 +287,34 @@ the minimum length in Kendal-PFB plan, section 7.2.
 
 Each lane retimes the synchronized core reset in one flop beside its pin, so
 the lanes leave reset one ``clk`` edge after the top's logic. The top presents
-nothing to the lanes in that cycle. The ring controller sees the core reset
-through a second synchronizer on ``ring_clk``.
+nothing to the lanes in that cycle.
 
-From each reset pin only the path to its synchronizer is timed. It is bounded
-to one period of its clock in place of a recovery check, and removal is not
-timed. The slack of these bounds at the slow corner is +5.308 ns for ``rst_n``
-and +47.072 ns for ``ring_rst_n`` (run 15). In test mode (``scan_mode`` high)
-both resets bypass their synchronizers and reach the registers directly. The
-tester must then move them only while the clocks are stopped, and the shift
-constraints bound them to 25 ns.
+From release 2.2 the ring controller sees the core reset through a two-flop
+synchronizer on ``ring_clk`` that samples ``rst_n`` as data and is cleared
+only by the ring reset. Both edges of the core reset reach the ring
+controller two ``ring_clk`` edges late, in test mode as well, and
+``ring_clk`` must run throughout a core reset. The status of a ``GOLD_DATA``
+write and the golden store's write are taken from one register, so a write
+that meets a core reset is either stored and answered with status 0 or not
+stored and answered with status 1, and the word is stored whole or not at
+all (Kendal-PFB interface, section 7). With ``rst_n`` swept across the ring
+and commit edges in the synthesized top timed at the slow corner, the ring
+answered every access and status and store agreed at both grades, where
+release 2.1 failed 262 of 4,598 writes at 130 MHz (run 65).
+
+From each reset pin only the paths to its synchronizers are timed, which for
+``rst_n`` include the first flop of the ring controller's synchronizer. They
+are bounded to one period of the pin's clock in place of a recovery check, and
+removal is not timed. The slack of these bounds at the slow corner of the 115
+MHz grade is +5.150 ns for ``rst_n``, at the first flop of the ring
+controller's synchronizer, +5.406 ns at the core reset synchronizer and
++46.130 ns for ``ring_rst_n`` (whole run at 115 MHz on the layout of run 68).
+The bound of ``rst_n`` is one ``clk`` period, so its slack at 130 MHz is about
+1.0 ns less, which was not measured. In test mode (``scan_mode`` high) both
+resets bypass their reset synchronizers and reach the registers directly,
+while the ring controller still takes the core reset through its two
+``ring_clk`` flops. The tester must then move them only while the clocks are
+stopped, and the shift constraints bound them to 25 ns.
 
 6 Port budgets
 ==============
@@ -265,10 +322,11 @@ constraints bound them to 25 ns.
 The block was signed off with the specification's port budgets, listed below,
 which are the same in ns at both grades. Each is the maximum input or output
 delay from the reference of section 4, and the minimum delay is 0 ns at all
-ports. The slacks are those of the worst path through each functional group
-at each grade (``make path-classes-top`` on the sign-off runs' wires, runs
-52 and 54). Hold does not depend on the grade. The ring and scan ports met
-their budgets in every sign-off run at both grades.
+ports. The slacks are those of the worst path through each functional group at
+each grade (``make path-classes-top`` on the sign-off runs' wires, runs 52 and
+54). They are release 2.1's figures of the old layout, since the path classes
+were not run on release 2.2. Hold does not depend on the grade. The ring and
+scan ports met their budgets in every sign-off run at both grades.
 
 =================================  ============  ======  =======  ==========  ==========  ==========
 Ports                              Clock         Dir     Budget   Setup,      Setup,      Hold,
@@ -307,13 +365,17 @@ The alarm outputs and ``fft_ready`` leave the least setup margin.
 
 The block is full scan with muxed scan flops, stitched into 20 chains in
 layout. ``scan_mode`` high puts the block in test mode, in which both resets
-bypass their synchronizers and come straight from their pins. ``scan_en``
-high selects shift and holds every clock gate open, and with ``scan_en`` low
-the gates take their functional enables. Shift and capture run on one tester
-cycle of 50 ns (20 MHz) on both clocks, and each level is timed in both by
-its shift and capture constraints. No chain crosses a clock domain or ends on
-the first stage of a synchronizer. The chains are listed below with their
-lengths from the scan stitching of release 1.3 (run 32).
+bypass their reset synchronizers and come straight from their pins. The ring
+controller's synchronizer of the core reset (section 5) is not bypassed, and
+its two flops are in chain 19. ``scan_en`` high selects shift and holds every
+clock gate open, and with ``scan_en`` low the gates take their functional
+enables. Shift and capture run on one tester cycle of 50 ns (20 MHz) on both
+clocks, and each level is timed in both by its shift and capture constraints.
+No chain crosses a clock domain or ends on the first stage of a synchronizer.
+The chains are listed below with their lengths in the layout of run 68, from
+the floorplan check. The top's core chains hold 1,903 flops each, against
+1,529, 1,529 and 1,528 at releases 1.3 to 2.1, mostly because of the energy
+check's further input snapshots.
 
 =========  ============  ======================================  ===============
 Chains     Clock         Flops                                   Pins, channel
@@ -322,14 +384,14 @@ Chains     Clock         Flops                                   Pins, channel
 4 to 7     ``clk``       ``u_lane1``, 306 each                   Lanes 0 and 1
 8 to 11    ``clk``       ``u_lane2``, 306 each                   Lanes 2 and 3
 12 to 15   ``clk``       ``u_lane3``, 306 each                   Lanes 2 and 3
-16 to 18   ``clk``       Top's core logic, 1,529, 1,529, 1,528   Lanes 1 and 2
+16 to 18   ``clk``       Top's core logic, 1,903 each            Lanes 1 and 2
 19         ``ring_clk``  Ring domain, 187                        Lanes 1 and 2
 =========  ============  ======================================  ===============
 
 Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. The RTL ties the scan
 outputs to 0, so only the layout netlists hold the chains. The shift test of
 ``make signoff`` passes through all 20 chains of the routed top netlist of the
-views, with the lanes' routed netlists in place (release 1.3, run 35).
+views, with the lanes' routed netlists in place, on the layout of run 68.
 
 A pattern is loaded by shift, captured at one clock edge and unloaded by the
 shift that loads the next pattern (Kendal-PFB plan, section 7.4). In every
@@ -356,9 +418,10 @@ constraints assume that pattern generation keeps to these rules:
 The tester's timing is listed below, from the rising edge of the clocks at
 the block's pins. The last column gives the delays that the capture
 constraints take, counted from the mean clock arrival of section 4. Every
-register's clock, the lanes' included, arrives within 2.7 ns of the pin at
-the slow corner and sooner at the others, so the constraints are on the
-safe side of the tester's timing.
+register's clock of the top arrives within 2.68 ns of the pin at the slow
+corner and sooner at the others (sign-off's clock check, layout of run 68),
+so the constraints are on the safe side of the tester's timing. The lanes'
+registers arrived within 2.7 ns at release 2.1 and were not measured again.
 
 ==============================  ==================================  ====================================
 Signals                         Tester, in the 50 ns cycle          Capture constraints
@@ -375,23 +438,26 @@ Signals                         Tester, in the 50 ns cycle          Capture cons
 Every output                    Compared 35 ns after the edge       Output 20 ns against the port's clock
 ==============================  ==================================  ====================================
 
-The capture constraints are met at both grades on release 2.0's layouts at
-every corner (run 60). The least setup or recovery slack is +7.04 ns inside
-the lane and +12.85 ns at the top. The least hold slack is +0.028 ns inside
-the lane, from ``scan_en``, and the least removal slack +0.031 ns at the top,
-from ``rst_n``, both at the fast corner, where the constraints let the input
-change at the clock edge rather than 5 ns after it.
+The capture constraints are met at every corner inside the lane (run 60)
+and at the top of run 68's layout (whole run at 115 MHz). Capture does not
+depend on the grade. The least setup or recovery slack is +7.04 ns inside
+the lane and +11.88 ns at the top, from ``scan_en``. The least hold slack is
++0.028 ns inside the lane, from ``scan_en``, and the least removal slack
++0.063 ns at the top, from ``rst_n`` at the core reset synchronizer, both at
+the fast corner, where the constraints let the input change at the clock
+edge rather than 5 ns after it. Release 2.1's top had +12.85 ns and
++0.031 ns.
 
-After scan, the test program must assert both ``rst_n`` and ``ring_rst_n``
-for at least 200 ns once ``scan_mode`` has fallen, and then load the golden
-store and wait for ``STATUS.SCRUB_DONE`` as at power-on (Kendal-PFB
-interface, sections 2 and 6.2). ``make scan-exit`` shifts random data into
-every chain of the routed netlists, applies that sequence, and compares
-every output with a copy of the top that saw only a normal reset. All 16
-seeds matched (runs 24 and 35). With the core reset alone, some seeds left
-the ring controller in its shifted state, which sent a response that was
-never requested or held the register ring busy (2 of 16 at release 1.1,
-3 of 16 at release 1.3, run 34).
+After scan, the test program must assert both ``rst_n`` and ``ring_rst_n`` for
+at least 200 ns once ``scan_mode`` has fallen, and then load the golden store
+and wait for ``STATUS.SCRUB_DONE`` as at power-on (Kendal-PFB interface,
+sections 2 and 6.2). ``make scan-exit`` shifts random data into every chain of
+the routed netlists, applies that sequence, and compares every output with a
+copy of the top that saw only a normal reset. All 16 seeds matched (runs 24
+and 35, and on the layout of run 68). With the core reset alone, some seeds
+left the ring controller in its shifted state, which sent a response that was
+never requested or held the register ring busy (2 of 16 at release 1.1, 3 of
+16 at release 1.3, run 34).
 
 8 Alarms
 ========
@@ -516,18 +582,19 @@ recovery slack on the lane's ``rst_n`` in shift mode at the slow corner
 ``make views`` measures the arrivals in a timer session of each level, grade,
 mode and corner that reads the hand-off netlist and the corner's SPEF, with
 the lanes' abstract and timing views in place at the top, and writes them into
-the file. They are listed below in ns for the slow and fast corners. They are
-the same at both grades and in all three modes (run 62).
+the file. They are listed below in ns for the slow and fast corners, for the
+lane from run 62 and for the top from the views of run 68's layout. They
+are the same at both grades and in all three modes.
 
 =========  ============  ======  ======  ======  ======  ==================================================
 Level      Clock         Corner  Late    Early   Mean    Reference register
 =========  ============  ======  ======  ======  ======  ==================================================
 pfb_lane   ``clk``       Slow    1.627   1.472   1.549   ``u_bank.captured[30]$_DFF_P_``
 pfb_lane   ``clk``       Fast    0.704   0.637   0.672   ``g_pipe[0].u_line.write_data_held[25]$_DFF_P_``
-pfb_top    ``clk``       Slow    2.463   2.229   2.346   ``u_check.centre_chk_data[9]$_DFF_P_``
-pfb_top    ``clk``       Fast    1.065   0.964   1.014   ``u_check.centre_res_valid$_DFF_PP0_``
-pfb_top    ``ring_clk``  Slow    1.267   1.146   1.207   ``u_ring.read_data[25]$_DFFE_PP0P_``
-pfb_top    ``ring_clk``  Fast    0.526   0.476   0.501   ``u_ring.in_data[2]$_DFF_P_``
+pfb_top    ``clk``       Slow    2.616   2.367   2.491   ``u_registers.vote_limit[4]$_DFFE_PP0P_``
+pfb_top    ``clk``       Fast    1.108   1.003   1.055   ``u_registers.mismatches[7]$_DFF_PP0_``
+pfb_top    ``ring_clk``  Slow    1.547   1.399   1.473   ``u_crossing.u_response_sync.first[10]$_DFF_PP0_``
+pfb_top    ``ring_clk``  Fast    0.699   0.632   0.666   ``u_ring.in_valid$_DFF_PP0_``
 =========  ============  ======  ======  ======  ======  ==================================================
 
 The means equal those of section 4, which sign-off measured.
@@ -574,7 +641,8 @@ kit's. Its worst slack differed from sign-off's by up to 134 ps (run 61). With
 the SPEF extracted from the DEF as this section describes, every figure lies
 within 0.4 ps of sign-off's (run 62). With the top's sign-off reading the
 lane's hand-off Liberty, the check passes at release 2.1 with every figure
-of every level, grade, mode and corner within 0.05 ps (run 64).
+of every level, grade, mode and corner within 0.05 ps (run 64). The check
+was not run on the views of release 2.2.
 
 10 Errata
 =========
@@ -604,8 +672,11 @@ reads clear.
 The items below are open at hand-off.
 
 - Two of the top's 30 drawn mutants survive (28 caught) at releases 1.3 to
-  2.1, and 1 of the lane's (29 caught), runs 41, 42, 48, 54 and 63. The
-  README lists them with their proofs.
+  2.2, and 1 of the lane's (29 caught), runs 41, 42, 48, 54 and 63 and the
+  whole run at 115 MHz on the layout of run 68. The README lists release
+  2.1's with their proofs. The top's two at release 2.2 are the same faults,
+  the commit reset synchronizer's first stage stuck at 1 and lane 2's
+  delay-line read tracker without reset.
 - Releases 1.0 to 1.3 have the row-write erratum of section 10, which
   release 1.4 removes.
 - The grid leaves no rows in the channels between lanes, so the 69 south ports
@@ -616,13 +687,17 @@ The items below are open at hand-off.
   simulated.
 - The core reset alone does not clear the ring controller after scan (runs
   24, 35 and 54), so the ring reset must follow scan as well (section 7).
+  The exit with the core reset alone was not run at release 2.2.
 - The lane alone misses the kit's TopMetal2 density rule, which it meets
   only under the top's straps (section 1).
-- The worst EM item of the top carries 0.90 of its allowance at 1.25 times
-  the peak power of the 130 MHz grade, and 0.80 at 115 MHz (runs 54 and
-  63). The top's IR drop at the workload of the 130 MHz grade is 1.099%
-  against the specification's 1.2%. Both are judged on wires without the
-  fill, which lies in the GDS alone.
+- The top's supply rails exceed the EM allowance at both ends of the spine
+  at both grades, at worst 1.63 of the allowance below the keep-out at 1.25
+  times the peak power of the 130 MHz grade (run 68, section 3). No remedy
+  is known to close it.
+- The top's IR drop at the workload of the 130 MHz grade was 1.099% at
+  release 2.1 against the specification's 1.2%, and 0.968% at 115 MHz on
+  release 2.2. EM and IR are judged on wires without the fill, which lies
+  in the GDS alone.
 
 The synchronized core reset of the top reaches its reset pins through a
 buffer tree built by location (four levels of fan-out 8 or less, 325
