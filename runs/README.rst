@@ -148,6 +148,12 @@ Run  Level           Commit    Stage reached       Slack   TNS    Hold    Overfl
 66   top bench       e6e6856   fault cases         n/a     n/a    n/a     n/a       n/a  unchanged            run66_fault_tests.rst
 67   top             01789f7   GDS, sign-off       +0.168  0      +0.053  0         0    unchanged            run67_top_layout_22.rst
                                slack at 130 MHz
+68   top             c0ae5d5   GDS, sign-off       +0.279  0      +0.063  0         0    unchanged            run68_spine_em.rst
+                               slack, EM
+69   lane, top       c0ae5d5   whole sign-off,     +1.282  0      +0.063  0         0    unchanged            run69_signoff_22.rst
+                               PASS at 115 and     +0.279
+                               130 MHz, own
+                               checks
 ===  ==============  ========  ==================  ======  =====  ======  ========  ===  ===================  =====================
 
 Runs 11 and 12 were made from the working tree between commits c8368d9 and
