@@ -48,9 +48,8 @@ put the sample input pins and ``scan_out`` bits 19 to 16 at other positions
 within their regions (section 2). The fuller spine overloaded the supply
 rails at both of its ends, and the layout of release 2.2 adds narrow
 TopMetal1 strap pairs there, which lower but do not close the overload
-(run 68, section 3). Its figures below come from run 68 unless another run
-is named. A figure marked as release 2.1's was measured on the old layout
-of the top and on no layout of release 2.2.
+(run 68, section 3). Its figures below come from the whole sign-off runs
+and own checks of run 69 on that layout unless another run is named.
 
 1 Outline and keep-out
 ======================
@@ -145,44 +144,42 @@ through a cut in the outer bar. The taps are listed below with their
 centres and sizes, which the floorplan check finds unchanged on the layout
 of run 68, and with their currents at the workload's peak window of each
 grade, from the tap reports of ``make power-reports`` and ``make
-power-reports-130``. The currents are release 2.1's figures of the old
-layout (run 54), since the tap reports were not run on release 2.2.
+power-reports-130`` (run 69).
 
 ===  ===  =====  ========  ========  ===========  ============  ============
 Tap  Net  Edge   x (um)    y (um)    Size (um)    115 MHz (mA)  130 MHz (mA)
 ===  ===  =====  ========  ========  ===========  ============  ============
-1    VDD  South  529.68    10.00     40 x 20      22.4          25.4
-2    VDD  South  1,648.56  10.00     40 x 20      21.4          24.2
-3    VDD  South  2,767.44  10.00     40 x 20      28.7          32.5
-4    VDD  North  555.96    1,655.94  20 x 45.24   12.6          14.2
-5    VDD  North  1,601.88  1,655.94  20 x 45.24   7.2           8.1
-6    VDD  North  2,646.28  1,655.94  20 x 45.24   12.3          13.9
-7    VSS  South  592.68    22.50     20 x 45      26.7          30.1
-8    VSS  South  1,708.56  22.50     20 x 45      24.2          27.4
-9    VSS  South  2,849.44  22.50     20 x 45      25.6          28.9
-10   VSS  North  486.96    1,668.44  40 x 20.24   10.0          11.3
-11   VSS  North  1,520.88  1,668.44  40 x 20.24   6.7           7.6
-12   VSS  North  2,555.28  1,668.44  40 x 20.24   11.5          13.1
+1    VDD  South  529.68    10.00     40 x 20      22.3          25.3
+2    VDD  South  1,648.56  10.00     40 x 20      21.3          24.1
+3    VDD  South  2,767.44  10.00     40 x 20      28.6          32.4
+4    VDD  North  555.96    1,655.94  20 x 45.24   12.5          14.2
+5    VDD  North  1,601.88  1,655.94  20 x 45.24   8.1           9.1
+6    VDD  North  2,646.28  1,655.94  20 x 45.24   12.0          13.5
+7    VSS  South  592.68    22.50     20 x 45      26.6          30.1
+8    VSS  South  1,708.56  22.50     20 x 45      24.2          27.3
+9    VSS  South  2,849.44  22.50     20 x 45      25.5          28.8
+10   VSS  North  486.96    1,668.44  40 x 20.24   9.8           11.1
+11   VSS  North  1,520.88  1,668.44  40 x 20.24   7.6           8.5
+12   VSS  North  2,555.28  1,668.44  40 x 20.24   11.3          12.8
 ===  ===  =====  ========  ========  ===========  ============  ============
 
 The currents are estimates. The reports come from the power and IR checks
-of run 54, at the typical corner (1.2 V, 25 C) with the activity of the
+of run 69, at the typical corner (1.2 V, 25 C) with the activity of the
 top's workload over its peak window, 28 output frames at the full input rate
 with the scrubber writing, run at each grade's period, where the top with
-its lanes drew 125.58 mW at 115 MHz and 141.93 mW at 130 MHz. Release 2.2
-draws 125.91 mW and 142.31 mW over the same window (run 68). Each lane is
+its lanes drew 125.91 mW at 115 MHz and 142.31 mW at 130 MHz. Each lane is
 counted at the power of the lane's own workload over the matching frames of
 its replay of lane 0's traffic at the same grade, 26.81 and 30.31 mW. Up to release 1.2 these
 figures were averages over the whole workload run, most of which is
 register set-up (77.29 mW at release 1.2, run 28). Sign-off fed each rail
 at its taps as ideal supplies, so the drop of the chip's grid up to the taps
 adds to the drop inside the block. That static drop over both levels, at
-1.25 times the window's power, was 1.29% for VDD and 0.98% for VSS at 115
-MHz and 1.46% and 1.11% at 130 MHz at release 2.1, against the
-specification's 2%, and was not measured on release 2.2. The most loaded
-tap was the east VDD tap of the south edge, 40.6 mA at 130 MHz. The lanes
-draw most of the current, so the south taps carried 20% to 28% of their
-rail each and the north taps 7% to 12%.
+1.25 times the window's power, is 1.29% for VDD and 0.98% for VSS at 115
+MHz and 1.46% and 1.11% at 130 MHz, against the specification's 2%. The
+most loaded tap is the east VDD tap of the south edge, 40.5 mA at 1.25 times
+the power of the 130 MHz grade. The lanes draw most of the current, so the
+south taps carry 20% to 28% of their rail each and the north taps 7% to
+12%.
 
 The supply wires of release 2.2 exceed the EM allowance, which holds the
 current at 1.25 times the window's power to 50% of the technology LEF's DC
@@ -214,9 +211,7 @@ Clock         Functional mode              Shift mode
 ``ring_clk``  50 ns (20 MHz)               50 ns (20 MHz)
 ============  ===========================  ===============
 
-The speed grades are listed below, from run 68 where its layout was
-measured and otherwise from release 2.1 (runs 54 and 63). Both run the same
-layout.
+The speed grades are listed below (run 69). Both run the same layout.
 
 =============================  ======================  ======================
 Figure                         115 MHz grade           130 MHz grade
@@ -224,9 +219,8 @@ Figure                         115 MHz grade           130 MHz grade
 ``clk`` period                 8.695 ns                7.692 ns
 Port budgets                   section 6               section 6, same in ns
 Power, top with lanes          125.91 mW               142.31 mW
-IR drop at the workload, top   0.968%                  1.099%, release 2.1
-IR drop, both levels x1.25     1.29% VDD, 0.98% VSS,   1.46% VDD, 1.11% VSS,
-                               release 2.1             release 2.1
+IR drop at the workload, top   0.968%                  1.095%
+IR drop, both levels x1.25     1.29% VDD, 0.98% VSS    1.46% VDD, 1.11% VSS
 EM, worst item x1.25, top      1.44 of allowance       1.63 of allowance
 Setup, hold slack (top)        +1.282, +0.063 ns       +0.279, +0.063 ns
 Timing views, constraints      ``LEVEL_115_*``         ``LEVEL_130_*``
@@ -308,7 +302,7 @@ are bounded to one period of the pin's clock in place of a recovery check, and
 removal is not timed. The slack of these bounds at the slow corner of the 115
 MHz grade is +5.150 ns for ``rst_n``, at the first flop of the ring
 controller's synchronizer, +5.406 ns at the core reset synchronizer and
-+46.130 ns for ``ring_rst_n`` (whole run at 115 MHz on the layout of run 68).
++46.130 ns for ``ring_rst_n`` (run 69).
 The bound of ``rst_n`` is one ``clk`` period, so its slack at 130 MHz is about
 1.0 ns less, which was not measured. In test mode (``scan_mode`` high) both
 resets bypass their reset synchronizers and reach the registers directly,
@@ -323,9 +317,8 @@ The block was signed off with the specification's port budgets, listed below,
 which are the same in ns at both grades. Each is the maximum input or output
 delay from the reference of section 4, and the minimum delay is 0 ns at all
 ports. The slacks are those of the worst path through each functional group at
-each grade (``make path-classes-top`` on the sign-off runs' wires, runs 52 and
-54). They are release 2.1's figures of the old layout, since the path classes
-were not run on release 2.2. Hold does not depend on the grade. The ring and
+each grade (``make path-classes-top`` on the wires of the sign-off runs of
+run 69). Hold does not depend on the grade. The ring and
 scan ports met their budgets in every sign-off run at both grades.
 
 =================================  ============  ======  =======  ==========  ==========  ==========
@@ -333,11 +326,11 @@ Ports                              Clock         Dir     Budget   Setup,      Se
                                                          (ns)     115 MHz     130 MHz     fast (ns)
                                                                   (ns)        (ns)
 =================================  ============  ======  =======  ==========  ==========  ==========
-``smp_*``                          ``clk``       In      3.5      +3.591      +2.588      +0.125
-``fft_ready``                      ``clk``       In      4.35     +1.857      +0.854      +0.158
-``fft_valid``, ``fft_first``,      ``clk``       Out     4.35     +2.891      +1.888      +0.202
+``smp_*``                          ``clk``       In      3.5      +3.228      +2.225      +0.215
+``fft_ready``                      ``clk``       In      4.35     +1.265      +0.262      +0.285
+``fft_valid``, ``fft_first``,      ``clk``       Out     4.35     +2.527      +1.524      +0.133
 ``fft_data``
-``alarm_*``                        ``clk``       Out     4.8      +1.694      +0.691      +0.330
+``alarm_*``                        ``clk``       Out     4.8      +1.533      +0.530      +0.236
 ``ring_in_*``                      ``ring_clk``  In      22.5     met         met         met
 ``ring_out_*``                     ``ring_clk``  Out     22.5     met         met         met
 ``scan_in``, functional mode       both          In      2.0      met         met         met
@@ -640,9 +633,9 @@ database, whose cut resistances are the platform's 2 ohm, a tenth of the
 kit's. Its worst slack differed from sign-off's by up to 134 ps (run 61). With
 the SPEF extracted from the DEF as this section describes, every figure lies
 within 0.4 ps of sign-off's (run 62). With the top's sign-off reading the
-lane's hand-off Liberty, the check passes at release 2.1 with every figure
-of every level, grade, mode and corner within 0.05 ps (run 64). The check
-was not run on the views of release 2.2.
+lane's hand-off Liberty, every figure of every level, grade, mode and
+corner lies within 0.05 ps of sign-off's, at release 2.1 (run 64) and on
+the views of release 2.2 (run 69).
 
 10 Errata
 =========
@@ -673,7 +666,7 @@ The items below are open at hand-off.
 
 - Two of the top's 30 drawn mutants survive (28 caught) at releases 1.3 to
   2.2, and 1 of the lane's (29 caught), runs 41, 42, 48, 54 and 63 and the
-  whole run at 115 MHz on the layout of run 68. The README lists release
+  run 69. The README lists release
   2.1's with their proofs. The top's two at release 2.2 are the same faults,
   the commit reset synchronizer's first stage stuck at 1 and lane 2's
   delay-line read tracker without reset.
@@ -685,18 +678,19 @@ The items below are open at hand-off.
 - Capture is timed for a procedure that pulses one clock a cycle (section
   7). Pattern generation must keep to it, and no patterns were generated or
   simulated.
-- The core reset alone does not clear the ring controller after scan (runs
-  24, 35 and 54), so the ring reset must follow scan as well (section 7).
-  The exit with the core reset alone was not run at release 2.2.
+- The interface requires the ring reset after scan as well as the core
+  reset (section 7). The core reset alone left the ring controller in its
+  shifted state at releases 1.1 to 2.1 (runs 24, 35 and 54); at release 2.2
+  the exit with the core reset alone matched a normal reset at all 16 seeds
+  (run 69).
 - The lane alone misses the kit's TopMetal2 density rule, which it meets
   only under the top's straps (section 1).
 - The top's supply rails exceed the EM allowance at both ends of the spine
   at both grades, at worst 1.63 of the allowance below the keep-out at 1.25
   times the peak power of the 130 MHz grade (run 68, section 3). No remedy
   is known to close it.
-- The top's IR drop at the workload of the 130 MHz grade was 1.099% at
-  release 2.1 against the specification's 1.2%, and 0.968% at 115 MHz on
-  release 2.2. EM and IR are judged on wires without the fill, which lies
+- The top's IR drop at the workload of the 130 MHz grade is 1.095% against
+  the specification's 1.2% (run 69). EM and IR are judged on wires without the fill, which lies
   in the GDS alone.
 
 The synchronized core reset of the top reaches its reset pins through a
