@@ -1122,7 +1122,9 @@ leave the density rules off, the top's run judges them over the lanes in
 place, and the lane alone is listed as an open item in ``signoff/pending``.
 
 Fill is floating, and the timing of both levels was signed off on wires
-without it. Its cost was estimated as follows. The router's extraction, with
+without it. Its cost was estimated as follows, on release 2.1's layouts (run
+59). It was not estimated again on release 2.2's top, whose paths differ.
+The router's extraction, with
 each level's fill inserted into a copy of its final database, counts fill as
 grounded metal, which gives more capacitance than floating fill adds. Each
 net's added capacitance was spread over the net's ground capacitances in
