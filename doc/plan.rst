@@ -662,9 +662,10 @@ taken from one register, the write enable that drives the SRAM, which has no
 reset. A write whose enable is loaded as the core reset asserts is stored and
 answered with status 0, and one whose enable is not loaded is neither. The
 registers that feed the golden store's SRAM inputs (request, flip pattern and
-the scrubber's write-back) hold through the edge at which the core reset
-asserts and are cleared at the first edge in reset, so a write at that edge is
-stored whole or not at all.
+the scrubber's write-back rows) have no asynchronous reset, so they hold
+through the edge at which the core reset asserts, and the golden store takes
+no access at an edge in reset. A write at that edge is therefore stored whole
+or not at all.
 
 Both resets must be held low for at least 4 ``ring_clk`` cycles (200 ns). The
 ring controller must see the core reset at one ``ring_clk`` edge at least and
