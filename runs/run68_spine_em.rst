@@ -62,5 +62,9 @@ Not checked
 
 The currents between the straps were not traced to their source, so no
 remedy at either end (more TopMetal2 over the spine's bottom rows, or wider
-pairs there) is known to work. The density limit was judged at
+pairs there) is known to work. Along the VDD rail at y = 1372.14 um below
+the keep-out, single Metal1 segments of 0.26 um carry 0.15 to 0.16 mA
+(at x = 3218 and 3289 um) where the segments beside them carry almost none
+and the cells around them draw a few microwatts, so the current reaches
+them through other shapes of the IR mesh, which were not identified. The density limit was judged at
 global route only.
