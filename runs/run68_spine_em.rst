@@ -62,9 +62,13 @@ Not checked
 
 The currents between the straps were not traced to their source, so no
 remedy at either end (more TopMetal2 over the spine's bottom rows, or wider
-pairs there) is known to work. Along the VDD rail at y = 1372.14 um below
-the keep-out, single Metal1 segments of 0.26 um carry 0.15 to 0.16 mA
-(at x = 3218 and 3289 um) where the segments beside them carry almost none
-and the cells around them draw a few microwatts, so the current reaches
-them through other shapes of the IR mesh, which were not identified. The density limit was judged at
+pairs there) is known to work. The worst items sit next to single nodes of
+the IR mesh that take 0.15 to 0.21 mA while the cells placed over them draw
+a few microwatts. At the worst item below the keep-out, node (3252.41,
+1372.475) um has one other Metal1 segment, carrying 0.0004 mA, and no via,
+and the chain of segments from it to the rail carries 0.1498 mA; at the
+west end node (31.98, 1357.02) um is the same with 0.2071 mA. Where the
+sign-off command's IR analysis attaches these currents was not found, so
+the figure may partly come from that placement of current rather than from
+the cells; the check still counts it. The density limit was judged at
 global route only.
