@@ -154,6 +154,8 @@ Run  Level           Commit    Stage reached       Slack   TNS    Hold    Overfl
                                PASS at 115 and     +0.279
                                130 MHz, own
                                checks
+70   lane, top       19d33a3   release, PASS at    +1.282  0      +0.063  0         0    unchanged            run70_release_22.rst
+                               115 and 130 MHz     +0.279
 ===  ==============  ========  ==================  ======  =====  ======  ========  ===  ===================  =====================
 
 Runs 11 and 12 were made from the working tree between commits c8368d9 and

@@ -80,4 +80,4 @@ Not checked
 ``make signoff`` was not run from a clean checkout. The runs above used the
 working tree's build folder, whose lane was rebuilt on this machine (run
 67). The kit's extra DRC rules were not run on the top (``make
-drc-extra-top``), and ``--release`` runs were not made.
+drc-extra-top``). The ``--release`` runs are run 70.
