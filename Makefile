@@ -905,20 +905,76 @@ test-lane-window:
 LANE_EM_LEFS = $(KIT_CELL_LEF) $(foreach macro,$(MACROS),$(PDK_REF)/sg13g2_sram/lef/$(macro).lef)
 TOP_EM_LEFS  = $(KIT_CELL_LEF) $(foreach macro,$(TOP_MACROS),$(PDK_REF)/sg13g2_sram/lef/$(macro).lef) $(LANE_LEF)
 
-em-lane:
-	$(EM_CHECK) --run $(LANE_POWER_RUN) --cell-lef $(LANE_EM_LEFS)
+# Supply currents for the current check. Sign-off's IR solver joins every
+# shape of a cell's supply pin to one node of its own through 1 mOhm links, so
+# that the short Metal1 stub inside a cell and the rail under it form a loop
+# that carries grid current the metal does not. The check's solve reads the
+# same layout, powers and sources, with each cell's supply pins cut to the
+# shapes that span the cell. With the pins as drawn, check-em-model proves the
+# same solve equal to sign-off's currents.
+EM_OUT      := build/em
+EM_SOLVE     = python3 scripts/em_solve.py --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+               --cell-lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+LANE_BLOCKS  = --block $(foreach lane,$(LANE_INSTANCES),$(lane)=$(1)/report.json)
 
-em-top:
-	$(EM_CHECK) --run $(TOP_SIGNOFF_RUN) --cell-lef $(TOP_EM_LEFS)
+# Sign-off run, configuration, lane run for the top (else empty), output
+define em_solve
+	$(EM_SOLVE) --run $(1) --config $(2) \
+	    $(if $(3),--lef $(TOP_MACRO_LEFS) $(LANE_LEF) $(call LANE_BLOCKS,$(3)),--lef $(MACRO_LEFS)) --out $(4)
+endef
+
+.PHONY: em-solve-lane em-solve-top em-solve-lane-130 em-solve-top-130 check-em-model-lane check-em-model-top \
+        test-em-solve
+
+em-solve-lane:
+	$(call em_solve,$(LANE_POWER_RUN),signoff/pfb_lane.toml,,$(EM_OUT)/pfb_lane)
+
+em-solve-top:
+	$(call em_solve,$(TOP_SIGNOFF_RUN),signoff/pfb_top.toml,$(LANE_POWER_RUN),$(EM_OUT)/pfb_top)
+
+em-solve-lane-130:
+	$(call em_solve,$(LANE_POWER_RUN_130),signoff/pfb_lane_130.toml,,$(EM_OUT)/pfb_lane_130)
+
+em-solve-top-130:
+	$(call em_solve,$(TOP_SIGNOFF_RUN_130),signoff/pfb_top_130.toml,$(LANE_POWER_RUN_130),$(EM_OUT)/pfb_top_130)
+
+check-em-model-lane:
+	$(call em_solve,$(LANE_POWER_RUN),signoff/pfb_lane.toml,,$(EM_OUT)/pfb_lane_drawn) --drawn --compare
+
+check-em-model-top:
+	$(call em_solve,$(TOP_SIGNOFF_RUN),signoff/pfb_top.toml,$(LANE_POWER_RUN),$(EM_OUT)/pfb_top_drawn) --drawn --compare
+
+# The solve must fail where its pins differ from sign-off's, and where the
+# instances' powers do not add up to the run's (a lane run without its first
+# SRAM's row).
+BAD_SOLVE := $(EM_OUT)/bad
+
+test-em-solve:
+	rm -rf $(BAD_SOLVE)
+	mkdir -p $(BAD_SOLVE)/run/power
+	! $(call em_solve,$(LANE_POWER_RUN),signoff/pfb_lane.toml,,$(BAD_SOLVE)/rails) --compare > $(BAD_SOLVE)/rails.log 2>&1
+	grep 'em_solve: VDD: .* segments only here' $(BAD_SOLVE)/rails.log
+	for item in ir layout report.json; do ln -s $(abspath $(LANE_POWER_RUN))/$$item $(BAD_SOLVE)/run/$$item; done
+	awk -F'\t' '!done && $$2 ~ /^RM_IHPSG13_/ { done = 1; next } { print }' \
+	    $(LANE_POWER_RUN)/power/instances.tsv > $(BAD_SOLVE)/run/power/instances.tsv
+	! cmp -s $(LANE_POWER_RUN)/power/instances.tsv $(BAD_SOLVE)/run/power/instances.tsv
+	! $(call em_solve,$(BAD_SOLVE)/run,signoff/pfb_lane.toml,,$(BAD_SOLVE)/lost) > $(BAD_SOLVE)/lost.log 2>&1
+	grep 'em_solve: instances add up to' $(BAD_SOLVE)/lost.log
+
+em-lane: em-solve-lane
+	$(EM_CHECK) --run $(EM_OUT)/pfb_lane --def $(LANE_POWER_RUN)/layout/final.def --cell-lef $(LANE_EM_LEFS)
+
+em-top: em-solve-top
+	$(EM_CHECK) --run $(EM_OUT)/pfb_top --def $(TOP_SIGNOFF_RUN)/layout/final.def --cell-lef $(TOP_EM_LEFS)
 
 ir-total:
 	$(IR_TOTAL) --level pfb_lane=$(LANE_POWER_RUN)/report.json --level pfb_top=$(TOP_SIGNOFF_RUN)/report.json
 
-em-lane-130:
-	$(EM_CHECK) --run $(LANE_POWER_RUN_130) --cell-lef $(LANE_EM_LEFS)
+em-lane-130: em-solve-lane-130
+	$(EM_CHECK) --run $(EM_OUT)/pfb_lane_130 --def $(LANE_POWER_RUN_130)/layout/final.def --cell-lef $(LANE_EM_LEFS)
 
-em-top-130:
-	$(EM_CHECK) --run $(TOP_SIGNOFF_RUN_130) --cell-lef $(TOP_EM_LEFS)
+em-top-130: em-solve-top-130
+	$(EM_CHECK) --run $(EM_OUT)/pfb_top_130 --def $(TOP_SIGNOFF_RUN_130)/layout/final.def --cell-lef $(TOP_EM_LEFS)
 
 ir-total-130:
 	$(IR_TOTAL) --level pfb_lane=$(LANE_POWER_RUN_130)/report.json --level pfb_top=$(TOP_SIGNOFF_RUN_130)/report.json
@@ -1375,24 +1431,24 @@ TAPS_CONFIG ?= signoff/pfb_top.toml
 TAPS_REPORT  = $(POWER_REPORT) taps --config $(TAPS_CONFIG)
 EM_REPORT   = $(POWER_REPORT) em --tech-lef $(KIT_TECH_LEF) --share 0.5
 
-# Lane run, top run, output folder
+# Lane run, top run, output folder, and the current check's solves of both
 define power_reports
 	@mkdir -p $(3)
 	@failed=0; \
 	$(IR_REPORT) --lane $(1) --top $(2) --out $(3)/ir_drop.txt || failed=1; \
 	$(TAPS_REPORT) --run $(2) --out $(3)/supply_taps.txt || failed=1; \
-	$(EM_REPORT) --run $(1) --name pfb_lane --cell-lef $(LANE_EM_LEFS) --macros $(MACROS) \
+	$(EM_REPORT) --run $(1) --currents $(4) --name pfb_lane --cell-lef $(LANE_EM_LEFS) --macros $(MACROS) \
 	    --out $(3)/em_pfb_lane.txt || failed=1; \
-	$(EM_REPORT) --run $(2) --name pfb_top --cell-lef $(TOP_EM_LEFS) --macros $(TOP_MACROS) pfb_lane \
+	$(EM_REPORT) --run $(2) --currents $(5) --name pfb_top --cell-lef $(TOP_EM_LEFS) --macros $(TOP_MACROS) pfb_lane \
 	    --settings flow/top/settings.tcl --out $(3)/em_pfb_top.txt || failed=1; \
 	exit $$failed
 endef
 
 power-reports:
-	$(call power_reports,$(LANE_POWER_RUN),$(TOP_SIGNOFF_RUN),$(REPORTS_OUT))
+	$(call power_reports,$(LANE_POWER_RUN),$(TOP_SIGNOFF_RUN),$(REPORTS_OUT),$(EM_OUT)/pfb_lane,$(EM_OUT)/pfb_top)
 
 power-reports-130:
-	$(call power_reports,$(LANE_POWER_RUN_130),$(TOP_SIGNOFF_RUN_130),$(REPORTS_OUT)/130)
+	$(call power_reports,$(LANE_POWER_RUN_130),$(TOP_SIGNOFF_RUN_130),$(REPORTS_OUT)/130,$(EM_OUT)/pfb_lane_130,$(EM_OUT)/pfb_top_130)
 
 # Each report must fail on a bad input and on one that is missing or cut
 # short at a line's end. The drop report gets a top whose worst VDD instance

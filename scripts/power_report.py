@@ -45,7 +45,8 @@ def read_text(path, what):
 def read_solver_log(run, net):
     path = Path(run) / "ir" / f"{net}.log"
     text = read_text(path, f"solver log of {net}")
-    if "SCRIPT FINISHED" not in text:
+    # Sign-off's solver runs and the current check's own end with these lines
+    if "SCRIPT FINISHED" not in text and "EM_SOLVE DONE" not in text:
         raise ReportError(f"{path}: the solver's run did not finish")
     patterns = {
         "volts": r"^Supply voltage\s*:\s*(\S+) V",
@@ -504,10 +505,11 @@ def em_items(args):
     macros = set(args.macros)
     macro_components = [component for component in components if component[1] in macros]
     items = []
+    currents = args.currents or args.run
     for name in supplies:
-        log = read_solver_log(args.run, name)
-        read_currents(args.run, name, log)
-        path = Path(args.run) / "ir" / f"{name}.current.csv"
+        log = read_solver_log(currents, name)
+        read_currents(currents, name, log)
+        path = Path(currents) / "ir" / f"{name}.current.csv"
         pins = em_check.pin_shapes(nets[name], components, masters)
         macro_pins = em_check.pin_shapes(nets[name], macro_components, masters)
         try:
@@ -558,6 +560,8 @@ def report_em(args):
     report.add(f"{bar:.0%} at the current that sign-off reports (ratio 1.0).")
     report.add()
     add_run(report, args.name, args.run, level)
+    if args.currents:
+        report.add(f"  currents from {args.currents}, the same grid solved with each cell's supply pins cut to their rails")
     report.add()
 
     report.add("1 Each layer")
@@ -645,6 +649,7 @@ def main():
     em.add_argument("--tech-lef", required=True)
     em.add_argument("--cell-lef", nargs="+", action="extend", default=[])
     em.add_argument("--macros", nargs="*", default=[], help="masters whose pins rest on an abstract")
+    em.add_argument("--currents", help="folder holding ir/NET.current.csv and its log; default the run's")
     em.add_argument("--share", type=float, default=0.5, help="share of the LEF limit allowed")
     em.add_argument("--worst", type=int, default=5, help="items listed for each layer")
     em.add_argument("--settings", help="layout settings holding keepout_size, for the section beside the keep-out")
