@@ -1096,6 +1096,7 @@ test-power-checks:
 SIGNOFF_STEPS := signoff-build check-lane-window signoff-run-lane signoff-run-top check-floorplan-lane \
                  check-floorplan-top check-clock-trunk-lane check-clock-trunk-top \
                  scan-shift-lane scan-shift scan-exit reset-skew xcheck reset-race test-reset-race em-lane em-top \
+                 check-em-model-lane check-em-model-top test-em-solve \
                  ir-total flat-timing power-reports signoff-run-lane-130 signoff-run-top-130 em-lane-130 \
                  em-top-130 ir-total-130 flat-timing-130 power-reports-130 check-views test-check-views check-antenna-lane check-antenna-top \
                  proof-mutants test-proof-mutants mutant-evidence test-mutant-evidence
