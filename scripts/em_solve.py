@@ -44,7 +44,7 @@ def rails_only(text):
 
         def pin(found):
             nonlocal dropped
-            kept = []
+            kept, spans = [], 0
             for line in found.group(0).split("\n"):
                 rect = re.match(r"\s*RECT\s+([\d.-]+)\s+([\d.-]+)\s+([\d.-]+)\s+([\d.-]+)", line)
                 if rect:
@@ -52,7 +52,10 @@ def rails_only(text):
                     if left > 0.001 or right < width - 0.001:
                         dropped += 1
                         continue
+                    spans += 1
                 kept.append(line)
+            if spans == 0:
+                raise SolveError(f"cell {match.group(1)}: no shape of {found.group(1)} spans the cell")
             return "\n".join(kept)
 
         return re.sub(r"^\s*PIN\s+(VDD|VSS)\s*\n.*?^\s*END\s+\1\b", pin, body, flags=re.M | re.S)
