@@ -970,6 +970,14 @@ rails (1 mA/um) bind first. The hot spot is expected at the east end of the
 spine and the north end of the east lane, which the keep-out feeds through
 fewer straps.
 
+The currents are those of sign-off's grid solver, on the same layout,
+powers and sources, with each standard cell's supply pins cut to the shapes
+that span the cell. With the pins as drawn, the solver joins a cell's Metal1
+stub to its rail through links of its own and passes grid current through
+the stub, which the metal, a dead end, cannot carry (run 71). A stub carries
+only its cell's current, at most 50.7 uA, which is 0.49 of the allowance on
+a 0.26 um stub.
+
 8.9 Supply taps
 ---------------
 

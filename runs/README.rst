@@ -156,6 +156,8 @@ Run  Level           Commit    Stage reached       Slack   TNS    Hold    Overfl
                                checks
 70   lane, top       19d33a3   release, PASS at    +1.282  0      +0.063  0         0    unchanged            run70_release_22.rst
                                115 and 130 MHz     +0.279
+71   lane, top       d22a990   EM check, own       +1.282  0      +0.063  0         0    unchanged            run71_em_rails.rst
+                               solve of the grid   +0.279
 ===  ==============  ========  ==================  ======  =====  ======  ========  ===  ===================  =====================
 
 Runs 11 and 12 were made from the working tree between commits c8368d9 and
