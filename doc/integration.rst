@@ -45,11 +45,11 @@ Release 2.2 keeps release 2.1's lane and lays the top out again from its
 mended RTL, on the same outline, floorplan, pin regions and supply taps
 (run 67). The mends change the reset behaviour of section 5. The pin placer
 put the sample input pins and ``scan_out`` bits 19 to 16 at other positions
-within their regions (section 2). The fuller spine overloaded the supply
-rails at both of its ends, and the layout of release 2.2 adds narrow
-TopMetal1 strap pairs there, which lower but do not close the overload
-(run 68, section 3). Its figures below come from the whole sign-off runs
-and own checks of run 69 on that layout unless another run is named.
+within their regions (section 2). The layout adds narrow TopMetal1 strap
+pairs at both ends of the spine (run 68, section 3). Release 2.2 was rebuilt
+from a clean checkout with every own check passing (run 72). Its figures
+below come from the whole sign-off runs and own checks of run 69 on that
+layout, and its EM figures from run 71, unless another run is named.
 
 1 Outline and keep-out
 ======================
