@@ -968,7 +968,9 @@ at 1.25 times the workload current, which is 40% of those limits at the
 current that sign-off reports. Via1 to Via4 (0.4 mA a cut) and the Metal1
 rails (1 mA/um) bind first. The hot spot is expected at the east end of the
 spine and the north end of the east lane, which the keep-out feeds through
-fewer straps.
+fewer straps. At release 2.2 the worst item is the bottom rail of the spine
+at its west end instead, at 0.864 of the allowance at 130 MHz, and the same
+rail below the keep-out reaches 0.713 (run 71).
 
 The currents are those of sign-off's grid solver, on the same layout,
 powers and sources, with each standard cell's supply pins cut to the shapes
