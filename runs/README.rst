@@ -160,7 +160,8 @@ Run  Level           Commit    Stage reached       Slack   TNS    Hold    Overfl
                                solve of the grid   +0.279
 72   lane, top       b5a0a59   make signoff from   +1.282  0      +0.063  0         0    unchanged            run72_clean_signoff_22.rst
                                a clean checkout,   +0.279
-                               every step passed
+                               every step passed;
+                               release runs PASS
 ===  ==============  ========  ==================  ======  =====  ======  ========  ===  ===================  =====================
 
 Runs 11 and 12 were made from the working tree between commits c8368d9 and

@@ -37,8 +37,21 @@ and density is judged by the main runs.
    PASS  drc          3 of 3 items passed, 989 s
    SIGNOFF PARTIAL pfb_top_drc (not signed off): 1 passed; not run: lock, design, ...
 
+The four configurations were then run with ``--release`` on the working
+tree of commit 785b6f4, each with its own ``--out`` under
+``build/signoff_release``, one at a time at 8 threads, from 19:45 to 20:17.
+Each compared its figures with ``runs/signoff.csv``.
+
+.. code-block:: text
+
+   SIGNOFF PASS pfb_lane: 32 passed; not applicable: frozen, levels
+   SIGNOFF PASS pfb_lane_130: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS pfb_top: 33 passed; not applicable: frozen
+   SIGNOFF PASS pfb_top_130: 31 passed; not applicable: frozen, rebuilt, faults
+
 Not checked
 ===========
 
-The release runs (``--release``) were not made again from this clone; run
-70 made them on the working tree, whose layouts these equal.
+The release runs were made on the working tree, not in the clean clone;
+its layouts equal the clone's. The release bars of the sign-off command do
+not read the project's own checks.
