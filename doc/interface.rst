@@ -256,8 +256,10 @@ A write to a read-only register completes with status 0 and changes
 nothing. ``COMMAND`` reads as 0. ``DUP_COUNT`` grows by 56 a frame on average
 with four lanes in the map and by 26 with three.
 
-Energy windows are counted in frames from the enable, so that a window of
-2^n frames ends where the frame count is a multiple of 2^n. A write of
+Energy windows are counted in output frames from output frame 7, the first
+counted, so that a window of 2^n frames ends where that count is a multiple
+of 2^n (output frames 7 to 14, 15 to 22 and so on for eight), and its input
+sum starts the group delay earlier. A write of
 ``ENERGY_CTRL`` that changes the window or the group delay applies at once.
 Windows whose input sum began before the write are not judged, a judgement
 already started completes, and windows are judged again from the first whose

@@ -162,6 +162,8 @@ Run  Level           Commit    Stage reached       Slack   TNS    Hold    Overfl
                                a clean checkout,   +0.279
                                every step passed;
                                release runs PASS
+73   top RTL         d0121e3   ENABLE pulse        n/a     n/a    n/a     n/a       n/a  n/a                  run73_enable_pulses.rst
+                               probe, simulation
 ===  ==============  ========  ==================  ======  =====  ======  ========  ===  ===================  =====================
 
 Runs 11 and 12 were made from the working tree between commits c8368d9 and
