@@ -2985,7 +2985,10 @@ module pfb_tb;
   // filter is disabled while the sequencer waits for group 15, so frame 20
   // is discarded. A LANE_FORCE write after the output drained must start no
   // slot of it: no duplicate comparison, ECC report or frame follows, and
-  // the next run is sent whole. Kendal-PFB interface, sections 3, 4 and 8.
+  // the next run is sent whole. Each of the four lanes is forced in turn,
+  // and in the next run STATUS.LANE_OUT names that lane alone and no alarm
+  // rises: with no lane out, the forced lane is the one that leaves.
+  // Kendal-PFB interface, sections 3, 4 and 8.
   task automatic disable_force(input int lane);
     localparam int CUT_FRAME = 20;
     logic [31:0] dup_count;
@@ -3063,7 +3066,7 @@ module pfb_tb;
     sample_source = SOURCE_RANDOM;
     gap_percent = 0;
     ready_mode = READY_ON;
-    for (int lane = 1; lane < 4; lane++) begin
+    for (int lane = 0; lane < 4; lane++) begin
       disable_force(lane);
       reset_aligned(1'b1, 1'b0);
       wait_scrub_done();
