@@ -164,6 +164,9 @@ Run  Level           Commit    Stage reached       Slack   TNS    Hold    Overfl
                                release runs PASS
 73   top RTL         d0121e3   ENABLE pulse        n/a     n/a    n/a     n/a       n/a  n/a                  run73_enable_pulses.rst
                                probe, simulation
+74   top bench       857974d   lane 0 forced out,  n/a     n/a    n/a     n/a       n/a  n/a                  run74_lane0_force.rst
+                               simulation, bench
+                               sweep, mutants
 ===  ==============  ========  ==================  ======  =====  ======  ========  ===  ===================  =====================
 
 Runs 11 and 12 were made from the working tree between commits c8368d9 and
