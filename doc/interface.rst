@@ -213,6 +213,8 @@ Address  Name            Type  Reset        Fields
 0x02     COMMAND         WO    0            [0] UNFREEZE, [1] CLEAR_ALARMS, [2] CLEAR_COUNTS,
                                             [7:4] RESTORE (one bit a lane). A RESTORE that
                                             takes effect also clears that lane's FAULT_COUNT.
+                                            An UNFREEZE inside a slot time reaches the
+                                            schedule at the next slot time.
 0x03     STATUS          RO    0            [3:0] LANE_OUT, [4] FROZEN, [5] SCRUB_DONE,
                                             [6] DROPPED, [7] OVERRUN, [8] GOLD_BAD,
                                             [9] RUNNING

@@ -320,7 +320,9 @@ frame that computed the mismatching pair. A pair from the last slot times of a
 frame is compared after the next frame has started with an advanced rotation,
 and the map steps back one rotation, so that ``b`` keeps its slot and both its
 lanes. The plan of a frame is fixed shortly before its slot time 0, and such a
-late freeze takes effect one sequencer frame later.
+late freeze takes effect one sequencer frame later. Every slot time takes the
+freeze and the arbitrated branch as they stand in its first cycle, when lane 0
+loads its descriptor, so that the four lanes of a slot follow one plan.
 
 Two of three equal checksums outvote the third, and the odd lane loses a vote.
 If all three differ, each of the three lanes loses a vote. The arbitration is

@@ -136,6 +136,10 @@ module pfb_branch_map (
   logic [1:0] distance;
   logic [3:0][1:0] active_lane;
   logic       arbitration_here;
+  logic       plan_arbitration_valid;
+  logic [5:0] plan_arbitration_branch;
+  logic       held_arbitration_valid;
+  logic [5:0] held_arbitration_branch;
   logic [1:0] arbitration_primary;
   logic [1:0] arbitration_third;
   logic [1:0] group_third;
@@ -181,6 +185,8 @@ module pfb_branch_map (
   logic       voter_clk;
   logic       freeze_enable;
   logic       freeze_clk;
+  logic       hold_enable;
+  logic       hold_clk;
 
   // Rotation values
   assign p_value = (p_index == 4'd0) ? 4'd0 : p_index + 4'd1;
@@ -444,9 +450,29 @@ module pfb_branch_map (
   assign wide_base = {q_value, 2'b00} - 6'd8 + ((slot == q_value) ? 6'd0 : 6'd6);
   assign base_third = (rotation_third == 2'd0) ? 2'd0 : 2'd3 - rotation_third;
 
-  // Arbitration of the frozen branch
-  assign arbitration_here = frozen & arbitration_valid & (arbitration_branch[5:2] == group);
-  assign arbitration_primary = arbitration_branch[1:0];
+  // Arbitration of the frozen branch, held for the slot. Lane 0 takes its
+  // descriptor in the slot's first cycle and lane 3 six cycles later, so a
+  // freeze, release or new branch inside a slot waits for the next slot, or
+  // the lanes of one slot could follow two plans.
+  assign hold_enable = in_slot & (phase == 3'd0);
+
+  pfb_clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (hold_enable),
+    .test_enable (test_enable),
+    .gated_clk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    held_arbitration_valid <= frozen & arbitration_valid;
+    held_arbitration_branch <= arbitration_branch;
+  end
+
+  assign plan_arbitration_valid = (phase == 3'd0) ? frozen & arbitration_valid : held_arbitration_valid;
+  assign plan_arbitration_branch = (phase == 3'd0) ? arbitration_branch : held_arbitration_branch;
+
+  assign arbitration_here = plan_arbitration_valid & (plan_arbitration_branch[5:2] == group);
+  assign arbitration_primary = plan_arbitration_branch[1:0];
   assign arbitration_third = (distance == 2'd1) ? arbitration_primary + 2'd2 : arbitration_primary + 2'd1;
 
   // Descriptors of the current slot for every lane and pipe
@@ -471,7 +497,7 @@ module pfb_branch_map (
             descriptor_role[lane][1] = 2'd1;
           end
           if (arbitration_here) begin
-            descriptor_branch[arbitration_third][1] = arbitration_branch;
+            descriptor_branch[arbitration_third][1] = plan_arbitration_branch;
             descriptor_role[arbitration_third][1] = 2'd2;
           end
         end else begin
@@ -486,24 +512,24 @@ module pfb_branch_map (
           descriptor_branch[lane_z][0] = {group, 2'd2};
           descriptor_branch[lane_z][1] = pair_one ? {group, 2'd1} : {group, 2'd3};
           descriptor_role[lane_z][1] = 2'd1;
-          if (arbitration_here & !pair_one & (arbitration_branch[1:0] == 2'd0)) begin
-            descriptor_branch[lane_z][1] = arbitration_branch;
+          if (arbitration_here & !pair_one & (plan_arbitration_branch[1:0] == 2'd0)) begin
+            descriptor_branch[lane_z][1] = plan_arbitration_branch;
             descriptor_role[lane_z][1] = 2'd2;
           end
-          if (arbitration_here & !pair_one & (arbitration_branch[1:0] == 2'd3)) begin
-            descriptor_branch[lane_y][1] = arbitration_branch;
+          if (arbitration_here & !pair_one & (plan_arbitration_branch[1:0] == 2'd3)) begin
+            descriptor_branch[lane_y][1] = plan_arbitration_branch;
             descriptor_role[lane_y][1] = 2'd2;
           end
           // In pair 1 the third lane is the one with two primaries, so its second
           // primary moves onto the free pipe of the arbitrated branch's primary lane.
-          if (arbitration_here & pair_one & (arbitration_branch[1:0] == 2'd1)) begin
-            descriptor_branch[lane_x][1] = arbitration_branch;
+          if (arbitration_here & pair_one & (plan_arbitration_branch[1:0] == 2'd1)) begin
+            descriptor_branch[lane_x][1] = plan_arbitration_branch;
             descriptor_role[lane_x][1] = 2'd2;
             descriptor_branch[lane_y][1] = {group, 2'd3};
             descriptor_role[lane_y][1] = 2'd0;
           end
-          if (arbitration_here & pair_one & (arbitration_branch[1:0] == 2'd2)) begin
-            descriptor_branch[lane_x][1] = arbitration_branch;
+          if (arbitration_here & pair_one & (plan_arbitration_branch[1:0] == 2'd2)) begin
+            descriptor_branch[lane_x][1] = plan_arbitration_branch;
             descriptor_role[lane_x][1] = 2'd2;
             descriptor_branch[lane_z][1] = {group, 2'd3};
             descriptor_role[lane_z][1] = 2'd0;
