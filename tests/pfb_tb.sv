@@ -3741,6 +3741,7 @@ module pfb_tb;
     reg_write(REG_INJ_CTRL, 32'd0);
     arbitration_every_tag();
     late_pair_arbitration();
+    unfreeze_sweep();
 
     stop_samples();
     drain("mismatch");
@@ -3829,6 +3830,210 @@ module pfb_tb;
     check(reached, "map still frozen after the fault on branch 48 ended");
     reg_write(REG_COMMAND, COMMAND_CLEAR_COUNTS);
     reg_write(REG_VOTE_LIMIT, 32'd4);
+    clear_alarms();
+    alarm_allowed = '0;
+  endtask
+
+  // =========================================================================
+  // Run: mismatch, UNFREEZE inside the arbitrated slot
+  // =========================================================================
+
+  // The first cycle of slot time s of sequencer frame F follows edge
+  // SLOT0_EDGE + 8 s after the edge recorded for the first sample of input
+  // frame F, at the full rate. INJ_CTRL is written ARM_EDGE after the start
+  // of a slot and at least ARM_LEAD ahead, which leaves the ring time to
+  // place it. One sample of group HOLD_GROUP is held back to move the slot
+  // grid onto the edge where a write lands.
+  localparam int SLOT0_EDGE   = 3;
+  localparam int SLOT_CYCLES  = 8;
+  localparam int ARM_EDGE     = 40;
+  localparam int ARM_LEAD     = 128;
+  localparam int HOLD_GROUP   = 10;
+  localparam int HOLD_LIMIT   = 12;
+  localparam int PACE_SLACK   = 8;
+  localparam int ACTING_FIRST = -2;
+  localparam int ACTING_LAST  = 9;
+
+  // Slot phases at which lanes 0 to 3 load their descriptors, used only to
+  // name the order in the notes
+  localparam int LOAD_PHASE [0:3] = '{0, 3, 5, 6};
+
+  // Waits for output frames first to last of the stream, each of which must
+  // start within limit cycles of the one before
+  task automatic frames_on_time(input int first, input int last, input int limit, input string what);
+    int index;
+    wait_started(first - FIRST_FRAME, 4, what);
+    for (int frame = first; frame <= last; frame++) begin
+      index = frame - FIRST_FRAME;
+      while (frames_started <= index && cycle <= frame_start_cycle[index - 1] + limit)
+        @(posedge clk);
+      if (frames_started <= index) begin
+        fail($sformatf("%s: output stopped, frame %0d not started %0d cycles after frame %0d", what, frame,
+                       limit, frame - 1));
+        return;
+      end
+      if (frame_start_cycle[index] - frame_start_cycle[index - 1] > limit)
+        fail($sformatf("%s: frame %0d started %0d cycles after frame %0d, limit %0d", what, frame,
+                       frame_start_cycle[index] - frame_start_cycle[index - 1], frame - 1, limit));
+    end
+  endtask
+
+  // With lane 1 out, a one-shot fault on the pair-1 duplicate of a branch of
+  // group 14 or 15 freezes the map. In the next sequencer frame the third
+  // lane computes the branch in its slot, slot time 0 or 1, and hands its
+  // second primary to the primary lane. An UNFREEZE that acts in phase
+  // `acting` of that slot, taking effect at the edge after the write, must
+  // leave every frame whole, exact and on time, because the slot follows
+  // the plan that stood in its first cycle.
+  // Kendal-PFB plan, section 4.5, and interface, sections 4 and 6.1.
+  task automatic unfreeze_in_slot(input int branch, input int lane, input int acting, inout int mismatches);
+    logic [31:0] data;
+    longint target;
+    longint mismatch_edge;
+    longint slot_edge;
+    longint landing;
+    longint taken;
+    longint index;
+    int hold;
+    int slot;
+    int frame;
+    int primary;
+    int third;
+    int early;
+    int late;
+    bit seen;
+    string what;
+    string order;
+
+    what = $sformatf("UNFREEZE acting in phase %0d of the slot of branch %0d", acting, branch);
+    renew_stream(CTRL_RUN, {what, ", new stream"});
+    slot = branch / 4 - 14;
+
+    // The one-shot is armed just after the branch's slot has passed, so the
+    // mismatch comes a frame or more after the write and the ring is free
+    // again well before the UNFREEZE must be sent.
+    frame = (epoch_samples - 1) / BRANCHES;
+    target = frame_sample_cycle[frame] + SLOT0_EDGE + SLOT_CYCLES * slot + ARM_EDGE;
+    while (target < cycle + ARM_LEAD)
+      target += 2 * BRANCHES;
+    timed_write(REG_INJ_CTRL, {20'd0, 6'(branch), 1'b1, 2'(TARGET_BEFORE_CHECKSUM), 2'(lane), 1'b1}, target,
+                what, taken);
+    check(taken < target + SLOT_CYCLES, $sformatf("%s: INJ_CTRL written at edge %0d, set up for edge %0d", what,
+                                                  taken, target));
+    wait_alarm(ALARM_MISMATCH, 128 * 4, seen);
+    if (!seen) begin
+      fail({what, ": the one-shot fault raised no alarm_mismatch"});
+      reg_write(REG_INJ_CTRL, 32'd0);
+      return;
+    end
+    mismatches++;
+
+    // Slot of the branch in the sequencer frame after the mismatch
+    mismatch_edge = alarm_rise_cycle[ALARM_MISMATCH];
+    frame = (epoch_samples - 1) / BRANCHES;
+    while (frame > FIRST_FRAME && frame_sample_cycle[frame] + SLOT0_EDGE + SLOT_CYCLES * slot > mismatch_edge)
+      frame--;
+    slot_edge = frame_sample_cycle[frame] + 2 * BRANCHES + SLOT0_EDGE + SLOT_CYCLES * slot;
+
+    // First landing at or after the target, and the hold that moves the slot onto it
+    index = ring_cycle;
+    do begin
+      index++;
+      landing = edge_at(request_time(ring_edge_time(index), 6)) + ACCESS_EDGES;
+    end while (landing + 1 < slot_edge + acting);
+    hold = int'(landing + 1 - slot_edge - acting);
+    if (hold > HOLD_LIMIT || epoch_samples + 2 > BRANCHES * frame + 4 * HOLD_GROUP) begin
+      fail($sformatf("%s: write cannot be placed, hold of %0d cycles after %0d samples", what, hold, epoch_samples));
+      reg_write(REG_COMMAND, COMMAND_UNFREEZE);
+      clear_alarms();
+      return;
+    end
+    hold_sample = BRANCHES * frame + 4 * HOLD_GROUP;
+    hold_until = frame_sample_cycle[frame] + 2 * 4 * HOLD_GROUP + hold;
+    slot_edge += hold;
+
+    while (ring_cycle < index)
+      ring_edge();
+    access_now(1'b1, REG_COMMAND, COMMAND_UNFREEZE, what, data, taken);
+    check(taken + 1 == slot_edge + acting, $sformatf("%s: write done at edge %0d, slot starts at edge %0d", what,
+                                                     taken, slot_edge));
+
+    // The three active lanes 0, 2 and 3 add up to 5
+    primary = branch % 3 == 0 ? 0 : branch % 3 + 1;
+    third = 5 - primary - lane;
+    early = LOAD_PHASE[primary] < LOAD_PHASE[third] ? primary : third;
+    late = primary + third - early;
+    if (acting < 0)
+      order = "before the slot";
+    else if (acting < LOAD_PHASE[early])
+      order = $sformatf("before the loads of lanes %0d and %0d", early, late);
+    else if (acting < LOAD_PHASE[late])
+      order = $sformatf("between the loads of lane %0d (%s, phase %0d) and lane %0d (%s, phase %0d)", early,
+                        pick(early == third, "third", "primary"), LOAD_PHASE[early], late,
+                        pick(late == third, "third", "primary"), LOAD_PHASE[late]);
+    else if (acting < SLOT_CYCLES)
+      order = $sformatf("after the loads of lanes %0d and %0d", early, late);
+    else
+      order = "in the next slot";
+    note($sformatf("%s, %s: mismatch at edge %0d, write done %0d edges later, samples held %0d cycles",
+                   what, order, mismatch_edge, taken - mismatch_edge, hold));
+
+    // Register state after the release
+    reg_read(REG_STATUS, data);
+    check(data[STATUS_FROZEN] === 1'b0, $sformatf("%s: STATUS %08h, map still frozen", what, data));
+    check(data[3:0] === 4'h2, $sformatf("%s: STATUS %08h, LANE_OUT not lane 1 alone", what, data));
+    check(data[STATUS_DROPPED] === 1'b0 && data[STATUS_OVERRUN] === 1'b0,
+          $sformatf("%s: STATUS %08h shows a drop or an overrun", what, data));
+    reg_expect(REG_DROP_COUNT, 32'hFFFF_FFFF, 32'd0, {what, ": DROP_COUNT"});
+    reg_expect(REG_MISMATCHES, 32'hFFFF_FFFF, mismatches, {what, ": MISMATCHES"});
+
+    // The last word of a frame moves by up to a slot with the arbitration
+    frames_on_time(frame - 1, frame + 2, 2 * BRANCHES + hold + PACE_SLACK, what);
+    check(frame_sample_cycle[frame + 1] == frame_sample_cycle[frame] + 2 * BRANCHES + hold,
+          $sformatf("%s: frame %0d started at edge %0d, held for edge %0d", what, frame + 1,
+                    frame_sample_cycle[frame + 1], frame_sample_cycle[frame] + 2 * BRANCHES + hold));
+    clear_alarms();
+  endtask
+
+  // Branch 62 fails on lane 2, and the third lane 0 loads before the
+  // primary lane 3. Branch 57 fails on lane 2 as well, and there the
+  // primary lane 0 loads before the third lane 3.
+  task automatic unfreeze_sweep();
+    logic [31:0] vote_limit;
+    logic [31:0] clean_frames;
+    logic [31:0] data;
+    int mismatches;
+    bit reached;
+    int frames_taken;
+
+    phase("UNFREEZE swept over the slot of a pair-1 branch arbitrated in three-lane mode");
+    reg_read(REG_VOTE_LIMIT, vote_limit);
+    reg_read(REG_CLEAN_FRAMES, clean_frames);
+    reg_write(REG_VOTE_LIMIT, 32'd255);
+    reg_write(REG_CLEAN_FRAMES, 32'd255);
+    reg_write(REG_LANE_FORCE, 32'h2);
+    wait_status_bit(1, 1'b1, 3, reached, frames_taken);
+    check(reached, "STATUS.LANE_OUT[1] not set after LANE_FORCE");
+    reg_write(REG_INJ_MASK, 32'h0010_0010);
+    reg_write(REG_COMMAND, COMMAND_CLEAR_COUNTS);
+    alarm_allowed[ALARM_MISMATCH] = 1'b1;
+    mismatches = 0;
+    for (int acting = ACTING_FIRST; acting <= ACTING_LAST; acting++)
+      unfreeze_in_slot(62, 2, acting, mismatches);
+    for (int acting = ACTING_FIRST; acting <= ACTING_LAST; acting++)
+      unfreeze_in_slot(57, 2, acting, mismatches);
+    reg_read(REG_FAULT_COUNT, data);
+    check(data == 32'd0, $sformatf("FAULT_COUNT %08h after %0d single mismatches", data, mismatches));
+
+    // Four lanes and the run's limits back
+    reg_write(REG_INJ_CTRL, 32'd0);
+    reg_write(REG_INJ_MASK, 32'd0);
+    reg_write(REG_LANE_FORCE, 32'd0);
+    wait_status_bit(1, 1'b0, 3, reached, frames_taken);
+    check(reached, "lane 1 not back in the map after LANE_FORCE was cleared");
+    reg_write(REG_VOTE_LIMIT, vote_limit);
+    reg_write(REG_CLEAN_FRAMES, clean_frames);
+    reg_write(REG_COMMAND, COMMAND_CLEAR_COUNTS);
     clear_alarms();
     alarm_allowed = '0;
   endtask
