@@ -941,7 +941,10 @@ run 18).
 placed in the spine. A balanced trunk runs along the spine to each lane's
 clock pin at the centre of its north edge. The trunk from the root through
 each lane's upper tree levels is routed at twice the minimum width and
-spacing.
+spacing. The router may narrow a trunk wire to the default width where the
+wider spacing cannot be kept. Only runs of 5 um or less are allowed, and the
+repair stage on the routed top routes a longer run again together with every
+net within 4 um of it.
 
 8.7 Power grid
 --------------

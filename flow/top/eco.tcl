@@ -110,6 +110,29 @@ assign_lane_trunk_rule clk $trunk_rule
 global_route -end_incremental
 detailed_route -output_drc $::env(BUILD)/5_3_eco_drc.rpt -droute_end_iter $droute_end_iter -verbose 1
 
+# Narrowed trunk runs
+for {set round 1} {$round <= $trunk_taper_rounds} {incr round} {
+    set runs {}
+    foreach net [lane_trunk_nets clk] {
+        foreach run [tapered_runs $net $trunk_taper_limit] {
+            puts "eco: [$net getName] runs narrow on $run"
+            lappend runs $run
+        }
+    }
+    if {![llength $runs]} {
+        break
+    }
+    set nets [nets_near_runs $runs $trunk_taper_window]
+    puts "eco: trunk round $round routes [llength $nets] nets again around [llength $runs] narrow runs"
+    global_route -start_incremental
+    foreach net $nets {
+        odb::dbWire_destroy [$net getWire]
+    }
+    assign_lane_trunk_rule clk $trunk_rule
+    global_route -end_incremental
+    detailed_route -output_drc $::env(BUILD)/5_3_eco_drc.rpt -droute_end_iter $droute_end_iter -verbose 1
+}
+
 set antenna_nets [check_antennas -report_file $::env(BUILD)/5_3_eco_antenna.rpt]
 puts "antennas: $antenna_nets violations left after the repair"
 

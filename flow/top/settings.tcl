@@ -204,6 +204,14 @@ set eco_cap_margin         20
 set eco_setup_margin       0.2
 set eco_hold_margin        0.05
 
+# The router narrows a trunk wire to the default width where the rule's
+# spacing cannot be kept, and may do so mid-trunk in the crowded spine. A
+# run longer than the clock trunk check allows is routed again together with
+# every net within the window of it (run 76).
+set trunk_taper_limit      5.0
+set trunk_taper_window     4.0
+set trunk_taper_rounds     3
+
 # -----------------------------------------------------------------------------
 # Finishing
 # -----------------------------------------------------------------------------
