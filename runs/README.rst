@@ -167,6 +167,13 @@ Run  Level           Commit    Stage reached       Slack   TNS    Hold    Overfl
 74   top bench       857974d   lane 0 forced out,  n/a     n/a    n/a     n/a       n/a  n/a                  run74_lane0_force.rst
                                simulation, bench
                                sweep, mutants
+75   top RTL,        6c057aa   UNFREEZE sweep,     n/a     n/a    n/a     n/a       n/a  n/a                  run75_unfreeze_slot.rst
+     top bench                 simulation, bench
+                               sweep, mutants
+76   top             6a21928   whole sign-off,     +1.056  0      +0.114  0         0    unchanged            run76_top_layout_23.rst
+                               PASS at 115 and     +0.053
+                               130 MHz, own
+                               checks
 ===  ==============  ========  ==================  ======  =====  ======  ========  ===  ===================  =====================
 
 Runs 11 and 12 were made from the working tree between commits c8368d9 and
