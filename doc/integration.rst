@@ -47,9 +47,19 @@ mended RTL, on the same outline, floorplan, pin regions and supply taps
 put the sample input pins and ``scan_out`` bits 19 to 16 at other positions
 within their regions (section 2). The layout adds narrow TopMetal1 strap
 pairs at both ends of the spine (run 68, section 3). Release 2.2 was rebuilt
-from a clean checkout with every own check passing (run 72). Its figures
-below come from the whole sign-off runs and own checks of run 69 on that
-layout, and its EM figures from run 71, unless another run is named.
+from a clean checkout with every own check passing (run 72).
+
+Release 2.3 keeps release 2.2's lane and lays the top out again from RTL
+with one mend, on the same outline, floorplan, pin regions, supply taps and
+lanes (run 76). The branch map holds the arbitration plan fixed through each
+8-cycle slot time, and an UNFREEZE, a freeze, a clean vote or a new
+arbitrated branch inside a slot time reaches the schedule at the next slot
+time (run 75, Kendal-PFB interface, section 6.2). The repair stage on the
+routed wires also routes again any clock trunk wire left at the default
+width for more than 5 um (section 4). The pin placer put 62 pins at other
+positions within their regions (section 2). Release 2.3's figures below
+come from its whole sign-off runs at both grades and the own checks of
+run 76 unless another run is named.
 
 1 Outline and keep-out
 ======================
@@ -58,7 +68,7 @@ The block is a rectangle with its origin at the south-west corner. The four
 lanes are placed in a row along the south edge in orientation N, with their
 pins facing north, and the spine above them holds the top-level logic and its
 SRAMs. The regions are listed below (run 15). The lanes and SRAMs sit at the
-same places in the layout of run 68.
+same places in the layouts of runs 68 and 76.
 
 ==============================  =======================  =====================
 Region                          Lower-left corner (um)   Size (um)
@@ -77,18 +87,19 @@ Keep-out                        3,107.12, 1,428.56       250 x 250
 
 The keep-out at the north-east corner is left for the payload's process and
 temperature monitor. The floorplan check finds no cell, wire, pin or supply
-strap of the block inside it on the layout of run 68.
+strap of the block inside it on the layouts of runs 68 and 76.
 
 The final GDS of each level holds Activ and metal fill (plan, section 8.10).
 Fill keeps out of the keep-out and a 5 um halo around it on every layer, and
 the floorplan check reads the filled GDS and finds no shape of any layer
-inside the keep-out (run 59, and again on the layout of run 68). The top
-passes the kit's density rules with the keep-out empty, every 800 um window
-that holds it included (run 63, and the whole run at 115 MHz on the layout of
-run 68), so the monitor's layout need bring no density to the block's windows
-and is held only to the rules of its own area. A lane passes the density rules
-only under the top's TopMetal2 straps, which cover half of it. A chip that
-places the lane on its own must give it TopMetal2 of 25% or more.
+inside the keep-out (run 59, and again on the layouts of runs 68 and 76).
+The top passes the kit's density rules with the keep-out empty, every 800 um
+window that holds it included (run 63, and the whole runs on the layouts of
+runs 68 and 76), so the monitor's layout need bring no density to the
+block's windows and is held only to the rules of its own area. A lane passes
+the density rules only under the top's TopMetal2 straps, which cover half of
+it. A chip that places the lane on its own must give it TopMetal2 of 25% or
+more.
 
 Signals are routed on Metal1 to Metal5, and the supply grid has straps on
 every layer from Metal1 to TopMetal2, so the block uses all seven metal layers
@@ -102,21 +113,21 @@ There are 131 signal pins. Each is a 0.20 x 0.72 um rectangle on the die edge,
 with its long side normal to the edge. The north and south edges use Metal2
 and Metal4, the east and west edges Metal3 and Metal5, and two pins on
 different layers may share a position. The groups are listed below with the
-span of their pin centres along the edge in the abstract of release 2.2,
-which the layouts of runs 67 and 68 share.
+span of their pin centres along the edge in the abstract of release 2.3
+(run 76).
 
 =========================================  =====  ==============  ==========================  ====
 Ports                                      Edge   Layers          Span along the edge (um)    Pins
 =========================================  =====  ==============  ==========================  ====
-``smp_valid``, ``smp_i``, ``smp_q``        West   Metal3, Metal5  y 1,433.88 to 1,486.80      25
+``smp_valid``, ``smp_i``, ``smp_q``        West   Metal3, Metal5  y 1,400.28 to 1,464.96      25
 ``fft_valid``, ``fft_first``,              East   Metal3, Metal5  y 1,409.52 to 1,423.80      35
 ``fft_data``, ``fft_ready``
 ``clk``, ``rst_n``                         North  Metal4          x 1,673.76 to 1,678.56      2
-``alarm_*``                                South  Metal2, Metal4  x 1,668.48 to 1,671.36      7
-``ring_*``                                 South  Metal2, Metal4  x 1,671.36 to 1,680.96      20
-``scan_en``, ``scan_mode``                 South  Metal2, Metal4  x 1,680.96 to 1,681.92      2
+``alarm_*``                                South  Metal2, Metal4  x 1,680.96 to 1,686.72      7
+``ring_*``                                 South  Metal2, Metal4  x 1,668.48 to 1,688.64      20
+``scan_en``, ``scan_mode``                 South  Metal2, Metal4  x 1,682.88 (both)            2
 ``scan_in``, ``scan_out`` bits 7 to 0      South  Metal2, Metal4  x 832.32 to 852.48          16
-``scan_in``, ``scan_out`` bits 19 to 16    South  Metal2, Metal4  x 1,685.76 to 1,688.64      8
+``scan_in``, ``scan_out`` bits 19 to 16    South  Metal2, Metal4  x 1,670.40 to 1,688.64      8
 ``scan_in``, ``scan_out`` bits 15 to 8     South  Metal2, Metal4  x 2,504.64 to 2,524.80      16
 =========================================  =====  ==============  ==========================  ====
 
@@ -124,10 +135,14 @@ The ``fft_*`` pins lie in the band between the east lane and the keep-out, and
 the south pins in the three channels between lanes. ``clk`` is at the centre
 of the north edge. Bus bits are not in order along an edge, so each pin's
 position must be taken from the LEF. The pin placer places the pins of each
-region from the netlist, and at release 2.2 it moved every ``smp_*`` pin and
-swapped ``scan_out`` bits 19 to 16 among their four positions. Every other
-pin keeps release 2.1's position and layer, and a chip built for release 2.1
-must route the changed pins again.
+region from the netlist. At release 2.3 it moved 62 pins within their
+regions: every ``alarm_*``, ``ring_*`` and ``smp_*`` pin, ``scan_en``,
+``scan_mode``, and ``scan_in`` and ``scan_out`` bits 19 to 16. Of these, 22
+are now on the other layer of their edge. The ``fft_*`` pins, ``clk``,
+``rst_n`` and ``scan_in`` and ``scan_out`` bits 15 to 0 keep release 2.2's
+positions and layers. A chip built for release 2.2 must route the 62 moved
+pins again. The pins that release 2.2 moved are among them, so the same
+holds for a chip built for release 2.1.
 
 3 Power taps
 ============
@@ -141,33 +156,33 @@ edge from the west edge of the die, VDD outside on the south edge and VSS
 outside on the north edge. The outer rail's taps are 40 um pins on its bar.
 Each tap of the inner rail is a 20 um finger from its bar to the edge,
 through a cut in the outer bar. The taps are listed below with their
-centres and sizes, which the floorplan check finds unchanged on the layout
-of run 68, and with their currents at the workload's peak window of each
-grade, from the tap reports of ``make power-reports`` and ``make
-power-reports-130`` (run 69).
+centres and sizes, which the floorplan check finds unchanged on the layouts
+of runs 68 and 76, and with their currents at the workload's peak window of
+each grade, from the tap reports of ``make power-reports`` and ``make
+power-reports-130`` (run 76).
 
 ===  ===  =====  ========  ========  ===========  ============  ============
 Tap  Net  Edge   x (um)    y (um)    Size (um)    115 MHz (mA)  130 MHz (mA)
 ===  ===  =====  ========  ========  ===========  ============  ============
-1    VDD  South  529.68    10.00     40 x 20      22.3          25.3
-2    VDD  South  1,648.56  10.00     40 x 20      21.3          24.1
-3    VDD  South  2,767.44  10.00     40 x 20      28.6          32.4
-4    VDD  North  555.96    1,655.94  20 x 45.24   12.5          14.2
-5    VDD  North  1,601.88  1,655.94  20 x 45.24   8.1           9.1
-6    VDD  North  2,646.28  1,655.94  20 x 45.24   12.0          13.5
+1    VDD  South  529.68    10.00     40 x 20      22.4          25.3
+2    VDD  South  1,648.56  10.00     40 x 20      21.4          24.2
+3    VDD  South  2,767.44  10.00     40 x 20      28.7          32.4
+4    VDD  North  555.96    1,655.94  20 x 45.24   13.0          14.7
+5    VDD  North  1,601.88  1,655.94  20 x 45.24   6.9           7.8
+6    VDD  North  2,646.28  1,655.94  20 x 45.24   12.5          14.2
 7    VSS  South  592.68    22.50     20 x 45      26.6          30.1
 8    VSS  South  1,708.56  22.50     20 x 45      24.2          27.3
-9    VSS  South  2,849.44  22.50     20 x 45      25.5          28.8
-10   VSS  North  486.96    1,668.44  40 x 20.24   9.8           11.1
-11   VSS  North  1,520.88  1,668.44  40 x 20.24   7.6           8.5
-12   VSS  North  2,555.28  1,668.44  40 x 20.24   11.3          12.8
+9    VSS  South  2,849.44  22.50     20 x 45      25.5          28.9
+10   VSS  North  486.96    1,668.44  40 x 20.24   10.4          11.7
+11   VSS  North  1,520.88  1,668.44  40 x 20.24   6.5           7.3
+12   VSS  North  2,555.28  1,668.44  40 x 20.24   11.7          13.2
 ===  ===  =====  ========  ========  ===========  ============  ============
 
 The currents are estimates. The reports come from the power and IR checks
-of run 69, at the typical corner (1.2 V, 25 C) with the activity of the
+of run 76, at the typical corner (1.2 V, 25 C) with the activity of the
 top's workload over its peak window, 28 output frames at the full input rate
 with the scrubber writing, run at each grade's period, where the top with
-its lanes drew 125.91 mW at 115 MHz and 142.31 mW at 130 MHz. Each lane is
+its lanes drew 125.82 mW at 115 MHz and 142.22 mW at 130 MHz. Each lane is
 counted at the power of the lane's own workload over the matching frames of
 its replay of lane 0's traffic at the same grade, 26.81 and 30.31 mW. Up to release 1.2 these
 figures were averages over the whole workload run, most of which is
@@ -178,17 +193,17 @@ adds to the drop inside the block. That static drop over both levels, at
 MHz and 1.46% and 1.11% at 130 MHz, against the specification's 2%. The
 most loaded tap is the east VDD tap of the south edge, 40.5 mA at 1.25 times
 the power of the 130 MHz grade. The lanes draw most of the current, so the
-south taps carry 20% to 28% of their rail each and the north taps 7% to
+south taps carry 20% to 27% of their rail each and the north taps 6% to
 12%.
 
-The supply wires of release 2.2 stay within the EM allowance, which holds
+The supply wires of release 2.3 stay within the EM allowance, which holds
 the current at 1.25 times the window's power to 50% of the technology LEF's
 DC limits. The worst item is the bottom Metal1 rail of the spine at its west
-end, a VDD rail at (32.40, 1357.02) um, at 0.764 of its allowance at 115 MHz
-and 0.864 at 130 MHz. Within 250 um of the keep-out the worst is the same
-rail at 0.631 and 0.713 (run 71). The currents are those of the sign-off
-command's grid solver with each cell's supply pins cut to their rails (plan,
-section 8.8).
+end, a VDD rail at (27.72, 1357.02) um, at 0.762 of its allowance at 115 MHz
+and 0.861 at 130 MHz. Within 250 um of the keep-out the worst is the same
+rail at its east end, at (3300.91, 1357.02) um, at 0.624 and 0.706 (run 76).
+The currents are those of the sign-off command's grid solver with each cell's
+supply pins cut to their rails (plan, section 8.8).
 
 Release 1.0's taps had the same sites, each rail's three taps on an edge at
 one x, with the inner rail's taps on its bar behind the outer bar. Its views
@@ -209,18 +224,18 @@ Clock         Functional mode              Shift mode
 ``ring_clk``  50 ns (20 MHz)               50 ns (20 MHz)
 ============  ===========================  ===============
 
-The speed grades are listed below (run 69; EM from run 71). Both run the same layout.
+The speed grades are listed below (run 76). Both run the same layout.
 
 =============================  ======================  ======================
 Figure                         115 MHz grade           130 MHz grade
 =============================  ======================  ======================
 ``clk`` period                 8.695 ns                7.692 ns
 Port budgets                   section 6               section 6, same in ns
-Power, top with lanes          125.91 mW               142.31 mW
-IR drop at the workload, top   0.968%                  1.095%
+Power, top with lanes          125.82 mW               142.22 mW
+IR drop at the workload, top   0.969%                  1.096%
 IR drop, both levels x1.25     1.29% VDD, 0.98% VSS    1.46% VDD, 1.11% VSS
-EM, worst item x1.25, top      0.764 of allowance      0.864 of allowance
-Setup, hold slack (top)        +1.282, +0.063 ns       +0.279, +0.063 ns
+EM, worst item x1.25, top      0.762 of allowance      0.861 of allowance
+Setup, hold slack (top)        +1.056, +0.114 ns       +0.053, +0.114 ns
 Timing views, constraints      ``LEVEL_115_*``         ``LEVEL_130_*``
 =============================  ======================  ======================
 
@@ -228,32 +243,34 @@ The port budgets of section 6 count from a reference register whose clock
 arrives at the mean arrival of the top's port registers on that clock, not
 from the clock pin. The chip's registers that face the block's ports must be
 clocked against that mean arrival. The arrival and the largest offset from
-it over the top's port registers (92 on ``clk``, 19 on ``ring_clk``) are
-given below, from sign-off's clock check in the whole run at 115 MHz on the
-layout of run 68. The arrivals do not depend on the period, and the views
-of section 9.1 give the same means at both grades. The lanes' registers are
-not counted.
+it over the top's port registers (92 on ``clk``, 18 on ``ring_clk``) are
+given below, from sign-off's clock check in the whole runs of run 76. The
+arrivals do not depend on the period. Both runs give the same figures, and
+the views of section 9.1 give the same means at both grades. The lanes'
+registers are not counted.
 
 =================================================  =======  ========  =======
 Figure (ns)                                        Slow     Typical   Fast
 =================================================  =======  ========  =======
-``clk``, mean arrival after the pin                2.491    1.570     1.055
-``clk``, largest offset of a port register         0.084    0.050     0.052
-``ring_clk``, mean arrival after the pin           1.473    0.965     0.666
-``ring_clk``, largest offset of a port register    0.058    0.057     0.052
+``clk``, mean arrival after the pin                2.377    1.547     1.073
+``clk``, largest offset of a port register         0.138    0.079     0.073
+``ring_clk``, mean arrival after the pin           1.312    0.846     0.580
+``ring_clk``, largest offset of a port register    0.049    0.048     0.046
 =================================================  =======  ========  =======
 
-The worst slew at a register's clock pin is 66.4 ps at the typical corner (run
-68's layout, 67.0 ps at release 2.1). The Liberty models carry the clock tree
-path of each clock pin.
+The worst slew at a register's clock pin is 61.0 ps at the typical corner
+(run 76). The Liberty models carry the clock tree path of each clock pin.
 
 ``clk`` enters at the centre of the north edge, where the root buffer is
 placed. A balanced trunk of 10 nets runs from there along the spine to the
 clock pin of each lane. It is routed at 0.40 um, twice the minimum width of
-Metal2 to Metal5, with twice the minimum spacing. Only 35.5 um of it, all pin
-access, is at the default width (clock trunk check on the layout of run 68,
-against 34.3 um in run 15). The lanes carry the same rule through their upper
-tree levels (Kendal-PFB plan, section 8.6).
+Metal2 to Metal5, with twice the minimum spacing. The router may narrow a
+trunk wire to the default width where it cannot keep that spacing, and the
+repair stage on the routed wires routes again every such run longer than
+5 um, together with every net within 4 um of it. Only 37.4 um of the trunk,
+all pin access, is at the default width, and the longest run is 1.89 um
+(clock trunk check, run 76). The lanes carry the same rule through their
+upper tree levels (Kendal-PFB plan, section 8.6).
 
 5 Resets
 ========
@@ -292,21 +309,22 @@ stored and answered with status 1, and the word is stored whole or not at
 all (Kendal-PFB interface, section 7). With ``rst_n`` swept across the ring
 and commit edges in the synthesized top timed at the slow corner, the ring
 answered every access and status and store agreed at both grades, where
-release 2.1 failed 262 of 4,598 writes at 130 MHz (run 65).
+release 2.1 failed 262 of 4,598 writes at 130 MHz (run 65). Release 2.3's
+synthesized top passes the same sweep (run 76).
 
 From each reset pin only the paths to its synchronizers are timed, which for
 ``rst_n`` include the first flop of the ring controller's synchronizer. They
 are bounded to one period of the pin's clock in place of a recovery check, and
 removal is not timed. The slack of these bounds at the slow corner of the 115
-MHz grade is +5.150 ns for ``rst_n``, at the first flop of the ring
-controller's synchronizer, +5.406 ns at the core reset synchronizer and
-+46.130 ns for ``ring_rst_n`` (run 69).
-The bound of ``rst_n`` is one ``clk`` period, so its slack at 130 MHz is about
-1.0 ns less, which was not measured. In test mode (``scan_mode`` high) both
-resets bypass their reset synchronizers and reach the registers directly,
-while the ring controller still takes the core reset through its two
-``ring_clk`` flops. The tester must then move them only while the clocks are
-stopped, and the shift constraints bound them to 25 ns.
+MHz grade is +4.520 ns for ``rst_n``, at the first flop of the ring
+controller's synchronizer, +5.106 ns at the core reset synchronizer and
++46.756 ns for ``ring_rst_n`` (run 76). The bound of ``rst_n`` is one ``clk``
+period, so its slacks at 130 MHz are 1.003 ns less, +3.517 ns and +4.103 ns.
+In test mode (``scan_mode`` high) both resets bypass their reset
+synchronizers and reach the registers directly, while the ring controller
+still takes the core reset through its two ``ring_clk`` flops. The tester
+must then move them only while the clocks are stopped, and the shift
+constraints bound them to 25 ns.
 
 6 Port budgets
 ==============
@@ -315,20 +333,21 @@ The block was signed off with the specification's port budgets, listed below,
 which are the same in ns at both grades. Each is the maximum input or output
 delay from the reference of section 4, and the minimum delay is 0 ns at all
 ports. The slacks are those of the worst path through each functional group at
-each grade (``make path-classes-top`` on the wires of the sign-off runs of
-run 69). Hold does not depend on the grade. The ring and
-scan ports met their budgets in every sign-off run at both grades.
+each grade, setup at the slow corner and hold at the fast one, timed from the
+hand-off views of run 76 as section 9.2 describes. Hold does not depend on
+the grade. The ring and scan ports met their budgets in every sign-off run
+at both grades.
 
 =================================  ============  ======  =======  ==========  ==========  ==========
 Ports                              Clock         Dir     Budget   Setup,      Setup,      Hold,
                                                          (ns)     115 MHz     130 MHz     fast (ns)
                                                                   (ns)        (ns)
 =================================  ============  ======  =======  ==========  ==========  ==========
-``smp_*``                          ``clk``       In      3.5      +3.228      +2.225      +0.215
-``fft_ready``                      ``clk``       In      4.35     +1.265      +0.262      +0.285
-``fft_valid``, ``fft_first``,      ``clk``       Out     4.35     +2.527      +1.524      +0.133
+``smp_*``                          ``clk``       In      3.5      +3.143      +2.140      +0.231
+``fft_ready``                      ``clk``       In      4.35     +1.539      +0.536      +0.293
+``fft_valid``, ``fft_first``,      ``clk``       Out     4.35     +2.697      +1.694      +0.206
 ``fft_data``
-``alarm_*``                        ``clk``       Out     4.8      +1.533      +0.530      +0.236
+``alarm_*``                        ``clk``       Out     4.8      +1.767      +0.764      +0.345
 ``ring_in_*``                      ``ring_clk``  In      22.5     met         met         met
 ``ring_out_*``                     ``ring_clk``  Out     22.5     met         met         met
 ``scan_in``, functional mode       both          In      2.0      met         met         met
@@ -363,10 +382,10 @@ clock gate open, and with ``scan_en`` low the gates take their functional
 enables. Shift and capture run on one tester cycle of 50 ns (20 MHz) on both
 clocks, and each level is timed in both by its shift and capture constraints.
 No chain crosses a clock domain or ends on the first stage of a synchronizer.
-The chains are listed below with their lengths in the layout of run 68, from
-the floorplan check. The top's core chains hold 1,903 flops each, against
-1,529, 1,529 and 1,528 at releases 1.3 to 2.1, mostly because of the energy
-check's further input snapshots.
+The chains are listed below with their lengths in the layout of run 76, from
+the floorplan check. The top's core chains hold 1,906, 1,905 and 1,905 flops,
+against 1,903 each at release 2.2. The seven added flops hold the branch
+map's slot plan (run 75).
 
 =========  ============  ======================================  ===============
 Chains     Clock         Flops                                   Pins, channel
@@ -375,14 +394,14 @@ Chains     Clock         Flops                                   Pins, channel
 4 to 7     ``clk``       ``u_lane1``, 306 each                   Lanes 0 and 1
 8 to 11    ``clk``       ``u_lane2``, 306 each                   Lanes 2 and 3
 12 to 15   ``clk``       ``u_lane3``, 306 each                   Lanes 2 and 3
-16 to 18   ``clk``       Top's core logic, 1,903 each            Lanes 1 and 2
+16 to 18   ``clk``       Top's core logic, 1,906, 1,905, 1,905   Lanes 1 and 2
 19         ``ring_clk``  Ring domain, 187                        Lanes 1 and 2
 =========  ============  ======================================  ===============
 
 Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. The RTL ties the scan
 outputs to 0, so only the layout netlists hold the chains. The shift test of
 ``make signoff`` passes through all 20 chains of the routed top netlist of the
-views, with the lanes' routed netlists in place, on the layout of run 68.
+views, with the lanes' routed netlists in place, on the layout of run 76.
 
 A pattern is loaded by shift, captured at one clock edge and unloaded by the
 shift that loads the next pattern (Kendal-PFB plan, section 7.4). In every
@@ -409,9 +428,9 @@ constraints assume that pattern generation keeps to these rules:
 The tester's timing is listed below, from the rising edge of the clocks at
 the block's pins. The last column gives the delays that the capture
 constraints take, counted from the mean clock arrival of section 4. Every
-register's clock of the top arrives within 2.68 ns of the pin at the slow
-corner and sooner at the others (sign-off's clock check, layout of run 68),
-so the constraints are on the safe side of the tester's timing. The lanes'
+register's clock of the top arrives within 2.73 ns of the pin at the slow
+corner and sooner at the others (sign-off's clock check, run 76), so the
+constraints are on the safe side of the tester's timing. The lanes'
 registers arrived within 2.7 ns at release 2.1 and were not measured again.
 
 ==============================  ==================================  ====================================
@@ -430,14 +449,13 @@ Every output                    Compared 35 ns after the edge       Output 20 ns
 ==============================  ==================================  ====================================
 
 The capture constraints are met at every corner inside the lane (run 60)
-and at the top of run 68's layout (whole run at 115 MHz). Capture does not
-depend on the grade. The least setup or recovery slack is +7.04 ns inside
-the lane and +11.88 ns at the top, from ``scan_en``. The least hold slack is
-+0.028 ns inside the lane, from ``scan_en``, and the least removal slack
-+0.063 ns at the top, from ``rst_n`` at the core reset synchronizer, both at
-the fast corner, where the constraints let the input change at the clock
-edge rather than 5 ns after it. Release 2.1's top had +12.85 ns and
-+0.031 ns.
+and at the top in both whole runs of run 76. Capture does not depend on the
+grade. The least setup or recovery slack is +7.04 ns inside the lane and
++12.99 ns at the top, from ``scan_en``. The least hold slack is +0.028 ns
+inside the lane, from ``scan_en``, and the least removal slack +0.142 ns at
+the top, from ``rst_n`` at the core reset synchronizer, both at the fast
+corner, where the constraints let the input change at the clock edge rather
+than 5 ns after it.
 
 After scan, the test program must assert both ``rst_n`` and ``ring_rst_n`` for
 at least 200 ns once ``scan_mode`` has fallen, and then load the golden store
@@ -445,10 +463,11 @@ and wait for ``STATUS.SCRUB_DONE`` as at power-on (Kendal-PFB interface,
 sections 2 and 6.2). ``make scan-exit`` shifts random data into every chain of
 the routed netlists, applies that sequence, and compares every output with a
 copy of the top that saw only a normal reset. All 16 seeds matched (runs 24
-and 35, and on the layout of run 68). With the core reset alone, some seeds
-left the ring controller in its shifted state, which sent a response that was
-never requested or held the register ring busy (2 of 16 at release 1.1, 3 of
-16 at release 1.3, run 34).
+and 35, and on the layouts of runs 68 and 76). With the core reset alone,
+some seeds left the ring controller in its shifted state, which sent a
+response that was never requested or held the register ring busy (2 of 16 at
+release 1.1, 3 of 16 at release 1.3, run 34, and 4 of 16 at release 2.3,
+run 76).
 
 8 Alarms
 ========
@@ -494,10 +513,11 @@ views once a grade and corner, and the constraints once a grade, corner and
 mode. In the file names ``LEVEL`` stands for ``pfb_top`` or ``pfb_lane``,
 ``GRADE`` for ``115`` or ``130``, ``CORNER`` for ``slow``, ``typ`` or ``fast`` and
 ``MODE`` for ``func``, ``shift`` or ``capture``. The Liberty views of the two
-grades were written from constraints that differ only in the period and
-differ by one rounding of 1 fs in one table. Release 1.4's top has views of
-its own, which commit 1b1d1f8 holds under ``views/pfb_top_eco``. The views
-are listed below.
+grades were written from constraints that differ only in the period. The
+top's are equal apart from the library name, and the lane's fast views
+differ in the last digit (10 fs) of two entries of one table. Release 1.4's
+top has views of its own, which commit 1b1d1f8 holds under
+``views/pfb_top_eco``. The views are listed below.
 
 ===========  ==================================  ====================  ============================================
 View         Files                               Corners, modes        Left out
@@ -574,7 +594,7 @@ recovery slack on the lane's ``rst_n`` in shift mode at the slow corner
 mode and corner that reads the hand-off netlist and the corner's SPEF, with
 the lanes' abstract and timing views in place at the top, and writes them into
 the file. They are listed below in ns for the slow and fast corners, for the
-lane from run 62 and for the top from the views of run 68's layout. They
+lane from run 62 and for the top from the views of run 76's layout. They
 are the same at both grades and in all three modes.
 
 =========  ============  ======  ======  ======  ======  ==================================================
@@ -582,10 +602,10 @@ Level      Clock         Corner  Late    Early   Mean    Reference register
 =========  ============  ======  ======  ======  ======  ==================================================
 pfb_lane   ``clk``       Slow    1.627   1.472   1.549   ``u_bank.captured[30]$_DFF_P_``
 pfb_lane   ``clk``       Fast    0.704   0.637   0.672   ``g_pipe[0].u_line.write_data_held[25]$_DFF_P_``
-pfb_top    ``clk``       Slow    2.616   2.367   2.491   ``u_registers.vote_limit[4]$_DFFE_PP0P_``
-pfb_top    ``clk``       Fast    1.108   1.003   1.055   ``u_registers.mismatches[7]$_DFF_PP0_``
-pfb_top    ``ring_clk``  Slow    1.547   1.399   1.473   ``u_crossing.u_response_sync.first[10]$_DFF_PP0_``
-pfb_top    ``ring_clk``  Fast    0.699   0.632   0.666   ``u_ring.in_valid$_DFF_PP0_``
+pfb_top    ``clk``       Slow    2.496   2.258   2.377   ``u_scrubber.g_lane[2].lane_code[20]$_DFF_P_``
+pfb_top    ``clk``       Fast    1.127   1.020   1.073   ``u_energy.snapshot[306]$_DFF_P_``
+pfb_top    ``ring_clk``  Slow    1.374   1.243   1.312   ``u_ring.request_data[21]$_DFFE_PP_``
+pfb_top    ``ring_clk``  Fast    0.608   0.550   0.580   ``u_ring.request_data[21]$_DFFE_PP_``
 =========  ============  ======  ======  ======  ======  ==================================================
 
 The means equal those of section 4, which sign-off measured.
@@ -633,7 +653,7 @@ the SPEF extracted from the DEF as this section describes, every figure lies
 within 0.4 ps of sign-off's (run 62). With the top's sign-off reading the
 lane's hand-off Liberty, every figure of every level, grade, mode and
 corner lies within 0.05 ps of sign-off's, at release 2.1 (run 64) and on
-the views of release 2.2 (run 69).
+the views of releases 2.2 and 2.3 (runs 69 and 76).
 
 10 Errata
 =========
@@ -663,11 +683,10 @@ reads clear.
 The items below are open at hand-off.
 
 - Two of the top's 30 drawn mutants survive (28 caught) at releases 1.3 to
-  2.2, and 1 of the lane's (29 caught), runs 41, 42, 48, 54 and 63 and the
-  run 69. The README lists release
-  2.1's with their proofs. The top's two at release 2.2 are the same faults,
-  the commit reset synchronizer's first stage stuck at 1 and lane 2's
-  delay-line read tracker without reset.
+  2.3, and 1 of the lane's (29 caught), runs 41, 42, 48, 54, 63, 69 and 76.
+  The README lists release 2.1's with their proofs. The top's two at
+  releases 2.2 and 2.3 are the same faults, the commit reset synchronizer's
+  first stage stuck at 1 and lane 2's delay-line read tracker without reset.
 - Releases 1.0 to 1.3 have the row-write erratum of section 10, which
   release 1.4 removes.
 - The grid leaves no rows in the channels between lanes, so the 69 south ports
@@ -678,24 +697,27 @@ The items below are open at hand-off.
   simulated.
 - The interface requires the ring reset after scan as well as the core
   reset (section 7). The core reset alone left the ring controller in its
-  shifted state at releases 1.1 to 2.1 (runs 24, 35 and 54); at release 2.2
-  the exit with the core reset alone matched a normal reset at all 16 seeds
-  (run 69).
+  shifted state at releases 1.1 to 2.1 (runs 24, 35 and 54) and at 4 of 16
+  seeds at release 2.3 (run 76). At release 2.2 the exit with the core reset
+  alone matched a normal reset at all 16 seeds (run 69).
 - The lane alone misses the kit's TopMetal2 density rule, which it meets
   only under the top's straps (section 1).
 - The EM check reads currents from its own solve of the grid, in which each
   standard cell's supply pins are cut to their rails, and not the sign-off
   command's currents, which pass grid current through the cells' pin stubs
   (run 71, section 3).
-- The top's IR drop at the workload of the 130 MHz grade is 1.095% against
-  the specification's 1.2% (run 69). EM and IR are judged on wires without the fill, which lies
-  in the GDS alone.
+- The top's IR drop at the workload of the 130 MHz grade is 1.096% against
+  the specification's 1.2% (run 76). EM and IR are judged on wires without
+  the fill, which lies in the GDS alone.
 
 The synchronized core reset of the top reaches its reset pins through a
-buffer tree built by location (four levels of fan-out 8 or less, 325
-buffers), where release 1.1 had a serial string of repair buffers. Its
-recovery slack at the slow corner rose from +2.23 ns to +5.98 ns at the
-flow's timing of the first routed layout with the tree (run 27).
+buffer tree built by location, where release 1.1 had a serial string of
+repair buffers. Its recovery slack at the slow corner rose from +2.23 ns to
++5.98 ns at the flow's timing of the first routed layout with the tree
+(run 27). In the layout of run 76 the tree has four levels of fan-out 8 or
+less with 301 buffers in the spine, and five more buffers drive the lanes'
+reset pins. Its least recovery slack at the slow corner is +5.73 ns at
+115 MHz and +4.73 ns at 130 MHz (run 76).
 
 Six items that were open after run 10 are closed on the layouts of runs 11
 and 13. Gate-level simulation passes 22 of 22 (run 15). Its failures came from
