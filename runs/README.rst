@@ -174,6 +174,9 @@ Run  Level           Commit    Stage reached       Slack   TNS    Hold    Overfl
                                PASS at 115 and     +0.053
                                130 MHz, own
                                checks
+77   lane, top       0f6ed75   make signoff from   +1.056  0      +0.114  0         0    unchanged            run77_clean_signoff_23.rst
+                               a clean checkout,   +0.053
+                               every step passed
 ===  ==============  ========  ==================  ======  =====  ======  ========  ===  ===================  =====================
 
 Runs 11 and 12 were made from the working tree between commits c8368d9 and

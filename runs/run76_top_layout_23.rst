@@ -140,8 +140,8 @@ release 2.2; that was reasoned, not traced.
 Not checked
 ===========
 
-``make signoff`` was not run from a clean checkout, and ``make
-drc-extra-top`` and the ``--release`` runs were not run on this layout. The
+``make signoff`` from a clean checkout is run 77. ``make drc-extra-top`` and
+the ``--release`` runs were not run on this layout. The
 fill's timing cost (plan, section 8.10) was not estimated again. ``make
 ci`` passed on commit 6755e12 from a fresh clone with an empty build folder
 and home folder (7 steps, 10.5 minutes).
